@@ -1,0 +1,23 @@
+{
+  "top": "cedaredge_rf",
+  "files": ["rtl/common/*.sv", "rtl/partition/*.sv", "rtl/top/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.25, "target_ns": 1.25},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": true}],
+  "bench": {
+    "top": "cedaredge_rf_tb",
+    "files": ["tb/*.sv"],
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/check_trace.py",
+  "macros": ["fakeram_256x128", "fakeram7_64x256", "rf_partition"],
+  "platform": "asap7",
+  "flow": {"config": "flow/cedaredge_rf/config.mk", "sdc": ["flow/cedaredge_rf/func.sdc"]},
+  "goal": {"figure": "bench_warp_instructions_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

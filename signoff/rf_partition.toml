@@ -1,0 +1,58 @@
+include = "signoff/rf_partition.limits.toml"
+design = "designs/rf_partition.json"
+patience = 3
+
+[files]
+synth = "build/flow/results/asap7/rf_partition/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/rf_partition/base/6_final.odb"
+gds = "build/flow/results/asap7/rf_partition/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/rf_partition/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/rf_partition/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+# PORT BUDGETS
+# Start budgets of the plan's Budgets table, one set for all four instances.
+[[timing.port]]
+name = ["*"]
+load_ff = 10.0
+
+[[timing.port]]
+name = ["dispatch_*", "writeback_*", "call_*"]
+modes = ["func"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.620]
+
+[[timing.port]]
+name = ["operand*"]
+modes = ["func"]
+output_ns = [0.0, 0.680]
+
+[[timing.port]]
+name = ["spill_*"]
+modes = ["func"]
+input_ns = [0.0, 0.750]
+output_ns = [0.0, 0.750]
+
+[[timing.port]]
+name = ["ring_*"]
+modes = ["func"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"
