@@ -110,25 +110,25 @@ The scan ports are declared in the RTL with ``scan_out`` tied low. Scan flops an
 Top ports
 ---------
 
-==================================  =====  =====  =======================================================
-port                                dir    width  meaning
-==================================  =====  =====  =======================================================
-``subcoreN_<north name>``           in/out        partition N's north ports, N = 0 to 3
-``subcoreN_<south name>``           out           partition N's south ports
-``mem_request_valid``               out    1      an L1 request
-``mem_request_ready``               in     1      request taken at this edge
-``mem_request_write``               out    1      1 for a write, 0 for a read
-``mem_request_address``             out    32     byte address, 32-byte aligned
-``mem_request_data``                out    256    write data
-``mem_response_valid``              in     1      read data, one response for each read, in order
-``mem_response_ready``              out    1      response taken at this edge
-``mem_response_data``               in     256    read data
-``core_clk``, ``ring_clk``          in     1      as at the partition
-``core_rst_n``, ``ring_rst_n``      in     1      as at the partition
-``ring_in_*``, ``ring_out_*``       in/out        as at the partition, at the die's west and east edges
-``scan_en``                         in     1      shift enable
-``scan_in``, ``scan_out``           in/out 5      chains 0 to 3 on ``core_clk``, chain 4 on ``ring_clk``
-==================================  =====  =====  =======================================================
+==================================  ======  =====  =======================================================
+port                                dir     width  meaning
+==================================  ======  =====  =======================================================
+``subcoreN_<north name>``           in/out         partition N's north ports, N = 0 to 3
+``subcoreN_<south name>``           out            partition N's south ports
+``mem_request_valid``               out     1      an L1 request
+``mem_request_ready``               in      1      request taken at this edge
+``mem_request_write``               out     1      1 for a write, 0 for a read
+``mem_request_address``             out     32     byte address, 32-byte aligned
+``mem_request_data``                out     256    write data
+``mem_response_valid``              in      1      read data, one response for each read, in order
+``mem_response_ready``              out     1      response taken at this edge
+``mem_response_data``               in      256    read data
+``core_clk``, ``ring_clk``          in      1      as at the partition
+``core_rst_n``, ``ring_rst_n``      in      1      as at the partition
+``ring_in_*``, ``ring_out_*``       in/out         as at the partition, at the die's west and east edges
+``scan_en``                         in      1      shift enable
+``scan_in``, ``scan_out``           in/out  5      chains 0 to 3 on ``core_clk``, chain 4 on ``ring_clk``
+==================================  ======  =====  =======================================================
 
 For example, partition 2's read port is ``subcore2_dispatch_valid`` and its first operand is ``subcore2_operand0_data``. The north and south ports of a partition pass through the top unregistered. The top's scan chain N runs through the partitions' chains of its clock and then through the top's own flops.
 
@@ -140,7 +140,7 @@ Each warp ``w`` has a base ``base[w]`` (5 bits) and a frame-start map ``start[w]
 * The current frame runs from its start ``f`` up to ``base[w] - 1``, where ``f`` is the first set bit of ``start[w]`` found going down from ``base[w] - 1``, with wrap-around.
 * Register ``r`` of the current frame is held in region row ``(base[w] - 1 - r) mod 32``. Registers at or above the frame's size must not be used.
 * The free rows are those from ``base[w]`` up to, but not including, the oldest frame's start ``o``, the first set bit found going up from ``base[w]``, with wrap-around. With an empty map all 32 rows are free.
-* The oldest frame's size is the distance from ``o`` up to the next set bit.
+* The oldest frame's size is the distance from ``o`` up to the next set bit, or up to ``base[w]`` when no set bit lies between. A drain is only needed when at least two frames are resident.
 
 Calls and returns
 ~~~~~~~~~~~~~~~~~
@@ -152,21 +152,22 @@ Rules for the dispatcher, which the testbench asserts:
 1. Present a call or return of warp ``w`` only after every dispatch and write-back of ``w`` that it depends on has been transferred.
 2. From presenting a call or return of ``w`` until its ``call_ready``, transfer no dispatch or write-back of ``w``. Other warps are free.
 3. Use only registers below the current frame's size.
+4. Name in a return the size with which the caller's frame was called (0 for the outermost return).
 
 A call of size ``s`` (1 to 16) for warp ``w``:
 
-* If ``s`` rows are free, ``start[w]`` gets a bit at ``base[w]``, and ``base[w]`` moves up by ``s``. ``call_ready`` follows within 8 cycles once the call has started.
+* If ``s`` rows are free, ``start[w]`` gets a bit at ``base[w]``, and ``base[w]`` moves up by ``s``. When no entry of ``w`` waits in the partition and no other call or return is in service, ``call_ready`` comes within 8 cycles of ``call_valid``.
 * Otherwise the partition drains the oldest frame and tests again, until ``s`` rows are free. It requests each drain on the spill port and sends every beat of it, then clears the frame's start bit. ``call_ready`` comes after the last beat of the last drain.
 * If the top refuses a drain, the call completes with ``call_error``. ``base[w]`` is unchanged and no callee frame is made. Frames drained before the refusal stay in the spill area.
 * A call with size 0 or over 16 completes with ``call_error`` and changes nothing.
 
 A return for warp ``w`` names the caller's size ``c``:
 
-* With an empty map the return completes with ``call_error`` and changes nothing.
+* With an empty map, or with ``c`` over 16, the return completes with ``call_error`` and changes nothing.
 * ``c = 0`` is the outermost return. The current frame's start bit is cleared, ``base[w]`` goes to its start, and no refill is made.
 * Otherwise the current frame's start bit is cleared and ``base[w]`` goes to its start ``f``. If another frame is still resident, it is the caller, and the return is complete.
 * If no frame is left, the caller is refilled: the partition requests a refill of ``c`` registers, takes its ``2c`` beats into the rows below ``f`` (register ``r`` at row ``(f - 1 - r) mod 32``), and sets a start bit at ``f - c``. ``call_ready`` comes after the last refill write.
-* If the top refuses the refill (the warp's spill depth is 0), the return completes with ``call_error`` and changes nothing. A ``c`` over 16 does the same without asking the top.
+* If the top refuses the refill (the warp's spill depth is 0), the return completes with ``call_error`` and changes nothing.
 
 Spill beats
 ~~~~~~~~~~~
@@ -180,7 +181,7 @@ A refill request carries the warp and the caller's size. When the top takes it w
 Operand timing and arbitration
 ------------------------------
 
-A dispatch in cycle 0 with no conflict gives each wanted operand in cycle 4. Each operand port gives its operands in the order of their requests. The order of requests on a bank is their order of transfer. Requests transferred in the same cycle go in the order write-back, read 0, read 1. Each bank serves one request in a cycle, and each operand port gives at most one operand in a cycle. A request is in conflict when another request of the same cycle, or an older one still waiting, wants the same bank.
+A dispatch in cycle 0 with no conflict gives each wanted operand in cycle 4. Each operand port gives its operands in the order of their requests. The order of requests on a bank is their order of transfer. Requests transferred in the same cycle go in the order write-back, read 0, read 1. Each bank serves one request in a cycle, and each operand port gives at most one operand in a cycle. A request is in conflict when another request of the same cycle wants the same bank, or when it waits behind an older request that is still held. A stream is free of conflicts when none of its requests is in conflict.
 
 Outcomes where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -208,7 +209,7 @@ Without bank conflicts an operand comes at most 6 cycles after its dispatch, als
 Spill engine and L1 port
 ------------------------
 
-The spill engine keeps a spill depth ``depth[p][w]`` for each warp of each partition, 0 after a core reset. A frame spilled at depth ``d`` has the L1 address ``SPILL_BASE + ((p * 8 + w) * 256 + d) * 1024``, and beat ``i`` is at ``+ 32 * i``.
+The spill engine keeps a spill depth ``depth[p][w]`` for each warp of each partition, 0 after a core reset. A frame spilled at depth ``d`` has the L1 address ``SPILL_BASE + ((p * 8 + w) * 256 + d) * 1024``, and beat ``i`` is at ``+ 32 * i``, all modulo 2^32.
 
 * A drain of warp ``w`` is refused when ``depth[p][w]`` is 256, which sets ``SPILL_STATUS.overflow``. Otherwise it is written at depth ``d = depth[p][w]``, and the depth becomes ``d + 1``. Valid depths are 0 to 255.
 * A refill is refused when the depth is 0, which sets ``SPILL_STATUS.underflow``. Otherwise the frame at depth ``d - 1`` is sent, and the depth becomes ``d - 1``.
@@ -239,7 +240,8 @@ The ring runs on ``ring_clk``. Its nodes are, in order from ``ring_in`` at the t
 * In each valid packet a node lowers ``hop`` by one (modulo 8).
 * A node acts on a valid packet that arrives with ``hop`` equal to 0. A write stores ``data`` in the register, and a read replaces ``data`` with the register's value. In both cases the node sets ``done``.
 * A node refuses a packet that arrives while its crossing is still busy with an earlier one, or while its ``core_clk`` side is in reset. The packet then leaves with ``data`` and ``done`` as they came. The ring master resends it. A write whose packet left without ``done`` may still have taken effect, so every ring register gives the same result when a write is repeated.
-* A node is busy for about 7 ``ring_clk`` cycles after a transfer, so back-to-back packets to one node leave the second one refused.
+* A node is busy for at most 7 ``ring_clk`` cycles after the packet it acted on arrived, so back-to-back packets to one node leave the second one refused.
+* A packet sent with ``hop`` 5 to 7 reaches no node and leaves ``ring_out`` without ``done``. The ring master sends none.
 * Fields of a packet with ``valid`` low pass through unchanged.
 
 Registers
@@ -249,14 +251,14 @@ Reads of an unmapped address return 0, and writes to it or to a read-only regist
 
 Top (hop 2):
 
-=========  ===============  ====  =======  =================================================================
-address    name             bits  access   meaning
-=========  ===============  ====  =======  =================================================================
-0x00       ``SPILL_BASE``   31:0  rw       L1 base of the spill area; bits 9:0 read 0; 0 after core reset
-0x01       ``SPILL_STATUS`` 1:0   rw1c     bit 0 ``overflow``: a drain was refused; bit 1 ``underflow``: a refill was refused
-0x02       ``SLOT_VALID``   15:0  ro       one bit per cache slot that holds a frame
-0x20-0x3F  ``DEPTH``        8:0   ro       ``depth[p][w]`` at address ``0x20 + p * 8 + w``
-=========  ===============  ====  =======  =================================================================
+=========  ================  ====  =======  =================================================================
+address    name              bits  access   meaning
+=========  ================  ====  =======  =================================================================
+0x00       ``SPILL_BASE``    31:0  rw       L1 base of the spill area; bits 9:0 read 0; 0 after core reset
+0x01       ``SPILL_STATUS``  1:0   rw1c     bit 0 ``overflow``: a drain was refused; bit 1 ``underflow``: a refill was refused
+0x02       ``SLOT_VALID``    15:0  ro       one bit per cache slot that holds a frame
+0x20-0x3F  ``DEPTH``         8:0   ro       ``depth[p][w]`` at address ``0x20 + p * 8 + w``
+=========  ================  ====  =======  =================================================================
 
 Partition (hop 0, 1, 3, 4 for partitions 0 to 3):
 
@@ -264,8 +266,8 @@ Partition (hop 0, 1, 3, 4 for partitions 0 to 3):
 address    name               bits  access   meaning
 =========  =================  ====  =======  ===============================================================
 0x00       ``STATUS``         2:0   ro       bit 0 a call or return is in service, bit 1 a drain is open, bit 2 a refill is open
-0x01       ``CALL_ERRORS``    7:0   rc       calls and returns completed with ``call_error``, saturating; a write clears it
-0x02       ``FORCED_GRANTS``  15:0  rc       forced spill grants, saturating; a write clears it
+0x01       ``CALL_ERRORS``    7:0   ro, wc   calls and returns completed with ``call_error``, saturating; a write clears it
+0x02       ``FORCED_GRANTS``  15:0  ro, wc   forced spill grants, saturating; a write clears it
 0x10-0x17  ``BASE``           4:0   ro       ``base[w]`` at address ``0x10 + w``
 0x18-0x1F  ``START_MAP``      31:0  ro       ``start[w]`` at address ``0x18 + w``
 =========  =================  ====  =======  ===============================================================
@@ -285,10 +287,10 @@ reset                  minimum length                     what it does
                                                           the ring are lost. The ``core_clk`` side and every register keep running.
 =====================  =================================  ==========================================================================
 
-* The lengths let the far side of each crossing see the reset through its two-flop synchronizer: 40 ns covers the ``ring_clk`` side's sampling of a core reset with a period to spare, so a ring transfer in flight is withdrawn before the core side leaves reset and no old write is done after it.
-* While a level is in core reset, and until its reset synchronizer releases it 2 to 3 ``core_clk`` cycles after ``core_rst_n`` rises, ``dispatch_ready``, ``writeback_ready``, ``call_ready``, ``operand*_valid``, ``spill_request_valid``, ``spill_drain_valid``, ``spill_fill_ready``, ``mem_request_valid`` and ``mem_response_ready`` are low. They go low no later than 3 ``core_clk`` cycles after ``core_rst_n`` falls.
+* The lengths let the far side of each crossing see the reset through its two-flop synchronizer: 40 ns covers the ``ring_clk`` side's sampling of a core reset (at most 34 ns) with margin, so a ring transfer in flight is withdrawn before the core side leaves reset and no old write is done after it.
+* While a level is in core reset, and until its reset synchronizer releases it 2 to 3 ``core_clk`` cycles after ``core_rst_n`` rises, ``dispatch_ready``, ``writeback_ready``, ``call_ready``, ``operand*_valid``, ``spill_request_valid``, ``spill_drain_valid``, ``spill_fill_ready``, ``mem_request_valid`` and ``mem_response_ready`` are low. They go low no later than 4 ``core_clk`` cycles after ``core_rst_n`` falls.
 * The first request offered after a reset waits until the port's ready rises, and is then served normally.
-* ``ring_out_valid`` is low while ``ring_rst_n`` is low. A packet at ``ring_in`` in the first cycle after ``ring_rst_n`` rises is passed on, and acted on when its node's crossing is idle, which it is after a reset of minimum length.
+* ``ring_out_valid`` is low from the first ``ring_clk`` edge that samples ``ring_rst_n`` low until the reset ends. A packet at ``ring_in`` in the first cycle after ``ring_rst_n`` rises is passed on, and acted on when its node's crossing is idle, which it is after a reset of minimum length.
 * Both resets may be asserted together in any order.
 
 Scan and test
