@@ -26,7 +26,7 @@ help:
 
 # TESTS
 model-test:
-	python3 -m pytest -q tests/cases/model
+	python3 -m pytest -q -p no:cacheprovider tests/cases/model
 
 bench-check:
 	signoff run signoff/rf_partition.toml --only lock,design,bench --out build/signoff/rf_partition.function
