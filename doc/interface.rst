@@ -36,7 +36,7 @@ port                            dir    width  meaning
 ``writeback_data``              in     512    the 16 lanes of 32 bits, lane 0 in bits 31:0
 ``call_valid``                  in     1      a call or return is presented and held
 ``call_ready``                  out    1      one-cycle pulse: the call or return is complete
-``call_error``                  out    1      valid with ``call_ready``: completed without effect
+``call_error``                  out    1      high only with ``call_ready``: completed without effect
 ``call_warp``                   in     3      warp
 ``call_return``                 in     1      0 for a call, 1 for a return
 ``call_size``                   in     5      call: callee frame size, 1 to 16; return: caller frame size, 0 to 16
@@ -163,11 +163,11 @@ A call of size ``s`` (1 to 16) for warp ``w``:
 
 A return for warp ``w`` names the caller's size ``c``:
 
-* With an empty map, or with ``c`` over 16, the return completes with ``call_error`` and changes nothing.
+* With an empty map the return completes with ``call_error`` and changes nothing.
 * ``c = 0`` is the outermost return. The current frame's start bit is cleared, ``base[w]`` goes to its start, and no refill is made.
 * Otherwise the current frame's start bit is cleared and ``base[w]`` goes to its start ``f``. If another frame is still resident, it is the caller, and the return is complete.
 * If no frame is left, the caller is refilled: the partition requests a refill of ``c`` registers, takes its ``2c`` beats into the rows below ``f`` (register ``r`` at row ``(f - 1 - r) mod 32``), and sets a start bit at ``f - c``. ``call_ready`` comes after the last refill write.
-* If the top refuses the refill (the warp's spill depth is 0), the return completes with ``call_error`` and changes nothing.
+* If the top refuses the refill (the warp's spill depth is 0), the return completes with ``call_error`` and changes nothing. A refill with ``c`` over 16 does the same without asking the top. With the caller still resident, ``c`` is not used.
 
 Spill beats
 ~~~~~~~~~~~

@@ -164,10 +164,6 @@ class Partition:
             self.count("call_errors")
             return result.fail("empty")
 
-        if caller_size > MAX_FRAME:
-            self.count("call_errors")
-            return result.fail("caller size")
-
         start = window.current_start()
         popped = window.copy()
         popped.clear_start(start)
@@ -177,6 +173,9 @@ class Partition:
             result.steps.append((popped.base, popped.start))
             return result
 
+        if caller_size > MAX_FRAME:
+            self.count("call_errors")
+            return result.fail("caller size")
         handle = engine.open_refill(self.index, warp, caller_size)
         if handle is None:
             result.refused_refill = True
