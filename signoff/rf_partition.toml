@@ -21,6 +21,11 @@ sdc = ["flow/rf_partition/shift.sdc"]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
+# The spill cache's SRAM, for the top-level bench that tests the partition where it stands.
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
 # PORT BUDGETS
 # Start budgets of the plan's Budgets table, one set for all four instances.
 [[timing.port]]
