@@ -37,3 +37,49 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
+
+# PORTS IN EVERY MODE
+# The locked budgets bind in func; scan shift keeps the same port delays, and the scan ports take
+# the budgets of their clock's ports.
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["subcore*_dispatch_*", "subcore*_writeback_*", "subcore*_call_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["subcore*_operand*"]
+modes = ["shift"]
+output_ns = [0.0, 0.560]
+
+[[timing.port]]
+name = ["mem_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = ["ring_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_en", "scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["scan_in[4]"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_out[4]"]
+output_ns = [0.0, 4.0]
