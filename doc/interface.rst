@@ -149,7 +149,7 @@ A call or return is presented by raising ``call_valid`` with its fields and hold
 
 Rules for the dispatcher, which the testbench asserts:
 
-1. Present a call or return of warp ``w`` only after every dispatch and write-back of ``w`` that it depends on has been transferred.
+1. Present a call or return of warp ``w`` only after every dispatch and write-back of ``w`` has been transferred.
 2. From presenting a call or return of ``w`` until its ``call_ready``, transfer no dispatch or write-back of ``w``. Other warps are free.
 3. Use only registers below the current frame's size.
 4. Name in a return the size with which the caller's frame was called (0 for the outermost return).
@@ -181,7 +181,7 @@ A refill request carries the warp and the caller's size. When the top takes it w
 Operand timing and arbitration
 ------------------------------
 
-A dispatch in cycle 0 with no conflict gives each wanted operand in cycle 4. Each operand port gives its operands in the order of their requests. The order of requests on a bank is their order of transfer. Requests transferred in the same cycle go in the order write-back, read 0, read 1. Each bank serves one request in a cycle, and each operand port gives at most one operand in a cycle. A request is in conflict when another request of the same cycle wants the same bank, or when it waits behind an older request that is still held. A stream is free of conflicts when none of its requests is in conflict.
+A dispatch in cycle 0 with no conflict gives each wanted operand in cycle 4. Each operand port gives its operands in the order of their requests. The order of requests on a bank is their order of transfer. Requests transferred in the same cycle go in the order write-back, read 0, read 1. The partition serves transfer cycles one at a time: a request of a later cycle waits until every request of the earlier cycles has been served, even where its bank is free. Each bank serves one request in a cycle, and each operand port gives at most one operand in a cycle. A request is in conflict when another request of the same cycle wants the same bank, or when it waits behind an older request that is still held. A stream is free of conflicts when none of its requests is in conflict.
 
 Outcomes where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -211,7 +211,7 @@ Spill engine and L1 port
 
 The spill engine keeps a spill depth ``depth[p][w]`` for each warp of each partition, 0 after a core reset. A frame spilled at depth ``d`` has the L1 address ``SPILL_BASE + ((p * 8 + w) * 256 + d) * 1024``, and beat ``i`` is at ``+ 32 * i``, all modulo 2^32.
 
-* A drain of warp ``w`` is refused when ``depth[p][w]`` is 256, which sets ``SPILL_STATUS.overflow``. Otherwise it is written at depth ``d = depth[p][w]``, and the depth becomes ``d + 1``. Valid depths are 0 to 255.
+* A drain of warp ``w`` is refused when ``depth[p][w]`` is 256, which sets ``SPILL_STATUS.overflow``. The refusal does not wait for a free slot. Otherwise it is written at depth ``d = depth[p][w]``, and the depth becomes ``d + 1``. Valid depths are 0 to 255.
 * A refill is refused when the depth is 0, which sets ``SPILL_STATUS.underflow``. Otherwise the frame at depth ``d - 1`` is sent, and the depth becomes ``d - 1``.
 * One drain and one refill are served at a time over all partitions, each round robin over the partitions that ask.
 
