@@ -4,7 +4,10 @@ Cedaredge-RF design review
 The plan was reviewed against the requirements before design work began. Each case below was worked step by step
 through the plan, and each budget was recomputed. The plan now carries every fix. Every serious finding has a test
 or run of its own, named with the bench run (``test=...``), the Murphi model or the flow report that covers it.
-Nothing in these tables has been run yet, so every status is planned.
+
+A status of "passes" means that the named run has passed. The bench runs pass under
+``signoff run --only lock,design,bench`` at both levels, and ``make model`` passes with every counterexample of an
+old rule reproduced. "Open" marks a run that has not passed yet.
 
 First review
 ------------
@@ -27,7 +30,7 @@ First review
        return lowers the base to the frame start given by the frame-start map.
      - ``test=calls``, nested calls of sizes 16, 4, 16 and the reverse, every caller register checked after each
        return
-     - planned
+     - passes
    * - 2
      - A skid buffer on ``call_`` gives ready before the partition knows that a drain is needed. The callee's
        first write-backs overwrite the oldest frame before it is drained, and a return's first reads see stale rows.
@@ -36,7 +39,7 @@ First review
        the last drain beat or refill write.
      - ``test=spill``, calls that overrun and returns to drained frames, each followed at once by traffic of that
        warp
-     - planned
+     - passes
    * - 3
      - A long-latency load of the caller writes back after the call is taken, and is translated with the
        callee's base.
@@ -45,24 +48,25 @@ First review
        transferred. The partition starts it only when no entry of the warp is left in I or held in T.
      - testbench assertions of both rules in every run, and ``test=calls`` with write-backs of the calling warp
        pending when the call is presented
-     - planned
+     - passes
    * - 4
      - Reads of r0 and r4 of one warp meet on one bank in cycle n and r4 is held. A write-back of r4 taken in
        cycle n + 1 wins the bank in cycle n + 2, and the held read returns the new value.
      - serious
      - Requests on one bank go in the order of acceptance, and a held read goes ahead of anything accepted after
        it.
-     - ``test=conflicts``, the directed sequence and random traffic checked against the reference model
-     - planned
+     - ``test=conflicts``, the directed sequence and random traffic checked against the reference model, and
+       ``window_pipeline`` (``make model``) with the counterexample of the old hold rule
+     - passes
    * - 5
      - With the cache full, a refill hits a slot under eviction. Freeing the slot when either reader ends lets a
        waiting drain overwrite it while the other still reads, and can leave two slots with one tag.
      - serious
      - Each slot has a valid bit and a busy count held by every reader. A refill that hits removes the slot from
        the lookup when it starts, and a drain takes only a slot that is neither valid nor busy.
-     - ``spill_protocol`` (``make model``) with a counterexample of the old rule, and ``test=cache`` with a full cache,
-       slow L1 and a refill during an eviction
-     - planned
+     - ``spill_protocol`` (``make model``) with counterexamples of both old slot rules, and ``test=cache`` with a
+       full cache, an L1 held during an eviction and a refill of the frame under eviction
+     - passes
    * - 6
      - While the top serves another partition's drain, a partition's 16-cycle counter forces drain beats that
        have nowhere to go, and a beat is lost. A refill beat whose data has not arrived can be forced as well.
@@ -71,16 +75,16 @@ First review
        only for an open drain and refill beats only from the refill buffer. The counter runs only while a beat is
        eligible.
      - ``test=drains``, all four partitions draining at once
-     - planned
+     - passes
    * - 7
      - Seven warps keep banks 0 and 1 busy with reads and bank 2 with write-backs, while warp 0 drains a frame
        whose last beats are in bank 2. Holding dispatch for a cycle leaves the write-back free, so the drain never
        ends, and holding until the beat wins breaks the six-cycle latency.
      - serious
-     - In the forced cycle the beat outranks the write-back too, and both north inputs are held for exactly one
+     - In the forced cycle the beat outranks the write-back too, and the requests in T wait for exactly one
        cycle.
      - ``test=forced``, that pattern, checking that the drain completes and every operand comes within 6 cycles
-     - planned
+     - passes
    * - 8
      - A read answered over a crossing of several cycles has no slot to return in, a second packet for a busy node
        is lost, a node in core reset cannot refuse, and a packet just after ``ring_rst_n`` ends is erased by a
@@ -91,7 +95,7 @@ First review
        ring pipeline.
      - ``test=ring`` with back-to-back packets to one node and packets during a core reset, and
        ``test=reset_ring`` with a packet in the first ring cycle after the reset
-     - planned
+     - passes
    * - 9
      - A refill has 32 L1 reads accepted and 20 answered when ``core_rst_n`` falls. An L1 that is not reset later
        delivers the other 12, which the in-order port takes as new data.
@@ -99,7 +103,7 @@ First review
      - The L1 side of ``mem_`` is in the ``core_rst_n`` domain. The plan and the integration notes state it, and
        the testbench's L1 model follows it.
      - ``test=reset_core``, core resets in mid-refill and mid-eviction
-     - planned
+     - passes
    * - 10
      - Each facing pair brings about 1,035 nets into a 14 um channel. The macros block M1 to M4, so the nets
        leave only at the channel's ends, and one end has 679 M3 and M5 tracks.
@@ -108,35 +112,35 @@ First review
        band, banks 2 and 3 from the middle street, and the operand mux sits in the south band. Channels are about
        16 um.
      - the partition's global-route congestion report after placement, with no overflow
-     - planned
+     - open
    * - 11
      - A die of 190 um around partitions of 164 um leaves more than 10 um at the north or south edge.
      - serious
      - The die is at most 20 um taller than a partition, about 182 um, with the spill cache pairs stacked north
        to south in the spine.
      - the top's channel-width check on the top floorplan
-     - planned
+     - open
    * - 12
      - 750 ps outside and 500 ps inside the partition fill the whole 1,250 ps period on the spill port and leave
        nothing for the 30 ps setup uncertainty.
      - minor
      - 750 ps outside leave 470 ps inside.
      - the partition's timing against its spill budget, and the flat timing run
-     - planned
+     - open
    * - 13
      - With 4.5 ns outside each way, each partition may use 5.5 ns inside, so a hop from P0 to P1 takes 11 ns of a
        10 ns period.
      - minor
      - 5.5 ns outside each way, 4.5 ns inside.
      - the flat timing run
-     - planned
+     - open
    * - 14
      - A partition that just meets 600 ps on its south outputs leaves 40 ps for the top's wire and its clock
        insertion to the partition pin.
      - minor
      - 680 ps on the south outputs and 620 ps on the north outputs. The inputs keep 550 ps.
      - the flat timing run
-     - planned
+     - open
    * - 15
      - At FF the spine register's clock to output and a short wire are shorter than the partition's clock
        insertion, so refill inputs miss hold by about 45 to 75 ps while the budget hides it.
@@ -144,34 +148,35 @@ First review
      - Every partition input has a minimum delay of 0, so hold is repaired inside the partition for every
        instance.
      - the flat timing run, with hold at FF
-     - planned
+     - open
    * - 16
      - A forced spill grant delays a request by one cycle, so spending both spare cycles of the six-cycle limit on
        registers gives 7.
      - minor
      - One cycle is kept in reserve, to be spent only where a placed timing report shows the need. The plan
-       keeps it unspent, since a read waiting behind a split on its port can already take 6 cycles.
+       keeps it unspent, since a request transferred just after a split, with a forced grant on it, already
+       takes 6 cycles.
      - ``test=forced`` and ``test=conflicts``, which check every operand against 6 cycles
-     - planned
+     - passes
    * - 17
      - Clock enables are low during reset, so registers behind a clock gate keep their power-up values.
      - minor
      - ``clock_gate`` ORs the level's synchronized reset into the enable.
      - the four-state Icarus run, with no unknown control output after reset
-     - planned
+     - open
    * - 18
      - With only valid and ready on ``call_``, a call that needs a drain beyond the spill depth never completes
        and blocks the calls of every warp.
      - minor
      - ``call_error`` completes the call without any change.
      - ``test=spill``
-     - planned
+     - passes
    * - 19
      - ``fmul r2, r3, r3`` takes two cycles, because its two reads meet on one bank and are split.
      - minor
      - One bank read drives both operand ports.
      - ``test=conflicts``
-     - planned
+     - passes
    * - 20
      - A refill from the L1 holds the partition's only call machine, so calls and returns of the other warps
        wait behind it.
@@ -179,12 +184,13 @@ First review
      - No change. The issue-rate target excludes spills, and a window machine for each warp would multiply the
        state. The limitation is stated in the plan and the integration notes.
      - none, since the behaviour is intended
-     - planned
+     - accepted
 
 Second review
 -------------
 
-A second review of the plan found five more cases. The plan and the Cedaredge-RF interface carry every fix.
+A second review of the plan found cases a to e. Case f was found by the Murphi model of the window pipeline. The
+plan and the Cedaredge-RF interface carry the fixes of a to e, and the RTL and the plan carry the fix of f.
 
 .. list-table::
    :header-rows: 1
@@ -203,29 +209,30 @@ A second review of the plan found five more cases. The plan and the Cedaredge-RF
      - The outermost return names caller size 0, which lowers the base and asks for no refill. Any other return
        that finds the spill depth at 0 completes with ``call_error``.
      - ``test=calls``
-     - planned
+     - passes
    * - b
      - With arbitration by bank alone, a held read 1 and the next request's read 1 on another bank are both
        granted, and two operands reach port 1 in the same cycle.
      - serious
-     - Each operand port gets at most one read grant per cycle, the oldest first.
-     - ``test=conflicts``
-     - planned
+     - The requests of one transfer cycle stay in T until every one of them is granted, and only then do the
+       requests of the next cycle enter, so a port never gets two read grants in one cycle.
+     - ``test=conflicts``, and the port check of ``window_pipeline`` (``make model``)
+     - passes
    * - c
      - The top's IR analysis drew no current for the four partitions, so the drop at their supply pins was
        understated.
      - serious
      - Each ``rf_partition`` instance is given its full power, SRAMs and the workload's logic, at its M5 supply
        pins in the top's IR analysis.
-     - the top's IR check (not run yet)
-     - planned
+     - the top's IR analysis
+     - open
    * - d
      - With the depth limit as first worded, a warp could drain a frame at depth 256, which lands on the next
        warp's frame at depth 0.
      - serious
      - Valid depths are 0 to 255, and a drain is refused when the counter is 256.
      - ``test=spill``, with the neighbouring warp's frame at depth 0 evicted to the L1 and checked afterwards
-     - planned
+     - passes
    * - e
      - Without a minimum reset length, a short core reset ended before the ring side had seen it, and the ring
        crossing was left half reset with an old request pending.
@@ -234,4 +241,14 @@ A second review of the plan found five more cases. The plan and the Cedaredge-RF
        cycles, as derived in the plan.
      - ``test=reset_core`` and ``test=reset_ring`` at those lengths, in every cycle of a crossing transfer, and
        ``test=reset_both``
-     - planned
+     - passes
+   * - f
+     - With one skid buffer per north port and T taking the two heads one by one, T holds a split read of another
+       warp, a dispatch of warp w reading ``rX`` waits in I, and in the next cycle a write-back of ``rX`` comes
+       without a dispatch. T then takes both heads, grants the write-back first, and the read returns the new
+       value.
+     - serious
+     - Both skid buffers are pushed and popped together in the RTL, so T takes the requests of one transfer
+       cycle at a time and a write-back never passes a dispatch transferred before it.
+     - ``window_pipeline`` (``make model``) with the counterexample of the old rule. No directed bench test yet.
+     - model passes, bench test open

@@ -43,7 +43,10 @@ reset              timing at the port                         minimum length
   ``core_clk`` cycle after ``core_rst_n`` falls.
 * A core reset clears ``SPILL_BASE``. The ring master must write it after every core reset, before the first call
   that can overrun a warp's region.
-* A ring reset loses the packets in the ring and leaves every register as it was.
+* A ring packet that reaches a node from the fall of ``core_rst_n`` until up to three ``ring_clk`` cycles after
+  its rise is never performed and returns without done, so the ring master must resend it.
+* A ring reset loses the packets in the ring and leaves every register as it was, except that a write taken by
+  a node in the last ring cycles before the reset can still be performed although its packet is lost.
 
 L1 port
 -------
@@ -58,7 +61,11 @@ The L1 side of ``mem_`` must follow these rules:
 
 Requests are 32-byte beats at 32-byte aligned byte addresses. The spill area starts at ``SPILL_BASE`` (1 KB
 aligned) and takes 8 MB, 1 KB for each of 256 frames of each of the 32 warps. It must not wrap past the top of
-the 32-bit address space, and no other agent may write it.
+the 32-bit address space, and no other agent may write it. Each eviction and each refill reads ``SPILL_BASE``
+when it starts, so it must not be changed while any frame is spilled.
+
+Eviction writes and the reads of refills that miss the cache take turns on the port. The block lowers
+``mem_response_ready`` when its refill beat queue is nearly full.
 
 Dispatcher
 ----------
@@ -87,6 +94,9 @@ return whose caller must be refilled from the L1, therefore delays the calls and
 that sub-core until it completes. Dispatches and write-backs of the other warps are served as usual. The
 issue-rate target excludes spills, and this limitation is intended.
 
+Refill beats reach a partition at most one every second cycle, so a return whose 16-register caller is refilled
+from the spill cache takes at least 64 cycles, and one refilled from the L1 longer.
+
 Ring master
 -----------
 
@@ -97,7 +107,8 @@ cycles later.
   and 3.
   Hops 5 to 7 reach no node, and such a packet returns without done.
 * A packet that returns without done was refused, because the node's crossing was busy or its core side was in
-  reset. Resend it. A node may refuse a packet that reaches it within seven ring cycles of one it took.
+  reset. Resend it. A node that took a packet refuses the packets that reach it in the next five ring cycles and
+  takes one again six cycles after it, so back-to-back packets to one node leave the second one refused.
 * A refused write may still have taken effect. Every register gives the same result when a write is repeated,
   but a repeated clear of ``CALL_ERRORS`` or ``FORCED_GRANTS`` also clears what was counted between the two
   writes.
@@ -116,9 +127,10 @@ port                  width  use
 ``scan_out``          5      chain outputs
 ====================  =====  =====================================================================
 
-* The block has full scan with muxed-D scan flops. Chain N (0 to 3) runs through the eight ``core_clk`` chains
-  of sub-core N's partition and then through the top's own flops. Chain 4 runs through the ``ring_clk`` chain of
-  every partition and then through the top's ``ring_clk`` flops.
+* The block has full scan with muxed-D scan flops. Chain ``c`` (0 to 3) runs from ``scan_in[c]`` through
+  partition chains ``2c`` and ``2c + 1`` of sub-core 0, then of sub-cores 1, 2 and 3, and then through the top's
+  own ``core_clk`` flops of that chain to ``scan_out[c]``. Chain 4 runs through the ``ring_clk`` chain of sub-cores
+  0 to 3 and then through the top's ``ring_clk`` flops.
 * In scan shift both clocks run at 10 ns with ``scan_en`` at 1, and every clock gate passes the clock.
 * The scan flops have only an inverted output, so a chain inverts at some cells. The pattern generator must take
   the polarity of each chain from the scan netlist.

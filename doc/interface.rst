@@ -81,7 +81,7 @@ port                            dir    width  meaning
 ``spill_fill_data``             in     256    beat data
 ==============================  =====  =====  ===========================================================
 
-Every ``spill_`` output is driven by a flop, and every ``spill_`` input is captured by a flop before use, at both levels.
+Every ``spill_`` output is driven by a flop at both levels. At the top every ``spill_`` input goes straight into a flop. In the partition, ``spill_request_ready`` and ``spill_fill_valid`` pass one gate and a mux before their flops.
 
 Ring, clocks, resets and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -130,7 +130,7 @@ port                                dir     width  meaning
 ``scan_in``, ``scan_out``           in/out  5      chains 0 to 3 on ``core_clk``, chain 4 on ``ring_clk``
 ==================================  ======  =====  =======================================================
 
-For example, partition 2's read port is ``subcore2_dispatch_valid`` and its first operand is ``subcore2_operand0_data``. The north and south ports of a partition pass through the top unregistered. The top's scan chain N runs through the partitions' chains of its clock and then through the top's own flops.
+For example, partition 2's read port is ``subcore2_dispatch_valid`` and its first operand is ``subcore2_operand0_data``. The north and south ports of a partition pass through the top unregistered. Top scan chain ``c`` (0 to 3) runs from ``scan_in[c]`` through chains ``2c`` and ``2c + 1`` of partitions 0 to 3 in turn, then through the top's own ``core_clk`` flops to ``scan_out[c]``. Chain 4 runs through chain 8 of each partition, then through the top's ``ring_clk`` flops.
 
 Register windows
 ----------------
@@ -204,7 +204,7 @@ call or return while a drain or refill of the partition    Waits. One call or re
 is open                                                    engine serves one drain and one refill at a time over all partitions.
 =========================================================  ================================================================================
 
-Without bank conflicts an operand comes at most 6 cycles after its dispatch, also while spills run, and a partition takes a dispatch in every cycle in which it is offered. ``dispatch_ready`` and ``writeback_ready`` fall only when requests wait: after a conflict, during a forced beat, or in reset.
+Without bank conflicts an operand comes at most 6 cycles after its dispatch, also while spills run, and a partition takes a dispatch in every cycle in which it is offered. ``dispatch_ready`` and ``writeback_ready`` are equal and fall only when requests wait: in the cycle after a conflict or a forced beat, or in reset.
 
 Spill engine and L1 port
 ------------------------
@@ -239,8 +239,8 @@ The ring runs on ``ring_clk``. Its nodes are, in order from ``ring_in`` at the t
 
 * In each valid packet a node lowers ``hop`` by one (modulo 8).
 * A node acts on a valid packet that arrives with ``hop`` equal to 0. A write stores ``data`` in the register, and a read replaces ``data`` with the register's value. In both cases the node sets ``done``.
-* A node refuses a packet that arrives while its crossing is still busy with an earlier one, or while its ``core_clk`` side is in reset. The packet then leaves with ``data`` and ``done`` as they came. The ring master resends it. A write whose packet left without ``done`` may still have taken effect, so every ring register gives the same result when a write is repeated.
-* A node is busy for at most 7 ``ring_clk`` cycles after the packet it acted on arrived, so back-to-back packets to one node leave the second one refused.
+* A node refuses a packet that arrives while its crossing is still busy with an earlier one, or from the fall of ``core_rst_n`` until up to 3 ``ring_clk`` cycles after its rise. A write refused so is never performed. The packet then leaves with ``data`` and ``done`` as they came. The ring master resends it. A write whose packet left without ``done`` may still have taken effect, so every ring register gives the same result when a write is repeated.
+* A node that acts on a packet arriving in ring cycle ``n`` refuses those arriving in cycles ``n + 1`` to ``n + 5`` and takes one arriving in cycle ``n + 6`` or later, so back-to-back packets to one node leave the second one refused.
 * A packet sent with ``hop`` 5 to 7 reaches no node and leaves ``ring_out`` without ``done``. The ring master sends none.
 * Fields of a packet with ``valid`` low pass through unchanged.
 
@@ -255,8 +255,8 @@ Top (hop 2):
 address    name              bits  access   meaning
 =========  ================  ====  =======  =================================================================
 0x00       ``SPILL_BASE``    31:0  rw       L1 base of the spill area; bits 9:0 read 0; 0 after core reset
-0x01       ``SPILL_STATUS``  1:0   rw1c     bit 0 ``overflow``: a drain was refused; bit 1 ``underflow``: a refill was refused
-0x02       ``SLOT_VALID``    15:0  ro       one bit per cache slot that holds a frame
+0x01       ``SPILL_STATUS``  1:0   rw1c     bit 0 ``overflow``: a drain was refused; bit 1 ``underflow``: a refill was refused; a refusal in the cycle of a clearing write leaves its bit set
+0x02       ``SLOT_VALID``    15:0  ro       set by a drain's last beat, cleared when a refill takes the frame or its eviction ends
 0x20-0x3F  ``DEPTH``         8:0   ro       ``depth[p][w]`` at address ``0x20 + p * 8 + w``
 =========  ================  ====  =======  =================================================================
 
@@ -266,8 +266,8 @@ Partition (hop 0, 1, 3, 4 for partitions 0 to 3):
 address    name               bits  access   meaning
 =========  =================  ====  =======  ===============================================================
 0x00       ``STATUS``         2:0   ro       bit 0 a call or return is in service, bit 1 a drain is open, bit 2 a refill is open
-0x01       ``CALL_ERRORS``    7:0   ro, wc   calls and returns completed with ``call_error``, saturating; a write clears it
-0x02       ``FORCED_GRANTS``  15:0  ro, wc   forced spill grants, saturating; a write clears it
+0x01       ``CALL_ERRORS``    7:0   ro, wc   calls and returns completed with ``call_error``, saturating; a write clears it, and an event in that cycle is counted
+0x02       ``FORCED_GRANTS``  15:0  ro, wc   forced spill grants, saturating; a write clears it, and an event in that cycle is counted
 0x10-0x17  ``BASE``           4:0   ro       ``base[w]`` at address ``0x10 + w``
 0x18-0x1F  ``START_MAP``      31:0  ro       ``start[w]`` at address ``0x18 + w``
 =========  =================  ====  =======  ===============================================================
@@ -284,7 +284,8 @@ reset                  minimum length                     what it does
                                                           L1 port and every ring register. Outstanding operands are lost. The ring
                                                           keeps moving, and packets meeting a node in core reset are refused.
 ``ring_rst_n``         2 ``ring_clk`` cycles              Clears the ring pipelines and aborts any crossing transfer, so packets in
-                                                          the ring are lost. The ``core_clk`` side and every register keep running.
+                                                          the ring are lost. A write taken in the ring cycle before the reset can
+                                                          still be performed. The ``core_clk`` side and every register keep running.
 =====================  =================================  ==========================================================================
 
 * The lengths let the far side of each crossing see the reset through its two-flop synchronizer: 40 ns covers the ``ring_clk`` side's sampling of a core reset (at most 34 ns) with margin, so a ring transfer in flight is withdrawn before the core side leaves reset and no old write is done after it.

@@ -20,8 +20,8 @@ says how the behaviour is built and why. Where the two differ, the interface is 
 
 ``BANKS`` is 4. It must be a power of two, because the T stage has no time for a modulo, so only 4 and 8 are
 open. The 36 SRAMs of the design (4 x 8 in the partitions and 4 in the spine) fix it at 4, since 8 banks would
-need 68. The first synthesis gives the partition's cell count at ``BANKS`` = 4. Measured at the first
-synthesis, see the runs table.
+need 68. The first estimates from Yosys are given in Sizes and margins. The flow's own first synthesis figure
+is recorded in the runs table.
 
 Partition
 ---------
@@ -32,17 +32,18 @@ Units
 =====================================  =====  ==================================================================
 unit                                   stage  contents
 =====================================  =====  ==================================================================
-north ingress                          I      two-entry skid buffers on ``dispatch_`` and ``writeback_``
+north ingress                          I      paired two-entry skid buffers of ``dispatch_`` and ``writeback_``
 window state and call machine          -      ``base`` and start map of each warp, the call and return machine
-translate and arbiter                  T      base select, bank and row subtract, bank and port grants, held reads
+translate and arbiter                  T      base select, bank and row subtract, grants, done bits, forcing
 banks                                  B, O   ``BANKS`` pairs of fakeram7_64x256 behind ``sram_64x256``
-write-data and command registers       T      per macro row, loaded in T and applied to the SRAM pins in B
+write-data and command registers       T      per bank, loaded in T and applied to the SRAM pins in B
 operand mux and operand registers      O      four-bank mux onto two 512-bit ports, tags and valids
-drain and refill sequencer             T, O   beat mask of the open drain, drain mux, two-entry refill buffer
+drain and refill sequencer             T      pending-beat mask of the open drain, four-entry refill buffer
+spill port registers                   O      request register, drain mux and drain output register
 ring node                              ring   four ring stages, the crossing into ``core_clk``, the registers
 =====================================  =====  ==================================================================
 
-The ``call_`` inputs have no skid buffer. A call is read on the pins while ``call_valid`` is high, and
+The ``call_`` inputs have no skid buffer. A call is captured from the pins while ``call_valid`` is high, and
 ``call_ready`` is a registered one-cycle pulse given when the window state is final. A skid buffer would give
 ready before the partition knows whether a drain or refill is needed.
 
@@ -70,8 +71,8 @@ Pipeline
 =====  ====  ===========================================================================================
 stage  edge  work
 =====  ====  ===========================================================================================
-I      1     north port registers, with ``dispatch_ready`` and ``writeback_ready`` from flops
-T      2     translate and arbitrate, bank command registers, write data and write select registers
+I      1     skid buffer heads, with ``dispatch_ready`` and ``writeback_ready`` from flops
+T      2     translate and arbitrate the head group, bank command registers, write data and write select
 B      3     write-data mux and command registers drive the SRAM pins, the SRAMs capture
 O      4     SRAM read (218 ps, 10% derate), four-bank mux onto two ports, operand registers
 =====  ====  ===========================================================================================
@@ -79,43 +80,44 @@ O      4     SRAM read (218 ps, 10% derate), four-bank mux onto two ports, opera
 Counted from the cycle in which the request is transferred at the north pins (cycle 0), the operand leaves the
 south pins in cycle 4. The operand latency is as follows.
 
-===========================================================  ========
-case                                                         cycle
-===========================================================  ========
-no conflict                                                  4
-forced spill grant on the request, or read 1 of a split      5
-read behind a split read on the same operand port            5
-the same, with a forced spill grant falling on it            6
-limit (the specification)                                    6
-===========================================================  ========
+==============================================================================  ========
+case                                                                            cycle
+==============================================================================  ========
+no conflict                                                                     4
+forced grant on the request, read 1 of a split, read behind a write-back on     5
+its bank
+a request transferred in the cycle after a split                                5
+the same, with a forced grant falling on it                                     6
+limit (the specification)                                                       6
+==============================================================================  ========
 
 T is one cycle by architecture. Its grant steers the next spill beat, so the sequencer's choice of beat and the
 arbitration form a loop of one cycle. The write-data select is registered in T and applied in B, to keep its
 fanout out of T.
 
-The last two rows of the table leave no cycle in reserve for a request that follows a split. The interface
-counts such a request as free of conflict, although it waits for its port. We therefore add no register to the
-straight path, and the reserve cycle stays unspent unless the definition of a conflict is widened to cover a
-read waiting on its port.
+The interface counts a request that waits behind a held one as in conflict, so the worst conflict-free case is
+a forced grant, 5 cycles. The cycle in reserve is spent only where a placed timing report shows the need.
 
 Arbitration
 ~~~~~~~~~~~
 
-T considers, oldest first, the held reads, then the write-back and the dispatch at the heads of I, then the
-eligible spill beat. Within one cycle of acceptance the order is write-back, read 0, read 1. These rules apply:
+Both skid buffers are pushed in every cycle with a transfer on either port, and popped together. Each entry
+pair therefore holds the dispatch and the write-back of one transfer cycle, each marked present or absent, and
+``dispatch_ready`` always equals ``writeback_ready``. Heads taken one by one would let a write-back pass an
+earlier dispatch (counterexample 4 in Protocol models). T arbitrates straight from the head pair as one group:
 
-* Each bank is granted to at most one request per cycle. A request is never granted a bank while an older
-  request waits for it, so requests on one bank go in the order of their acceptance at I.
-* Each operand port gets at most one read grant per cycle, the oldest read of that port first. Without this
-  rule a held read 1 and the next request's read 1 on another bank would reach port 1 in the same cycle.
-* T has one held-read register per port. A dispatch leaves I when each of its reads is either granted or can
-  take its port's held register. A write-back leaves I only when it is granted.
-* Two reads of the same register in one dispatch take one bank grant, and the bank drives both ports.
-* A spill beat takes a bank that no operand or write-back uses in that cycle. A drain beat is eligible only
-  while its drain is open, and a refill beat only once it is in the refill buffer.
-* If an eligible beat has had no grant for 16 cycles, T holds both north inputs for one cycle and grants the
-  beat its bank ahead of everything, write-back included. Held reads may use the other banks in that cycle.
-  Forced grants therefore come at least 17 cycles apart.
+* Within the group the order is write-back, read 0, read 1. Each bank is granted to at most one request per
+  cycle. Two reads of the same register take one bank grant, and the bank drives both ports.
+* A granted request sets its done bit. The group stays in T until every request of it is granted, and only
+  then does the next group enter. A held read therefore keeps every later request out of T, also on free banks,
+  so requests on one bank go in their order of transfer and no port gets two reads in one cycle.
+* The head group is translated again in every cycle it waits. The base of its warps cannot change meanwhile,
+  because a call starts only when no entry of its warp is buffered.
+* A spill beat takes the lowest bank that no waiting request of the group wants. A drain beat is eligible
+  only while its drain is open, and a refill beat only once it is in the refill buffer.
+* When an eligible beat has had no grant for 16 cycles, the 17th cycle is forced. The beat takes its bank
+  ahead of everything, write-back included, and the whole group waits that cycle. Forced grants therefore come
+  at least 17 cycles apart.
 
 Operand outputs have no ready, because the consumer reserves room before it sends the request. The pipeline
 after T never stalls, and the SRAM outputs need not be held. The outcomes where requests meet are listed in the
@@ -127,28 +129,43 @@ Calls, returns, drains and refills
 The port-level rules of calls and returns, and of drain and refill beats, are given in the Cedaredge-RF
 interface, sections Calls and returns and Spill beats. The design's reasons are these:
 
-* The call machine starts a call or return only when no entry of its warp is left in I or held in T. The
-  dispatcher sends none after it, and the testbench asserts both rules. Write-backs owed to the caller are then
-  never translated with the callee's base.
+* The call machine starts a call or return only when no entry of its warp is in either skid buffer, the head
+  group in T included. The dispatcher sends none after it, and the testbench asserts both rules. Write-backs
+  owed to the caller are then never translated with the callee's base. Operands already past T finish with
+  their old translation, and drain reads follow them on the banks.
 * A call drains the oldest resident frame, one frame at a time, until the callee fits. The current frame is
-  never drained, since once it is the only frame at least 16 rows are free.
-* ``call_ready`` follows the last drain beat, and a return's ``call_ready`` follows the last refill write. The
-  callee's first write-back can then not overwrite a frame that is still being drained.
+  never drained, since once it is the only frame at least 16 rows are free. A further drain is requested only
+  after the last beat of the previous one has left the port.
+* The window state is written at the edge at which ``call_ready`` rises, so a refused refill changes nothing.
+  Only a drained frame's start bit is cleared earlier, after its last beat.
 * A return names the caller's size, because the partition does not keep the sizes of spilled frames. Size 0
-  is the outermost return, which lowers the base and asks for no refill. Any other return that needs a refill
-  while the warp's spill depth is 0 completes with ``call_error``, since no such frame ever existed.
+  is the outermost return, which asks for no refill. Any other return that needs a refill while the warp's
+  spill depth is 0 completes with ``call_error``, since no such frame ever existed.
 * A refused drain or refill completes the call with ``call_error``. Without it a call beyond the spill depth
   would never complete and would block the calls of every warp.
-* A beat carries its index, because free banks decide the order in which a drain is read.
-* The partition has at most one drain or one refill open, because its calls and returns are served one at a
-  time. One spill beat at most is eligible in a cycle.
+* A beat carries its index, because free banks decide the order of a drain. Each bank offers one beat (its
+  lowest pending drain index, or its lowest refill buffer entry), and T grants at most one beat per cycle.
+  Refill beats go from the pins straight into the lowest free of four buffer entries, and ``spill_fill_ready``
+  (a flop) stays high only where a beat taken at the next edge still finds a free entry and is still expected.
+
+``call_ready`` comes only after the last drain beat or refill write, so the callee's first write-back cannot
+overwrite a frame that is still being drained:
+
+=======================================================  ==============================================================
+case                                                     ``call_ready`` high in
+=======================================================  ==============================================================
+no spill, machine idle, no entry of the warp buffered    cycle 5 after ``call_valid`` rises, 4 after the call starts
+after a drain, when the callee then fits                 the 6th cycle after the last drain beat leaves the port
+after a refill whose last beat is granted in cycle n     cycle n + 4 (the beat is written at the end of cycle n + 1)
+=======================================================  ==============================================================
 
 Calls and returns of one partition are served one at a time, so a long refill from the L1 also delays the other
 warps' calls. We accept that, because the issue-rate target excludes spills and a window machine for each warp
-would multiply the state. The limitation is stated in the Cedaredge-RF integration notes.
+would multiply the state. The Cedaredge-RF integration notes state the limitation.
 
 In a saturated workload a beat is granted at least every 17 cycles, so a 32-beat drain or refill takes at most
-544 cycles of bank time. A free bank usually takes it far sooner.
+544 cycles of bank time. A free bank usually takes it far sooner. A refill also takes at least 64 cycles for
+32 beats, because the top sends at most one beat every second cycle.
 
 Top
 ---
@@ -158,7 +175,8 @@ unit                                   contents
 =====================================  ==================================================================
 spill engine                           drains, refills and evictions, round robin, 32 depth counters
 spill cache                            4 x fakeram_256x128 behind ``sram_256x128``, two pairs of 256 x 256 bits
-slot table                             tag (partition, warp, depth, size), valid bit and busy count of 16 slots
+slot table                             tags, valid, filling and busy state, allocation order of 16 slots
+beat queues                            four entries each, for eviction beats and refill beats
 spine-side spill registers             one set for each partition, registered both ways
 L1 port                                ``mem_`` request and response registers
 top ring node                          hop 2, with ``SPILL_BASE``, ``SPILL_STATUS``, ``SLOT_VALID``, ``DEPTH``
@@ -170,36 +188,45 @@ The north and south ports of each partition pass through the top unregistered.
 Spill engine and cache
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The engine opens one drain and serves one refill at a time, each round robin over the partitions that ask. It
-keeps the spill depth of each of the 32 warps, which gives the L1 address of a frame as stated in the
-Cedaredge-RF interface, section Spill engine and L1 port. Each warp owns 256 frames of 1 KB, so valid depths are
-0 to 255. A drain is refused when the counter is 256, because a frame at depth 256 would land on the next warp's
-frame at depth 0.
+The engine opens one drain and serves one refill at a time, each round robin over the partitions that ask. A
+request is answered three cycles after the spine register sees it, or later when a drain waits for a slot, and
+the partition is then masked for two cycles, until the spine sees its valid fall. The engine keeps the spill
+depth of each of the 32 warps, which gives the L1 address of a frame as stated in the Cedaredge-RF interface,
+section Spill engine and L1 port. Each warp owns 256 frames of 1 KB, so valid depths are 0 to 255. A drain is
+refused when the counter is 256, because a frame at depth 256 would land on the next warp's frame at depth 0.
+The refusal is given at once, without waiting for a slot.
 
-The cache holds 16 slots of 32 beats. Slot ``s`` uses rows ``(s mod 8) * 32`` to ``(s mod 8) * 32 + 31`` of
-pair ``s / 8``, one row per beat, with the low 128 bits of a beat in one SRAM and the high 128 bits in the other.
-The slot rules are these:
+The cache holds 16 slots of 32 beats. Slot ``s`` lives in pair ``s[0]`` at rows ``(s >> 1) * 32`` to
+``(s >> 1) * 32 + 31``, one row per beat, with the low 128 bits of a beat in one SRAM of the pair and the high
+128 bits in the other. The slot rules are these:
 
-* A drain takes a slot that is neither valid nor busy. With none free, the engine first evicts the oldest
-  valid frame to the L1, in index order.
-* Each eviction or refill that reads a slot holds its busy count while it reads.
-* A refill that hits reads the slot and removes it from the lookup when it starts. An eviction in progress
-  goes on, and the slot is reused only when it is invalid and no longer busy.
-* A refill that misses reads its beats from the L1 in index order. It reads only frames that are not in the
-  cache, so its reads never pass a write of the same frame.
-* Each pair serves one access per cycle, with drain writes first, then refill reads, then eviction reads.
-  Drain writes come first because the drain has no back-pressure.
+* A drain takes the lowest slot that is neither valid, nor being filled, nor busy. The tag becomes valid with
+  the drain's last beat, so ``SLOT_VALID`` shows completed frames only.
+* An eviction starts only when a drain waits and no slot is free. It holds the oldest valid frame's slot busy
+  and copies its beats in index order to the L1. Once the L1 has taken the last write, the frame leaves the
+  lookup. If a refill still holds that slot, the next-oldest frame is evicted too.
+* A refill looks up partition, warp and depth. On a hit the slot leaves the lookup at once and stays busy until
+  its last cache read is issued. It sends the ``2c`` beats of the size asked for, and only evictions use the
+  stored size.
+* A refill that misses reads its beats from the L1 in index order. An evicted frame leaves the lookup only
+  after its last write, so these reads never pass a write of the same frame.
 
 Freeing a slot at the end of a refill or an eviction alone would let a waiting drain overwrite it while the other
 reader still reads it. The busy count is there to avoid that.
 
+Each pair serves one access per cycle. A drain write always wins its pair, because the drain has no
+back-pressure, and eviction and refill reads take turns on a tie, each limited by its four-entry beat queue.
+Refill beats go out at most one every second cycle. The spine sees ``spill_fill_ready`` a cycle late and the
+payload must stay stable, so each beat is offered for one cycle and withdrawn for one.
+
 L1 port
 ~~~~~~~
 
-The port carries eviction writes and the reads of refills that miss. The L1 is taken to answer in order and to
-return the written data for a read after a write to the same address. Its side of ``mem_`` is reset by
-``core_rst_n``, so no response is outstanding after a core reset. The Cedaredge-RF integration notes state both
-rules.
+The port carries eviction writes and the reads of refills that miss, which take turns when both wait.
+``mem_response_ready`` is high only when the refill queue has room for a response taken now and one taken in the
+next cycle. ``SPILL_BASE`` is sampled when an eviction or a refill starts. The L1 is taken to answer in order and
+to return the written data for a read after a write to the same address, and its side of ``mem_`` is reset by
+``core_rst_n``. The Cedaredge-RF integration notes state both rules.
 
 Ring
 ----
@@ -207,13 +234,16 @@ Ring
 The ring runs on ``ring_clk``, from ``ring_in`` at the die's west edge through P0, P1, the top's node, P2 and P3
 to ``ring_out`` at the east edge. One ``ring_node`` serves each level.
 
-* Each node delays every field by exactly four ring cycles, so a packet needs 20 cycles through the die.
+* Each node delays every field by exactly four ring cycles (20 through the die) and acts on its own packet
+  within them, so a read is answered in the packet that asked.
 * A node lowers the hop count of each valid packet by one and acts on a packet that arrives with hop 0. The
   four partitions then need no strap pins. P0, P1, the top, P2 and P3 answer to hops 0 to 4.
-* A node acts on its own packet within its four cycles, so a read is answered in the packet that asked.
 * The done bit is set only by the node that acted. A packet that finds the node's crossing busy, or its core
-  side in reset, leaves with done as it came, and the ring master resends it. Every ring register gives the same
-  result when a write is repeated.
+  side in reset, leaves with data and done as they came, and the ring master resends it. Every ring register
+  gives the same result when a write is repeated.
+* A write clears ``CALL_ERRORS`` or ``FORCED_GRANTS``, and an event in the same cycle is still counted.
+  ``FORCED_GRANTS`` counts forced cycles. A refusal in the cycle of a clearing write of ``SPILL_STATUS`` stays
+  set. ``STATUS`` bit 0 is set from the start of service through the ``call_ready`` cycle.
 
 The crossing into ``core_clk`` is a four-phase request and acknowledge with two-flop synchronizers behind
 ``synchronizer``. Counted from the ring edge that takes the packet, the access is answered in time:
@@ -224,14 +254,15 @@ step                                                             adds     total
 request and packet fields registered on ``ring_clk``             0        0
 crossing bound to the core side                                  1.25 ns  1.25 ns
 two-flop synchronizer on ``core_clk``                            2.5 ns   3.75 ns
-register access and acknowledge register                         1.25 ns  5 ns
-crossing bound back to the ring side                             1.25 ns  6.25 ns
+access register (``register_valid`` and the fields)              1.25 ns  5 ns
+register access and acknowledge register                         1.25 ns  6.25 ns
+crossing bound back to the ring side                             1.25 ns  7.5 ns
 ===============================================================  =======  ========
 
-The acknowledge is stable 3.75 ns before the next ring edge. It is synchronized by the second ring edge after the
+The acknowledge is stable 2.5 ns before the next ring edge. It is synchronized by the second ring edge after the
 packet is taken, and the read data and done bit are loaded into the fourth stage at the edge after that. The
-handshake then returns to idle across the same synchronizers. A node stays busy for at most seven ring cycles
-after it takes a packet, so back-to-back packets to one node leave the second one refused.
+request then falls, and the ring side sees the acknowledge low two ring edges later. Counted from the ring cycle
+in which a packet reaches its node (cycle 0), the node takes a packet again from cycle 6.
 
 Clocks and resets
 -----------------
@@ -243,7 +274,8 @@ Clocking
   enter each partition on pins and the top on ports.
 * The SDC declares no clock groups, because groups would remove the bound on the crossing paths.
 * Every path between the two clocks gets ``set_max_delay -ignore_clock_latency`` of 1.25 ns, one ``core_clk``
-  period, and ``set_false_path -hold``. The derivations in Ring and in Minimum reset lengths use that bound.
+  period, and ``set_false_path -hold``. The derivations in Ring and in Minimum reset lengths use that bound. The
+  data paths of the crossing (held fields, read data) are qualified by the synchronized request or acknowledge.
 * The path from ``core_rst_n`` to the first stage of each reset synchronizer has the same bound.
 * Scan shift (mode ``shift``) runs both clocks at 10 ns with ``scan_en`` at 1.
 * The top's clock tree balances the partitions' registers against its own, using the clock-pin latency that the
@@ -262,13 +294,16 @@ What each reset does alone is stated in the Cedaredge-RF interface, section Rese
 
 * A core reset is the only way to clear the window state. It leaves the SRAM contents as they are, since no
   frame is resident afterwards and no row is read before it is written.
+* Control flops and small payload registers are reset to 0. Wide data registers (write data, operands, refill
+  buffer, beat queues) are not, because a reset valid flop qualifies each of them.
 * The L1 side of ``mem_`` is reset with the core, because responses still owed to a refill would otherwise be
   taken as new data.
-* A ring reset lets the ring master restart the ring without disturbing shader traffic, and the registers keep
-  their values, ``SPILL_BASE`` included.
-
-The ``clock_gate`` wrapper ORs the level's synchronized reset into the enable, so that gated state takes its
-reset.
+* A ring packet that reaches its node after ``core_rst_n`` falls is never performed and leaves without done.
+  Until the ring side sees the reset (about two ring cycles) it is taken and then withdrawn before a reset of
+  minimum length ends, and after that it is refused, until the ring side sees the release.
+* A ring reset clears the ring side's request, its acknowledge synchronizer and the done bits, and the core
+  side starts no access while it sees it. The ring side's copy of the core reset is kept, so the first packet
+  after it sees the true core state. The registers keep their values, ``SPILL_BASE`` included.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -298,7 +333,7 @@ cannot miss it.
 
 For ``ring_rst_n`` the core side has to clear its acknowledge and any access in progress. Time is counted from
 the first ring edge at which ``ring_rst_n`` is sampled low, which clears the ring pipeline, the request and the
-ring side's synchronizers, and sets the registered copy of the reset that feeds the core side.
+acknowledge synchronizer, and sets the registered copy of the reset that feeds the core side.
 
 ===============================================================  =======  ========
 step                                                             adds     total
@@ -324,15 +359,17 @@ Scan and clock gating
   own clock.
 * The partition has eight chains of ``core_clk`` flops (``scan_in[7:0]``) and one of ``ring_clk`` flops
   (``scan_in[8]``).
-* The top has four ``core_clk`` chains and one ``ring_clk`` chain. Top chain N (0 to 3) runs through chains 0 to 7
-  of partition N in order and then through the top's own ``core_clk`` flops of chain N. Chain 4 runs through
-  chain 8 of partitions 0 to 3 and then through the top's own ``ring_clk`` flops.
+* The top has four ``core_clk`` chains and one ``ring_clk`` chain, wired in the top's RTL. Top chain ``c``
+  (0 to 3) runs from ``scan_in[c]`` through chains ``2c`` and ``2c + 1`` of P0, then of P1, P2 and P3, and the
+  flow inserts the top's own ``core_clk`` flops of that chain before ``scan_out[c]``. Chain 4 runs through
+  chain 8 of P0 to P3 and then through the top's own ``ring_clk`` flops.
 * Each chain stays in one clock domain, so no lock-up latch is needed between clocks. No chain ends on the first
   stage of a synchronizer.
 * The scan ports are declared in the RTL with outputs tied low, and the chains are inserted by the flow.
 * Clock gating uses ICG cells behind ``clock_gate``, with the test enable tied to ``scan_en`` and the reset
-  ORed into the enable. The gated groups are the operand registers, the bank command and write-data registers,
-  the spill data registers and the window state.
+  ORed into the enable, so that gated state takes its reset. It gates the operand, bank command and write-data
+  registers, each warp's window state and the spill data (drain output, refill buffer, spine registers, beat
+  queues, cache write data, L1 port).
 
 Chain lengths are measured after scan insertion, see the runs table.
 
@@ -389,8 +426,8 @@ south       34.5 um   read data of all banks, four-bank mux, drain mux,         
 * South band. Each operand port needs the data of all four banks, which sit in two columns. With the port 0
   registers under the west column and the port 1 registers under the east column, about 1,024 nets still cross
   between the columns.
-* The drain beat is selected beside the operand mux, registered there, and taken up the west side on M5 to the
-  spill output register at the street.
+* The drain beat is selected from the bank read data beside the operand mux and taken up the west side on M5
+  to the spill output register at the street, the only register on that path.
 
 These estimates put the bands at about 90% of their horizontal tracks. They are the partition's main routing
 risk, and the partition's global-route congestion report after placement is the check. If a band overflows, the
@@ -485,8 +522,7 @@ slacks, see the runs table.
 Sizes and margins
 -----------------
 
-The cell counts below are estimates from the register count of each unit. Cells at first synthesis, measured at
-the first synthesis, see the runs table.
+The cell counts below were planned from the register count of each unit.
 
 =====================================================================  ===============
 partition group                                                        cells
@@ -502,10 +538,29 @@ total                                                                  about 22,
   rest at about 0.05 um2 each.
 * The buffer line is the most uncertain. The SRAMs of a partition have about 2,100 data and control inputs,
   and five hold buffers for each would alone be more than 10,000 cells.
-* The top has about 16,000 cells of its own, with some 4,800 registers (spill registers, cache data, L1 port, slot
-  table, depth counters, ring), about 2,800 hold buffers for its 556 SRAM inputs and the rest in logic, repeaters
-  and the clock tree.
+* The top was planned at about 16,000 cells of its own, with some 4,800 registers (spill registers, cache data,
+  L1 port, slot table, depth counters, ring), about 2,800 hold buffers for its 556 SRAM inputs and the rest in
+  logic, repeaters and the clock tree.
 * Unique cells are about 38,000, and about 104,000 are placed with the four partitions.
+
+The first figures from the RTL are estimates from Yosys and ABC mappings, without placement, scan, hold buffers
+or clock tree. The flow's own first synthesis figure is added in the runs table.
+
+=============================================================  ======  ============  ==========
+mapping                                                        cells   flops         cell area
+=============================================================  ======  ============  ==========
+partition, Yosys generic synthesis                             18,977  -             -
+partition, ASAP7 RVT at SS, ``dfflibmap`` and ``abc -D 1250``  25,588  5,010         3,393 um2
+partition, the same with the ORFS ``abc_speed`` script         29,066  -             3,554 um2
+top's own logic, Yosys generic synthesis                       17,040  about 6,300   -
+=============================================================  ======  ============  ==========
+
+* The ASAP7 mapping holds 21 clock gates and the 8 SRAMs, and its flop count matches the plan. Its cell area,
+  SRAMs excluded, is already 700 to 850 um2 above the floorplan's start value, about 7 to 9 um of height by the
+  floorplan's rule before scan flops and hold buffers. The exact size follows the flow's first synthesis.
+* The top has more flops than the planned 4,800, and the depth table with its three 32-way read ports takes
+  about 3,300 of its generic cells. A placement-only timing trial of the top's own logic (RVT, SS, ideal clocks)
+  gave a worst setup slack of +32 to +67 ps.
 
 The critical stage is O. At SS the SRAM read is 218 ps plus the 10% derate (240 ps), and the upper banks' data
 travel about 100 um of M5 to the south band. With two mux levels, setup and the 30 ps uncertainty, we expect
@@ -528,25 +583,93 @@ Verification
 ------------
 
 The specification and a Python reference model come before the RTL. The top-level testbench is self-checking,
-covers every partition instance and is written from this plan and the Cedaredge-RF interface. Its workload
-run measures ``FIGURE warp_instructions_per_kcycle``, the least over the four partitions in a window free of
-conflicts and spills, and gives the activity for power. Each finding of the design review and the test or run
-that covers it is listed in the Cedaredge-RF design review.
-
-Two Murphi models are run by ``make model`` outside CI:
-
-* ``spill_protocol`` models the drain, eviction, refill from the cache or the L1 and slot reuse, as messages
-  between partitions, the engine and the L1, at the smallest size at which requests collide. A message that a
-  state does not expect is an error.
-* ``window_pipeline`` models the partition cycle by cycle, with T reading the window state and calls and
-  returns writing it later, including only the stalls and bypasses stated here.
-* Both check ownership, data, order and deadlock. Every counterexample becomes a bench test.
-
-Model-checking results, and the decisions their writer had to make, are entered here after ``make model`` has
-run. Not run yet.
+covers every partition instance and is written from this plan and the Cedaredge-RF interface. Its twelve runs
+(``test=`` workload, conflicts, calls, spill, cache, backpressure, drains, forced, ring, reset_core, reset_ring,
+reset_both) pass under ``signoff run --only lock,design,bench`` at both levels. The workload run measures
+``FIGURE warp_instructions_per_kcycle``, the least over the four partitions in a window free of conflicts and
+spills, and gives the activity for power. The Cedaredge-RF design review lists the run that covers each finding.
 
 The project's own scripts cover the scan shift through every chain, a four-state Icarus run in which no control
 output is unknown after reset, flat timing across both levels, utilization, channel widths, the SLVT share, macro
 count and orientation, pin sides and layers.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+Two Murphi models in ``model/murphi`` are run by ``make model`` outside CI. Each rumur verifier is compiled with
+``-O2 -mcx16`` and limited to five minutes, with its output under ``build/model``. The target fails unless both
+models pass and each old rule below stops on its own property. Cover statements fail a model that misses one of
+its collisions, such as a refill that hits a slot under eviction or a forced beat ahead of operand traffic. Data
+is checked with one marked value, since no control decision depends on it.
+
+* ``spill_protocol`` holds the messages between the partitions, the engine, the cache slots and the L1, and a
+  message that the receiver's state does not expect is an error. It checks slot ownership and busy counts, one
+  live copy of each frame, refill data, L1 reads only after the eviction's writes, refusals only at the depth
+  limits, deadlock and a return to idle. The choices made by policy and the L1 delays are left free, and one
+  core reset can occur in any state.
+* ``window_pipeline`` is the partition cycle by cycle, from the skid entries and T to the refill buffer and the
+  call machine. It checks that every read returns the last write-back of its register transferred at or before
+  it, that no port gives two operands in a cycle, the drained beats and the windows at every ``call_ready``, the
+  forcing bound, deadlock and a return to idle.
+
+============================  =====================  ==================================  ====================
+item                          ``spill_protocol``     ``window_pipeline``                 design
+============================  =====================  ==================================  ====================
+partitions, warps             2, 1 each              1, 2 (warp 0 calls, warp 1 reads)   4, 8 each
+cache slots, spill depth      2, 2                   -, 1 frame                          16, 256
+frame                         2 beats                1 or 2 registers, 3 deep            1 to 16 registers
+region and banks              -                      4 rows, 1 or 2 banks                32 rows, 4 banks
+forcing bound                 -                      1 cycle                             16 cycles
+refill buffer                 -                      1 entry, index order                4 entries, any order
+============================  =====================  ==================================  ====================
+
+Beyond these sizes, ``spill_protocol`` leaves out a return that names another size than the drained one, the
+cache pair arbitration (every order of slot accesses is taken instead), the address arithmetic, the ring
+registers and levels that leave reset in different cycles. ``window_pipeline`` leaves out a second calling warp,
+write-backs of warp 1, calls of size 0 or over 16, a dispatch without reads, reset, and the bounds on operand
+latency and ``call_ready``. In a forced cycle it lets requests held in T use other banks after the beat, while
+the RTL holds the whole group, and it has not been run with the RTL's rule.
+
+Results of one run of ``make model`` (passing runs on two threads, old rules on one), about five minutes with
+one of them for compiling:
+
+=============================  ===========  ===========  ========  ==================================
+run                            states       rules fired  time      result
+=============================  ===========  ===========  ========  ==================================
+spill protocol                 87,878       307,247      2 s       pass
+window pipeline, 1 bank        1,232,595    3,205,764    165 s     pass
+window pipeline, 2 banks       380,162      1,569,130    58 s      pass
+old slot rule, refill frees    2,800        7,250        < 1 s     counterexample 1, 16 steps
+old slot rule, eviction frees  2,260        5,647        < 1 s     counterexample 2, 14 steps
+old hold rule                  50,662       106,455      2 s       counterexample 3, 6 cycles
+skid heads taken one by one    54,552       108,361      2 s       counterexample 4, 6 cycles
+=============================  ===========  ===========  ========  ==================================
+
+Every check was seen to fail once on a seeded fault, except the port check of the window pipeline, which holds
+by construction under the strict hold. Each old rule is a constant in its model (``SLOT_RULE``, ``HOLD_RULE``,
+``SKID_RULE``).
+
+===  ======================================================  =====================================================
+no.  trace of the old rule                                   bench test
+===  ======================================================  =====================================================
+1    A refill frees a slot under eviction while the L1       ``test=cache``: full cache, L1 held from the start of
+     takes nothing, and a waiting drain of another           an eviction, refill of that frame while another
+     partition is opened into it.                            partition's drain waits
+2    Only the eviction frees a slot. A refill from the       ``test=cache``: churn of drains and refills at reused
+     cache leaves it valid, and a new drain at the same      depths, with ``SLOT_VALID`` counted against the cached
+     depth gives two valid slots with one tag.               frames
+3    A later write-back of r0 enters T beside held reads     ``test=conflicts``: the review's sequence, a held read
+     of r0 and wins the bank, so both reads return it.       1 against a write-back of its register one cycle later
+4    With T held by a split of warp 1, warp 0 dispatches a   no directed bench test yet
+     read of r0 and then writes back r0 alone. T takes
+     both heads and the read returns the new value.
+===  ======================================================  =====================================================
+
+The trace of counterexample 3 itself has no directed bench test yet. A directed test of counterexample 4 needs T
+held by a conflict of another warp, then a read of ``rX`` and a lone write-back of ``rX``, and the old value.
+
+The models also fixed points that the documents left open, and the RTL takes them as stated above: the strict
+hold and the grouping by transfer cycle, nothing taken from I in a forced cycle, a refilling return that writes
+the window only at completion, and the slot rules, with an immediate refusal at the depth limit.
 
 RTL freeze is not reached yet. The runs table records it.
