@@ -1,0 +1,211 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+SCRIPT = Path(__file__).resolve().with_suffix(".tcl")
+PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
+
+# Liberty of each corner: the kit's cells in every threshold voltage, and the SRAMs' one view
+CORNER_TAGS = {"SS": "SS", "FF": "FF", "TT": "TT"}
+CELL_LIBRARIES = [
+    "asap7sc7p5t_AO_{vt}_{tag}_nldm_211120.lib.gz",
+    "asap7sc7p5t_INVBUF_{vt}_{tag}_nldm_220122.lib.gz",
+    "asap7sc7p5t_OA_{vt}_{tag}_nldm_211120.lib.gz",
+    "asap7sc7p5t_SEQ_{vt}_{tag}_nldm_220123.lib",
+    "asap7sc7p5t_SIMPLE_{vt}_{tag}_nldm_211120.lib.gz",
+]
+THRESHOLDS = ["RVT", "LVT", "SLVT"]
+SRAM_LIBRARIES = ["fakeram7_64x256.lib", "fakeram_256x128.lib"]
+
+
+class CheckError(Exception):
+    pass
+
+
+def liberty(corner):
+    if corner not in CORNER_TAGS:
+        raise CheckError(f"unknown corner {corner}; the kit has {', '.join(CORNER_TAGS)}")
+    files = [PLATFORM / "lib" / "NLDM" / name.format(vt=vt, tag=CORNER_TAGS[corner])
+             for vt in THRESHOLDS for name in CELL_LIBRARIES]
+    files += [PLATFORM / "lib" / "NLDM" / name for name in SRAM_LIBRARIES]
+    for path in files:
+        if not path.exists():
+            raise CheckError(f"missing Liberty file {path}")
+    return files
+
+
+def pairs(entries, what):
+    found = {}
+    for entry in entries or []:
+        if "=" not in entry:
+            raise CheckError(f"{what} '{entry}' is not NAME=VALUE")
+        name, value = entry.split("=", 1)
+        found[name] = value
+    return found
+
+
+def existing(path, what):
+    path = Path(path)
+    if not path.is_absolute():
+        path = ROOT / path
+    if not path.exists():
+        raise CheckError(f"no {what} {path}")
+    return path
+
+
+def session(mode, sdcs, corner, args, work):
+    name = f"{mode}_{corner}"
+    log = work / f"{name}.log"
+    environment = dict(os.environ)
+    environment.update({
+        "FLAT_LIBERTY": " ".join(str(p) for p in liberty(corner)),
+        "FLAT_NETLISTS": " ".join(str(p) for p in args.netlists),
+        "FLAT_TOP": args.top,
+        "FLAT_TOP_SPEF": str(args.top_spef[corner]) if args.top_spef.get(corner) else "",
+        "FLAT_PARTITION_SPEF": str(args.partition_spef.get(corner, "")),
+        "FLAT_INSTANCES": " ".join(args.instances),
+        "FLAT_SDC": " ".join(str(s) for s in sdcs),
+        "FLAT_PARTITION_EXCEPTIONS": str(args.partition_exceptions or ""),
+    })
+    command = ["sta", "-no_init", "-no_splash", "-exit", str(SCRIPT)]
+    with open(log, "w") as stream:
+        try:
+            result = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, env=environment,
+                                    timeout=args.timeout, cwd=ROOT)
+        except subprocess.TimeoutExpired:
+            return [(False, f"{name}: sta timed out after {args.timeout} s (log {log})")]
+    return judge(name, log.read_text(errors="replace"), result.returncode, log)
+
+
+def judge(name, text, status, log):
+    results = []
+    if status != 0 or "FLAT-DONE" not in text:
+        tail = "; ".join(text.strip().splitlines()[-3:])
+        return [(False, f"{name}: sta exited {status} before the end (log {log}): {tail}")]
+
+    unit = re.search(r"^FLAT-UNIT (\S+)$", text, re.M)
+    if not unit:
+        return [(False, f"{name}: no time unit in the log {log}")]
+    to_ns = float(unit.group(1)) * 1e9
+
+    # Every name in the constraints must match something in the flat design.
+    sdc = re.search(r"^FLAT-SDC-BEGIN$(.*?)^FLAT-SDC-END$", text, re.M | re.S)
+    if not sdc:
+        results.append((False, f"{name}: the constraints section is missing from {log}"))
+    else:
+        warnings = [line for line in sdc.group(1).splitlines() if re.search(r"\b(Warning|Error)\b", line)]
+        results.append((not warnings, f"{name}: constraints read with {len(warnings)} warnings"
+                        + (f", first: {warnings[0].strip()}" if warnings else "")))
+
+    spef = re.search(r"^FLAT-SPEF-BEGIN$(.*?)^FLAT-SPEF-END$", text, re.M | re.S)
+    counts = re.findall(r"Found (\d+) (unannotated|partially unannotated) drivers", spef.group(1)) if spef else []
+    if len(counts) != 2:
+        results.append((False, f"{name}: no parasitic annotation report in {log}"))
+    else:
+        missing = sum(int(count) for count, _ in counts)
+        spef_warnings = [line for line in spef.group(1).splitlines() if re.search(r"\b(Warning|Error)\b", line)]
+        results.append((missing == 0 and not spef_warnings,
+                        f"{name}: {counts[0][0]} unannotated and {counts[1][0]} partially annotated drivers, "
+                        f"{len(spef_warnings)} SPEF warnings" + (f", first: {spef_warnings[0].strip()}" if spef_warnings else "")))
+
+    values = {}
+    for key, value in re.findall(r"^FLAT-RESULT (\S+) (\S+)$", text, re.M):
+        try:
+            values[key] = float(value) * to_ns
+        except ValueError:
+            results.append((False, f"{name}: unparsed result '{key} {value}'"))
+    for key, label in (("setup_wns", "setup WNS"), ("setup_tns", "setup TNS"), ("hold_wns", "worst hold"),
+                       ("hold_tns", "hold TNS")):
+        if key not in values:
+            results.append((False, f"{name}: no {label} in {log}"))
+        elif abs(values[key]) > 1e6:
+            results.append((False, f"{name}: {label} has no constrained path"))
+        else:
+            results.append((values[key] >= 0, f"{name}: {label} {values[key]:.4f} ns"))
+    return results
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top", default="cedaredge_rf")
+    parser.add_argument("--top-run", default="build/signoff/cedaredge_rf",
+                        help="the top's sign-off folder, with layout/final.v and parasitics/CORNER.spef")
+    parser.add_argument("--partition-run", default="build/signoff/rf_partition")
+    parser.add_argument("--top-netlist")
+    parser.add_argument("--partition-netlist")
+    parser.add_argument("--top-spef", nargs="+", metavar="CORNER=FILE")
+    parser.add_argument("--partition-spef", nargs="+", metavar="CORNER=FILE")
+    parser.add_argument("--instances", nargs="*", default=[f"u_partition{n}" for n in range(4)])
+    parser.add_argument("--mode", nargs="+", metavar="NAME=SDC[,SDC]",
+                        default=["func=flow/cedaredge_rf/func.sdc", "shift=flow/cedaredge_rf/shift.sdc"])
+    parser.add_argument("--partition-exceptions", help="Tcl read once for each copy, with ::partition_prefix set")
+    parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
+    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--work", default="build/checks/flat_timing")
+    args = parser.parse_args()
+
+    passed = 0
+    failed = 0
+    results = []
+    try:
+        if shutil.which("sta") is None:
+            raise CheckError("sta is not on PATH")
+        work = existing(".", "root") / args.work
+        if work.exists():
+            shutil.rmtree(work)
+        work.mkdir(parents=True)
+
+        # INPUTS
+        top_netlist = existing(args.top_netlist or f"{args.top_run}/layout/final.v", "top netlist")
+        args.netlists = [top_netlist]
+        args.top_spef = {c: existing(f, f"top SPEF of {c}") for c, f in pairs(args.top_spef, "--top-spef").items()} \
+            if args.top_spef else {c: existing(f"{args.top_run}/parasitics/{c}.spef", f"top SPEF of {c}") for c in args.corners}
+        given = args.partition_spef
+        args.partition_spef = {}
+        if args.instances:
+            args.netlists.insert(0, existing(args.partition_netlist or f"{args.partition_run}/layout/final.v",
+                                             "partition netlist"))
+            args.partition_spef = {c: existing(f, f"partition SPEF of {c}")
+                                   for c, f in pairs(given, "--partition-spef").items()} \
+                if given else {c: existing(f"{args.partition_run}/parasitics/{c}.spef",
+                                           f"partition SPEF of {c}") for c in args.corners}
+        for corner in args.corners:
+            if corner not in args.top_spef or (args.instances and corner not in args.partition_spef):
+                raise CheckError(f"no SPEF for corner {corner}")
+        if args.partition_exceptions:
+            args.partition_exceptions = existing(args.partition_exceptions, "exceptions file")
+        modes = {name: [existing(s, f"SDC of {name}") for s in sdcs.split(",")]
+                 for name, sdcs in pairs(args.mode, "--mode").items()}
+        for name, path in [("top netlist", top_netlist)] + [("partition netlist", n) for n in args.netlists[:-1]]:
+            print(f"{name}: {path}")
+        for corner in args.corners:
+            print(f"{corner}: {args.top_spef[corner]}" + (f", {args.partition_spef[corner]} under "
+                                                           f"{' '.join(args.instances)}" if args.instances else ""))
+
+        # SESSIONS
+        with ThreadPoolExecutor(max_workers=max(1, min(args.jobs, 4))) as pool:
+            futures = [pool.submit(session, mode, sdcs, corner, args, work)
+                       for mode, sdcs in modes.items() for corner in args.corners]
+            for future in futures:
+                results += future.result()
+    except CheckError as error:
+        results.append((False, str(error)))
+
+    for ok, text in results:
+        print(f"{'pass' if ok else 'FAIL'}  {text}")
+        passed += ok
+        failed += not ok
+    print(f"flat_timing: {passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,58 @@
+# LIBRARIES
+# sta passes no arguments to a script, so scripts/flat_timing.py sets FLAT_* in the environment.
+foreach lib $::env(FLAT_LIBERTY) {
+  read_liberty $lib
+}
+puts "FLAT-UNIT [sta::time_ui_sta 1.0]"
+
+# NETLISTS
+foreach netlist $::env(FLAT_NETLISTS) {
+  read_verilog $netlist
+}
+link_design $::env(FLAT_TOP)
+
+# PARASITICS
+# Every copy of the partition takes the partition's own SPEF under its instance path. The SPEF is
+# read again after the SDC, because a load that the SDC sets later is otherwise timed wrongly.
+proc read_parasitics {} {
+  if {$::env(FLAT_TOP_SPEF) ne ""} {
+    read_spef $::env(FLAT_TOP_SPEF)
+  }
+  foreach instance $::env(FLAT_INSTANCES) {
+    read_spef -path $instance $::env(FLAT_PARTITION_SPEF)
+  }
+}
+read_parasitics
+
+# CONSTRAINTS
+# The mode's SDC of the top, then the partition's own exceptions once for each copy, with
+# ::partition_prefix naming the copy.
+set ::clock_tree_built 1
+puts "FLAT-SDC-BEGIN"
+foreach sdc $::env(FLAT_SDC) {
+  read_sdc $sdc
+}
+if {$::env(FLAT_PARTITION_EXCEPTIONS) ne ""} {
+  foreach instance $::env(FLAT_INSTANCES) {
+    set ::partition_prefix $instance/
+    read_sdc $::env(FLAT_PARTITION_EXCEPTIONS)
+  }
+}
+puts "FLAT-SDC-END"
+set_propagated_clock [all_clocks]
+
+puts "FLAT-SPEF-BEGIN"
+read_parasitics
+report_parasitic_annotation -report_unannotated
+puts "FLAT-SPEF-END"
+
+# WORST PATHS
+report_checks -path_delay max -group_path_count 3 -digits 1 -fields {slew cap fanout}
+report_checks -path_delay min -group_path_count 3 -digits 1 -fields {slew cap fanout}
+
+# SLACK
+puts "FLAT-RESULT setup_wns [worst_slack -max]"
+puts "FLAT-RESULT setup_tns [total_negative_slack -max]"
+puts "FLAT-RESULT hold_wns [worst_slack -min]"
+puts "FLAT-RESULT hold_tns [total_negative_slack -min]"
+puts "FLAT-DONE"

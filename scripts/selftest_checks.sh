@@ -1,0 +1,113 @@
+#!/usr/bin/env bash
+set -uo pipefail
+
+root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
+cd "$root"
+cases=tests/cases/checks
+flow_cases=tests/cases/flow
+work=build/checks/selftest
+platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
+passed=0
+failed=0
+mkdir -p "$work"
+
+# Each bad input must make its check exit 1, and the log must show every one of the patterns
+# set just before the call, so that the check is seen to fail for the planted reason.
+patterns=()
+expect_failure() {
+  local name=$1
+  shift
+  local log=$work/$name.log
+  timeout 3600 "$@" > "$log" 2>&1
+  local status=$?
+  local missing=()
+  for pattern in "${patterns[@]}"; do
+    grep -qF -- "$pattern" "$log" || missing+=("$pattern")
+  done
+  if [[ $status -eq 1 && ${#missing[@]} -eq 0 ]]; then
+    echo "ok    $name fails as planted"
+    passed=$((passed + 1))
+  else
+    echo "MISS  $name: exit $status, ${#missing[@]} expected lines missing${missing:+ (first: ${missing[0]})} ($log)"
+    failed=$((failed + 1))
+  fi
+}
+
+# SCAN SHIFT
+# The chain traces whole, and only the shift shows the flop whose scan enable is tied low.
+patterns=("pass  chain 3: scan_out[3] is fed from scan_in[3] through 2 flops"
+          "FAIL  chain 3: 64 shifted bits leave scan_out[3] after 2 cycles"
+          "pass  chain 0: 64 shifted bits leave scan_out[0] after 2 cycles")
+expect_failure scan_enable_tied_low python3 scripts/scan_shift_sim.py --level rf_partition \
+  --netlist $cases/scan_enable_tied_low.v --work $work/scan_shift
+
+# FOUR-STATE SIMULATION
+patterns=("FAIL  rf_partition: dispatch_ready unknown" "FAIL  cedaredge_rf: subcore0_dispatch_ready unknown")
+expect_failure xcheck_unreset_valid python3 scripts/xcheck_sim.py --patch $cases/xcheck_unreset_valid.patch \
+  --work $work/xcheck
+
+# FLAT TIMING
+patterns=("FAIL  func_SS: setup WNS -" "FAIL  func_FF: setup WNS -"
+          "pass  func_SS: constraints read with 0 warnings"
+          "pass  func_SS: 0 unannotated and 0 partially annotated drivers")
+expect_failure flat_tiny_fast_clock python3 scripts/flat_timing.py --top tiny_top \
+  --top-netlist $cases/flat_tiny_top.v --partition-netlist $cases/flat_tiny_partition.v \
+  --instances u_partition0 u_partition1 \
+  --top-spef SS=$cases/flat_tiny_top.spef FF=$cases/flat_tiny_top.spef \
+  --partition-spef SS=$cases/flat_tiny_partition.spef FF=$cases/flat_tiny_partition.spef \
+  --mode func=$cases/flat_tiny_fast.sdc --partition-exceptions $cases/flat_tiny_exceptions.tcl \
+  --work $work/flat_timing
+
+# BOTH LEVELS
+patterns=("FAIL  IR drop on VDD: partition 0.95% + top 2.3% = 3.25%" "pass  IR drop on VSS"
+          "FAIL  macros: 4 partitions" "35 SRAMs (expected 36)"
+          "FAIL  SLVT share of rf_partition" "FAIL  SLVT share of cedaredge_rf")
+expect_failure levels_over python3 scripts/check_levels.py \
+  --partition-report $cases/levels_partition_report.json --top-report $cases/levels_top_report.json \
+  --partition-db $cases/levels_partition.def --top-db $cases/levels_top_missing_sram.def \
+  --partition-netlist $cases/slvt_heavy.v --top-netlist $cases/slvt_heavy.v
+
+# SLVT SHARE
+patterns=("SLVT 2 (66.7%)" "FAIL")
+expect_failure slvt_heavy python3 scripts/check_slvt_share.py $cases/slvt_heavy.v
+
+# TOP FLOORPLAN
+top_floorplan=(--lef $flow_cases/top_macros.lef --lef $platform/lef/fakeram_256x128.lef
+               --partition-netlist $flow_cases/top_partition_srams.v)
+patterns=("FAIL: u_partition1 is N, expected FN")
+expect_failure top_unmirrored python3 scripts/check_top_floorplan.py --def $flow_cases/top_unmirrored.def \
+  "${top_floorplan[@]}"
+patterns=("FAIL: channel east of u_partition2 to u_partition3 is 12.096 um")
+expect_failure top_wide_channel python3 scripts/check_top_floorplan.py --def $flow_cases/top_wide_channel.def \
+  "${top_floorplan[@]}"
+
+# PARTITION FLOW AND FLOORPLAN
+# scripts/test_flow_checks.sh runs those checks on their bad inputs and on the placed partition.
+# Only its bad inputs count here; a miss on the placed partition is shown as a note.
+log=$work/test_flow_checks.log
+timeout 7200 scripts/test_flow_checks.sh > "$log" 2>&1
+bad_inputs=0
+while read -r line; do
+  case $line in
+    "ok   "*"(fail)")
+      echo "ok    flow check ${line#ok   }"
+      passed=$((passed + 1))
+      bad_inputs=$((bad_inputs + 1))
+      ;;
+    "MISS "*"expected fail"*)
+      echo "MISS  flow check ${line#MISS }"
+      failed=$((failed + 1))
+      bad_inputs=$((bad_inputs + 1))
+      ;;
+    "MISS "*)
+      echo "note: flow check on the placed partition ${line#MISS }"
+      ;;
+  esac
+done < "$log"
+if [[ $bad_inputs -eq 0 ]]; then
+  echo "MISS  scripts/test_flow_checks.sh ran no bad input ($log)"
+  failed=$((failed + 1))
+fi
+
+echo "selftest_checks: $passed passed, $failed failed"
+[[ $failed -eq 0 ]]
