@@ -11,6 +11,7 @@ package cedaredge_rf_bench_pkg;
   localparam int CACHE_SLOTS  = 16;
   localparam int DEPTH_LIMIT  = 256;
   localparam int RING_NODES   = 5;
+  localparam int NODE_BUSY    = 7;      // ring cycles a node may stay busy after a packet it acted on
 
   typedef logic [511:0] register_t;
   typedef logic [255:0] beat_t;

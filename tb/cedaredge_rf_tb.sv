@@ -1581,6 +1581,41 @@ module cedaredge_rf_tb;
       ring_check(partition_hop(p), CALL_ERRORS_ADDRESS, 32'h0, 32'hff);
     endtask
 
+    // Every ring register after a core reset and the calls that followed it, which made no spill and no error
+    static task automatic check_reset_values();
+      ring_check(TOP_HOP, SPILL_BASE_ADDRESS, 32'h0, 32'hffff_ffff);
+      ring_check(TOP_HOP, SPILL_STATUS_ADDRESS, 32'h0, 32'hffff_ffff);
+      ring_check(TOP_HOP, SLOT_VALID_ADDRESS, 32'h0, 32'hffff_ffff);
+      for (int p = 0; p < PARTITIONS; p++) begin
+        ring_check(partition_hop(p), STATUS_ADDRESS, 32'h0, 32'hffff_ffff);
+        ring_check(partition_hop(p), CALL_ERRORS_ADDRESS, 32'h0, 32'hffff_ffff);
+        ring_check(partition_hop(p), FORCED_GRANTS_ADDRESS, 32'h0, 32'hffff_ffff);
+      end
+      check_windows_over_ring(4'hf);
+    endtask
+
+    // Writes to the other counter, to read-only and to unmapped addresses leave a counter as it was
+    static task automatic write_around_counter(input int p, input logic [7:0] counter);
+      logic [7:0] addresses [7];
+      addresses = '{CALL_ERRORS_ADDRESS, FORCED_GRANTS_ADDRESS, STATUS_ADDRESS, BASE_ADDRESS + 8'd1,
+                    START_MAP_ADDRESS + 8'd1, 8'h03, 8'hff};
+      foreach (addresses[index]) begin
+        if (addresses[index] != counter) ring_write(partition_hop(p), addresses[index], 32'hffff_ffff);
+      end
+    endtask
+
+    // No beat waits for a bank while operands leave every bank free
+    static task automatic check_no_forced_grants(input string what);
+      for (int p = 0; p < PARTITIONS; p++) begin
+        logic [31:0] grants;
+        ring_read(partition_hop(p), FORCED_GRANTS_ADDRESS, grants);
+        if ((grants & 32'hffff) != 0) begin
+          fail($sformatf("partition %0d counted %0d forced grants in %s, with no operands against its spill beats", p,
+                         grants & 32'hffff, what));
+        end
+      end
+    endtask
+
     // RESETS
     // A dispatch without reads and, optionally, a call of warp 0 are offered inside the reset and must wait for it to end.
     static task automatic core_reset(input real length_ns, input bit probe_call, input bit assert_now = 1);
@@ -1827,6 +1862,64 @@ module cedaredge_rf_tb;
     static function automatic bit instance_evicted(int id);
       return id >= 0 && instance_evicted_beats[id] >= 2 * instance_size[id];
     endfunction
+
+    // With no refill running, every free cache slot takes one drain and no frame is evicted
+    static task automatic fill_free_slots();
+      logic [31:0] slots;
+      int free;
+      int owners [$];
+      longint evictions_before;
+      longint drains_before;
+      ring_read(TOP_HOP, SLOT_VALID_ADDRESS, slots);
+      free = CACHE_SLOTS - count_ones(slots & 32'hffff);
+      for (int w = 0; w < WARPS && owners.size() < free; w++) begin
+        for (int p = 0; p < PARTITIONS && owners.size() < free; p++) begin
+          if (window_map[p][w] == '0) owners.push_back(p * WARPS + w);
+        end
+      end
+      if (owners.size() < free) fail($sformatf("bench: %0d empty warps for %0d free cache slots", owners.size(), free));
+      evictions_before = evictions_seen;
+      drains_before = drains_predicted;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        fork
+          automatic int partition = p;
+          foreach (owners[index]) begin
+            if (owners[index] / WARPS == partition) park_frame(partition, owners[index] % WARPS, 1);
+          end
+        join_none
+      end
+      wait fork;
+      settle_all();
+      if (drains_predicted - drains_before != owners.size()) begin
+        fail($sformatf("bench: %0d drains for %0d free cache slots", drains_predicted - drains_before, owners.size()));
+      end
+      if (evictions_seen != evictions_before) begin
+        fail($sformatf("%0d frames evicted while %0d drains went into %0d free cache slots",
+                       evictions_seen - evictions_before, owners.size(), free));
+      end
+      check_top_over_ring();
+    endtask
+
+    // With every slot holding a frame, each drain of one more frame evicts exactly the oldest one
+    static task automatic turn_over_cache();
+      int owners [$];
+      for (int w = 0; w < WARPS; w++) begin
+        for (int p = 0; p < PARTITIONS; p++) begin
+          if (window_map[p][w] == '0 && owners.size() < CACHE_SLOTS) owners.push_back(p * WARPS + w);
+        end
+      end
+      if (owners.size() < CACHE_SLOTS) fail($sformatf("bench: %0d empty warps for a turnover of the cache", owners.size()));
+      foreach (owners[index]) begin
+        longint evictions_before;
+        evictions_before = evictions_seen;
+        park_frame(owners[index] / WARPS, owners[index] % WARPS, 1);
+        settle_partition(owners[index] / WARPS);
+        if (evictions_seen - evictions_before != 1) begin
+          fail($sformatf("drain %0d into a full cache made %0d evictions", index, evictions_seen - evictions_before));
+        end
+      end
+      check_top_over_ring();
+    endtask
 
     // WORKLOAD
     static task automatic test_workload();
@@ -2227,6 +2320,7 @@ module cedaredge_rf_tb;
         deep_chains(3, 14 * length_scale);
         depth_limit(1);
       join
+      check_no_forced_grants("drains and refills without traffic");
       quiesce();
       check_all_frames();
       check_windows_over_ring(4'hf);
@@ -2289,6 +2383,7 @@ module cedaredge_rf_tb;
       wait fork;
       settle_all();
       check_top_over_ring();
+      check_no_forced_grants("drains, evictions and refills without traffic");
 
       // Churn with a full cache and a slow L1
       for (int p = 0; p < PARTITIONS; p++) begin
@@ -2312,6 +2407,8 @@ module cedaredge_rf_tb;
       quiesce();
       check_windows_over_ring(4'hf);
       check_top_over_ring();
+      fill_free_slots();
+      turn_over_cache();
     endtask
 
     // BACKPRESSURE
@@ -2339,6 +2436,8 @@ module cedaredge_rf_tb;
       quiesce();
       check_windows_over_ring(4'hf);
       check_top_over_ring();
+      fill_free_slots();
+      turn_over_cache();
     endtask
 
     // DRAINS
@@ -2480,6 +2579,7 @@ module cedaredge_rf_tb;
       ring_read(partition_hop(0), FORCED_GRANTS_ADDRESS, grants);
       $display("BENCH partition 0 forced grants for one drain: %0d", grants & 32'hffff);
       if ((grants & 32'hffff) == 0) fail("no forced grant while banks 0 to 2 were busy in every cycle");
+      write_around_counter(0, FORCED_GRANTS_ADDRESS);
       ring_check(partition_hop(0), FORCED_GRANTS_ADDRESS, grants, 32'hffff);
       ring_write(partition_hop(0), FORCED_GRANTS_ADDRESS, 32'h0);
       ring_check(partition_hop(0), FORCED_GRANTS_ADDRESS, 32'h0, 32'hffff);
@@ -2570,6 +2670,7 @@ module cedaredge_rf_tb;
         call_blocking(p, 1, 0, 0, error, 12000, 1);
         call_blocking(p, 1, 0, 20, error, 12000, 1);
         call_blocking(p, 1, 1, 3, error, 12000, 1);
+        write_around_counter(p, CALL_ERRORS_ADDRESS);
         check_call_errors_over_ring(p);
       end
       ring_check(TOP_HOP, SPILL_STATUS_ADDRESS, 32'h2, 32'h3);
@@ -2611,6 +2712,58 @@ module cedaredge_rf_tb;
         if (ring.result_in_cycle[second] != ring.result_in_cycle[first] + 1) fail("bench: packets were not back to back");
         if (attempts < 2) fail($sformatf("second back-to-back packet to node %0d was not refused", node));
         if (!done) fail($sformatf("second back-to-back packet to node %0d never done", node));
+      end
+
+      // Two reads of different registers, 1 to 8 ring cycles apart, so a second packet taken by a busy crossing shows
+      for (int node = 0; node < RING_NODES; node++) begin
+        logic [7:0] first_address;
+        logic [31:0] first_expected;
+        logic [7:0] second_address;
+        logic [31:0] second_expected;
+        if (node == TOP_HOP) begin
+          first_address = SPILL_BASE_ADDRESS;
+          first_expected = model_spill_base;
+          second_address = DEPTH_ADDRESS + 8'd1;
+          second_expected = 32'(spill_depth[0][1]);
+        end else begin
+          int p;
+          p = (node < TOP_HOP) ? node : node - 1;
+          first_address = BASE_ADDRESS + 8'd1;
+          first_expected = 32'(window_base[p][1]);
+          second_address = START_MAP_ADDRESS + 8'd1;
+          second_expected = window_map[p][1];
+        end
+        if (first_expected == second_expected) fail($sformatf("bench: node %0d test registers hold equal values", node));
+        for (int gap = 1; gap <= NODE_BUSY + 1; gap++) begin
+          int first;
+          int second;
+          logic done;
+          logic [31:0] data;
+          int attempts;
+          wait_ring_idle();
+          ring_ticks(10);
+          ring.post_read_expect(node, first_address, first_expected, 32'hffff_ffff, first);
+          ring_wait_sent(first);
+          ring_wait_until(ring.result_in_cycle[first] + gap);
+          ring.post_read_expect(node, second_address, second_expected, 32'hffff_ffff, second);
+          ring.wait_result(first, done, data, attempts);
+          if (!done || attempts != 1) begin
+            fail($sformatf("first of two packets %0d ring cycles apart to node %0d took %0d attempts", gap, node,
+                           attempts));
+          end
+          ring.wait_result(second, done, data, attempts);
+          if (ring.result_in_cycle[second] != ring.result_in_cycle[first] + gap) begin
+            fail($sformatf("bench: packets sent %0d ring cycles apart, wanted %0d",
+                           ring.result_in_cycle[second] - ring.result_in_cycle[first], gap));
+          end
+          if (gap == 1 && ring.result_first_done[second]) begin
+            fail($sformatf("packet in the ring cycle after another to node %0d was acted on", node));
+          end
+          if (gap > NODE_BUSY && !ring.result_first_done[second]) begin
+            fail($sformatf("packet %0d ring cycles after the one node %0d acted on was refused", gap, node));
+          end
+          if (!done) fail($sformatf("packet %0d ring cycles after another to node %0d never done", gap, node));
+        end
       end
 
       // Two writes back to back leave the second value after its resend
@@ -2655,8 +2808,7 @@ module cedaredge_rf_tb;
         if (done) fail($sformatf("packet %0d acted on while the core side was in reset", ids[index]));
       end
       wait fork;
-      ring_check(TOP_HOP, SPILL_BASE_ADDRESS, 32'h0, 32'hffff_ffff);
-      check_windows_over_ring(4'hf);
+      check_reset_values();
     endtask
 
     static task automatic test_ring();
@@ -2764,6 +2916,7 @@ module cedaredge_rf_tb;
         random_phase();
         stop_generators();
         core_reset(40.0, 1);
+        check_reset_values();
       end
 
       // In mid-refill, with L1 responses outstanding
