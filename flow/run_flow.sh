@@ -1,0 +1,67 @@
+#!/usr/bin/env bash
+# flow/run_flow.sh LEVEL TARGET [VARIABLE=VALUE ...], where TARGET is an ORFS target or one of
+# report, congestion and image on the placed database.
+set -euo pipefail
+
+root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
+level=$1
+target=$2
+shift 2
+config=$root/flow/$level/config.mk
+[[ -f $config ]] || { echo "run_flow: no configuration $config" >&2; exit 2; }
+: "${FLOW_HOME:?FLOW_HOME must point at OpenROAD-flow-scripts/flow}"
+
+# The platform file overwrites DONT_USE_CELLS, so the list goes on make's command line.
+# DFFHQx4 is barred because it has no scan twin.
+dont_use='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
+
+variant=${FLOW_VARIANT:-base}
+
+orfs() {
+  make --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$config" FLOW_VARIANT="$variant" \
+    NUM_CORES="${NUM_CORES:-8}" DONT_USE_CELLS="$dont_use" "$@"
+}
+
+work=$root/build/flow
+mkdir -p "$work"
+
+# The floorplan is derived from the synthesized netlist, so a stage target first brings
+# synthesis up to date, and a new outline from the generator invalidates the stages after it.
+case $target in
+  synth)
+    orfs synth "$@"
+    ;;
+  floorplan|place|cts|route|grt|finish|[2-6]_*)
+    orfs synth "$@"
+    generator=$root/flow/$level/floorplan.py
+    if [[ -f $generator ]]; then
+      status=0
+      python3 "$generator" --reports "$work/reports/asap7/$level/$variant" \
+        --out "$work/floorplan/$level/$variant" --unchanged-exit 3 || status=$?
+      case $status in
+        0) orfs clean_floorplan clean_place clean_cts clean_route clean_finish "$@" ;;
+        3) ;;
+        *) exit "$status" ;;
+      esac
+    fi
+    orfs "$target" "$@"
+    ;;
+  report)
+    orfs run RUN_SCRIPT="$root/flow/scripts/placed_report.tcl" RUN_LOG_NAME_STEM=placed_report "$@"
+    ;;
+  congestion)
+    REPORT_ROUTE=1 orfs run RUN_SCRIPT="$root/flow/scripts/placed_report.tcl" RUN_LOG_NAME_STEM=placed_route "$@"
+    python3 "$root/flow/scripts/congestion_summary.py" \
+      "$work/reports/asap7/$level/$variant/placed/congestion.rpt" "$work/floorplan/$level/$variant/geometry.tcl" \
+      | tee "$work/reports/asap7/$level/$variant/placed/congestion_summary.txt"
+    ;;
+  image)
+    mkdir -p "$work/reports/asap7/$level/$variant/placed"
+    LAYOUT_ODB="$work/results/asap7/$level/$variant/3_place.odb" \
+    LAYOUT_PNG="$work/reports/asap7/$level/$variant/placed/layout.png" \
+    QT_QPA_PLATFORM=offscreen openroad -exit -no_init "$root/flow/scripts/layout_image.tcl"
+    ;;
+  *)
+    orfs "$target" "$@"
+    ;;
+esac
