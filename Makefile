@@ -1,40 +1,71 @@
 # Cedaredge-RF build. Every stage reruns when the content of its inputs changes (scripts/stage.py).
 
 SHELL := /bin/bash
-.ONESHELL:
 .SHELLFLAGS := -eu -o pipefail -c
 
 export TMPDIR ?= /tmp
-CORES ?= 8
 STAGE := python3 scripts/stage.py
+PARTITION_RESULTS := build/flow/results/asap7/rf_partition/base
+TOP_RESULTS := build/flow/results/asap7/cedaredge_rf/base
+PARTITION_INPUTS := rtl flow/rf_partition flow/scripts flow/run_flow.sh
+TOP_INPUTS := rtl flow/cedaredge_rf flow/scripts flow/run_flow.sh build/flow/views/rf_partition/rf_partition.lef
 
-RTL_COMMON := $(sort $(wildcard rtl/common/*.sv))
-RTL_PARTITION := $(sort $(wildcard rtl/partition/*.sv))
-RTL_TOP := $(sort $(wildcard rtl/top/*.sv))
-RTL := $(RTL_COMMON) $(RTL_PARTITION) $(RTL_TOP)
-BENCH := $(sort $(wildcard tb/*.sv))
-MODELS := $(sort $(wildcard tb/models/*.sv))
-
-.PHONY: help ci test model-test bench-check sim model signoff clean
+.PHONY: help ci test model-test function flow-check early-partition early-top checks model signoff clean \
+        partition-place partition-views top-synth top-place
 
 help:
-	@echo "make ci          what CI runs: tests, sign-off function checks, partition flow to global placement, early sign-off"
-	@echo "make test        model tests, signoff lock,design,bench on both levels"
-	@echo "make sim         the testbench on the RTL, every run, outside sign-off"
-	@echo "make model       the Murphi protocol models (outside CI)"
-	@echo "make signoff     both levels to GDS and a whole sign-off run of each, with the own checks"
+	@echo "make ci          what CI runs: model tests, signoff function checks with mutants on both levels,"
+	@echo "                 the partition flow through placement with its checks, and early sign-off of both levels"
+	@echo "make test        model tests and signoff lock,design,bench,mutants on both levels"
+	@echo "make model       the Murphi protocol models (outside CI, about 6 minutes)"
+	@echo "make signoff     both levels as far as the flow goes, with whole sign-off runs and the own checks"
 
 # TESTS
 model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/cases/model
 
-bench-check:
-	signoff run signoff/rf_partition.toml --only lock,design,bench --out build/signoff/rf_partition.function
-	signoff run signoff/cedaredge_rf.toml --only lock,design,bench --out build/signoff/cedaredge_rf.function
+function:
+	signoff run signoff/rf_partition.toml --only lock,design,bench,mutants -j 6 --out build/signoff/rf_partition.function
+	signoff run signoff/cedaredge_rf.toml --only lock,design,bench,mutants -j 6 --out build/signoff/cedaredge_rf.function
 
-test: model-test bench-check
+test: model-test function
 
-ci: test
+# PARTITION FLOW
+partition-place:
+	$(STAGE) partition-place --input $(PARTITION_INPUTS) --output $(PARTITION_RESULTS)/3_place.odb \
+	  -- env NUM_CORES=8 flow/run_flow.sh rf_partition place
+
+partition-views: partition-place
+	$(STAGE) partition-views --input $(PARTITION_RESULTS)/3_place.odb flow/cedaredge_rf/partition_views.tcl \
+	  flow/rf_partition/views.sdc --output build/flow/views/rf_partition/rf_partition.lef \
+	  -- $(MAKE) -C flow/cedaredge_rf views
+
+# TOP FLOW
+top-synth: partition-views
+	$(STAGE) top-synth --input $(TOP_INPUTS) --output $(TOP_RESULTS)/1_2_yosys.v \
+	  -- env NUM_CORES=8 flow/run_flow.sh cedaredge_rf synth
+
+top-place: partition-views
+	$(STAGE) top-place --input $(TOP_INPUTS) --output $(TOP_RESULTS)/3_place.odb \
+	  -- env NUM_CORES=8 flow/run_flow.sh cedaredge_rf place
+
+# CHECKS ON THE PLACED PARTITION
+flow-check: partition-place
+	python3 scripts/check_flow.py --odb $(PARTITION_RESULTS)/3_3_place_gp.odb \
+	  --mode func=flow/rf_partition/func.sdc --mode shift=flow/rf_partition/shift.sdc
+	openroad -python -exit scripts/check_floorplan.py -- $(PARTITION_RESULTS)/3_place.odb
+	python3 scripts/xcheck_sim.py
+	scripts/selftest_checks.sh
+
+early-partition: partition-place
+	signoff run signoff/rf_partition.toml --early $(PARTITION_RESULTS)/3_place.odb -j 4 --out build/signoff/rf_partition.early
+
+early-top: top-synth
+	signoff run signoff/cedaredge_rf.toml --early $(TOP_RESULTS)/1_2_yosys.v -j 4 --out build/signoff/cedaredge_rf.early
+
+ci: model-test
+	$(MAKE) -j 2 function partition-place
+	$(MAKE) flow-check early-partition early-top
 
 model:
 	$(MAKE) -C model/murphi all
