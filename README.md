@@ -1,0 +1,72 @@
+# Cedaredge-RF
+
+Cedaredge-RF is the register window file of one ray-tracing shader core, in ASAP7 at 800 MHz. It holds the
+registers of four 16-lane sub-cores with eight resident warps each, and gives every shader call a fresh
+register window. A call that overruns a warp's region drains the warp's oldest frame through a spill engine
+into a 16 KB spill cache and on to the L1; a return to a missing frame refills it. Each sub-core has one
+hardened partition, `rf_partition` (four banks of two 64x256 SRAMs, two 512-bit operand reads and one
+write-back per cycle), placed four times around the spine of the top level, `cedaredge_rf`, which holds the
+spill engine, the spill cache of four 256x128 SRAMs and the L1 port. A register ring on its own 100 MHz
+clock threads the top and each partition.
+
+![Placed partition](runs/rf_partition_placed.png)
+
+*The placed partition (run base): two rows of facing SRAM pairs with their pin channels, the north band,
+the street and the south band.*
+
+**Status: not signed off.** Both levels are placed at 1.25 ns; the partition does not route yet
+(global-route overflow), and no level has reached a clock tree, routing, GDS or a whole sign-off run.
+
+## Targets and results
+
+| target | specification | result | run, commit | state |
+|---|---|---|---|---|
+| core clock | 800 MHz at SS, 5% OCV, 30 ps setup uncertainty | partition WNS +93.5 ps after placement; top's own logic -15.8 ps | base, 200b851; top base | placement only |
+| hold | 8 ps uncertainty, checked at FF | partition -0.3 ps on 3 endpoints, top -10.2 ps, before any clock tree | base | open |
+| issue rate | one warp instruction per cycle per partition | 1000 per 1000 cycles in every partition | bench workload, 72a49ec | met |
+| operand latency | at most 6 cycles, conflict-free | 4 cycles, 5 with a forced spill grant; checked by the bench | bench, 72a49ec | met in RTL |
+| partition utilization | 54% | 53.7% after placement | base, 200b851 | met at placement |
+| top channels | at most 10 um | see runs/top_placement.rst | top base | open |
+| SLVT | at most 25% of cells | partition 8.5% placed, top 2.6% at global placement | base | met at placement |
+| static IR drop | 3% per rail (partition 1%, top 2%) | not analysed | - | open |
+| cells | about 104,000 and 36 SRAMs as placed | partition 34,315 placed (31,025 synthesized), top 22,151 synthesized; 36 SRAMs | base | estimate corrected in the plan |
+| routing | partition M2-M5, top M2-M7 | partition global route overflows by 47,896 | base | open |
+| flat timing across both levels | every mode, both corners | not run (nothing routed) | - | open |
+| coverage | 90% lines and branches | 100% lines, 99.5% branches (rf_partition) | 72a49ec | met |
+| mutants | 85% of 30, 70% of 20 in control | partition 90% and 95%, top 86.7% and 100% | 7fcbc59 | met |
+
+Every miss stands in `signoff/pending` with its figure. The run records are in `runs/`.
+
+## Test command
+
+    make ci
+
+It installs nothing itself; `.ci/run` installs pytest and then runs it. It runs the reference model's
+tests, `signoff run --only lock,design,bench,mutants` on both levels, the partition flow through detailed
+placement with its constraint, macro, supply, floorplan and scan checks, the self-tests of the project's
+own checks, and `signoff run --early` on the placed partition and on the top's synthesized netlist. It
+takes about 45 minutes on 15 cores.
+
+Other targets: `make model` runs the Murphi models of the spill protocol and the window pipeline (outside
+CI, about 6 minutes, needs the Debian package rumur); `make partition-place`, `make top-place` run the flow.
+
+## Tools
+
+- `signoff` (the installed sign-off command) judges both levels; only SIGNOFF PASS counts as signed off.
+- OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), Verilator, Icarus Verilog, OpenSTA, KLayout,
+  and Python 3 with pytest for the reference model's tests.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog: `common/` (wrappers, synchronizers, ring node), `partition/`, `top/` |
+| `tb/` | the self-checking top-level testbench, and behavioural models of the SRAMs and the clock gate |
+| `model/` | the Python reference model with its trace checker, and the Murphi models in `model/murphi/` |
+| `flow/` | constraints by level and mode, ORFS configurations, floorplan generators and hook scripts |
+| `scripts/` | the project's own checks and the content-based stage runner |
+| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `designs/` | the design descriptions that sign-off reads |
+| `doc/` | the plan (specification), the interface, the design review table and the integration notes |
+| `runs/` | the table of runs, run records and layout pictures |
+| `tests/cases/` | the project's own test inputs |
