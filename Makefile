@@ -5,6 +5,8 @@ SHELL := /bin/bash
 
 export TMPDIR ?= /tmp
 STAGE := python3 scripts/stage.py
+# The flow's own make must not join this make's job server, or its stages run side by side.
+FLOW_ENV := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL NUM_CORES=8
 PARTITION_RESULTS := build/flow/results/asap7/rf_partition/base
 TOP_RESULTS := build/flow/results/asap7/cedaredge_rf/base
 PARTITION_INPUTS := rtl flow/rf_partition flow/scripts flow/run_flow.sh
@@ -33,21 +35,21 @@ test: model-test function
 # PARTITION FLOW
 partition-place:
 	$(STAGE) partition-place --input $(PARTITION_INPUTS) --output $(PARTITION_RESULTS)/3_place.odb \
-	  -- env NUM_CORES=8 flow/run_flow.sh rf_partition place
+	  -- $(FLOW_ENV) flow/run_flow.sh rf_partition place
 
 partition-views: partition-place
 	$(STAGE) partition-views --input $(PARTITION_RESULTS)/3_place.odb flow/cedaredge_rf/partition_views.tcl \
 	  flow/rf_partition/views.sdc --output build/flow/views/rf_partition/rf_partition.lef \
-	  -- $(MAKE) -C flow/cedaredge_rf views
+	  -- $(FLOW_ENV) make -C flow/cedaredge_rf views
 
 # TOP FLOW
 top-synth: partition-views
 	$(STAGE) top-synth --input $(TOP_INPUTS) --output $(TOP_RESULTS)/1_2_yosys.v \
-	  -- env NUM_CORES=8 flow/run_flow.sh cedaredge_rf synth
+	  -- $(FLOW_ENV) flow/run_flow.sh cedaredge_rf synth
 
 top-place: partition-views
 	$(STAGE) top-place --input $(TOP_INPUTS) --output $(TOP_RESULTS)/3_place.odb \
-	  -- env NUM_CORES=8 flow/run_flow.sh cedaredge_rf place
+	  -- $(FLOW_ENV) flow/run_flow.sh cedaredge_rf place
 
 # CHECKS ON THE PLACED PARTITION
 flow-check: partition-place
