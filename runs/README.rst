@@ -24,6 +24,8 @@ Records
 
 * ``partition_placement.rst``: the partition's three placement runs, the congestion diagnosis and what
   is still open.
+* ``partition_congestion.rst``: the congestion study on the placed partition, with the half-column
+  floorplan that cuts the overflow by 80% and is not yet adopted.
 * ``top_placement.rst``: the top's placement on the placed partition's abstract.
 * ``function.rst``: the testbench, coverage and mutant runs of both levels.
 

@@ -1,3 +1,10 @@
+# LAYER ADJUSTMENTS
+# The congestion reading takes the global-route stage's own layer adjustments.
+if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne ""} {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
+
+# SRAM ROUTING VIEW
 # The global router blocks the layer above an SRAM's top obstruction over the whole macro, so
 # with M5 as the top layer it sees no track over the banks, although the SRAM obstructs only
 # M1 to M4 and the detailed router uses M5 there. For a congestion reading the SRAMs are
