@@ -53,7 +53,9 @@ placed-report:
 	TOP_DB=$(TOP_RESULTS)/3_place.odb TOP_REPORTS=$(TOP_REPORTS) TOP_FLOORPLAN=$(WORK_HOME)/floorplan/cedaredge_rf/base \
 	  TOP_IMAGE=$(TOP_REPORTS)/3_place.png TOP_SDC=$(TOP_SDC) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  SLOW_LIB_FILES="$(call top_variable,SLOW_LIB_FILES)" FAST_LIB_FILES="$(call top_variable,FAST_LIB_FILES)" \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui $(TOP_FLOW_DIR)/placed_report.tcl 2>&1 | tee $(TOP_REPORTS)/placed_report.log
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui $(TOP_FLOW_DIR)/placed_report.tcl > $(TOP_REPORTS)/placed_report.log 2>&1 \
+	  || (tail -20 $(TOP_REPORTS)/placed_report.log; exit 1)
+	cat $(TOP_REPORTS)/placed_timing.txt
 
 top_variable = $(shell $(MAKE) --no-print-directory -s -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TOP_FLOW_DIR)/config.mk print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
@@ -62,4 +64,4 @@ top_variable = $(shell $(MAKE) --no-print-directory -s -C $(FLOW_HOME) \
 check:
 	$(PYTHON) $(REPOSITORY)/scripts/check_top_floorplan.py --def $(TOP_REPORTS)/3_place.def \
 	  --lef $(VIEWS)/rf_partition.lef --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
-	  --partition-netlist $(PARTITION_RESULTS)/1_synth.v
+	  --partition-netlist $(PARTITION_RESULTS)/1_2_yosys.v

@@ -31,7 +31,7 @@ SPINE_CHANNEL = 9.5      # inner partition to the cache column
 CACHE_CHANNEL = 25.0     # shared pin channel of a facing SRAM pair, with the engine in it
 SOUTH_CHANNEL = 8.64
 CACHE_END = 2.16         # die edge to the SRAM pairs; the street between them takes the rest
-STRIP_REACH = 20.0       # rows of the spine channels kept open above and below the street
+STRIP_REACH = 8.0        # rows of the spine channels kept open above and below the street
 MACRO_HALO = 1.08
 CORE_MARGIN_X = 0.432
 CORE_MARGIN_Y = 0.54     # keeps the outer rails inside the die
@@ -46,7 +46,7 @@ TOP_CUT_PITCH = "0.114 0.114"   # V8
 
 # PINS
 PIN_DEPTH = 0.192
-MEMORY_PIN_PITCH = 2 * TRACK_PITCH
+MEMORY_PIN_PITCH = TRACK_PITCH
 CONTROL_PIN_PITCH = 8 * TRACK_PITCH
 
 
@@ -296,7 +296,8 @@ if {{$off_grid > 0}} {{
 }}
 
 # SPINE PINS
-# Clocks, resets and scan enter north in the middle of the spine; the L1 port leaves south below the cache.
+# Clocks, resets and scan enter north in the middle of the spine; the L1 port leaves south below
+# the cache.
 proc place_band {{patterns edge start pitch}} {{
   set position $start
   foreach pattern $patterns {{
@@ -378,8 +379,16 @@ def render(layout):
     partition_slots = "\n".join(f"  {{{x} {y} {orient}}}" for x, y, orient in layout["partitions"])
     sram_slots = "\n".join(f"  {{{pair} {half} {x} {y} {orient}}}" for pair, half, x, y, orient in layout["srams"])
 
+    # The L1 port takes every free track below the cache channel, where its wires can run north
+    # between the SRAM pin rows.
     memory_ports = 1 + 1 + 1 + 32 + 256 + 1 + 1 + 256
-    memory_start = (spine_west + spine_east - memory_ports * MEMORY_PIN_PITCH) / 2
+    column_x1, _, column_x2, _ = layout["cache_column"]
+    straps = SPINE_STRAPS
+    clearance = MIN_SPACING + 0.012
+    strap_start = straps["offset"] - clearance
+    strap_band = 2 * straps["width"] + straps["spacing"] + 2 * clearance
+    free_share = 1 - strap_band / straps["pitch"]
+    memory_start = (column_x1 + column_x2 - memory_ports * MEMORY_PIN_PITCH / free_share) / 2
     control_ports = 4 + 1 + 5 + 5
     control_start = (spine_west + spine_east - control_ports * CONTROL_PIN_PITCH) / 2
 
@@ -390,11 +399,6 @@ def render(layout):
         f"  {{{x1} {y1} {x2} {y2}}}"
         for x1, x2 in strips
         for y1, y2 in ((0.0, round(street_south - STRIP_REACH, 4)), (round(street_north + STRIP_REACH, 4), die_y2)))
-
-    straps = SPINE_STRAPS
-    clearance = MIN_SPACING + 0.012
-    strap_start = straps["offset"] - clearance
-    strap_band = 2 * straps["width"] + straps["spacing"] + 2 * clearance
 
     floorplan = TCL_FLOORPLAN.format(
         die_x2=die_x2, die_y2=die_y2, partition=PARTITION, sram=CACHE_SRAM,

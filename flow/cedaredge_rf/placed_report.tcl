@@ -59,13 +59,13 @@ close $summary
 puts [exec cat $reports/placed_timing.txt]
 
 # WORST PATHS
-report_checks -path_delay max -corner slow -to $own -group_path_count 10 -endpoint_path_count 1 \
+report_checks -path_delay max -corner slow -to $own -sort_by_slack -group_path_count 10 -endpoint_path_count 1 \
   -fields {slew cap input_pins fanout} -digits 1 > $reports/placed_own_paths_slow.txt
-report_checks -path_delay max -corner slow -to $partition_pins -group_path_count 5 -endpoint_path_count 1 \
+report_checks -path_delay max -corner slow -to $partition_pins -sort_by_slack -group_path_count 5 -endpoint_path_count 1 \
   -fields {slew cap input_pins fanout} -digits 1 > $reports/placed_partition_paths_slow.txt
-report_checks -path_delay max -corner slow -to [all_outputs] -group_path_count 5 -endpoint_path_count 1 \
+report_checks -path_delay max -corner slow -to [all_outputs] -sort_by_slack -group_path_count 5 -endpoint_path_count 1 \
   -fields {slew cap input_pins fanout} -digits 1 > $reports/placed_output_paths_slow.txt
-report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -digits 1 \
+report_checks -path_delay min -corner fast -sort_by_slack -group_path_count 10 -endpoint_path_count 1 -digits 1 \
   > $reports/placed_hold_fast.txt
 report_design_area
 
