@@ -11,8 +11,8 @@ The design has two levels. The partition is hardened once and placed four times 
 ==============  ================  ========================================  ======================  ==================
 level           module            instances                                 cells (estimate)        SRAMs
 ==============  ================  ========================================  ======================  ==================
-partition       ``rf_partition``  4, one hardened block                     22,000                  8 x fakeram7_64x256
-top             ``cedaredge_rf``  1                                         16,000 of its own       4 x fakeram_256x128
+partition       ``rf_partition``  4, one hardened block                     34,300 placed           8 x fakeram7_64x256
+top             ``cedaredge_rf``  1                                         22,200 of its own       4 x fakeram_256x128
 ==============  ================  ========================================  ======================  ==================
 
 The ports, handshakes, registers and resets of both levels are fixed in the Cedaredge-RF interface. This plan
@@ -20,8 +20,8 @@ says how the behaviour is built and why. Where the two differ, the interface is 
 
 ``BANKS`` is 4. It must be a power of two, because the T stage has no time for a modulo, so only 4 and 8 are
 open. The 36 SRAMs of the design (4 x 8 in the partitions and 4 in the spine) fix it at 4, since 8 banks would
-need 68. The first estimates from Yosys are given in Sizes and margins. The flow's own first synthesis figure
-is recorded in the runs table.
+need 68. The sizes in the table are those of the first flow runs (see Sizes and margins); the planned
+22,000 and 16,000 were estimates and are corrected here.
 
 Partition
 ---------
@@ -543,8 +543,11 @@ total                                                                  about 22,
   logic, repeaters and the clock tree.
 * Unique cells are about 38,000, and about 104,000 are placed with the four partitions.
 
-The first figures from the RTL are estimates from Yosys and ABC mappings, without placement, scan, hold buffers
-or clock tree. The flow's own first synthesis figure is added in the runs table.
+The first figures from the RTL were estimates from Yosys and ABC mappings, without placement, scan, hold
+buffers or clock tree. The flow then gave the figures in the second table (runs base of both levels, see the
+runs table). We correct the planned sizes to them: about 34,300 placed cells per partition and 22,200 of the
+top's own at synthesis, so about 168,000 placed cells in all (4 x 34,315 and the top's 30,400 at global placement), against the first estimate
+of 104,000. Nothing was added to reach a size, and ``BANKS`` stays 4.
 
 =============================================================  ======  ============  ==========
 mapping                                                        cells   flops         cell area
@@ -554,6 +557,15 @@ partition, ASAP7 RVT at SS, ``dfflibmap`` and ``abc -D 1250``  25,588  5,010    
 partition, the same with the ORFS ``abc_speed`` script         29,066  -             3,554 um2
 top's own logic, Yosys generic synthesis                       17,040  about 6,300   -
 =============================================================  ======  ============  ==========
+
+=================================  ======================  ======  ==========================
+flow figure                        cells                   flops   note
+=================================  ======================  ======  ==========================
+partition, first synthesis         30,770                  -       SLVT 14.1%
+partition, synthesis of run base   31,025 with 8 SRAMs     5,010   SLVT 13.6%
+partition, placed (run base)       34,315 and 3,074 taps   5,010   SLVT 8.5%, 53.7% utilization
+top, synthesis of run base         22,151 with 8 macros    6,300   partitions as black boxes
+=================================  ======================  ======  ==========================
 
 * The ASAP7 mapping holds 21 clock gates and the 8 SRAMs, and its flop count matches the plan. Its cell area,
   SRAMs excluded, is already 700 to 850 um2 above the floorplan's start value, about 7 to 9 um of height by the

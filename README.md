@@ -21,16 +21,16 @@ the street and the south band.*
 
 | target | specification | result | run, commit | state |
 |---|---|---|---|---|
-| core clock | 800 MHz at SS, 5% OCV, 30 ps setup uncertainty | WNS after placement: partition +93.5 ps, top -33.1 ps (own registers +2.4 ps) | base runs, see runs/ | placement only |
-| hold | 8 ps uncertainty, checked at FF | partition -0.3 ps on 3 endpoints, top -12.3 ps, before any clock tree | base runs | open |
+| core clock | 800 MHz at SS, 5% OCV, 30 ps setup uncertainty | WNS after placement: partition +93.5 ps, top -33.1 ps (own registers +2.4 ps) | partition run base at 200b851, top run base at e28d585 | placement only |
+| hold | 8 ps uncertainty, checked at FF | partition -0.3 ps on 3 endpoints, top -12.3 ps, before any clock tree | partition base at 200b851, top base at e28d585 | open |
 | issue rate | one warp instruction per cycle per partition | 1000 per 1000 cycles in every partition | bench workload, 72a49ec | met |
 | operand latency | at most 6 cycles, conflict-free | 4 cycles, 5 with a forced spill grant; checked by the bench | bench, 72a49ec | met in RTL |
 | partition utilization | 54% | 53.7% after placement | base, 200b851 | met at placement |
-| top channels | at most 10 um | at most 9.99 um (die 790.128 x 205.470 um) | top base | met at placement |
-| SLVT | at most 25% of cells | partition 8.5% placed, top 2.6% at global placement | base | met at placement |
+| top channels | at most 10 um | at most 9.99 um (die 790.128 x 205.470 um) | top base at e28d585 | met at placement |
+| SLVT | at most 25% of cells | partition 8.5% placed, top 2.6% at global placement | partition base at 200b851, top trial before e28d585 | met at placement |
 | static IR drop | 3% per rail (partition 1%, top 2%) | not analysed | - | open |
-| cells | about 104,000 and 36 SRAMs as placed | partition 34,315 placed (31,025 synthesized), top 22,151 synthesized; 36 SRAMs | base | estimate corrected in the plan |
-| routing | partition M2-M5, top M2-M7 | partition global route overflows by 47,896 | base | open |
+| cells | about 104,000 and 36 SRAMs as placed | partition 34,315 placed (31,025 synthesized), top 22,151 synthesized; 36 SRAMs | partition base at 200b851, top base at e28d585 | estimate corrected in the plan |
+| routing | partition M2-M5, top M2-M7 | partition global route overflows by 47,896 | partition base at 200b851 | open |
 | flat timing across both levels | every mode, both corners | not run (nothing routed) | - | open |
 | coverage | 90% lines and branches | 100% lines, 99.5% branches (rf_partition) | 72a49ec | met |
 | mutants | 85% of 30, 70% of 20 in control | partition 90% and 95%, top 86.7% and 100% | 7fcbc59 | met |
