@@ -112,14 +112,14 @@ First review
        band, banks 2 and 3 from the middle street, and the operand mux sits in the south band. Channels are about
        16 um.
      - the partition's global-route congestion report after placement, with no overflow
-     - open
+     - fails: 47,896 of overflow at placement; the study in the runs records finds the cause
    * - 11
      - A die of 190 um around partitions of 164 um leaves more than 10 um at the north or south edge.
      - serious
      - The die is at most 20 um taller than a partition, about 182 um, with the spill cache pairs stacked north
        to south in the spine.
      - the top's channel-width check on the top floorplan
-     - open
+     - passes on the placed top: every channel at most 9.99 um, die 205.47 um around 186.84 um partitions
    * - 12
      - 750 ps outside and 500 ps inside the partition fill the whole 1,250 ps period on the spill port and leave
        nothing for the 30 ps setup uncertainty.
@@ -163,7 +163,7 @@ First review
      - minor
      - ``clock_gate`` ORs the level's synchronized reset into the enable.
      - the four-state Icarus run, with no unknown control output after reset
-     - open
+     - passes at both levels on the RTL (61 checks, in CI)
    * - 18
      - With only valid and ready on ``call_``, a call that needs a drain beyond the spill depth never completes
        and blocks the calls of every warp.
