@@ -13,7 +13,7 @@ run         level         stage      WNS SS ps   TNS SS    hold FF    overflow  
 trial1      rf_partition  placement  +64         0         n/a        77,171    n/a   56% of 170.64 x 176.58 um   29d4d90
 trial2      rf_partition  placement  +37.0       0         -0.4       62,404    n/a   56.0% of 170.64 x 177.12    29d4d90
 base        rf_partition  placement  +93.5       0         -0.3       47,896    n/a   53.7% of 170.64 x 184.68    200b851
-base        cedaredge_rf  placement  -33.1       -62.3     -12.3      not run   n/a   790.128 x 205.470 um die     e28d585
+base        cedaredge_rf  placement  -33.1       -62.3     -12.3      32,720    n/a   790.128 x 205.470 um die     e28d585
 ==========  ============  =========  ==========  ========  =========  ========  ====  ==========================  =======
 
 The trial rows ran on the RTL of commit 29d4d90 with the flow scripts as they stood before commit

@@ -29,7 +29,7 @@ variant      change                                                  overflow  M
 ===========  ======================================================  ========  =================================  =========  ======
 cong0        base placement, read again                              47,896    10,166 / 396 / 37,007 / 327        +93.5      53.72%
 cong1        M4 adjustment 0.25 to 0.10 at global route              34,270    7,397 / 395 / 26,114 / 364         +93.5      53.72%
-cong2        SRAM columns by half: low halves west, high halves east 9,628     764 / 1,492 / 6,633 / 739          +118.9     53.68%
+cong2        SRAM columns by half, low halves west, high east        9,628     764 / 1,492 / 6,633 / 739          +118.9     53.68%
 cong2 + M4   both                                                    7,302     387 / 1,420 / 4,749 / 746          +118.9     53.68%
 cong3        band shares 0.31/0.38/0.31 to 0.25/0.41/0.34            65,879    14,636 / 837 / 49,723 / 683        +30.1      53.77%
 ===========  ======================================================  ========  =================================  =========  ======

@@ -36,6 +36,26 @@ The worst paths run from ``scan_en`` into the partitions' ring-clock scan flops,
 bound of 1.25 ns covers, against the partition's own input setup in its Liberty view. TNS at SS is
 -62.3 ps. Hold at FF misses by 12.3 ps before any clock tree, which the tree and hold repair address.
 
+Congestion
+----------
+
+Global route of the placed top (10 rip-up rounds) overflows by 32,720: M4 15,764, M2 8,743, M6 7,939,
+all over the cache SRAM column, where signals may not use M6 and M7 and the SRAMs block M1 to M4.
+Three runs read it before each change:
+
+=====  =======================================================================  ==============  ========
+run    change                                                                   own logic WNS   overflow
+=====  =======================================================================  ==============  ========
+5      15 um cache pin channel                                                  -15.8 ps        55,442
+7      25 um channel; spine channel rows closed beyond 20 um of the street      -16.3 ps        25,005
+8      rows closed beyond 8 um; L1 pins under the cache channel                 +2.4 ps         32,720
+=====  =======================================================================  ==============  ========
+
+Run 5 used an earlier abstract built from the partition's synthesized database. A trial route of run 8
+with M6 allowed over the cache column fell to 5,680, mostly M6 under the M8 straps over the partitions.
+Whether M6 may carry signals over the spine, or the cache SRAMs' pins should face the partitions, is a
+floorplan decision still open.
+
 Open
 ----
 
