@@ -12,7 +12,7 @@ TOP_RESULTS := build/flow/results/asap7/cedaredge_rf/base
 PARTITION_INPUTS := rtl flow/rf_partition flow/scripts flow/run_flow.sh
 TOP_INPUTS := rtl flow/cedaredge_rf flow/scripts flow/run_flow.sh build/flow/views/rf_partition/rf_partition.lef
 
-.PHONY: help ci test model-test function flow-check early-partition early-top checks model signoff clean \
+.PHONY: help ci test model-test function flow-check early-partition early-top model clean \
         partition-place partition-views top-synth top-place
 
 help:
@@ -20,7 +20,7 @@ help:
 	@echo "                 the partition flow through placement with its checks, and early sign-off of both levels"
 	@echo "make test        model tests and signoff lock,design,bench,mutants on both levels"
 	@echo "make model       the Murphi protocol models (outside CI, about 6 minutes)"
-	@echo "make signoff     both levels as far as the flow goes, with whole sign-off runs and the own checks"
+	@echo "make partition-place, make top-place   the flow of each level through detailed placement"
 
 # TESTS
 model-test:
