@@ -189,8 +189,9 @@ First review
 Second review
 -------------
 
-A second review of the plan found cases a to e. Case f was found by the Murphi model of the window pipeline. The
-plan and the Cedaredge-RF interface carry the fixes of a to e, and the RTL and the plan carry the fix of f.
+A second review of the plan found cases a to e. Case f was found by the Murphi model of the window pipeline, and
+cases g and h by the global routes of the first layouts. The plan and the Cedaredge-RF interface carry the fixes of
+a to e, the RTL and the plan carry the fix of f, and the plan's Floorplan section carries the fixes of g and h.
 
 .. list-table::
    :header-rows: 1
@@ -250,5 +251,23 @@ plan and the Cedaredge-RF interface carry the fixes of a to e, and the RTL and t
      - serious
      - Both skid buffers are pushed and popped together in the RTL, so T takes the requests of one transfer
        cycle at a time and a write-back never passes a dispatch transferred before it.
-     - ``window_pipeline`` (``make model``) with the counterexample of the old rule. No directed bench test yet.
-     - model passes, bench test open
+     - ``window_pipeline`` (``make model``) with the counterexample of the old rule, and ``test=conflicts``, a
+       lone write-back behind a read held in I by a split
+     - passes
+   * - g
+     - With each bank as one facing pair, every operand bit gathers its four banks from both channel columns, so
+       about 1,024 read-data nets cross every vertical cut of the partition's bands, where the SRAMs leave no
+       horizontal track. The placed partition's global route overflowed by 47,896.
+     - serious
+     - Each facing pair holds the same half of the row's two banks: low halves in the west pair, high halves in the
+       east pair. Every operand bit then finds its four banks in one column (9,628 on the same netlist).
+     - the partition's global-route congestion report, with no overflow
+     - open
+   * - h
+     - With signals barred from M6 and M7 over the spine, no horizontal layer crosses the cache SRAM column, which
+       blocks M1 to M4. The placed top's global route overflowed by 32,720 there.
+     - serious
+     - Signals may use M6 and M7 over the spine as well as over the partitions. The M8 and M9 straps reach the
+       spine's grid through M6 and M7 via stacks as before.
+     - the top's global-route congestion report, with no overflow
+     - open

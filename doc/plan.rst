@@ -395,8 +395,13 @@ follows the pins:
 
 * Two macro rows, banks 0 and 1 above and banks 2 and 3 below, every macro in R0 or MY. Macro origins are
   placed at y multiples of 2.16 um, the common step of the rows and the M4 pitch, so every pin sits on a track.
-* Each bank is a facing pair, the low half in MY and the high half in R0, with their pins in a shared vertical
+* Each row holds two facing pairs. The west pair holds the low halves of the row's two banks and the east pair
+  their high halves, the even bank's macro in MY and the odd bank's in R0, with their pins in a shared vertical
   channel of about 16 um. Two pairs take 2 x (2 x 33.25 + 16) = 165 um of the 170.64 um width.
+* Every operand bit then finds its four banks in one column, and the four-bank mux sits under that column. The
+  first layout had each bank as one facing pair (low half MY, high half R0). Its global route overflowed by 47,896,
+  because every operand bit had to gather its banks from both columns and about 1,024 read-data nets crossed
+  every vertical cut of the bands. The half-column arrangement read 9,628 on the same netlist.
 * The read data leave at the south end of the channel and the write data and commands at the north end. Each
   end carries about 520 nets (512 read, or 512 write data with the bank's address and controls).
 * A 16 um channel end has 444 M3 and 333 M5 tracks, 777 in all, so each end is filled to about 67%. With every
@@ -418,26 +423,24 @@ south       34.5 um   read data of all banks, four-bank mux, drain mux,         
                       operand registers
 ==========  ========  ========================================================  ===========  ========
 
-* North band. Every write-back bit must reach both bank columns, so about 512 nets cross its middle. The
-  write bus for banks 2 and 3 runs down over the upper row on M5.
-* Street. The read data of banks 0 and 1 leave their channels and spread over the lower row on M5, about 40%
-  of its tracks there. The write nets of banks 2 and 3 gather into their channels, and the refill beats cross to
-  the east column.
-* South band. Each operand port needs the data of all four banks, which sit in two columns. With the port 0
-  registers under the west column and the port 1 registers under the east column, about 1,024 nets still cross
-  between the columns.
+* North band. Every write-back bit must reach both columns, so about 512 nets cross its middle. The write bus
+  for banks 2 and 3 runs down over the upper row on M5.
+* Street. The read data of banks 0 and 1 leave their channels and run down over the lower row on M5 to the mux
+  under their column. The write nets of banks 2 and 3 gather into their channels.
+* South band. The four-bank mux of each half sits under its column. The muxed operand bits reach the port
+  registers, which the pin placer puts near their pins along the south edge, so about 1,024 nets cross between
+  the columns after the mux.
 * The drain beat is selected from the bank read data beside the operand mux and taken up the west side on M5
   to the spill output register at the street, the only register on that path.
 
-These estimates put the bands at about 90% of their horizontal tracks. They are the partition's main routing
-risk, and the partition's global-route congestion report after placement is the check. If a band overflows, the
-band heights are moved first. Pairing the same half of two banks in each facing pair would remove the crossings of
-the north and south bands, but it changes the reviewed floorplan and would need its own review.
+The track estimates of the table were made for the first arrangement, where they came to about 90% of the
+horizontal tracks and the route overflowed. The bands are the partition's main routing risk, and the partition's
+global-route congestion report is the check.
 
 Pins and layers:
 
 * The north edge carries ``dispatch_``, ``writeback_`` and ``call_`` on M5.
-* The south edge carries ``operand0_`` under the west bank column and ``operand1_`` under the east one, on M5.
+* The south edge carries ``operand0_`` and ``operand1_`` on M5.
 * The west edge (the spine side in R0) carries ``spill_`` on M4 at the street, with ``ring_``, ``scan_`` and
   the clock and reset pins near it.
 * Signals on M2 to M5. Supply on M1 and M2 rails and M5 straps over the whole block, SRAMs included. The M5
@@ -473,7 +476,8 @@ spine x                             355.54 to 415.58 um
 * The spill buses of P0 and P3 cross the inner partition on M6, about 190 to 210 um from pin to spine
   register, against 10 to 35 um for P1 and P2. Both are registered at both ends and meet one budget. P0's bus
   uses about 21% of the M6 tracks over P1.
-* Signals on M2 to M7, with only M6 and M7 over the partitions. Supply straps on M8 and M9, with via stacks
+* Signals on M2 to M7, with only M6 and M7 over the partitions. Over the spine, signals use M6 and M7 as well,
+  since the cache SRAMs block M1 to M4 and leave no other horizontal layer across their column. Supply straps on M8 and M9, with via stacks
   through M6 and M7 onto the partitions' M5 straps.
 
 Budgets
@@ -672,13 +676,13 @@ no.  trace of the old rule                                   bench test
      depth gives two valid slots with one tag.               frames
 3    A later write-back of r0 enters T beside held reads     ``test=conflicts``: the review's sequence, a held read
      of r0 and wins the bank, so both reads return it.       1 against a write-back of its register one cycle later
-4    With T held by a split of warp 1, warp 0 dispatches a   no directed bench test yet
-     read of r0 and then writes back r0 alone. T takes
-     both heads and the read returns the new value.
+4    With T held by a split of warp 1, warp 0 dispatches a   ``test=conflicts``: a split of warp 1 holds T, a read
+     read of r0 and then writes back r0 alone. T takes       of warp 0 follows, then a lone write-back of its
+     both heads and the read returns the new value.          register; the read must return the old value
 ===  ======================================================  =====================================================
 
-The trace of counterexample 3 itself has no directed bench test yet. A directed test of counterexample 4 needs T
-held by a conflict of another warp, then a read of ``rX`` and a lone write-back of ``rX``, and the old value.
+The test of counterexample 4 failed in every partition on a copy of the RTL with one skid buffer per port and T
+taking whichever heads were valid, and passes on the RTL.
 
 The models also fixed points that the documents left open, and the RTL takes them as stated above: the strict
 hold and the grouping by transfer cycle, nothing taken from I in a forced cycle, a refilling return that writes

@@ -4,19 +4,48 @@ Testbench, coverage and mutants
 The top-level testbench runs twelve times (``designs/*.json``), on the RTL of both levels. Each
 level's figures come from ``signoff run --only``; the commits are those of the RTL and bench.
 
-========================  =====================================================  ============
-check                     result                                                 commit
-========================  =====================================================  ============
-bench, rf_partition       16 of 16 items, all twelve runs pass, 57 s             72a49ec
-bench, cedaredge_rf       16 of 16 items, all twelve runs pass, 62 s             abcc094
-issue rate                ``bench_warp_instructions_per_kcycle`` = 1000          72a49ec
-coverage, rf_partition    lines 512 of 512, branches 189 of 190 (99.5%)          72a49ec
-mutants, rf_partition     27 of 30 (90%), control 19 of 20                       7fcbc59
-mutants, cedaredge_rf     26 of 30 (86.7%), control 20 of 20                     7fcbc59
-========================  =====================================================  ============
+==========================  ======================================================  ============
+check                       result                                                  commit
+==========================  ======================================================  ============
+bench, rf_partition         16 of 16 items, all twelve runs pass, 87 s              pending
+bench, cedaredge_rf         16 of 16 items, all twelve runs pass, 71 s              pending
+issue rate                  ``bench_warp_instructions_per_kcycle`` = 1000           pending
+skid buffer pairing         ``test=conflicts`` reads the value from before a lone   pending
+                            write-back, in every partition
+coverage, rf_partition      lines 514 of 514, branches 189 of 190 (99.5%)           pending
+coverage, cedaredge_rf      lines 882 of 882, branches 347 of 348 (99.7%)           pending
+mutants, rf_partition       27 of 30 (90%), control 19 of 20                        7fcbc59
+mutants, cedaredge_rf       26 of 30 (86.7%), control 20 of 20                      7fcbc59
+==========================  ======================================================  ============
 
-The branch not covered is the saturation of the forced-grant wait counter
-(``translate_arbiter.sv``, line 165), which the 16-cycle force always pre-empts.
+The bench and coverage rows come from ``signoff run signoff/LEVEL.toml --only lock,design,bench -j 4`` and
+``--only coverage -j 4`` at each level. The bench time is that of the whole check with its two Verilator builds, and
+the twelve runs themselves took 10.9 s (rf_partition) and 12.0 s (cedaredge_rf) together on a loaded machine.
+
+The branch not covered at either level is the saturation of the forced-grant wait counter
+(``translate_arbiter.sv``, line 165). It cannot be reached from the ports. The counter equals 16 exactly when
+``forced`` is set, and in a forced cycle every candidate beat is granted, so no beat is left waiting.
+
+Skid buffer pairing
+-------------------
+
+Case f of the second design review now has a directed step in ``test=conflicts``, run on all four partitions at
+once. Warp 1 sends two reads on bank 3, which split and hold T. In the next cycle warp 0 sends a read of its
+register on bank 1, and in the cycle after that a lone write-back of the same register is presented. The step
+checks that the split and the read were transferred in consecutive cycles and the write-back one or two cycles
+after the read (two on the RTL, where ready is low behind the split), that the split gives its operands in cycles
+4 and 5, and that the read arrives in cycle 5 with the value from before the write-back.
+
+The old rule was rebuilt in an edited copy of ``north_ingress.sv`` outside the tree, with a skid buffer of its own
+per port and T taking whichever heads are valid when it is free. There the write-back was transferred in the cycle
+after the read, entered T beside it and won the bank, and the step failed in every partition::
+
+    BENCH FAIL cycle 426: partition 0 operand0 tag 12 warp 0 r2 lane 0 is e51da30b, expected a5b2dfed
+    BENCH FAIL cycle 434: read behind the split, ahead of a lone write-back: partition 0 operand0 tag 12 came in cycle 6, expected 5
+    BENCH FAIL cycle 434: partition 0 read of warp 0 r2 returned the value of the write-back transferred after it
+
+The earlier directed steps of the run passed on that copy, and its random traffic failed later as well. On the
+RTL the run passes.
 
 Mutants
 -------

@@ -1984,6 +1984,11 @@ module cedaredge_rf_tb;
       int bank0_second;
       int bank1;
       int bank2;
+      int split_first;
+      int split_second;
+      int waited;
+      register_t old_value;
+      register_t new_value;
       longint latency0;
       longint latency1;
 
@@ -2062,6 +2067,41 @@ module cedaredge_rf_tb;
       end
       if (operand_cycle_of_tag[p][1][9] <= operand_cycle_of_tag[p][1][8]) begin
         fail($sformatf("partition %0d operand1 gave B before A", p));
+      end
+
+      // Lone write-back behind a read held in I by a split
+      split_first = register_on_bank(p, 1, 3, 0);
+      split_second = register_on_bank(p, 1, 3, 1);
+      target = register_on_bank(p, 0, 1, 0);
+      if (!row_known[p][0][row_of(p, 0, target)]) begin
+        fail($sformatf("bench: partition %0d warp 0 r%0d has no known value for the skid case", p, target));
+      end
+      old_value = row_value[p][0][row_of(p, 0, target)];
+      push_dispatch(p, 1, 11, 1, split_first, 1, split_second);
+      push_dispatch(p, 0, 12, 1, target, 0, 0);
+      waited = 0;
+      while (dispatch_cycle_of_tag[p][12] < 0 && waited < 100) begin
+        tick();
+        waited++;
+      end
+      push_writeback(p, 0, target);
+      new_value = writeback_queue[p][$].data;
+      settle_partition(p);
+      if (dispatch_cycle_of_tag[p][12] != dispatch_cycle_of_tag[p][11] + 1 ||
+          writeback_last_cycle[p] < dispatch_cycle_of_tag[p][12] + 1 ||
+          writeback_last_cycle[p] > dispatch_cycle_of_tag[p][12] + 2) begin
+        fail($sformatf("bench: skid case not formed, split in %0d, read in %0d, write-back in %0d",
+                       dispatch_cycle_of_tag[p][11], dispatch_cycle_of_tag[p][12], writeback_last_cycle[p]));
+      end
+      expect_arrival(p, 0, 11, 4, "split ahead of the skid case, operand 0");
+      expect_arrival(p, 1, 11, 5, "split ahead of the skid case, operand 1");
+      expect_arrival(p, 0, 12, 5, "read behind the split, ahead of a lone write-back");
+      if (operand_cycle_of_tag[p][0][12] >= 0 && operand_data_of_tag[p][0][12] === new_value) begin
+        fail($sformatf("partition %0d read of warp 0 r%0d returned the value of the write-back transferred after it", p,
+                       target));
+      end else if (operand_cycle_of_tag[p][0][12] >= 0 && operand_data_of_tag[p][0][12] !== old_value) begin
+        fail($sformatf("partition %0d read of warp 0 r%0d did not return its value from before the write-back", p,
+                       target));
       end
 
       // Dispatch with neither read
