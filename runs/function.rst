@@ -7,13 +7,13 @@ level's figures come from ``signoff run --only``; the commits are those of the R
 ==========================  ======================================================  ============
 check                       result                                                  commit
 ==========================  ======================================================  ============
-bench, rf_partition         16 of 16 items, all twelve runs pass, 87 s              pending
-bench, cedaredge_rf         16 of 16 items, all twelve runs pass, 71 s              pending
-issue rate                  ``bench_warp_instructions_per_kcycle`` = 1000           pending
-skid buffer pairing         ``test=conflicts`` reads the value from before a lone   pending
+bench, rf_partition         16 of 16 items, all twelve runs pass, 87 s              689606b
+bench, cedaredge_rf         16 of 16 items, all twelve runs pass, 71 s              689606b
+issue rate                  ``bench_warp_instructions_per_kcycle`` = 1000           689606b
+skid buffer pairing         ``test=conflicts`` reads the value from before a lone   689606b
                             write-back, in every partition
-coverage, rf_partition      lines 514 of 514, branches 189 of 190 (99.5%)           pending
-coverage, cedaredge_rf      lines 882 of 882, branches 347 of 348 (99.7%)           pending
+coverage, rf_partition      lines 514 of 514, branches 189 of 190 (99.5%)           689606b
+coverage, cedaredge_rf      lines 882 of 882, branches 347 of 348 (99.7%)           689606b
 mutants, rf_partition       27 of 30 (90%), control 19 of 20                        7fcbc59
 mutants, cedaredge_rf       26 of 30 (86.7%), control 20 of 20                      7fcbc59
 ==========================  ======================================================  ============

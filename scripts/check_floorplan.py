@@ -15,7 +15,6 @@ UTILIZATION = 54.0
 UTILIZATION_TOLERANCE = 2.0
 SRAM_MASTER = "fakeram7_64x256"
 SRAMS = 8
-ORIENTATION = {"low": "MY", "high": "R0"}
 CHANNEL = (15.5, 17.0)
 PIN_SIDES = [
     (("dispatch_", "writeback_", "call_"), "north", "M5"),
@@ -93,46 +92,47 @@ def check_macros(block, halo):
     blocks = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     if len(srams) != SRAMS or len(blocks) != SRAMS:
         fail(f"{len(srams)} {SRAM_MASTER} of {len(blocks)} macros, expected {SRAMS}")
-    banks = {}
+    # Each row holds banks 2r and 2r+1. The west pair holds their low halves and the east pair
+    # their high halves, the even bank west in MY and the odd bank east in R0 in each pair.
+    rows = {}
     for inst in srams:
         match = re.search(r"bank\D*(\d+)\D.*(low|high)", inst.getName())
         if not match:
             fail(f"SRAM {inst.getName()} names no bank and half")
             continue
-        bank, half = int(match.group(1)), match.group(2)
-        banks.setdefault(bank, {})[half] = inst
-        if inst.getOrient() != ORIENTATION[half]:
-            fail(f"SRAM {inst.getName()} is {inst.getOrient()}, not {ORIENTATION[half]}")
-    rows = {}
-    for bank, halves in sorted(banks.items()):
-        if set(halves) != {"low", "high"}:
-            fail(f"bank {bank} lacks a half")
+        rows.setdefault(inst.getBBox().yMin(), []).append((int(match.group(1)), match.group(2), inst))
+    expected = {0: [(0, "low", "MY"), (1, "low", "R0"), (0, "high", "MY"), (1, "high", "R0")],
+                1: [(2, "low", "MY"), (3, "low", "R0"), (2, "high", "MY"), (3, "high", "R0")]}
+    if len(rows) != 2:
+        fail(f"SRAMs stand in {len(rows)} rows, not 2")
+    channels = []
+    gaps = []
+    for index, y in enumerate(sorted(rows, reverse=True)[:2]):
+        row = sorted(rows[y], key=lambda entry: entry[2].getBBox().xMin())
+        found = [(bank, half, inst.getOrient()) for bank, half, inst in row]
+        if found != expected[index]:
+            fail(f"{'upper' if index == 0 else 'lower'} row holds {found}, not {expected[index]}")
             continue
-        low, high = halves["low"].getBBox(), halves["high"].getBBox()
-        if low.yMin() != high.yMin():
-            fail(f"bank {bank} halves stand in different rows")
-        channel = microns(block, high.xMin() - low.xMax())
-        if not CHANNEL[0] <= channel <= CHANNEL[1]:
-            fail(f"bank {bank} channel is {channel:.2f} um, not {CHANNEL[0]} to {CHANNEL[1]}")
-        rows[bank] = (low.yMin(), low.xMax(), high.xMin(), low.yMax())
-    if len(rows) == 4:
-        if not (rows[0][0] == rows[1][0] > rows[2][0] == rows[3][0]):
-            fail("banks 0 and 1 are not one row above banks 2 and 3")
+        boxes = [inst.getBBox() for _, _, inst in row]
+        for west, east in ((0, 1), (2, 3)):
+            channel = microns(block, boxes[east].xMin() - boxes[west].xMax())
+            name = f"channel of bank {row[west][0]} and {row[east][0]} {row[west][1]} halves"
+            if not CHANNEL[0] <= channel <= CHANNEL[1]:
+                fail(f"{name} is {channel:.2f} um, not {CHANNEL[0]} to {CHANNEL[1]}")
+            channels.append((name, boxes[west].xMax(), y, boxes[east].xMin(), boxes[west].yMax()))
+        gaps.append((f"gap of row {index}", boxes[1].xMax(), y, boxes[2].xMin(), boxes[1].yMax()))
 
     # KEEP-OUTS
     soft = [b.getBBox() for b in block.getBlockages() if b.isSoft()]
-    for bank, (y0, x0, x1, y1) in rows.items():
+    for name, x0, y0, x1, y1 in channels:
         if not any(b.xMin() <= x0 and b.xMax() >= x1 and b.yMin() <= y0 and b.yMax() >= y1 for b in soft):
-            fail(f"bank {bank} channel has no soft blockage")
+            fail(f"{name} has no soft blockage")
     keepouts = []
     for inst in blocks:
         box = inst.getBBox()
         keepouts.append((inst.getName(), box.xMin() - halo, box.yMin() - halo,
                          box.xMax() + halo, box.yMax() + halo))
-    for left, right in ((0, 1), (2, 3)):
-        if left in rows and right in rows and "high" in banks[left] and "low" in banks[right]:
-            a, b = banks[left]["high"].getBBox(), banks[right]["low"].getBBox()
-            keepouts.append((f"gap of banks {left} and {right}", a.xMax(), a.yMin(), b.xMin(), a.yMax()))
+    keepouts.extend(gaps)
     inside = {}
     for inst in block.getInsts():
         if inst.getMaster().isBlock() or not inst.isPlaced():

@@ -106,8 +106,10 @@ def derive(cells, scan, ports, macros):
     if upper_y + SRAM_HEIGHT > core_y0 + height - 10.0:
         sys.exit("floorplan: the north band is under 10 um")
 
-    # Each row: low half (MY, pins east), channel, high half (R0, pins west), gap, and again.
-    # The outer macros sit on the core edges and the two banks of a row stand back to back.
+    # Each row holds two facing pairs with a gap between them. The west pair holds the low halves
+    # of the row's two banks and the east pair their high halves, so that every operand bit finds
+    # all four banks in one column. In a pair the west macro is MY and the east one R0, with their
+    # pins in the shared channel. The outer macros sit on the core edges.
     pair = 2 * SRAM_WIDTH + CHANNEL_WIDTH
     gap = width - 2 * pair
     if gap < 0:
@@ -119,10 +121,10 @@ def derive(cells, scan, ports, macros):
     slots = {}
     for bank in range(BANKS):
         y = upper_y if bank < 2 else lower_y
-        left = columns[2 * (bank % 2)]
-        right = columns[2 * (bank % 2) + 1]
-        slots[(bank, "low")] = (round(left, 4), y, "MY")
-        slots[(bank, "high")] = (round(right, 4), y, "R0")
+        side = bank % 2
+        orientation = "R0" if side else "MY"
+        slots[(bank, "low")] = (round(columns[side], 4), y, orientation)
+        slots[(bank, "high")] = (round(columns[2 + side], 4), y, orientation)
 
     return {
         "core": (core_x0, core_y0, core_x0 + width, core_y0 + height),
@@ -169,21 +171,22 @@ def render(plan):
     lines.append("}")
     lines.append("")
 
-    # Channels between the halves of a bank carry its pins and take no logic at first.
+    # The channel of a facing pair carries the pins of both macros and takes no logic at first.
     lines.append("# x0 y0 x1 y1")
     lines.append("set floorplan_channels {")
-    for bank in range(BANKS):
-        lx, y, _ = plan["slots"][(bank, "low")]
-        hx, _, _ = plan["slots"][(bank, "high")]
-        lines.append(f"  {{{lx + SRAM_WIDTH:.3f} {y:.3f} {hx:.3f} {y + SRAM_HEIGHT:.3f}}}")
+    for bank in (0, 2):
+        for half in ("low", "high"):
+            wx, y, _ = plan["slots"][(bank, half)]
+            ex, _, _ = plan["slots"][(bank + 1, half)]
+            lines.append(f"  {{{wx + SRAM_WIDTH:.3f} {y:.3f} {ex:.3f} {y + SRAM_HEIGHT:.3f}}}")
     lines.append("}")
 
-    # The gap between two banks that stand back to back is too narrow for tapped rows.
+    # The gap between the two pairs of a row is too narrow for tapped rows.
     lines.append("set floorplan_gaps {")
     for bank in (0, 2):
-        hx, y, _ = plan["slots"][(bank, "high")]
-        lx, _, _ = plan["slots"][(bank + 1, "low")]
-        lines.append(f"  {{{hx + SRAM_WIDTH:.3f} {y:.3f} {lx:.3f} {y + SRAM_HEIGHT:.3f}}}")
+        wx, y, _ = plan["slots"][(bank + 1, "low")]
+        ex, _, _ = plan["slots"][(bank, "high")]
+        lines.append(f"  {{{wx + SRAM_WIDTH:.3f} {y:.3f} {ex:.3f} {y + SRAM_HEIGHT:.3f}}}")
     lines.append("}")
     lines.append("")
 

@@ -1,5 +1,5 @@
 # Bad input for scripts/check_floorplan.py: the low half of bank 0 is turned to R0, so its pins
-# face away from the bank channel.
+# face away from its channel.
 import re
 
 
