@@ -10,17 +10,24 @@ FLOW_ENV := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL NUM_CORES=8
 PARTITION_RESULTS := build/flow/results/asap7/rf_partition/base
 TOP_RESULTS := build/flow/results/asap7/cedaredge_rf/base
 PARTITION_INPUTS := rtl flow/rf_partition flow/scripts flow/run_flow.sh
-TOP_INPUTS := rtl flow/cedaredge_rf flow/scripts flow/run_flow.sh build/flow/views/rf_partition/rf_partition.lef
+TOP_INPUTS := rtl flow/cedaredge_rf flow/scripts flow/run_flow.sh
+VIEW_INPUTS := flow/rf_partition/write_views.sh flow/rf_partition/views.tcl flow/rf_partition/views.sdc \
+               flow/rf_partition/func.sdc flow/rf_partition/config.mk
+VIEW_FILES := rf_partition.lef rf_partition_slow.lib rf_partition_typical.lib rf_partition_fast.lib rf_partition.gds
+FINAL_VIEWS := build/views
+PLACED_VIEWS := build/flow/views/rf_partition
 
 .PHONY: help ci test model-test function flow-check early-partition early-top model clean \
-        partition-place partition-views top-synth top-place
+        partition-place partition-final partition-views partition-placed-views top-synth-placed top-final \
+        signoff own-checks flat-timing scan-shift four-state floorplans levels
 
 help:
 	@echo "make ci          what CI runs: model tests, signoff function checks with mutants on both levels,"
 	@echo "                 the partition flow through placement with its checks, and early sign-off of both levels"
 	@echo "make test        model tests and signoff lock,design,bench,mutants on both levels"
 	@echo "make model       the Murphi protocol models (outside CI, about 6 minutes)"
-	@echo "make partition-place, make top-place   the flow of each level through detailed placement"
+	@echo "make partition-place   the partition's flow through detailed placement"
+	@echo "make top-final         both levels to GDS: the partition, its views, then the top"
 
 # TESTS
 model-test:
@@ -37,19 +44,31 @@ partition-place:
 	$(STAGE) partition-place --input $(PARTITION_INPUTS) --output $(PARTITION_RESULTS)/3_place.odb \
 	  -- $(FLOW_ENV) flow/run_flow.sh rf_partition place
 
-partition-views: partition-place
-	$(STAGE) partition-views --input $(PARTITION_RESULTS)/3_place.odb flow/cedaredge_rf/partition_views.tcl \
-	  flow/rf_partition/views.sdc --output build/flow/views/rf_partition/rf_partition.lef \
-	  -- $(FLOW_ENV) make -C flow/cedaredge_rf views
+partition-final:
+	$(STAGE) partition-final --input $(PARTITION_INPUTS) \
+	  --output $(PARTITION_RESULTS)/6_final.odb $(PARTITION_RESULTS)/6_final.gds $(PARTITION_RESULTS)/6_final.spef \
+	  -- $(FLOW_ENV) flow/run_flow.sh rf_partition finish
+
+# The top is built on the final views. The placed views serve the early checks of CI.
+partition-views: partition-final
+	$(STAGE) partition-views --input $(PARTITION_RESULTS)/6_final.odb $(PARTITION_RESULTS)/6_final.spef \
+	  $(PARTITION_RESULTS)/6_final.gds $(VIEW_INPUTS) --output $(addprefix $(FINAL_VIEWS)/,$(VIEW_FILES)) \
+	  -- flow/rf_partition/write_views.sh 6_final $(FINAL_VIEWS)
+
+partition-placed-views: partition-place
+	$(STAGE) partition-placed-views --input $(PARTITION_RESULTS)/3_place.odb $(VIEW_INPUTS) \
+	  --output $(addprefix $(PLACED_VIEWS)/,$(filter %.lef %.lib,$(VIEW_FILES))) \
+	  -- flow/rf_partition/write_views.sh 3_place $(PLACED_VIEWS)
 
 # TOP FLOW
-top-synth: partition-views
-	$(STAGE) top-synth --input $(TOP_INPUTS) --output $(TOP_RESULTS)/1_2_yosys.v \
-	  -- $(FLOW_ENV) flow/run_flow.sh cedaredge_rf synth
+top-synth-placed: partition-placed-views
+	$(STAGE) top-synth-placed --input $(TOP_INPUTS) $(PLACED_VIEWS) --output $(TOP_RESULTS)/1_2_yosys.v \
+	  -- $(FLOW_ENV) flow/run_flow.sh cedaredge_rf synth PARTITION_VIEWS=$(CURDIR)/$(PLACED_VIEWS)
 
-top-place: partition-views
-	$(STAGE) top-place --input $(TOP_INPUTS) --output $(TOP_RESULTS)/3_place.odb \
-	  -- $(FLOW_ENV) flow/run_flow.sh cedaredge_rf place
+top-final: partition-views
+	$(STAGE) top-final --input $(TOP_INPUTS) $(FINAL_VIEWS) \
+	  --output $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.spef \
+	  -- $(FLOW_ENV) flow/run_flow.sh cedaredge_rf finish PARTITION_VIEWS=$(CURDIR)/$(FINAL_VIEWS)
 
 # CHECKS ON THE PLACED PARTITION
 flow-check: partition-place
@@ -62,8 +81,43 @@ flow-check: partition-place
 early-partition: partition-place
 	signoff run signoff/rf_partition.toml --early $(PARTITION_RESULTS)/3_place.odb -j 4 --out build/signoff/rf_partition.early
 
-early-top: top-synth
+early-top: top-synth-placed
 	signoff run signoff/cedaredge_rf.toml --early $(TOP_RESULTS)/1_2_yosys.v -j 4 --out build/signoff/cedaredge_rf.early
+
+# SIGN-OFF
+# Both levels to GDS, signoff on each level, then the project's own checks. Every step runs even
+# after a failure, and the target fails if any did.
+SIGNOFF_RUNS := build/signoff
+CHECKS := build/checks
+
+signoff: top-final
+	status=0; \
+	signoff run signoff/rf_partition.toml -j 8 --record --out $(SIGNOFF_RUNS)/rf_partition || status=1; \
+	signoff run signoff/cedaredge_rf.toml -j 8 --record --out $(SIGNOFF_RUNS)/cedaredge_rf || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+own-checks: flat-timing scan-shift four-state floorplans levels
+
+flat-timing:
+	python3 scripts/flat_timing.py --jobs 4 --work $(CHECKS)/flat_timing \
+	  --top-run $(SIGNOFF_RUNS)/cedaredge_rf --partition-run $(SIGNOFF_RUNS)/rf_partition
+
+scan-shift:
+	python3 scripts/scan_shift_sim.py --level rf_partition --odb $(PARTITION_RESULTS)/6_final.odb \
+	  --work $(CHECKS)/scan_shift/rf_partition
+	python3 scripts/scan_shift_sim.py --level cedaredge_rf --odb $(TOP_RESULTS)/6_final.odb \
+	  --partition-odb $(PARTITION_RESULTS)/6_final.odb --work $(CHECKS)/scan_shift/cedaredge_rf
+
+four-state:
+	python3 scripts/xcheck_sim.py --work $(CHECKS)/xcheck
+
+floorplans:
+	openroad -python -exit scripts/check_floorplan.py -- $(PARTITION_RESULTS)/6_final.odb
+	$(FLOW_ENV) make -C flow/cedaredge_rf check PARTITION_VIEWS=$(CURDIR)/$(FINAL_VIEWS)
+
+levels:
+	python3 scripts/check_levels.py --partition-run $(SIGNOFF_RUNS)/rf_partition --top-run $(SIGNOFF_RUNS)/cedaredge_rf
 
 ci: model-test
 	$(MAKE) -j 2 function partition-place

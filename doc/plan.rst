@@ -277,9 +277,12 @@ Clocking
   period, and ``set_false_path -hold``. The derivations in Ring and in Minimum reset lengths use that bound. The
   data paths of the crossing (held fields, read data) are qualified by the synchronized request or acknowledge.
 * The path from ``core_rst_n`` to the first stage of each reset synchronizer has the same bound.
-* Scan shift (mode ``shift``) runs both clocks at 10 ns with ``scan_en`` at 1.
+* Scan shift (mode ``shift``) runs both clocks at 10 ns with ``scan_en`` at 1. Functional mode holds ``scan_en``
+  at 0. It changes only between shift and capture with the clocks slowed, so no mode times it at speed. The flow
+  leaves it free, so that hold is also repaired on the shift paths.
 * The top's clock tree balances the partitions' registers against its own, using the clock-pin latency that the
-  partition's routed abstract gives. The SRAM clock pins are balanced with the registers that feed them.
+  partition's routed abstract gives. The SRAM clock pins are balanced with the registers that feed them: they
+  leave the clock nets before the tree is built and join the nearest leaf net of the register tree after it.
 
 Resets
 ~~~~~~

@@ -25,6 +25,9 @@ THRESHOLDS = ["RVT", "LVT", "SLVT"]
 SRAM_LIBRARIES = ["fakeram7_64x256.lib", "fakeram_256x128.lib"]
 
 
+PORT_ROWS = []
+
+
 class CheckError(Exception):
     pass
 
@@ -73,6 +76,8 @@ def session(mode, sdcs, corner, args, work):
         "FLAT_INSTANCES": " ".join(args.instances),
         "FLAT_SDC": " ".join(str(s) for s in sdcs),
         "FLAT_PARTITION_EXCEPTIONS": str(args.partition_exceptions or ""),
+        "FLAT_PORT_GROUPS": " ".join(f"{group} {{{' '.join(patterns.split(','))}}}"
+                                     for group, patterns in pairs(args.port_group, "--port-group").items()),
     })
     command = ["sta", "-no_init", "-no_splash", "-exit", str(SCRIPT)]
     with open(log, "w") as stream:
@@ -81,7 +86,20 @@ def session(mode, sdcs, corner, args, work):
                                     timeout=args.timeout, cwd=ROOT)
         except subprocess.TimeoutExpired:
             return [(False, f"{name}: sta timed out after {args.timeout} s (log {log})")]
-    return judge(name, log.read_text(errors="replace"), result.returncode, log)
+    text = log.read_text(errors="replace")
+    results = judge(name, text, result.returncode, log)
+    unit = re.search(r"^FLAT-UNIT (\S+)$", text, re.M)
+    ports = re.findall(r"^FLAT-PORT (\S+) (\S+) (\S+) (\S+) (\S+)$", text, re.M)
+    found = {instance for instance, *_ in ports}
+    for instance in args.instances:
+        if instance not in found and "FLAT-DONE" in text:
+            results.append((False, f"{name}: no port slacks of {instance} in {log}"))
+    if unit:
+        scale = float(unit.group(1)) * 1e9
+        for instance, group, direction, setup, hold in ports:
+            convert = lambda value: "" if value == "none" else f"{float(value) * scale:.4f}"
+            PORT_ROWS.append([mode, corner, instance, group, direction, convert(setup), convert(hold)])
+    return results
 
 
 def judge(name, text, status, log):
@@ -146,6 +164,9 @@ def main():
     parser.add_argument("--mode", nargs="+", metavar="NAME=SDC[,SDC]",
                         default=["func=flow/cedaredge_rf/func.sdc", "shift=flow/cedaredge_rf/shift.sdc"])
     parser.add_argument("--partition-exceptions", help="Tcl read once for each copy, with ::partition_prefix set")
+    parser.add_argument("--port-group", nargs="+", metavar="NAME=PATTERN[,PATTERN]",
+                        default=["north=dispatch_*,writeback_*,call_*", "south=operand0_*,operand1_*",
+                                 "spill=spill_*", "ring=ring_*"])
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=3600)
@@ -198,6 +219,14 @@ def main():
                 results += future.result()
     except CheckError as error:
         results.append((False, str(error)))
+
+    if PORT_ROWS:
+        table = work / "port_slacks.csv"
+        with open(table, "w") as stream:
+            stream.write("mode,corner,instance,group,direction,setup_ns,hold_ns\n")
+            for row in sorted(PORT_ROWS):
+                stream.write(",".join(row) + "\n")
+        print(f"port slacks of each copy: {table}")
 
     for ok, text in results:
         print(f"{'pass' if ok else 'FAIL'}  {text}")

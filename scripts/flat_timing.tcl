@@ -50,6 +50,26 @@ puts "FLAT-SPEF-END"
 report_checks -path_delay max -group_path_count 3 -digits 1 -fields {slew cap fanout}
 report_checks -path_delay min -group_path_count 3 -digits 1 -fields {slew cap fanout}
 
+# PORT SLACKS
+# Worst setup and hold slack through each copy's port groups, for the partition's budget record.
+set port_groups $::env(FLAT_PORT_GROUPS)
+proc path_slack {pins side} {
+  set path [lindex [find_timing_paths -through $pins -path_delay $side -sort_by_slack] 0]
+  if {$path eq ""} {
+    return none
+  }
+  return [get_property $path slack]
+}
+foreach instance $::env(FLAT_INSTANCES) {
+  foreach {group patterns} $port_groups {
+    foreach direction {input output} {
+      set pins [get_pins -quiet -filter "direction == $direction" [lmap pattern $patterns {string cat $instance/ $pattern}]]
+      if {![llength $pins]} continue
+      puts "FLAT-PORT $instance $group $direction [path_slack $pins max] [path_slack $pins min]"
+    }
+  }
+}
+
 # SLACK
 puts "FLAT-RESULT setup_wns [worst_slack -max]"
 puts "FLAT-RESULT setup_tns [total_negative_slack -max]"

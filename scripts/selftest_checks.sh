@@ -52,7 +52,7 @@ patterns=("FAIL  func_SS: setup WNS -" "FAIL  func_FF: setup WNS -"
           "pass  func_SS: 0 unannotated and 0 partially annotated drivers")
 expect_failure flat_tiny_fast_clock python3 scripts/flat_timing.py --top tiny_top \
   --top-netlist $cases/flat_tiny_top.v --partition-netlist $cases/flat_tiny_partition.v \
-  --instances u_partition0 u_partition1 \
+  --instances u_partition0 u_partition1 --port-group data=data_* \
   --top-spef SS=$cases/flat_tiny_top.spef FF=$cases/flat_tiny_top.spef \
   --partition-spef SS=$cases/flat_tiny_partition.spef FF=$cases/flat_tiny_partition.spef \
   --mode func=$cases/flat_tiny_fast.sdc --partition-exceptions $cases/flat_tiny_exceptions.tcl \

@@ -66,6 +66,34 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
 export SCAN_CHAINS         = core_clk:8 ring_clk:1
 
 # TIMING REPAIR
+# func.sdc holds scan_en at 0 unless this is set. The flow leaves it free, so that hold is also
+# repaired on the shift paths.
+export SCAN_ENABLE_FREE    = 1
 export HOLD_SLACK_MARGIN   = 10
 export SETUP_SLACK_MARGIN  = 0
 export TNS_END_PERCENT     = 100
+
+# CLOCK TREE
+# Port budgets count from the built tree, so the stage's own repair is skipped and post_cts.tcl
+# reads the constraints again before repairing (BLOCK_SDC_FILE, since SDC_FILE is unset by then).
+# SLVT buffers of moderate size gave 376 ps of mean insertion and 49 ps between the 5th and 95th
+# percentile of the register latencies, against 434 ps and 102 ps with the platform's BUFx24.
+export CTS_BUF_LIST           = BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
+export BLOCK_SDC_FILE         = $(PARTITION_DIR)/func.sdc
+
+# ROUTING
+# The platform's 0.25 on every layer left 15,453 of overflow after five rounds of the stage's
+# global route; these read 5,868 on the same placement.
+export ROUTE_LAYER_ADJUSTMENTS = M2 0.15 M3 0.15 M4 0.10 M5 0.10
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/route_view.tcl
+# Rounds after the tenth left 1,300 to 2,100 of overflow, mostly horizontal beside the pins of
+# the lower SRAM row, at over a minute each. The detailed router resolves the rest.
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/route_view_restore.tcl
+
+# FINISH
+# The kit's fakeram views have no layout, so their cells stay empty in the merged GDS.
+export GDS_ALLOW_EMPTY        = fakeram.*

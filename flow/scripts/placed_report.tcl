@@ -6,8 +6,8 @@ file mkdir $report_dir
 
 # CONGESTION
 # A few rip-up rounds (REPORT_ROUTE_ROUNDS, 3 by default) show where the overflow stands; the
-# flow's own global route runs them all. The SRAMs are read through their routing view, which has no Liberty
-# cell, so this session loads no timing.
+# flow's own global route runs them all. The SRAMs are read through their routing view, and this
+# session loads no timing.
 if {[info exists ::env(REPORT_ROUTE)] && $::env(REPORT_ROUTE)} {
   read_db $::env(RESULTS_DIR)/$odb
   source $::env(FASTROUTE_TCL)

@@ -1,20 +1,15 @@
-# LAYER ADJUSTMENTS
-# The congestion reading takes the global-route stage's own layer adjustments.
-if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne ""} {
-  source $::env(PRE_GLOBAL_ROUTE_TCL)
-}
-
 # SRAM ROUTING VIEW
 # The global router blocks the layer above an SRAM's top obstruction over the whole macro, so
 # with M5 as the top layer it sees no track over the banks, although the SRAM obstructs only
-# M1 to M4 and the detailed router uses M5 there. For a congestion reading the SRAMs are
-# swapped to a run-time copy of their view with obstructions on M1 to M3 alone, and M4 over
-# them is taken out by a region adjustment. The copy has no Liberty cell, so this serves
-# global routing without timing, and the database must not be written afterwards.
+# M1 to M4 and the detailed router uses M5 there. Global routing therefore runs on a run-time
+# copy of the SRAM view with obstructions on M1 to M3 alone, and M4 over the macros is taken out
+# by a region adjustment. A renamed copy of the SRAM's Liberty view keeps the repairs of the stage
+# timed, and route_view_restore.tcl swaps the kit's macro back before the database is written.
 set block [ord::get_db_block]
 set sram $::env(SRAM_MASTER)
 set view_name ${sram}_route
 set view_lef $::env(OBJECTS_DIR)/$view_name.lef
+set view_lib $::env(OBJECTS_DIR)/$view_name.lib
 
 set source [open $::env(FLOW_HOME)/platforms/asap7/lef/$sram.lef]
 set text [read $source]
@@ -26,18 +21,54 @@ puts -nonewline $copy $text
 close $copy
 read_lef $view_lef
 
+# A session without timing, such as the congestion reading, takes no Liberty copy.
+set timed [llength [get_lib_cells -quiet */$sram]]
+if {$timed} {
+  set source [open $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/$sram.lib]
+  set text [read $source]
+  close $source
+  regsub -all "\\m$sram\\M" $text $view_name text
+  set copy [open $view_lib w]
+  puts -nonewline $copy $text
+  close $copy
+  if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
+    foreach corner $::env(CORNERS) {
+      read_liberty -corner $corner $view_lib
+    }
+  } else {
+    read_liberty $view_lib
+  }
+}
+
 set view [[ord::get_db] findMaster $view_name]
 foreach obstruction [$view getObstructions] {
   if {[[$obstruction getTechLayer] getName] eq "M4"} {
     utl::error FLW 940 "The run-time SRAM view still obstructs M4."
   }
 }
+# LAYER ADJUSTMENTS
+# ROUTE_LAYER_ADJUSTMENTS, pairs of layer and adjustment, replaces the platform's 0.25.
+if {[info exists ::env(ROUTE_LAYER_ADJUSTMENTS)]} {
+  foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
+set ::route_view_insts {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram} continue
   if {![$inst swapMaster $view]} {
     utl::error FLW 941 "Can't swap [$inst getName] to the run-time view."
   }
+  lappend ::route_view_insts [$inst getName]
   set box [$inst getBBox]
   set area [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
   set_global_routing_region_adjustment $area -layer M4 -adjustment 1.0
 }
+
+# The SRAM keeps its derate on the copy.
+if {$timed} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$view_name]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$view_name]
+}
+utl::info FLW 942 "[llength $::route_view_insts] SRAMs on the routing view."
