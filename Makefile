@@ -68,7 +68,8 @@ top-synth-placed: partition-placed-views
 top-final: partition-views
 	$(STAGE) top-final --input $(TOP_INPUTS) $(FINAL_VIEWS) \
 	  --output $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.spef \
-	  -- $(FLOW_ENV) flow/run_flow.sh cedaredge_rf finish PARTITION_VIEWS=$(CURDIR)/$(FINAL_VIEWS)
+	  -- $(FLOW_ENV) flow/run_flow.sh cedaredge_rf finish PARTITION_VIEWS=$(CURDIR)/$(FINAL_VIEWS) \
+	  PARTITION_CLOCK_LATENCY=
 
 # CHECKS ON THE PLACED PARTITION
 flow-check: partition-place

@@ -6,41 +6,15 @@ OPENROAD     ?= openroad -exit -no_init -threads 8
 WORK_HOME    := $(REPOSITORY)/build/flow
 
 # PARTITION VIEWS
-# The abstract comes from the placed partition first (PARTITION_STAGE=3_place) and from the routed
-# one later (PARTITION_STAGE=6_final). Each Liberty view is written in a session with one corner.
-PARTITION_CONFIG  := $(REPOSITORY)/flow/rf_partition/config.mk
+# flow/rf_partition/write_views.sh writes them; the top reads the folder that PARTITION_VIEWS names.
 PARTITION_RESULTS := $(WORK_HOME)/results/asap7/rf_partition/base
-PARTITION_STAGE   ?= 3_place
-PARTITION_DB      := $(PARTITION_RESULTS)/$(PARTITION_STAGE).odb
-VIEWS             := $(WORK_HOME)/views/rf_partition
-
-partition_variable = $(shell $(MAKE) --no-print-directory -s -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(PARTITION_CONFIG) print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
-
-view_environment = VIEW_DATABASE=$(PARTITION_DB) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-  VIEW_SDC=$(REPOSITORY)/flow/rf_partition/views.sdc \
-  VIEW_CLOCK_TREE=$(if $(filter 1_% 2_% 3_%,$(PARTITION_STAGE)),0,1) \
-  VIEW_SPEF=$(if $(filter 6_final,$(PARTITION_STAGE)),$(wildcard $(PARTITION_RESULTS)/6_final.spef))
-
-.PHONY: views
-views: $(VIEWS)/rf_partition.lef $(VIEWS)/rf_partition_slow.lib $(VIEWS)/rf_partition_fast.lib
-
-$(VIEWS)/rf_partition.lef: $(PARTITION_DB) $(TOP_FLOW_DIR)/partition_views.tcl
-	mkdir -p $(VIEWS)
-	$(view_environment) VIEW_KIND=lef VIEW_OUTPUT=$@ \
-	  $(OPENROAD) $(TOP_FLOW_DIR)/partition_views.tcl > $(VIEWS)/lef.log 2>&1 || (tail -20 $(VIEWS)/lef.log; exit 1)
-
-$(VIEWS)/rf_partition_%.lib: $(PARTITION_DB) $(TOP_FLOW_DIR)/partition_views.tcl $(REPOSITORY)/flow/rf_partition/func.sdc $(REPOSITORY)/flow/rf_partition/views.sdc
-	mkdir -p $(VIEWS)
-	$(view_environment) VIEW_KIND=$* VIEW_OUTPUT=$@ \
-	  VIEW_LIB_FILES="$(call partition_variable,$(if $(filter slow,$*),SLOW,FAST)_LIB_FILES)" \
-	  $(OPENROAD) $(TOP_FLOW_DIR)/partition_views.tcl > $(VIEWS)/$*.log 2>&1 || (tail -20 $(VIEWS)/$*.log; exit 1)
+PARTITION_VIEWS   ?= $(WORK_HOME)/views/rf_partition
 
 # TOP FLOW
 # Stages run through the shared wrapper, which bars the flops without a scan twin and writes the
 # floorplan hooks before the floorplan.
-.PHONY: synth floorplan place cts route finish
-synth floorplan place cts route finish:
+.PHONY: synth floorplan place cts grt route finish
+synth floorplan place cts grt route finish:
 	$(REPOSITORY)/flow/run_flow.sh cedaredge_rf $@
 
 # PLACED LAYOUT
@@ -63,5 +37,5 @@ top_variable = $(shell $(MAKE) --no-print-directory -s -C $(FLOW_HOME) \
 .PHONY: check
 check:
 	$(PYTHON) $(REPOSITORY)/scripts/check_top_floorplan.py --def $(TOP_REPORTS)/3_place.def \
-	  --lef $(VIEWS)/rf_partition.lef --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
+	  --lef $(PARTITION_VIEWS)/rf_partition.lef --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
 	  --partition-netlist $(PARTITION_RESULTS)/1_2_yosys.v

@@ -11,7 +11,9 @@ export NUM_CORES       = 8
 export SKIP_REPORT_METRICS = 1
 
 # HARDENED PARTITION AND CACHE SRAM
-export PARTITION_VIEWS    = $(WORK_HOME)/views/rf_partition
+# PARTITION_VIEWS may come from the environment, so that a trial can hold a copy of the views while
+# the partition writes new ones. floorplan.py reads the same variable.
+export PARTITION_VIEWS    ?= $(WORK_HOME)/views/rf_partition
 export PARTITION_LEF      = $(PARTITION_VIEWS)/rf_partition.lef
 export PARTITION_SLOW_LIB = $(PARTITION_VIEWS)/rf_partition_slow.lib
 export PARTITION_FAST_LIB = $(PARTITION_VIEWS)/rf_partition_fast.lib
@@ -64,15 +66,46 @@ export SCAN_CHAINS            = core_clk:4 ring_clk:1
 export POST_RESIZE_TCL        = $(TOP_FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL  = $(REPOSITORY)/flow/scripts/connect_supplies.tcl
 export SETUP_SLACK_MARGIN     = 0
+# func.sdc holds scan_en at 0 unless this is set. The flow leaves it free, so that hold is also
+# repaired on the shift paths.
+export SCAN_ENABLE_FREE       = 1
 
 # CLOCK TREE
-# Port budgets count from the built tree, so the SDC is read again before repair (TOP_SDC_FILE, since
-# SDC_FILE is unset by then).
-export TOP_SDC_FILE           = $(SDC_FILE)
+# Port budgets count from the built tree, so the shared hooks read the SDC again before the repair
+# that the stage skips (BLOCK_SDC_FILE, since SDC_FILE is unset by then). The cache SRAMs leave the
+# tree builder's macro tree and join the register tree. The partitions' clock pins are balanced
+# against the top's registers with the insertion delay of the partition's Liberty view, or with
+# PARTITION_CLOCK_LATENCY (ps, slow and fast) where the view has no tree yet.
+export BLOCK_SDC_FILE         = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 20
+export PRE_CTS_TCL            = $(REPOSITORY)/flow/scripts/pre_cts.tcl
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)/partition_clocks.tcl
+# The placed partition's views have no tree; its own tree gave a mean register latency of 421 ps
+# at SS and 296 ps at FF after its clock-tree stage.
+export PARTITION_CLOCK_LATENCY ?= 421 296
+# The tree builder would add the view's insertion delay on its own. A view without a tree carries
+# a max_clock_tree_path of 1.5 ns that is no tree's, and the builder then held the top's registers
+# back by 4 ns, so the balance is left to the hook alone.
+# SLVT buffers of moderate size, as in the partition, where they halved the spread of the register
+# latencies against the platform's BUFx24.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+                  -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+# Hold is not repaired in this pass. The tree's gated branches arrive up to 265 ps after the free
+# ones, and repair stopped at the buffer limit (8,188 buffers, 8,812 endpoints, -107 ps on scan
+# inputs), so the top is routed with its hold misses and the tree is to be balanced first.
+export HOLD_SLACK_MARGIN      = -300
 
-# ROUTING AND REPORTS
+# ROUTING
+# Signals use M2 to M7 everywhere. Over the cache column the SRAMs block M1 to M4, so M6 is the only
+# horizontal layer left there, and the column overflowed without it.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOORPLAN_DIR)/routing.tcl
+# The rounds leave a few overflows over the inner partitions, which the detailed router resolves.
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+# FINISH
+# The cache SRAMs have no layout in the kit. The partition's GDS is merged once it exists, and its
+# cell stays empty until then (PARTITION_GDS empty for a trial on older views).
+export PARTITION_GDS   ?= $(REPOSITORY)/build/views/rf_partition.gds
+export ADDITIONAL_GDS   = $(wildcard $(PARTITION_GDS))
+export GDS_ALLOW_EMPTY  = $(if $(ADDITIONAL_GDS),fakeram.*,fakeram.*|rf_partition)
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/upper_metal_rc.tcl

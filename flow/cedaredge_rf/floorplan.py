@@ -11,7 +11,8 @@ FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 
 PARTITION = "rf_partition"
 CACHE_SRAM = "fakeram_256x128"
-PARTITION_LEF = ROOT / "build/flow/views/rf_partition/rf_partition.lef"
+PARTITION_VIEWS = Path(os.environ.get("PARTITION_VIEWS", ROOT / "build/flow/views/rf_partition"))
+PARTITION_LEF = PARTITION_VIEWS / "rf_partition.lef"
 CACHE_SRAM_LEF = FLOW_HOME / "platforms/asap7/lef/fakeram_256x128.lef"
 
 # KIT GRID
@@ -42,6 +43,7 @@ SPINE_STRAPS = dict(width=0.12, spacing=0.072, pitch=5.4, offset=0.3)        # M
 MESH_M8 = dict(width=1.6, spacing=1.6, pitch=10.8, offset=2.7)
 MESH_M9 = dict(width=1.6, spacing=1.6, pitch=21.6, offset=5.4)
 STACK_CUT_PITCH = "0.34 0.08"   # V5 to V7 under the M8 straps
+STACK_ROWS = 2                  # cut rows of each V5 to V7 stack
 TOP_CUT_PITCH = "0.114 0.114"   # V8
 
 # PINS
@@ -328,15 +330,13 @@ if {{$unplaced > 0}} {{
 
 
 TCL_ROUTING = """\
-set_global_routing_layer_adjustment M2-M7 0.25
+# Over the partitions and the cache column M6 is the only horizontal signal layer, and the outer
+# partitions' spill buses cross the inner ones on it. M6 and M7 hold no cell pins, so they keep
+# more of their tracks than the layers below.
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.10
 set_routing_layers -clock M4-M7
 set_routing_layers -signal M2-M7
-
-# Signals cross the cache column on M2 to M5 only, so M6 and M7 stay over the partitions and their
-# channels. A region adjustment keeps the column's supply stacks, which an obstruction would refuse.
-foreach layer {{M6 M7}} {{
-  set_global_routing_region_adjustment {{{x1} {y1} {x2} {y2}}} -layer $layer -adjustment 1.0
-}}
 """
 
 
@@ -358,13 +358,16 @@ add_pdn_stripe -grid top -layer M9 -width {m9[width]} -spacing {m9[spacing]} -pi
 add_pdn_connect -grid top -layers {{M1 M2}}
 add_pdn_connect -grid top -layers {{M2 M5}}
 # Default cut arrays break the V6 and V8 spacing, so the stacks get explicit cut pitches.
-add_pdn_connect -grid top -layers {{M5 M8}} -cut_pitch {{{stack_cut}}}
+# A stack as tall as the M8 strap cuts every M6 track under it at each M5 strap, and M6 is the only
+# horizontal signal layer over the partitions and the cache column, so the stacks are kept to {stack_rows}
+# cut rows.
+add_pdn_connect -grid top -layers {{M5 M8}} -cut_pitch {{{stack_cut}}} -max_rows {stack_rows}
 add_pdn_connect -grid top -layers {{M8 M9}} -cut_pitch {{{top_cut}}}
 
 # PARTITIONS
 # The partition's M5 straps are its supply pins; every M8 strap drops a stack onto each of them.
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells {partition} -halo {{0 0 0 0}}
-add_pdn_connect -grid partition -layers {{M5 M8}} -cut_pitch {{{stack_cut}}}
+add_pdn_connect -grid partition -layers {{M5 M8}} -cut_pitch {{{stack_cut}}} -max_rows {stack_rows}
 
 # SPILL CACHE
 define_pdn_grid -name cache -voltage_domains CORE -macro -cells {sram} -halo {{{halo} {halo} {halo} {halo}}}
@@ -408,12 +411,11 @@ def render(layout):
         pin_depth=PIN_DEPTH, control_start=round(control_start, 3), control_pitch=CONTROL_PIN_PITCH,
         memory_start=round(memory_start, 3), memory_pitch=MEMORY_PIN_PITCH)
 
-    x1, y1, x2, y2 = layout["cache_column"]
-    routing = TCL_ROUTING.format(x1=x1, y1=y1, x2=x2, y2=y2)
+    routing = TCL_ROUTING
 
     pdn = TCL_PDN.format(
         rail=RAIL_WIDTH, rail_pitch=2 * ROW_HEIGHT, m5=SPINE_STRAPS, m8=MESH_M8, m9=MESH_M9,
-        stack_cut=STACK_CUT_PITCH, top_cut=TOP_CUT_PITCH, partition=PARTITION, sram=CACHE_SRAM,
+        stack_cut=STACK_CUT_PITCH, stack_rows=STACK_ROWS, top_cut=TOP_CUT_PITCH, partition=PARTITION, sram=CACHE_SRAM,
         halo=MACRO_HALO)
 
     outline = ("export DIE_AREA  = {:.3f} {:.3f} {:.3f} {:.3f}\n".format(*layout["die"])

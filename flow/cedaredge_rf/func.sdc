@@ -22,10 +22,14 @@ if {$tree_built} {
 }
 
 # SCAN ENABLE
-# Functional mode leaves scan_en free, so the flow also repairs hold on the shift paths.
+# Functional mode holds scan_en at 0. The flow sets SCAN_ENABLE_FREE and leaves it free
+# instead, so that hold is also repaired on the shift paths.
+set scan_enable_free [expr {[info exists ::env(SCAN_ENABLE_FREE)] && $::env(SCAN_ENABLE_FREE)}]
 if {$::scan_shift} {
   # Scan shift mode: every scan flop takes SI and every clock gate is open.
   set_case_analysis 1 [get_ports scan_en]
+} elseif {!$scan_enable_free} {
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # ON-CHIP VARIATION
@@ -97,10 +101,10 @@ set_input_delay {*}$ring_outside -max 4000 [get_ports {scan_in[4]}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[4]}]
 set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[4]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[4]}]
-# scan_en is timed against core_clk alone. Its paths into ring_clk flops then fall under the
-# crossing bound below, which they meet with the same 500 ps budget.
+# scan_en changes only between shift and capture, with the clocks slowed, so it is timed in no
+# mode at speed. Where the flow leaves it free, its setup budget is the whole period.
 if {!$::scan_shift} {
-  set_input_delay {*}$core_outside -max 500 [get_ports scan_en]
+  set_input_delay {*}$core_outside -max [expr {$scan_enable_free ? 0 : 500}] [get_ports scan_en]
   set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 }
 

@@ -92,6 +92,12 @@ export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/route_view.tcl
 # Rounds after the tenth left 1,300 to 2,100 of overflow, mostly horizontal beside the pins of
 # the lower SRAM row, at over a minute each. The detailed router resolves the rest.
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Timing is repaired after the tree. Each repair at global route rerouted incrementally through
+# the same rounds again, for over 20 minutes a time.
+export SKIP_INCREMENTAL_REPAIR = 1
+# Antenna repair at global route found no violation and then left the stage without routes
+# (EST-0005) after a route with overflow. The repair after detailed routing stays.
+export SKIP_ANTENNA_REPAIR    = 1
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/route_view_restore.tcl
 
 # FINISH

@@ -54,6 +54,31 @@ if {[info exists ::env(ROUTE_LAYER_ADJUSTMENTS)]} {
   }
 }
 
+# INCREMENTAL ROUTES
+# The stage's incremental routes take no -allow_congestion of their own and stop on the overflow
+# that GLOBAL_ROUTE_ARGS allows, so the flag is added to each of them.
+if {[llength [info commands ::route_view_global_route]] == 0} {
+  rename ::global_route ::route_view_global_route
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    return [::route_view_global_route {*}$args]
+  }
+}
+
+# CLOCK NET RULES
+# The tree's double-spacing rule made the global router give up the rule net by net, each time
+# after another full set of rip-up rounds. The rule is taken off before global routing.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+utl::info FLW 946 "Took the non-default rule off $cleared nets."
+
 set ::route_view_insts {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram} continue
