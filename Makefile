@@ -22,20 +22,21 @@ PLACED_VIEWS := build/flow/views/rf_partition
         signoff own-checks flat-timing scan-shift four-state floorplans levels
 
 help:
-	@echo "make ci          what CI runs: model tests, signoff function checks with mutants on both levels,"
+	@echo "make ci          what CI runs: model tests, signoff function checks with coverage and mutants on both levels,"
 	@echo "                 the partition flow through placement with its checks, and early sign-off of both levels"
-	@echo "make test        model tests and signoff lock,design,bench,mutants on both levels"
+	@echo "make test        model tests and signoff lock,design,bench,coverage,mutants on both levels"
 	@echo "make model       the Murphi protocol models (outside CI, about 6 minutes)"
 	@echo "make partition-place   the partition's flow through detailed placement"
 	@echo "make top-final         both levels to GDS: the partition, its views, then the top"
+	@echo "make signoff           both levels to GDS, signoff on each, then the project's own checks"
 
 # TESTS
 model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/cases/model
 
 function:
-	signoff run signoff/rf_partition.toml --only lock,design,bench,mutants -j 6 --out build/signoff/rf_partition.function
-	signoff run signoff/cedaredge_rf.toml --only lock,design,bench,mutants -j 6 --out build/signoff/cedaredge_rf.function
+	signoff run signoff/rf_partition.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/rf_partition.function
+	signoff run signoff/cedaredge_rf.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/cedaredge_rf.function
 
 test: model-test function
 

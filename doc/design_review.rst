@@ -112,7 +112,8 @@ First review
        band, banks 2 and 3 from the middle street, and the operand mux sits in the south band. Channels are about
        16 um.
      - the partition's global-route congestion report after placement, with no overflow
-     - fails: 47,896 of overflow at placement; the study in the runs records finds the cause
+     - fails: 47,896 of overflow at placement, 1,701 after the half-column floorplan (case g) at the stage's
+       global route; detailed routing then started from 28,367 violations
    * - 11
      - A die of 190 um around partitions of 164 um leaves more than 10 um at the north or south edge.
      - serious
@@ -262,7 +263,7 @@ a to e, the RTL and the plan carry the fix of f, and the plan's Floorplan sectio
      - Each facing pair holds the same half of the row's two banks: low halves in the west pair, high halves in the
        east pair. Every operand bit then finds its four banks in one column (9,628 on the same netlist).
      - the partition's global-route congestion report, with no overflow
-     - open
+     - open: 1,701 at the stage's global route, beside the pins of the lower SRAM row
    * - h
      - With signals barred from M6 and M7 over the spine, no horizontal layer crosses the cache SRAM column, which
        blocks M1 to M4. The placed top's global route overflowed by 32,720 there.
@@ -270,4 +271,4 @@ a to e, the RTL and the plan carry the fix of f, and the plan's Floorplan sectio
      - Signals may use M6 and M7 over the spine as well as over the partitions. The M8 and M9 straps reach the
        spine's grid through M6 and M7 via stacks as before.
      - the top's global-route congestion report, with no overflow
-     - open
+     - open: 927 at the stage's global route, against 32,720 at placement

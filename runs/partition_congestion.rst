@@ -3,7 +3,8 @@ Partition congestion study
 
 The placed partition of run base overflows in global routing by 47,896. Five readings on that
 placement and on three floorplan variants, each judged at global route with the SRAM routing view
-and 3 rip-up rounds, found the cause. No variant has been adopted yet.
+and 3 rip-up rounds, found the cause. The half-column floorplan (cong2) was adopted afterwards, as second
+review case g; ``partition_route.rst`` follows it to the stage's global route.
 
 Cause
 -----

@@ -83,12 +83,14 @@ export POST_CTS_TCL           = $(TOP_FLOW_DIR)/partition_clocks.tcl
 # The placed partition's views have no tree; its own tree gave a mean register latency of 421 ps
 # at SS and 296 ps at FF after its clock-tree stage.
 export PARTITION_CLOCK_LATENCY ?= 421 296
-# The tree builder would add the view's insertion delay on its own. A view without a tree carries
-# a max_clock_tree_path of 1.5 ns that is no tree's, and the builder then held the top's registers
-# back by 4 ns, so the balance is left to the hook alone.
+# With final views the tree builder takes each partition's insertion delay from the view's
+# max_clock_tree_path and delays the top's registers to match. A view written before the partition
+# has a tree carries 1.5 ns there that is no tree's, and the builder then held the top's registers
+# back by 4 ns, so with PARTITION_CLOCK_LATENCY set the balance is left to the hook alone.
 # SLVT buffers of moderate size, as in the partition, where they halved the spread of the register
 # latencies against the platform's BUFx24.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+CTS_INSERTION = $(if $(strip $(PARTITION_CLOCK_LATENCY)),-no_insertion_delay,)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(CTS_INSERTION) \
                   -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 # Hold is not repaired in this pass. The tree's gated branches arrive up to 265 ps after the free
 # ones, and repair stopped at the buffer limit (8,188 buffers, 8,812 endpoints, -107 ps on scan
@@ -98,9 +100,15 @@ export HOLD_SLACK_MARGIN      = -300
 # ROUTING
 # Signals use M2 to M7 everywhere. Over the cache column the SRAMs block M1 to M4, so M6 is the only
 # horizontal layer left there, and the column overflowed without it.
-export PRE_GLOBAL_ROUTE_TCL = $(FLOORPLAN_DIR)/routing.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
+export REPOSITORY_FLOW_SCRIPTS = $(REPOSITORY)/flow/scripts
 # The rounds leave a few overflows over the inner partitions, which the detailed router resolves.
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Timing is repaired after the tree; repairs at global route reroute through the same rounds. The
+# antenna repair there left the partition's stage without routes after a route with overflow, and
+# the repair after detailed routing stays.
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR     = 1
 
 # FINISH
 # The cache SRAMs have no layout in the kit. The partition's GDS is merged once it exists, and its

@@ -55,17 +55,7 @@ if {[info exists ::env(ROUTE_LAYER_ADJUSTMENTS)]} {
 }
 
 # INCREMENTAL ROUTES
-# The stage's incremental routes take no -allow_congestion of their own and stop on the overflow
-# that GLOBAL_ROUTE_ARGS allows, so the flag is added to each of them.
-if {[llength [info commands ::route_view_global_route]] == 0} {
-  rename ::global_route ::route_view_global_route
-  proc ::global_route {args} {
-    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
-      lappend args -allow_congestion
-    }
-    return [::route_view_global_route {*}$args]
-  }
-}
+source [file join [file dirname [info script]] allow_congestion.tcl]
 
 # CLOCK NET RULES
 # The tree's double-spacing rule made the global router give up the rule net by net, each time

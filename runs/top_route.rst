@@ -1,0 +1,35 @@
+Top to GDS
+==========
+
+The top was placed, given its clock tree and routed on the abstract and timing views of the placed partition
+(``flow/rf_partition/write_views.sh 3_place``), whose pins are those of the routed partition. The views of the
+placed partition carry no clock tree, so the partitions' clock-pin latency came from the partition's own tree
+(421 ps at SS, 296 ps at FF, ``PARTITION_CLOCK_LATENCY``).
+
+Routing layers and power
+------------------------
+
+* Signals use M6 and M7 over the spine as well (second review, case h). Over the cache column the SRAMs block
+  M1 to M4, and the placed top overflowed there by 32,720 without it.
+* The M8 straps first dropped a stack of 20 cut rows onto every partition M5 strap, 5.4 um apart. Each stack's
+  M6 landing was 1.57 um tall and cut every M6 track under the straps, and M6 is the only horizontal layer over
+  the partitions. With two cut rows the landing is 0.134 um, and the overflow after five rounds fell from 14,012
+  to 7,788 (M6 from 13,487 to 4,467) on the placed database.
+
+Clock tree
+----------
+
+The tree builder puts the top's 21 clock gates on its macro tree and builds each gated branch below its gate.
+With the adopted SLVT buffers the gated registers still arrive up to 265 ps after the free ones (663 ps against
+401 ps at SS on ``core_clk``, 141 ps of skew on ``ring_clk``). Hold repair then stopped at the buffer limit
+after 8,188 buffers, with 8,812 endpoints failing and -107 ps on scan inputs, so this pass routes the top with
+hold repair left out (``HOLD_SLACK_MARGIN = -300``). After the tree, setup met by +4.0 ps and hold missed by
+-184.6 ps at FF with the placed partition's views.
+
+The hook ``flow/cedaredge_rf/partition_clocks.tcl`` moves each partition clock pin up the top's tree while the
+pin arrives late against the top's registers, and adds delay while it is early. With 421 ps inside the
+partition, even the tree's trunk arrives too late: the partitions' registers stayed 390 to 456 ps behind the
+top's at SS. The views of the placed partition time the partition without its tree, so the top's own slack does
+not show this. The top must instead be delayed to match the partitions, which the tree builder does from the
+final views' insertion delay (``CTS_ARGS`` without ``-no_insertion_delay`` once ``PARTITION_CLOCK_LATENCY`` is
+empty).

@@ -12,27 +12,30 @@ clock threads the top and each partition.
 ![Placed partition](runs/rf_partition_placed.png)
 
 *The placed partition (run base): two rows of facing SRAM pairs with their pin channels, the north band,
-the street and the south band.*
+the street and the south band. The west pair of each row holds the low halves of its two banks and the east
+pair the high halves.*
 
-**Status: not signed off.** Both levels are placed at 1.25 ns; the partition does not route yet
-(global-route overflow), and no level has reached a clock tree, routing, GDS or a whole sign-off run.
+**Status: not signed off.** Both levels have clock trees and global routes at 1.25 ns. The partition's
+detailed route and the top's are the open step: neither level has a GDS or a whole sign-off run yet, and flat
+timing across the levels has not been measured. The RTL is frozen at abcc094.
 
 ## Targets and results
 
 | target | specification | result | run, commit | state |
 |---|---|---|---|---|
-| core clock | 800 MHz at SS, 5% OCV, 30 ps setup uncertainty | WNS after placement: partition +93.5 ps, top -33.1 ps (own registers +2.4 ps) | partition run base at 200b851, top run base at e28d585 | placement only |
-| hold | 8 ps uncertainty, checked at FF | partition -0.3 ps on 3 endpoints, top -12.3 ps, before any clock tree | partition base at 200b851, top base at e28d585 | open |
-| issue rate | one warp instruction per cycle per partition | 1000 per 1000 cycles in every partition | bench workload, 72a49ec | met |
-| operand latency | at most 6 cycles, conflict-free | 4 cycles, 5 with a forced spill grant; checked by the bench | bench, 72a49ec | met in RTL |
-| partition utilization | 54% | 53.7% after placement | base, 200b851 | met at placement |
+| core clock | 800 MHz at SS, 5% OCV, 30 ps setup uncertainty | after the clock tree and repair: partition +64.0 ps, top +4.0 ps (placed-partition views) | partition base, top base, 153ac2d | not routed |
+| hold | 8 ps uncertainty, checked at FF | partition met within its 10 ps margin after 7,485 hold buffers; top -184.6 ps, hold repair left out | partition base, top base, 153ac2d | open at the top |
+| clock skew | registers on port paths near the mean arrival | partition: 182 of 3,463 port registers beyond 62.5 ps of the mean at SS; top: gated branches up to 265 ps behind free ones | partition base, top base, 153ac2d | open |
+| issue rate | one warp instruction per cycle per partition | 1000 per 1000 cycles in every partition | bench workload, 689606b | met |
+| operand latency | at most 6 cycles, conflict-free | 4 cycles, 5 with a forced spill grant; checked by the bench | bench, 689606b | met in RTL |
+| partition utilization | 54% | 53.7% after placement | base, 3517a6e | met at placement |
 | top channels | at most 10 um | at most 9.99 um (die 790.128 x 205.470 um) | top base at e28d585 | met at placement |
 | SLVT | at most 25% of cells | partition 8.5% placed, top 2.6% at global placement | partition base at 200b851, top trial before e28d585 | met at placement |
 | static IR drop | 3% per rail (partition 1%, top 2%) | not analysed | - | open |
-| cells | about 104,000 and 36 SRAMs as placed | partition 34,315 placed (31,025 synthesized), top 22,151 synthesized; 36 SRAMs | partition base at 200b851, top base at e28d585 | estimate corrected in the plan |
-| routing | partition M2-M5, top M2-M7 | partition global route overflows by 47,896 | partition base at 200b851 | open |
-| flat timing across both levels | every mode, both corners | not run (nothing routed) | - | open |
-| coverage | 90% lines and branches | 100% lines, 99.5% branches (rf_partition) | 72a49ec | met |
+| cells | about 104,000 and 36 SRAMs as placed | partition 31,025 synthesized, 35,198 at the clock tree with taps and port buffers, and 7,485 hold buffers after it; top 22,151 synthesized; 36 SRAMs | partition base, top base at e28d585 | estimate corrected in the plan |
+| routing | partition M2-M5, top M2-M7 | global route: partition 1,701 of overflow (47,896 on the first floorplan), top 927 (32,720) | partition adj, top base, 153ac2d | open |
+| flat timing across both levels | every mode, both corners | not run (nothing routed to the end) | - | open |
+| coverage | 90% lines and branches | rf_partition 100% lines, 99.5% branches; cedaredge_rf 100% and 99.7% | 689606b | met, in CI |
 | mutants | 85% of 30, 70% of 20 in control | partition 90% and 95%, top 86.7% and 100% | 7fcbc59 | met |
 
 Every miss stands in `signoff/pending` with its figure. The run records are in `runs/`.
@@ -42,13 +45,24 @@ Every miss stands in `signoff/pending` with its figure. The run records are in `
     make ci
 
 It installs nothing itself; `.ci/run` installs pytest and then runs it. It runs the reference model's
-tests, `signoff run --only lock,design,bench,mutants` on both levels, the partition flow through detailed
-placement with its constraint, macro, supply, floorplan and scan checks, the self-tests of the project's
-own checks, and `signoff run --early` on the placed partition and on the top's synthesized netlist. It
-takes about 45 minutes on 15 cores.
+tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the partition flow through
+detailed placement with its constraint, macro, supply, floorplan and scan checks, the self-tests of the
+project's own checks, and `signoff run --early` on the placed partition and on the top's netlist synthesized
+on the placed partition's views. It takes about 35 minutes on 15 cores.
 
-Other targets: `make model` runs the Murphi models of the spill protocol and the window pipeline (outside
-CI, about 6 minutes, needs the Debian package rumur); `make partition-place`, `make top-place` run the flow.
+Other targets:
+
+- `make signoff` builds both levels to GDS (the partition, its abstract and SS, TT and FF views, then the top
+  on them), runs `signoff` on each level with `--record`, and then the project's own checks: flat timing
+  across both levels in both modes at SS and FF (`scripts/flat_timing.py`), scan shift through every chain of
+  both levels, the four-state run, the floorplan checks of both levels, and the levels check of IR share,
+  macro count and SLVT share. Each stage runs again only when the content of its inputs changes.
+- `make model` runs the Murphi models of the spill protocol and the window pipeline (outside CI, about 6
+  minutes, needs the Debian package rumur).
+- `make partition-place`, `make top-final` run the flow of one level or of both.
+
+The clock-pin slew of each tree is judged by `signoff` (clocks); the SDC sets no clock slew limit of its own,
+so the project has no separate check of it.
 
 ## Tools
 
