@@ -52,3 +52,36 @@ settings                        round 5     round 10    final
 
 The rest is almost all beside the SRAM pins of the lower row (the 1.2 um strips along the pin edges and
 the channels), where every M4 track at the edge carries a pin.
+
+Detailed route
+--------------
+
+Detailed routing (8 threads) started from the global route of run adj and converged slowly:
+
+=========  ==========  ============
+pass       violations  minutes
+=========  ==========  ============
+0          28,367      23.3
+1          9,493       23.9
+2          8,862       16.5
+3          4,850       12.7
+4          4,314       8.7
+5          4,186       9.5
+=========  ==========  ============
+
+After pass 4, 2,409 of the violations are on M4 (1,736 shorts, 542 end-of-line keep-outs), where every
+track along an SRAM's pin edge carries a pin, and most of the rest are shorts and keep-outs on M3 and M2
+beside them. This matches the global route, whose overflow sits in the strips along the pin edges of the lower
+row. The route had not converged when this record was written, so the partition has no GDS, no final netlist
+and no sign-off run yet.
+
+The next step is to relieve the pin edges rather than to run more passes: keep through traffic off the channel
+M5 tracks that the pins need for their escape (a region adjustment on M5 over the channels), and widen the
+lower row's channels where the band height allows.
+
+Scan chains
+-----------
+
+``scripts/scan_shift_sim.py`` shifted 64 bits through every chain of the placed database (``3_place.odb``)
+and of the database after the clock tree and its 7,485 hold buffers (``4_cts.odb``): chains 0 to 7 with 601
+flops each and chain 8 with 202, 29 of 29 items passed on each.

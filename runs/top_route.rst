@@ -28,8 +28,29 @@ hold repair left out (``HOLD_SLACK_MARGIN = -300``). After the tree, setup met b
 
 The hook ``flow/cedaredge_rf/partition_clocks.tcl`` moves each partition clock pin up the top's tree while the
 pin arrives late against the top's registers, and adds delay while it is early. With 421 ps inside the
-partition, even the tree's trunk arrives too late: the partitions' registers stayed 390 to 456 ps behind the
+partition, even the tree's trunk arrives too late: the partitions' registers stayed 390 to 453 ps behind the
 top's at SS. The views of the placed partition time the partition without its tree, so the top's own slack does
 not show this. The top must instead be delayed to match the partitions, which the tree builder does from the
 final views' insertion delay (``CTS_ARGS`` without ``-no_insertion_delay`` once ``PARTITION_CLOCK_LATENCY`` is
 empty).
+
+Tree balanced on the partition's own tree
+-----------------------------------------
+
+Run bal took the same placement and built the tree on views written from the partition's database after its
+clock tree (``write_views.sh 4_cts``), whose ``max_clock_tree_path`` on ``core_clk`` is 490.1 ps at SS and
+391.5 ps at FF. Without ``-no_insertion_delay`` the tree builder delayed the top's registers to a mean of
+867.1 ps at SS (553.1 ps at FF), and the hook then trimmed each partition pin:
+
+============================  =============  =============
+partition registers against   SS, ps         FF, ps
+the top's mean arrival
+============================  =============  =============
+run base, placed views        +390 to +453   +293 to +353
+run bal, core_clk             -9.9 to +2.2   +72.7 to +86.0
+run bal, ring_clk             -0.2 to +9.4   -10.4 to +15.9
+============================  =============  =============
+
+The balance holds at SS. At FF the partitions' registers still arrive about 80 ps after the top's, because
+the partition's latency shrinks less from SS to FF (0.80) than the top's deeper tree (0.64). The hook balances
+at SS only, so this is its next step. The top's own gated branches are as unbalanced as in run base.

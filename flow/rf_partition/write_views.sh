@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # flow/rf_partition/write_views.sh STAGE FOLDER writes the partition's abstract and its SS, TT and FF
-# Liberty views from the database STAGE (3_place or 6_final) into FOLDER, and its GDS for 6_final.
+# Liberty views from the database STAGE (3_place, 4_cts or 6_final) into FOLDER, and its GDS for 6_final.
 set -euo pipefail
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)
@@ -27,6 +27,9 @@ export PLATFORM_DIR=$FLOW_HOME/platforms/asap7
 case $stage in
   6_final)
     export VIEW_CLOCK_TREE=1 VIEW_SPEF=$results/6_final.spef
+    ;;
+  4_cts)
+    export VIEW_CLOCK_TREE=1 VIEW_SPEF=
     ;;
   3_place)
     export VIEW_CLOCK_TREE=0 VIEW_SPEF=
