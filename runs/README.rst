@@ -17,13 +17,16 @@ base        cedaredge_rf  placement  -33.1       -62.3     -12.3      32,720    
 base        rf_partition  CTS        +64.0       0         met        n/a       n/a   53.7% of 170.64 x 184.68    fac0faf
 adj         rf_partition  GRT        n/a         n/a       n/a        1,701     n/a   as base                     153ac2d
 base        cedaredge_rf  CTS        +4.0        n/a       -184.6     927       n/a   790.128 x 205.470 um die     153ac2d
+bal         cedaredge_rf  GRT        -11.6       -11.6     -172.1     930       n/a   790.128 x 205.470 um die     5abb04c
 ==========  ============  =========  ==========  ========  =========  ========  ====  ==========================  =======
 
 The trial rows ran on the RTL of commit 29d4d90 with the flow scripts as they stood before commit
 200b851; trial1 without the routing view read 215,140 of overflow. The rows from fac0faf on use the
 half-column floorplan. Their partition rows share one placement, and run adj is its global route with the
 settings the repository holds. The top's CTS row is timed on the placed partition's views, which carry no
-partition clock tree, with hold repair left out; its overflow is that of its global route.
+partition clock tree, with hold repair left out; its overflow is that of its global route. Run bal is the same
+top placement with its tree balanced on views from the partition's clock-tree database, timed after global
+route with placement parasitics.
 
 Records
 -------

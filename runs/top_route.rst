@@ -54,3 +54,8 @@ run bal, ring_clk             -0.2 to +9.4   -10.4 to +15.9
 The balance holds at SS. At FF the partitions' registers still arrive about 80 ps after the top's, because
 the partition's latency shrinks less from SS to FF (0.80) than the top's deeper tree (0.64). The hook balances
 at SS only, so this is its next step. The top's own gated branches are as unbalanced as in run base.
+
+After the tree and its setup repair, run bal read -45.0 ps of setup at SS and -115.0 ps of hold at FF on these
+views, with hold repair left out as in run base. Its global route left 930 of overflow (513 s), and the
+database after it, timed with placement parasitics, read -11.6 ps of setup (TNS -11.6 ps) and -172.1 ps of
+hold. Its detailed route was started at the end of the session and has no result in this record.

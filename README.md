@@ -24,8 +24,8 @@ rebudget of the partition's ports have not been done. The RTL is frozen at abcc0
 
 | target | specification | result | run, commit | state |
 |---|---|---|---|---|
-| core clock | 800 MHz at SS, 5% OCV, 30 ps setup uncertainty | after the clock tree and repair: partition +64.0 ps, top +4.0 ps (placed-partition views) | partition base, top base, 153ac2d | not routed |
-| hold | 8 ps uncertainty, checked at FF | partition met within its 10 ps margin after 7,485 hold buffers; top -184.6 ps, hold repair left out | partition base, top base, 153ac2d | open at the top |
+| core clock | 800 MHz at SS, 5% OCV, 30 ps setup uncertainty | partition +64.0 ps after the clock tree and repair; top -11.6 ps after global route on views with the partition's tree | partition base at fac0faf, top bal at 5abb04c | not routed |
+| hold | 8 ps uncertainty, checked at FF | partition met within its 10 ps margin after 7,485 hold buffers; top -172.1 ps, hold repair left out | partition base at fac0faf, top bal at 5abb04c | open at the top |
 | clock skew | registers on port paths near the mean arrival | partition: 182 of 3,463 port registers beyond 62.5 ps of the mean at SS; top: gated branches up to 265 ps behind free ones; partitions' registers within 10 ps of the top's at SS and up to 86 ps after them at FF | partition base, top base and bal, 5abb04c | open |
 | issue rate | one warp instruction per cycle per partition | 1000 per 1000 cycles in every partition | bench workload, 689606b | met |
 | operand latency | at most 6 cycles, conflict-free | 4 cycles, 5 with a forced spill grant; checked by the bench | bench, 689606b | met in RTL |
