@@ -88,16 +88,18 @@ early-top: top-synth-placed
 
 # SIGN-OFF
 # Both levels to GDS, signoff on each level, then the project's own checks. Every step runs even
-# after a failure, and the target fails if any did.
+# after a failure, and the target fails if any did. The failure is kept in a file, so that only the
+# line that calls make is run by 'make -n'.
 SIGNOFF_RUNS := build/signoff
 CHECKS := build/checks
+SIGNOFF_FAILED := $(CHECKS)/signoff_failed
 
 signoff: top-final
-	status=0; \
-	signoff run signoff/rf_partition.toml -j 8 --record --out $(SIGNOFF_RUNS)/rf_partition || status=1; \
-	signoff run signoff/cedaredge_rf.toml -j 8 --record --out $(SIGNOFF_RUNS)/cedaredge_rf || status=1; \
-	$(MAKE) -k own-checks || status=1; \
-	exit $$status
+	mkdir -p $(CHECKS) && rm -f $(SIGNOFF_FAILED)
+	signoff run signoff/rf_partition.toml -j 8 --record --out $(SIGNOFF_RUNS)/rf_partition || touch $(SIGNOFF_FAILED)
+	signoff run signoff/cedaredge_rf.toml -j 8 --record --out $(SIGNOFF_RUNS)/cedaredge_rf || touch $(SIGNOFF_FAILED)
+	$(MAKE) -k own-checks || touch $(SIGNOFF_FAILED)
+	test ! -e $(SIGNOFF_FAILED)
 
 own-checks: flat-timing scan-shift four-state floorplans levels
 

@@ -25,9 +25,6 @@ THRESHOLDS = ["RVT", "LVT", "SLVT"]
 SRAM_LIBRARIES = ["fakeram7_64x256.lib", "fakeram_256x128.lib"]
 
 
-PORT_ROWS = []
-
-
 class CheckError(Exception):
     pass
 
@@ -85,32 +82,20 @@ def session(mode, sdcs, corner, args, work):
             result = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, env=environment,
                                     timeout=args.timeout, cwd=ROOT)
         except subprocess.TimeoutExpired:
-            return [(False, f"{name}: sta timed out after {args.timeout} s (log {log})")]
-    text = log.read_text(errors="replace")
-    results = judge(name, text, result.returncode, log)
-    unit = re.search(r"^FLAT-UNIT (\S+)$", text, re.M)
-    ports = re.findall(r"^FLAT-PORT (\S+) (\S+) (\S+) (\S+) (\S+)$", text, re.M)
-    found = {instance for instance, *_ in ports}
-    for instance in args.instances:
-        if instance not in found and "FLAT-DONE" in text:
-            results.append((False, f"{name}: no port slacks of {instance} in {log}"))
-    if unit:
-        scale = float(unit.group(1)) * 1e9
-        for instance, group, direction, setup, hold in ports:
-            convert = lambda value: "" if value == "none" else f"{float(value) * scale:.4f}"
-            PORT_ROWS.append([mode, corner, instance, group, direction, convert(setup), convert(hold)])
-    return results
+            return [(False, f"{name}: sta timed out after {args.timeout} s (log {log})")], []
+    return judge(name, log.read_text(errors="replace"), result.returncode, log, args.instances, (mode, corner))
 
 
-def judge(name, text, status, log):
+# Returns the checked items and the port slack rows of the session.
+def judge(name, text, status, log, instances, session_key):
     results = []
     if status != 0 or "FLAT-DONE" not in text:
         tail = "; ".join(text.strip().splitlines()[-3:])
-        return [(False, f"{name}: sta exited {status} before the end (log {log}): {tail}")]
+        return [(False, f"{name}: sta exited {status} before the end (log {log}): {tail}")], []
 
     unit = re.search(r"^FLAT-UNIT (\S+)$", text, re.M)
     if not unit:
-        return [(False, f"{name}: no time unit in the log {log}")]
+        return [(False, f"{name}: no time unit in the log {log}")], []
     to_ns = float(unit.group(1)) * 1e9
 
     # Every name in the constraints must match something in the flat design.
@@ -147,7 +132,21 @@ def judge(name, text, status, log):
             results.append((False, f"{name}: {label} has no constrained path"))
         else:
             results.append((values[key] >= 0, f"{name}: {label} {values[key]:.4f} ns"))
-    return results
+
+    # Port slacks of each copy, "none" where no path runs through a group.
+    rows = []
+    ports = re.findall(r"^FLAT-PORT (\S+) (\S+) (\S+) (\S+) (\S+)$", text, re.M)
+    for instance in instances:
+        if instance not in {port[0] for port in ports}:
+            results.append((False, f"{name}: no port slacks of {instance} in {log}"))
+    for instance, group, direction, setup, hold in ports:
+        try:
+            slacks = ["" if value == "none" else f"{float(value) * to_ns:.4f}" for value in (setup, hold)]
+        except ValueError:
+            results.append((False, f"{name}: unparsed port slack '{instance} {group} {direction} {setup} {hold}'"))
+            continue
+        rows.append([*session_key, instance, group, direction, *slacks])
+    return results, rows
 
 
 def main():
@@ -176,6 +175,7 @@ def main():
     passed = 0
     failed = 0
     results = []
+    port_rows = []
     try:
         if shutil.which("sta") is None:
             raise CheckError("sta is not on PATH")
@@ -216,15 +216,17 @@ def main():
             futures = [pool.submit(session, mode, sdcs, corner, args, work)
                        for mode, sdcs in modes.items() for corner in args.corners]
             for future in futures:
-                results += future.result()
+                items, rows = future.result()
+                results += items
+                port_rows += rows
     except CheckError as error:
         results.append((False, str(error)))
 
-    if PORT_ROWS:
+    if port_rows:
         table = work / "port_slacks.csv"
         with open(table, "w") as stream:
             stream.write("mode,corner,instance,group,direction,setup_ns,hold_ns\n")
-            for row in sorted(PORT_ROWS):
+            for row in sorted(port_rows):
                 stream.write(",".join(row) + "\n")
         print(f"port slacks of each copy: {table}")
 
