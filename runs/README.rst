@@ -44,4 +44,5 @@ Pictures
 --------
 
 * ``rf_partition_placed.png``: the placed partition of run base on the half-column floorplan (commit fac0faf).
-* ``cedaredge_rf_placed.png``: the placed top of run base (partitions in red as abstracts, cache SRAMs in green).
+* ``cedaredge_rf_placed.png``: the placed top of runs base and bal (commit 153ac2d), partitions in red as abstracts
+  and cache SRAMs in green.
