@@ -67,13 +67,17 @@ pass       violations  minutes
 3          4,850       12.7
 4          4,314       8.7
 5          4,186       9.5
+6          4,042       9.0
+7          3,914       8.1
+8          3,851       14.2
+9          3,828       12.9
 =========  ==========  ============
 
 After pass 4, 2,409 of the violations are on M4 (1,736 shorts, 542 end-of-line keep-outs), where every
 track along an SRAM's pin edge carries a pin, and most of the rest are shorts and keep-outs on M3 and M2
-beside them. This matches the global route, whose overflow sits in the strips along the pin edges of the lower
-row. The route had not converged when this record was written, so the partition has no GDS, no final netlist
-and no sign-off run yet.
+beside them. After pass 9, 2,283 of 3,828 are on M4 (1,688 shorts, 490 end-of-line keep-outs). This matches
+the global route, whose overflow sits in the strips along the pin edges of the lower row. The route was stopped
+after pass 9 because it had stalled, so the partition has no GDS, no final netlist and no sign-off run yet.
 
 The next step is to relieve the pin edges rather than to run more passes: keep through traffic off the channel
 M5 tracks that the pins need for their escape (a region adjustment on M5 over the channels), and widen the

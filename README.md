@@ -16,7 +16,7 @@ the street and the south band. The west pair of each row holds the low halves of
 pair the high halves.*
 
 **Status: not signed off.** Both levels have clock trees and global routes at 1.25 ns. The partition's
-detailed route did not converge in the first pass (4,186 violations after six passes, mostly along the SRAM
+detailed route did not converge in the first pass (3,828 violations after ten passes, mostly along the SRAM
 pin edges), so neither level has a GDS or a whole sign-off run yet, and flat timing across the levels and the
 rebudget of the partition's ports have not been done. The RTL is frozen at abcc094.
 
@@ -34,7 +34,7 @@ rebudget of the partition's ports have not been done. The RTL is frozen at abcc0
 | SLVT | at most 25% of cells | partition 8.5% placed, top 2.6% at global placement | partition base at 200b851, top trial before e28d585 | met at placement |
 | static IR drop | 3% per rail (partition 1%, top 2%) | not analysed | - | open |
 | cells | about 104,000 and 36 SRAMs as placed | partition 31,025 synthesized, 35,198 at the clock tree with taps and port buffers, and 7,485 hold buffers after it; top 22,151 synthesized; 36 SRAMs | partition base, top base at e28d585 | estimate corrected in the plan |
-| routing | partition M2-M5, top M2-M7 | global route: partition 1,701 of overflow (47,896 on the first floorplan), top 927 (32,720); partition detailed route 4,186 violations after six passes | partition adj, top base, 5abb04c | open |
+| routing | partition M2-M5, top M2-M7 | global route: partition 1,701 of overflow (47,896 on the first floorplan), top 927 (32,720); partition detailed route 3,828 violations after ten passes | partition adj and top base, on the flow of f2cc892 | open |
 | flat timing across both levels | every mode, both corners | not run (nothing routed to the end) | - | open |
 | coverage | 90% lines and branches | rf_partition 100% lines, 99.5% branches; cedaredge_rf 100% and 99.7% | 689606b | met, in CI |
 | mutants | 85% of 30, 70% of 20 in control | partition 90% and 95%, top 86.7% and 100% | 7fcbc59 | met |
