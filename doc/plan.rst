@@ -368,6 +368,10 @@ Scan and clock gating
   chain 8 of P0 to P3 and then through the top's own ``ring_clk`` flops.
 * Each chain stays in one clock domain, so no lock-up latch is needed between clocks. No chain ends on the first
   stage of a synchronizer.
+* Within a domain the flow takes the flops clock gate by clock gate, and by placement inside each gate's group.
+  A shift between two branches of the tree sees the branches' skew and their derate, and the first chains, in
+  placement order alone, crossed branches at 2,631 of the partition's 5,001 links (3,612 of 6,315 at the top)
+  and took most of the hold buffers. Ordered by gate, 21 links cross at the partition and 20 at the top.
 * The scan ports are declared in the RTL with outputs tied low, and the chains are inserted by the flow.
 * Clock gating uses ICG cells behind ``clock_gate``, with the test enable tied to ``scan_en`` and the reset
   ORed into the enable, so that gated state takes its reset. It gates the operand, bank command and write-data

@@ -61,7 +61,8 @@ export POST_FLOORPLAN_TCL = $(REPOSITORY)/flow/scripts/scan_swap.tcl
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(REPOSITORY)/flow/scripts/scan_stitch.tcl
+export SCAN_CHAIN_FROM        = scan_out
 export SCAN_CHAINS            = core_clk:4 ring_clk:1
 export POST_RESIZE_TCL        = $(TOP_FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL  = $(REPOSITORY)/flow/scripts/connect_supplies.tcl
@@ -92,10 +93,9 @@ export PARTITION_CLOCK_LATENCY ?= 421 296
 CTS_INSERTION = $(if $(strip $(PARTITION_CLOCK_LATENCY)),-no_insertion_delay,)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(CTS_INSERTION) \
                   -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-# Hold is not repaired in this pass. The tree's gated branches arrive up to 265 ps after the free
-# ones, and repair stopped at the buffer limit (8,188 buffers, 8,812 endpoints, -107 ps on scan
-# inputs), so the top is routed with its hold misses and the tree is to be balanced first.
-export HOLD_SLACK_MARGIN      = -300
+# Scan chains go clock gate by clock gate, since shifts between branches of the tree missed hold by
+# up to 115 ps and took most of 8,188 hold buffers.
+export HOLD_SLACK_MARGIN      = 10
 
 # ROUTING
 # Signals use M2 to M7 everywhere. Over the cache column the SRAMs block M1 to M4, so M6 is the only

@@ -1,7 +1,10 @@
 # SCAN_CHAINS gives each clock and its chain count ("core_clk:8 ring_clk:1"), numbered in that
-# order on scan_in and scan_out.
+# order on scan_in and scan_out. With SCAN_CHAIN_FROM = scan_out, as at the top, the RTL already
+# runs scan_in[c] through the partitions' chains, and the level's own flops go between that chain's
+# end and scan_out[c].
 set block [ord::get_db_block]
-set band_height [expr {[$block micronsToDbu 5.4]}]
+set ::scan_band_height [$block micronsToDbu 5.4]
+set chain_from [expr {[info exists ::env(SCAN_CHAIN_FROM)] ? $::env(SCAN_CHAIN_FROM) : "scan_in"}]
 
 proc scan_driver {net} {
   foreach iterm [$net getITerms] {
@@ -10,6 +13,25 @@ proc scan_driver {net} {
     }
   }
   return NULL
+}
+
+proc scan_single_input {inst} {
+  set inputs [lsearch -all -inline -not [lmap t [$inst getITerms] {
+    expr {[$t isInputSignal] ? $t : ""}}] ""]
+  return [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : "NULL"}]
+}
+
+# The pin that scan_out[c] takes its value from: the port itself, or the input of its buffer.
+proc scan_chain_sink {port} {
+  set net [$port getNet]
+  set driver [scan_driver $net]
+  if {$driver ne "NULL" && [llength [$net getITerms]] == 1} {
+    set inst [$driver getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      return [scan_single_input $inst]
+    }
+  }
+  return $port
 }
 
 # Clock port behind a flop, through buffers, inverters and clock gates.
@@ -32,12 +54,10 @@ proc scan_clock_root {iterm} {
     if {[string match ICG* [[$inst getMaster] getName]]} {
       set iterm [$inst findITerm CLK]
     } else {
-      set inputs [lsearch -all -inline -not [lmap t [$inst getITerms] {
-        expr {[$t isInputSignal] ? $t : ""}}] ""]
-      if {[llength $inputs] != 1} {
+      set iterm [scan_single_input $inst]
+      if {$iterm eq "NULL"} {
         return ""
       }
-      set iterm [lindex $inputs 0]
     }
   }
   return ""
@@ -99,27 +119,50 @@ foreach inst [$block getInsts] {
   }
 }
 
-# CHAINS
-# Each clock's flops are ordered along a serpentine over bands of the core and cut into equal
-# lengths. SDFH has only QN, so every stage inverts the shifted data.
+# SCAN ENABLE
+# After port buffering the flops take the enable behind the port's buffer.
 set scan_enable [[$block findBTerm scan_en] getNet]
+set loads [$scan_enable getITerms]
+if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+  foreach iterm [[[lindex $loads 0] getInst] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set scan_enable [$iterm getNet]
+    }
+  }
+}
+
+# CHAINS
+# Each clock's flops are taken gate by gate, the flops behind one clock gate (or on the free tree)
+# together, since a shift between branches of the tree misses hold by the branches' skew and its
+# derate. The groups follow a serpentine over bands of the core by their centres, as do the flops
+# inside a group, and the order is cut into equal lengths. SDFH has only QN, so every stage
+# inverts the shifted data.
+proc scan_place_key {x y} {
+  set band [expr {int($y / $::scan_band_height)}]
+  return [list $band [expr {$band % 2 ? -int($x) : int($x)}]]
+}
+
 set chain 0
 foreach entry $::env(SCAN_CHAINS) {
   lassign [split $entry :] clock count
   if {![dict exists $flops $clock]} {
     utl::error FLW 912 "No scan flops on clock $clock."
   }
-  set units {}
+  set groups {}
   foreach inst [dict get $flops $clock] {
     if {$inst in $second_stages} continue
     lassign [$inst getLocation] x y
-    set band [expr {$y / $band_height}]
-    set key [expr {$band % 2 ? -$x : $x}]
     set members [expr {[dict exists $follower $inst] ? [list $inst [dict get $follower $inst]] : [list $inst]}]
-    lappend units [list $band $key $members]
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list {*}[scan_place_key $x $y] $x $y $members]
   }
-  set units [lsort -integer -index 0 [lsort -integer -index 1 $units]]
-  set order [lmap unit $units {lindex $unit 2}]
+  set ranked {}
+  dict for {name units} $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap unit $units {lindex $unit 2}]] / [llength $units]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap unit $units {lindex $unit 3}]] / [llength $units]}]
+    set units [lsort -integer -index 0 [lsort -integer -index 1 $units]]
+    lappend ranked [list {*}[scan_place_key $x $y] [lmap unit $units {lindex $unit 4}]]
+  }
+  set order [concat {*}[lmap group [lsort -integer -index 0 [lsort -integer -index 1 $ranked]] {lindex $group 2}]]
   set total [llength [concat {*}$order]]
   set placed 0
   for {set part 0} {$part < $count} {incr part; incr chain} {
@@ -131,7 +174,17 @@ foreach entry $::env(SCAN_CHAINS) {
       lappend members {*}$unit
       incr placed [llength $unit]
     }
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    if {$chain_from eq "scan_out"} {
+      set sink [scan_chain_sink $port]
+      set previous [$sink getNet]
+      if {$previous eq "NULL" || [scan_driver $previous] eq "NULL"} {
+        utl::error FLW 914 "scan_out\[$chain\] is not driven by a partition chain."
+      }
+    } else {
+      set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    }
     foreach inst $members {
       [$inst findITerm SE] connect $scan_enable
       [$inst findITerm SI] connect $previous
@@ -142,18 +195,22 @@ foreach entry $::env(SCAN_CHAINS) {
       }
     }
 
-    # scan_out is tied low in the RTL, so a tie cell left with no load goes.
-    set port [$block findBTerm "scan_out\[$chain\]"]
-    set tied [$port getNet]
-    $port disconnect
-    if {$tied ne "NULL" && ![llength [$tied getBTerms]]} {
-      set iterms [$tied getITerms]
-      if {[llength $iterms] == 1 && [string match TIELO* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
-        odb::dbInst_destroy [[lindex $iterms 0] getInst]
-        odb::dbNet_destroy $tied
+    if {$chain_from eq "scan_out"} {
+      $sink disconnect
+      $sink connect $previous
+    } else {
+      # scan_out is tied low in the RTL, so a tie cell left with no load goes.
+      set tied [$port getNet]
+      $port disconnect
+      if {$tied ne "NULL" && ![llength [$tied getBTerms]]} {
+        set iterms [$tied getITerms]
+        if {[llength $iterms] == 1 && [string match TIELO* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+          odb::dbInst_destroy [[lindex $iterms 0] getInst]
+          odb::dbNet_destroy $tied
+        }
       }
+      $port connect $previous
     }
-    $port connect $previous
-    utl::info FLW 913 "Chain $chain on $clock: [llength $members] flops."
+    utl::info FLW 913 "Chain $chain on $clock: [llength $members] flops in [dict size $groups] clock groups."
   }
 }
