@@ -83,6 +83,50 @@ The next step is to relieve the pin edges rather than to run more passes: keep t
 M5 tracks that the pins need for their escape (a region adjustment on M5 over the channels), and widen the
 lower row's channels where the band height allows.
 
+Second pass: scan order, orientation and routing settings
+----------------------------------------------------------
+
+The stalled route was followed by six runs on the netlist of run adj (commit 689606b, RTL unchanged). Each was
+judged at the stage's own global route (10 rounds) before any detailed routing.
+
+Scan order. The chains had been cut along a serpentine by placement alone, so 2,631 of the 5,001 flop-to-flop
+links joined flops of different clock-gate branches, each missing hold by the branches' skew and derate.
+``flow/scripts/scan_stitch.tcl`` now takes the flops gate by gate (21 links cross), and the same script now serves
+the top, whose copy was removed. Runs grp and flip carry the new order.
+
+Orientation (run flip). The east macro of each pair was turned to MX, half an M4 pitch higher so that its pins stay
+on track, which puts its read pins at the channel's north end and leaves the two pin columns few shared tracks. The
+flipped read data then had to come back down through the lower channels to the mux in the south band, and global
+route read 6,257 against 1,634 for the same settings on the MY/R0 floorplan (lower channel vertical 1,564, jogs
+over the lower SRAMs 2,083). The floorplan was reverted.
+
+Operand pins under the channels (run pin). Each half of the operand data was held to 32 um of the south edge under
+its channel. Global route read 1,757 and setup after the tree fell from +101.9 to +21.6 ps. Reverted.
+
+Diagnosis on run grp. Of its 1,631 reported overflow, 1,107 sit in gcells of zero capacity over the SRAMs (horizontal
+jogs, mostly of read data), and 80% of the rest is vertical, at the lower channels' south ends (x 30 to 50 and 120 to
+140 um, y 20 to 40 um), where 512 read-data nets leave each channel. The detailed router cannot follow a jog over an
+SRAM, whose M4 is blocked, and the route of run adj had 617 shorts against the SRAMs themselves after pass 5 (of 4,186). The
+detailed route of run grp repeated run adj's path (26,503, 9,243 and 8,027 violations after passes 0 to 2) and was
+stopped.
+
+==========  ==============================================================  ==========  ============  ==========
+run         change against run grp                                          overflow    hold buffers  setup ps
+==========  ==============================================================  ==========  ============  ==========
+adj         scan order by placement (the first pass)                        1,701       7,485         +64.0
+grp         scan order by clock gate                                        1,634       4,311         +101.9
+flip        east macros in MX                                               6,257       876           +51.3
+pin         operand pins under the channels                                 1,757       3,552         +21.6
+grpm5       M5 at 0.5 over the lower channels                               2,398       as grp        as grp
+grpb        no vertical capacity between the read and write pins            4,207       as grp        as grp
+grp0        adjustments 0.05 on M2 and M3, 0 on M4 and M5                   234         as grp        as grp
+==========  ==============================================================  ==========  ============  ==========
+
+Hold buffers and setup are those of the clock-tree stage after its repair (SS setup, FF hold met within the 10 ps
+margin in each). Runs grpm5 to grp0 share run grp's tree and differ only in global routing. A lower M5 capacity in
+the channels, or none between the pin groups, pushed the traffic into jogs over the SRAMs. More capacity on every
+layer cleared nearly all of it, and run grp0 went on to detailed routing.
+
 Scan chains
 -----------
 

@@ -85,12 +85,12 @@ export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 export BLOCK_SDC_FILE         = $(PARTITION_DIR)/func.sdc
 
 # ROUTING
-# The platform's 0.25 on every layer left 15,453 of overflow after five rounds of the stage's
-# global route; these read 5,868 on the same placement.
-export ROUTE_LAYER_ADJUSTMENTS = M2 0.15 M3 0.15 M4 0.10 M5 0.10
-export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/route_view.tcl
-# Rounds after the tenth left 1,300 to 2,100 of overflow, mostly horizontal beside the pins of
-# the lower SRAM row, at over a minute each. The detailed router resolves the rest.
+# With 0.15 on M2 and M3 and 0.10 above, 1,634 of overflow was left, two thirds of it as jogs over
+# the SRAMs where the read data found no vertical track at a channel's south end, and the detailed
+# router then stalled at thousands of shorts against the SRAMs' M4. These leave 234.
+export ROUTE_LAYER_ADJUSTMENTS = M2 0.05 M3 0.05 M4 0.0 M5 0.0
+export PRE_GLOBAL_ROUTE_TCL   = $(PARTITION_DIR)/global_route.tcl
+# The rounds stop after the tenth with the rest of the overflow, which sits beside the SRAM pins.
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 # Timing is repaired after the tree. Each repair at global route rerouted incrementally through
 # the same rounds again, for over 20 minutes a time.

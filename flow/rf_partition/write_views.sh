@@ -7,7 +7,7 @@ root=$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)
 stage=$1
 out=$2
 : "${FLOW_HOME:?FLOW_HOME must point at OpenROAD-flow-scripts/flow}"
-results=$root/build/flow/results/asap7/rf_partition/base
+results=$root/build/flow/results/asap7/rf_partition/${FLOW_VARIANT:-base}
 config=$root/flow/rf_partition/config.mk
 mkdir -p "$out"
 

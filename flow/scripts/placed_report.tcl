@@ -6,12 +6,12 @@ file mkdir $report_dir
 
 # CONGESTION
 # A few rip-up rounds (REPORT_ROUTE_ROUNDS, 3 by default) show where the overflow stands; the
-# flow's own global route runs them all. The SRAMs are read through their routing view, and this
+# flow's own global route runs them all, with the stage's settings and SRAM routing view. This
 # session loads no timing.
 if {[info exists ::env(REPORT_ROUTE)] && $::env(REPORT_ROUTE)} {
   read_db $::env(RESULTS_DIR)/$odb
   source $::env(FASTROUTE_TCL)
-  source [file dirname [info script]]/route_view.tcl
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
   set rounds [expr {[info exists ::env(REPORT_ROUTE_ROUNDS)] ? $::env(REPORT_ROUTE_ROUNDS) : 3}]
   global_route -congestion_iterations $rounds -congestion_report_file $report_dir/congestion.rpt \
     -allow_congestion -verbose

@@ -11,26 +11,31 @@ set view_name ${sram}_route
 set view_lef $::env(OBJECTS_DIR)/$view_name.lef
 set view_lib $::env(OBJECTS_DIR)/$view_name.lib
 
-set source [open $::env(FLOW_HOME)/platforms/asap7/lef/$sram.lef]
-set text [read $source]
-close $source
-regsub -all "\\m$sram\\M" $text $view_name text
-regsub {(\n  OBS\n.*?)\n    LAYER M4 ;\n[^\n]*\n} $text {\1} text
-set copy [open $view_lef w]
-puts -nonewline $copy $text
-close $copy
+proc route_view_copy {source_path copy_path sram view_name {edit {}}} {
+  set source [open $source_path]
+  set text [read $source]
+  close $source
+  regsub -all "\\m$sram\\M" $text $view_name text
+  if {$edit ne ""} {
+    set text [{*}$edit $text]
+  }
+  set copy [open $copy_path w]
+  puts -nonewline $copy $text
+  close $copy
+}
+
+proc route_view_open_m4 {text} {
+  regsub {(\n  OBS\n.*?)\n    LAYER M4 ;\n[^\n]*\n} $text {\1} text
+  return $text
+}
+
+route_view_copy $::env(FLOW_HOME)/platforms/asap7/lef/$sram.lef $view_lef $sram $view_name route_view_open_m4
 read_lef $view_lef
 
 # A session without timing, such as the congestion reading, takes no Liberty copy.
 set timed [llength [get_lib_cells -quiet */$sram]]
 if {$timed} {
-  set source [open $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/$sram.lib]
-  set text [read $source]
-  close $source
-  regsub -all "\\m$sram\\M" $text $view_name text
-  set copy [open $view_lib w]
-  puts -nonewline $copy $text
-  close $copy
+  route_view_copy $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/$sram.lib $view_lib $sram $view_name
   if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
     foreach corner $::env(CORNERS) {
       read_liberty -corner $corner $view_lib
@@ -46,29 +51,6 @@ foreach obstruction [$view getObstructions] {
     utl::error FLW 940 "The run-time SRAM view still obstructs M4."
   }
 }
-# LAYER ADJUSTMENTS
-# ROUTE_LAYER_ADJUSTMENTS, pairs of layer and adjustment, replaces the platform's 0.25.
-if {[info exists ::env(ROUTE_LAYER_ADJUSTMENTS)]} {
-  foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-}
-
-# INCREMENTAL ROUTES
-source [file join [file dirname [info script]] allow_congestion.tcl]
-
-# CLOCK NET RULES
-# The tree's double-spacing rule made the global router give up the rule net by net, each time
-# after another full set of rip-up rounds. The rule is taken off before global routing.
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr cleared
-  }
-}
-utl::info FLW 946 "Took the non-default rule off $cleared nets."
-
 set ::route_view_insts {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram} continue
