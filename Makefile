@@ -5,8 +5,11 @@ SHELL := /bin/bash
 
 export TMPDIR ?= /tmp
 STAGE := python3 scripts/stage.py
-# The flow's own make must not join this make's job server, or its stages run side by side.
-FLOW_ENV := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL NUM_CORES=8
+# The flow's own make must not join this make's job server, or its stages run side by side. The
+# thread counts are those of the recorded runs; detailed routing differs with the count.
+FLOW_ENV := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL
+PARTITION_ENV := $(FLOW_ENV) NUM_CORES=10
+TOP_ENV := $(FLOW_ENV) NUM_CORES=4
 PARTITION_RESULTS := build/flow/results/asap7/rf_partition/base
 TOP_RESULTS := build/flow/results/asap7/cedaredge_rf/base
 PARTITION_INPUTS := rtl flow/rf_partition flow/scripts flow/run_flow.sh
@@ -16,9 +19,10 @@ VIEW_INPUTS := flow/rf_partition/write_views.sh flow/rf_partition/views.tcl flow
 VIEW_FILES := rf_partition.lef rf_partition_slow.lib rf_partition_typical.lib rf_partition_fast.lib rf_partition.gds
 FINAL_VIEWS := build/views
 PLACED_VIEWS := build/flow/views/rf_partition
+CTS_VIEWS := build/flow/views/rf_partition_cts
 
 .PHONY: help ci test model-test function flow-check early-partition early-top model clean \
-        partition-place partition-final partition-views partition-placed-views top-synth-placed top-final \
+        partition-place partition-final partition-views partition-cts-views partition-placed-views top-synth-placed top-final \
         signoff own-checks flat-timing scan-shift four-state floorplans levels
 
 help:
@@ -43,18 +47,25 @@ test: model-test function
 # PARTITION FLOW
 partition-place:
 	$(STAGE) partition-place --input $(PARTITION_INPUTS) --output $(PARTITION_RESULTS)/3_place.odb \
-	  -- $(FLOW_ENV) flow/run_flow.sh rf_partition place
+	  -- $(PARTITION_ENV) flow/run_flow.sh rf_partition place
 
 partition-final:
 	$(STAGE) partition-final --input $(PARTITION_INPUTS) \
 	  --output $(PARTITION_RESULTS)/6_final.odb $(PARTITION_RESULTS)/6_final.gds $(PARTITION_RESULTS)/6_final.spef \
-	  -- $(FLOW_ENV) flow/run_flow.sh rf_partition finish
+	  -- $(PARTITION_ENV) flow/run_flow.sh rf_partition finish
 
-# The top is built on the final views. The placed views serve the early checks of CI.
+# The top is placed, given its tree and routed on views of the partition's clock-tree database, so
+# that it can start while the partition routes, and it merges the partition's final GDS. Sign-off and
+# flat timing read the final views. The placed views serve the early checks of CI.
 partition-views: partition-final
 	$(STAGE) partition-views --input $(PARTITION_RESULTS)/6_final.odb $(PARTITION_RESULTS)/6_final.spef \
 	  $(PARTITION_RESULTS)/6_final.gds $(VIEW_INPUTS) --output $(addprefix $(FINAL_VIEWS)/,$(VIEW_FILES)) \
 	  -- flow/rf_partition/write_views.sh 6_final $(FINAL_VIEWS)
+
+partition-cts-views: partition-final
+	$(STAGE) partition-cts-views --input $(PARTITION_RESULTS)/4_cts.odb $(VIEW_INPUTS) \
+	  --output $(addprefix $(CTS_VIEWS)/,$(filter %.lef %.lib,$(VIEW_FILES))) \
+	  -- flow/rf_partition/write_views.sh 4_cts $(CTS_VIEWS)
 
 partition-placed-views: partition-place
 	$(STAGE) partition-placed-views --input $(PARTITION_RESULTS)/3_place.odb $(VIEW_INPUTS) \
@@ -64,13 +75,13 @@ partition-placed-views: partition-place
 # TOP FLOW
 top-synth-placed: partition-placed-views
 	$(STAGE) top-synth-placed --input $(TOP_INPUTS) $(PLACED_VIEWS) --output $(TOP_RESULTS)/1_2_yosys.v \
-	  -- $(FLOW_ENV) flow/run_flow.sh cedaredge_rf synth PARTITION_VIEWS=$(CURDIR)/$(PLACED_VIEWS)
+	  -- $(TOP_ENV) flow/run_flow.sh cedaredge_rf synth PARTITION_VIEWS=$(CURDIR)/$(PLACED_VIEWS)
 
-top-final: partition-views
-	$(STAGE) top-final --input $(TOP_INPUTS) $(FINAL_VIEWS) \
+top-final: partition-cts-views partition-views
+	$(STAGE) top-final --input $(TOP_INPUTS) $(CTS_VIEWS) $(FINAL_VIEWS)/rf_partition.gds \
 	  --output $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.spef \
-	  -- $(FLOW_ENV) flow/run_flow.sh cedaredge_rf finish PARTITION_VIEWS=$(CURDIR)/$(FINAL_VIEWS) \
-	  PARTITION_CLOCK_LATENCY=
+	  -- $(TOP_ENV) flow/run_flow.sh cedaredge_rf finish PARTITION_VIEWS=$(CURDIR)/$(CTS_VIEWS) \
+	  PARTITION_CLOCK_LATENCY= PARTITION_GDS=$(CURDIR)/$(FINAL_VIEWS)/rf_partition.gds
 
 # CHECKS ON THE PLACED PARTITION
 flow-check: partition-place

@@ -125,7 +125,13 @@ grp0        adjustments 0.05 on M2 and M3, 0 on M4 and M5                   234 
 Hold buffers and setup are those of the clock-tree stage after its repair (SS setup, FF hold met within the 10 ps
 margin in each). Runs grpm5 to grp0 share run grp's tree and differ only in global routing. A lower M5 capacity in
 the channels, or none between the pin groups, pushed the traffic into jogs over the SRAMs. More capacity on every
-layer cleared nearly all of it, and run grp0 went on to detailed routing.
+layer cleared nearly all of it, but the detailed route of run grp0 did worse than run grp's (26,661 violations
+after pass 0 and 11,879 after pass 1, against 26,503 and 9,243), because the global route had left it no margin
+beside the pins. It was stopped, and the settings of run grp stand.
+
+The partition therefore goes to GDS in this pass from run grp's global route with its detailed route stopped after
+six passes (``DETAILED_ROUTE_END_ITERATION``), so that the hand-off views, sign-off and flat timing can run on a
+real layout. Its violations are open.
 
 Scan chains
 -----------

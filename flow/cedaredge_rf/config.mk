@@ -109,6 +109,8 @@ export GLOBAL_ROUTE_ARGS    = -congestion_iterations 10 -congestion_report_iter_
 # the repair after detailed routing stays.
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR     = 1
+# This pass stops the detailed route after its fourth pass and goes to GDS with what is left.
+export DETAILED_ROUTE_END_ITERATION = 4
 
 # FINISH
 # The cache SRAMs have no layout in the kit. The partition's GDS is merged once it exists, and its

@@ -85,10 +85,11 @@ export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 export BLOCK_SDC_FILE         = $(PARTITION_DIR)/func.sdc
 
 # ROUTING
-# With 0.15 on M2 and M3 and 0.10 above, 1,634 of overflow was left, two thirds of it as jogs over
-# the SRAMs where the read data found no vertical track at a channel's south end, and the detailed
-# router then stalled at thousands of shorts against the SRAMs' M4. These leave 234.
-export ROUTE_LAYER_ADJUSTMENTS = M2 0.05 M3 0.05 M4 0.0 M5 0.0
+# The platform's 0.25 on every layer left 15,453 of overflow after five rounds of the stage's
+# global route; these read 5,868 on the same placement. Adjustments of 0.05 on M2 and M3 and none
+# above read 234 in the end, but the detailed route then had 11,879 violations after its second
+# pass, against 9,243 with these.
+export ROUTE_LAYER_ADJUSTMENTS = M2 0.15 M3 0.15 M4 0.10 M5 0.10
 export PRE_GLOBAL_ROUTE_TCL   = $(PARTITION_DIR)/global_route.tcl
 # The rounds stop after the tenth with the rest of the overflow, which sits beside the SRAM pins.
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
@@ -99,6 +100,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # (EST-0005) after a route with overflow. The repair after detailed routing stays.
 export SKIP_ANTENNA_REPAIR    = 1
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/route_view_restore.tcl
+# The detailed route does not converge beside the SRAM pins (about 4,000 violations after six
+# passes, slowly falling). This pass stops it there and takes the partition to GDS with its
+# violations, which stay open.
+export DETAILED_ROUTE_END_ITERATION = 6
 
 # FINISH
 # The kit's fakeram views have no layout, so their cells stay empty in the merged GDS.
