@@ -413,6 +413,11 @@ follows the pins:
   end carries about 520 nets (512 read, or 512 write data with the bank's address and controls).
 * A 16 um channel end has 444 M3 and 333 M5 tracks, 777 in all, so each end is filled to about 67%. With every
   net at one end of a 14 um channel, that end had to take about 1,035 nets on 679 tracks.
+* The first routes found the south end of each lower channel to be the limit. The global route left its read data
+  without vertical tracks there and sent them over the SRAMs (1,107 of 1,631 overflow), and the detailed route
+  stalled beside those pins at about 4,000 violations. Turning one macro of each pair to MX, so that its read
+  data leave at the north end, cost 6,257 of overflow (run flip), and is not taken. The floorplan stays open on
+  this point (see the runs).
 * The channels get a soft placement blockage, so that only the hold and input buffers of the SRAM pins are
   placed there. At five buffers for each of a bank's 528 data and control inputs they need about 150 um2.
 

@@ -18,6 +18,14 @@ base        rf_partition  CTS        +64.0       0         met        n/a       
 adj         rf_partition  GRT        n/a         n/a       n/a        1,701     n/a   as base                     153ac2d
 base        cedaredge_rf  CTS        +4.0        n/a       -184.6     927       n/a   790.128 x 205.470 um die     153ac2d
 bal         cedaredge_rf  GRT        -11.6       -11.6     -172.1     930       n/a   790.128 x 205.470 um die     5abb04c
+flip        rf_partition  GRT        +51.3 (CTS) 0         met        6,257     n/a   54.0% of 170.64 x 184.68    bf41fac
+tflip       cedaredge_rf  GRT        +6.6 (CTS)  0         met        765       n/a   790.128 x 205.470 um die     bf41fac
+grp         rf_partition  GRT        +101.9 (CTS) 0        met        1,634     n/a   54% of 170.64 x 184.68      bf41fac
+pin         rf_partition  GRT        +21.6 (CTS) 0         met        1,757     n/a   53% of 170.64 x 184.68      bf41fac
+grpm5       rf_partition  GRT        as grp      as grp    as grp     2,398     n/a   as grp                      53c5b56
+grpb        rf_partition  GRT        as grp      as grp    as grp     4,207     n/a   as grp                      53c5b56
+grp0        rf_partition  GRT        as grp      as grp    as grp     234       n/a   as grp                      53c5b56
+top         cedaredge_rf  GRT        +4.3 (CTS)  0         met        753       n/a   790.128 x 205.470 um die     dac1a8f
 ==========  ============  =========  ==========  ========  =========  ========  ====  ==========================  =======
 
 The trial rows ran on the RTL of commit 29d4d90 with the flow scripts as they stood before commit
@@ -27,6 +35,12 @@ settings the repository holds. The top's CTS row is timed on the placed partitio
 partition clock tree, with hold repair left out; its overflow is that of its global route. Run bal is the same
 top placement with its tree balanced on views from the partition's clock-tree database, timed after global
 route with placement parasitics.
+
+The rows from flip on carry the scan order by clock gate. Setup marked CTS is the clock-tree stage's figure after
+its repair; their global routes skip repair. Run flip turned the east SRAM of each pair to MX, run pin held the
+operand pins under the channels, and runs grpm5 to grp0 share run grp's tree with other global-route settings
+(``partition_route.rst``). Run tflip is a top on views of run flip's tree, and run top the top on views of run
+grp's tree, with hold repaired at a 10 ps margin (2,611 buffers).
 
 Records
 -------
