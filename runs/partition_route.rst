@@ -130,8 +130,11 @@ after pass 0 and 11,879 after pass 1, against 26,503 and 9,243), because the glo
 beside the pins. It was stopped, and the settings of run grp stand.
 
 The partition therefore goes to GDS in this pass from run grp's global route with its detailed route stopped after
-six passes (``DETAILED_ROUTE_END_ITERATION``), so that the hand-off views, sign-off and flat timing can run on a
-real layout. Its violations are open.
+a fixed number of passes (``DETAILED_ROUTE_END_ITERATION``), so that the hand-off views, sign-off and flat timing
+can run on a real layout. Its violations are open. A first such route of run grp, set to six passes at 10 threads,
+read 26,503, 9,243, 8,027 and 4,236 violations after passes 0 to 3 and 3,887 at 90% of pass 4, and was then ended
+together with the top's route, which had been started in the same process group. It left no database. The route
+was started again with three passes at 14 threads.
 
 Scan chains
 -----------

@@ -109,8 +109,9 @@ export GLOBAL_ROUTE_ARGS    = -congestion_iterations 10 -congestion_report_iter_
 # the repair after detailed routing stays.
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR     = 1
-# This pass stops the detailed route after its fourth pass and goes to GDS with what is left.
-export DETAILED_ROUTE_END_ITERATION = 4
+# This pass stops the detailed route after its first pass (24,575 violations in run first) and goes
+# to GDS with what is left, so that the top's sign-off and flat timing can run.
+export DETAILED_ROUTE_END_ITERATION = 1
 
 # FINISH
 # The cache SRAMs have no layout in the kit. The partition's GDS is merged once it exists, and its

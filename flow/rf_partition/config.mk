@@ -100,10 +100,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # (EST-0005) after a route with overflow. The repair after detailed routing stays.
 export SKIP_ANTENNA_REPAIR    = 1
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/route_view_restore.tcl
-# The detailed route does not converge beside the SRAM pins (about 4,000 violations after six
-# passes, slowly falling). This pass stops it there and takes the partition to GDS with its
-# violations, which stay open.
-export DETAILED_ROUTE_END_ITERATION = 6
+# The detailed route does not converge beside the SRAM pins (4,236 violations after its fourth
+# pass, slowly falling). This pass stops it after the third (about 8,000) and takes the partition to
+# GDS with its violations, which stay open.
+export DETAILED_ROUTE_END_ITERATION = 3
 
 # FINISH
 # The kit's fakeram views have no layout, so their cells stay empty in the merged GDS.
