@@ -25,7 +25,7 @@ pin         rf_partition  GRT        +21.6 (CTS) 0         met        1,757     
 grpm5       rf_partition  GRT        as grp      as grp    as grp     2,398     n/a   as grp                      53c5b56
 grpb        rf_partition  GRT        as grp      as grp    as grp     4,207     n/a   as grp                      53c5b56
 grp0        rf_partition  GRT        as grp      as grp    as grp     234       n/a   as grp                      53c5b56
-top         cedaredge_rf  GRT        +4.3 (CTS)  0         met        753       n/a   790.128 x 205.470 um die     dac1a8f
+tgrp        cedaredge_rf  GRT        +4.3 (CTS)  0         met        753       n/a   790.128 x 205.470 um die     dac1a8f
 ==========  ============  =========  ==========  ========  =========  ========  ====  ==========================  =======
 
 The trial rows ran on the RTL of commit 29d4d90 with the flow scripts as they stood before commit
@@ -39,7 +39,7 @@ route with placement parasitics.
 The rows from flip on carry the scan order by clock gate. Setup marked CTS is the clock-tree stage's figure after
 its repair; their global routes skip repair. Run flip turned the east SRAM of each pair to MX, run pin held the
 operand pins under the channels, and runs grpm5 to grp0 share run grp's tree with other global-route settings
-(``partition_route.rst``). Run tflip is a top on views of run flip's tree, and run top the top on views of run
+(``partition_route.rst``). Run tflip is a top on views of run flip's tree, and run tgrp the top on views of run
 grp's tree, with hold repaired at a 10 ps margin (2,611 buffers).
 
 Records
