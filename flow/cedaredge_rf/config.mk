@@ -109,8 +109,8 @@ export GLOBAL_ROUTE_ARGS    = -congestion_iterations 10 -congestion_report_iter_
 # the repair after detailed routing stays.
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR     = 1
-# This pass stops the detailed route after its first pass (24,575 violations in run first) and goes
-# to GDS with what is left, so that the top's sign-off and flat timing can run.
+# This pass stops the detailed route after iteration 1, its second pass, and goes to GDS with what
+# is left, so that the top's sign-off and flat timing can run.
 export DETAILED_ROUTE_END_ITERATION = 1
 
 # FINISH

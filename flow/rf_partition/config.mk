@@ -100,9 +100,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # (EST-0005) after a route with overflow. The repair after detailed routing stays.
 export SKIP_ANTENNA_REPAIR    = 1
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/route_view_restore.tcl
-# The detailed route does not converge beside the SRAM pins (4,236 violations after its fourth
-# pass, slowly falling). This pass stops it after the third (about 8,000) and takes the partition to
-# GDS with its violations, which stay open.
+# The detailed route does not converge beside the SRAM pins (3,828 violations after ten passes in
+# run adj, slowly falling). This pass stops it after iteration 3, its fourth pass, and takes the
+# partition to GDS with its violations, which stay open.
 export DETAILED_ROUTE_END_ITERATION = 3
 
 # FINISH
