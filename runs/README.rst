@@ -4,8 +4,8 @@ Runs
 Each row is one flow run that reached the stage named. Timing has 5% OCV derates (10% on the SRAMs)
 and 30 ps setup / 8 ps hold uncertainty, with ideal clocks at placement and the built tree after it; SS is
 the slow corner (0.63 V, 100 C), FF the fast one. Overflow is the global router's total after its rip-up
-rounds, with the SRAM routing view of ``flow/scripts/route_view.tcl`` unless the row says otherwise. No
-run has been routed to the end, so there is no DRC count yet.
+rounds, with the SRAM routing view of ``flow/scripts/route_view.tcl`` unless the row says otherwise. DRC is
+the detailed router's violation count.
 
 ==========  ============  =========  ==========  ========  =========  ========  ====  ==========================  =======
 run         level         stage      WNS SS ps   TNS SS    hold FF    overflow  DRC   area                        commit
@@ -25,6 +25,7 @@ pin         rf_partition  GRT        +21.6 (CTS) 0         met        1,757     
 grpm5       rf_partition  GRT        as grp      as grp    as grp     2,398     n/a   as grp                      53c5b56
 grpb        rf_partition  GRT        as grp      as grp    as grp     4,207     n/a   as grp                      53c5b56
 grp0        rf_partition  GRT        as grp      as grp    as grp     234       n/a   as grp                      53c5b56
+grp         rf_partition  final      -45.4       -0.047    -57.5      1,634     4,236 54% of 170.64 x 184.68      3fca445
 tgrp        cedaredge_rf  GRT        +4.3 (CTS)  0         met        753       n/a   790.128 x 205.470 um die     dac1a8f
 ==========  ============  =========  ==========  ========  =========  ========  ====  ==========================  =======
 
@@ -40,7 +41,9 @@ The rows from flip on carry the scan order by clock gate. Setup marked CTS is th
 its repair; their global routes skip repair. Run flip turned the east SRAM of each pair to MX, run pin held the
 operand pins under the channels, and runs grpm5 to grp0 share run grp's tree with other global-route settings
 (``partition_route.rst``). Run tflip is a top on views of run flip's tree, and run tgrp the top on views of run
-grp's tree, with hold repaired at a 10 ps margin (2,611 buffers).
+grp's tree, with hold repaired at a 10 ps margin (2,611 buffers). The final row of run grp is its detailed route,
+stopped after four passes, with the figures of the partition's first whole sign-off run (func mode; TNS in ns):
+setup at SS, hold at FF.
 
 Records
 -------

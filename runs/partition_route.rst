@@ -134,7 +134,16 @@ a fixed number of passes (``DETAILED_ROUTE_END_ITERATION``), so that the hand-of
 can run on a real layout. Its violations are open. A first such route of run grp, set to six passes at 10 threads,
 read 26,503, 9,243, 8,027 and 4,236 violations after passes 0 to 3 and 3,887 at 90% of pass 4, and was then ended
 together with the top's route, which had been started in the same process group. It left no database. The route
-was started again with three passes at 14 threads.
+was started again with the end iteration at 3 (iterations 0 to 3, four passes) at 14 threads.
+
+That route ran for 53 minutes and ended with 4,236 violations, the same figures pass by pass as before, and no
+antenna violation. The flow then added fill and wrote the GDS, the netlist and the SPEF (run grp, commit 3fca445).
+Its own final report, with extracted parasitics of the unclean route, reads setup -63.9 ps and TNS -93.6 ps at SS.
+The views written from it differ little from those of the clock-tree database that the top was built on: the
+clock pin's insertion delay is 417.9 ps at SS and 288.4 ps at FF, against 412.1 and 303.3 ps.
+
+.. image:: rf_partition_final.png
+   :width: 60%
 
 Scan chains
 -----------
