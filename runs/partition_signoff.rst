@@ -1,0 +1,38 @@
+Partition sign-off, first whole run
+===================================
+
+The partition's first whole sign-off run (``signoff run signoff/rf_partition.toml -j 8 --record``) judged the
+layout of run grp at commit 3fca445: the detailed route stopped after four passes with 4,236 violations, fill, and
+the flow's GDS. Its figures are in ``signoff.csv``. Verdict:
+
+.. code-block:: text
+
+   SIGNOFF FAIL rf_partition (not signed off): 9 passed; failed: gatesim, equiv, rtl, structure, placement,
+   macros, grid, antenna, power, ir, corners, parasitics, record; open: crossings, routing, drc, lvs, ...
+
+Every failed check above failed only because its pending row no longer had anything to cover, and those rows
+are removed. What is left open:
+
+* Slack on the unclean route: setup -45.4 ps at SS on 2 of 12,153 endpoints, output setup -13.2 ps, hold
+  -60.8 ps at SS and -57.5 ps at FF (706 endpoints at FF, 4.32 ns in all).
+* Clocks: port skew 63.5 ps at SS against 62.5 ps (87 of 3,465 port registers), clock slew 110.7 ps at TT on
+  2 of 5,010 pins against 60 ps.
+* Electrical: slew over 0.32 ns at 144 pins at SS, 41 at FF.
+* Crossings: 46 crossings of the final netlist have no entry in the configuration yet.
+* Routing and DRC follow from the stopped route. The GDS lacks 1,153,501 of the database's wires, vias and pins,
+  so 42,156 of 42,167 nets are open in it (lvs), and the flow's GDS merge must be examined before its DRC
+  figures can be read.
+
+Worst paths (func mode):
+
+.. code-block:: text
+
+   SS setup   spill_fill_valid (input) -> u_spill_sequencer.spill_fill_ready       -45.4 ps
+   SS setup   u_spill_port.spill_drain_valid -> spill_drain_valid (output)         -13.2 ps
+   FF hold    scan_in[0] (input) -> u_operand_select.operand1_data[56] (SI)        -57.5 ps
+   FF hold    scan_in[2] (input) -> u_spill_port.spill_drain_data[153] (SI)        -34.3 ps
+   FF hold    u_north_ingress.u_writeback_buffer.out_data[402] -> u_bank_command.writeback_data_b[402]
+                                                                                   -19.2 ps
+
+Static IR drop, power (50.1 mW with the workload's activity; the SRAMs by their Liberty only), parasitics, the
+equivalence of the final netlist with the RTL and the gate-level simulation pass. The top was not run.
