@@ -9,33 +9,34 @@ write-back per cycle), placed four times around the spine of the top level, `ced
 spill engine, the spill cache of four 256x128 SRAMs and the L1 port. A register ring on its own 100 MHz
 clock threads the top and each partition.
 
-![Placed partition](runs/rf_partition_placed.png)
+![Routed partition](runs/rf_partition_final.png)
 
-*The placed partition (run base): two rows of facing SRAM pairs with their pin channels, the north band,
-the street and the south band. The west pair of each row holds the low halves of its two banks and the east
+*The partition of run grp after its detailed route (M5 in red): two rows of facing SRAM pairs with their pin
+channels, the north band, the street and the south band. The west pair of each row holds the low halves of its two banks and the east
 pair the high halves.*
 
-**Status: not signed off.** Both levels have clock trees and global routes at 1.25 ns. The partition's
-detailed route does not converge beside the SRAM pins (4,236 violations after four passes of run grp), and
-this pass takes it to GDS with its detailed route stopped after three passes, so its layout is not clean. The
-top has not been routed to the end on the current partition, and flat timing across the levels and the
-rebudget of the partition's ports have not been done. The RTL is frozen at abcc094.
+**Status: not signed off.** The partition reached GDS for the first time and had its first whole sign-off
+run (SIGNOFF FAIL, runs/partition_signoff.rst): its detailed route does not converge beside the SRAM pins and
+was stopped after four passes with 4,236 violations, and the flow's GDS lacks its wires. The top has clock
+trees and a global route on the current partition but was not routed to the end, so it has no GDS or sign-off
+run, and flat timing across the levels and the rebudget of the partition's ports have not been done. The RTL
+is frozen at abcc094.
 
 ## Targets and results
 
 | target | specification | result | run, commit | state |
 |---|---|---|---|---|
-| core clock | 800 MHz at SS, 5% OCV, 30 ps setup uncertainty | partition +101.9 ps after the clock tree and repair; top +4.3 ps after its tree, on views of the partition's tree | partition grp at bf41fac, top tgrp at dac1a8f | not routed |
-| hold | 8 ps uncertainty, checked at FF | partition met within its 10 ps margin after 4,311 hold buffers; top met within 10 ps after 2,611 | partition grp at bf41fac, top tgrp at dac1a8f | met before routing |
+| core clock | 800 MHz at SS, 5% OCV, 30 ps setup uncertainty | partition -45.4 ps at SS on 2 endpoints in its first sign-off run, on a route stopped at 4,236 violations (+101.9 ps after the clock tree); top +4.3 ps after its tree, on views of the partition's tree | partition grp at 3fca445, top tgrp at dac1a8f | open |
+| hold | 8 ps uncertainty, checked at FF | partition -57.5 ps at FF in its first sign-off run, 706 endpoints (met within its 10 ps margin after the tree, 4,311 hold buffers); top met within 10 ps after its tree, 2,611 buffers | partition grp at 3fca445, top tgrp at dac1a8f | open |
 | clock skew | registers on port paths near the mean arrival | partition: 182 of 3,463 port registers beyond 62.5 ps of the mean at SS (run base); top at SS with placement parasitics: gated branches' mean arrivals 833 to 899 ps against 865 ps for the free registers, partitions' registers within 10 ps of the top's at SS and up to 86 ps after them at FF | partition base at fac0faf, top bal at 5abb04c | open |
 | issue rate | one warp instruction per cycle per partition | 1000 per 1000 cycles in every partition | bench workload, 689606b | met |
 | operand latency | at most 6 cycles, conflict-free | 4 cycles, 5 with a forced spill grant; checked by the bench | bench, 689606b | met in RTL |
-| partition utilization | 54% | 53.7% after placement | base, 3517a6e | met at placement |
+| partition utilization | 54% | 55.1% after routing | grp, 3fca445 | met |
 | top channels | at most 10 um | at most 9.99 um (die 790.128 x 205.470 um) | top base at e28d585 | met at placement |
 | SLVT | at most 25% of cells | partition 8.5% placed, top 2.6% at global placement | partition base at 200b851, top trial before e28d585 | met at placement |
-| static IR drop | 3% per rail (partition 1%, top 2%) | not analysed | - | open |
+| static IR drop | 3% per rail (partition 1%, top 2%) | partition passes sign-off's IR check; top not analysed | partition grp at 3fca445 | open at the top |
 | cells | about 104,000 and 36 SRAMs as placed | partition 31,025 synthesized, 35,198 at the clock tree with taps and port buffers, and 4,311 hold buffers after it (run grp); top 22,151 synthesized; 36 SRAMs | partition base at e28d585 and grp at bf41fac, top base at e28d585 | estimate corrected in the plan |
-| routing | partition M2-M5, top M2-M7 | global route: partition 1,634 of overflow (47,896 on the first floorplan), top 753; partition detailed route 4,236 violations after four passes | partition grp, top tgrp, at 2d4a0d1 | open |
+| routing | partition M2-M5, top M2-M7 | partition: global route 1,634 of overflow (47,896 on the first floorplan), detailed route stopped at 4,236 violations after four passes, GDS without its wires; top: global route 753 | partition grp at 3fca445, top tgrp at dac1a8f | open |
 | flat timing across both levels | every mode, both corners | not run (nothing routed to the end) | - | open |
 | coverage | 90% lines and branches | rf_partition 100% lines, 99.5% branches; cedaredge_rf 100% and 99.7% | 689606b | met, in CI |
 | mutants | 85% of 30, 70% of 20 in control | partition 90% and 95%, top 86.7% and 100% | 7fcbc59 | met |
@@ -50,7 +51,7 @@ It installs nothing itself; `.ci/run` installs pytest and then runs it. It runs 
 tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the partition flow through
 detailed placement with its constraint, macro, supply, floorplan and scan checks, the self-tests of the
 project's own checks, and `signoff run --early` on the placed partition and on the top's netlist synthesized
-on the placed partition's views. It takes about 35 minutes on 15 cores.
+on the placed partition's views. It takes about 30 minutes on 15 cores.
 
 Other targets:
 
