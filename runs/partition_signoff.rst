@@ -19,9 +19,13 @@ are removed. What is left open:
   2 of 5,010 pins against 60 ps.
 * Electrical: slew over 0.32 ns at 144 pins at SS, 41 at FF.
 * Crossings: 46 crossings of the final netlist have no entry in the configuration yet.
-* Routing and DRC follow from the stopped route. The GDS lacks 1,153,501 of the database's wires, vias and pins,
-  so 42,156 of 42,167 nets are open in it (lvs), and the flow's GDS merge must be examined before its DRC
-  figures can be read.
+* Routing, DRC and LVS follow from the stopped route. In this run the GDS lacked 1,153,501 of the database's wires,
+  vias and pins, so 42,156 of 42,167 nets were open in it. The run's folder had been renamed after the flow wrote
+  its KLayout technology file, whose LEF paths still named the old folder, and the merge loaded no via definition
+  (``Invalid via name: VIA12`` in its log). The file was rebuilt and the GDS merged again without that warning.
+  ``signoff run --only lvs,drc`` on the new GDS: LVS passes 6 of 7 items and finds 106 shorts, one of them
+  between VDD and VSS. DRC fails 5 rules in the 69 of 342 windows that it drew (M4 and M5 spacing, V4 spacing,
+  M4 bends; 12 to 26 markers each), beside the SRAM pins at the channels' south ends.
 
 Worst paths (func mode):
 
