@@ -136,7 +136,8 @@ read 26,503, 9,243, 8,027 and 4,236 violations after passes 0 to 3 and 3,887 at 
 together with the top's route, which had been started in the same process group. It left no database. The route
 was started again with the end iteration at 3 (iterations 0 to 3, four passes) at 14 threads.
 
-That route ran for 53 minutes and ended with 4,236 violations, the same figures pass by pass as before, and no
+Run grp's placement and clock tree ran at 6 threads and its global route at 4; the Makefile pins 14 for the
+partition, the count of this route. That route ran for 53 minutes and ended with 4,236 violations, the same figures pass by pass as before, and no
 antenna violation. The flow then added fill and wrote the GDS, the netlist and the SPEF (run grp, commit 3fca445).
 Its own final report, with extracted parasitics of the unclean route, reads setup -63.9 ps and TNS -93.6 ps at SS.
 The views written from it differ little from those of the clock-tree database that the top was built on: the
