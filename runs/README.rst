@@ -25,6 +25,7 @@ pin         rf_partition  GRT        +21.6 (CTS) 0         met        1,757     
 grpm5       rf_partition  GRT        as grp      as grp    as grp     2,398     n/a   as grp                      53c5b56
 grpb        rf_partition  GRT        as grp      as grp    as grp     4,207     n/a   as grp                      53c5b56
 grp0        rf_partition  GRT        as grp      as grp    as grp     234       n/a   as grp                      53c5b56
+grpb0       rf_partition  CTS        as grp      as grp    as grp     n/a       n/a   as grp                      53c5b56
 grp         rf_partition  final      -45.4       -0.047    -57.5      1,634     4,236 54% of 170.64 x 184.68      3fca445
 tgrp        cedaredge_rf  GRT        +4.3 (CTS)  0         met        753       n/a   790.128 x 205.470 um die     dac1a8f
 ==========  ============  =========  ==========  ========  =========  ========  ====  ==========================  =======
@@ -43,7 +44,11 @@ operand pins under the channels, and runs grpm5 to grp0 share run grp's tree wit
 (``partition_route.rst``). Run tflip is a top on views of run flip's tree, and run tgrp the top on views of run
 grp's tree, with hold repaired at a 10 ps margin (2,611 buffers). The final row of run grp is its detailed route,
 stopped after four passes, with the figures of the partition's first whole sign-off run (func mode; TNS in ns):
-setup at SS, hold at FF.
+setup at SS, hold at FF. Run grpb0 (the barrier of grpb with the adjustments of grp0) was stopped in its global
+route once grpb had failed. Three detailed routes were stopped without a database: run grp0's after its second
+pass, run tflip's in its first pass (at 3 threads) and run tgrp's in its first pass, the last to give the
+partition's route the machine. Readings of three rip-up rounds on the placed databases, outside the table, gave
+4,655 of overflow for run adj and 8,725 for run flip.
 
 Records
 -------
@@ -53,7 +58,8 @@ Records
 * ``partition_congestion.rst``: the congestion study on the placed partition, with the half-column
   floorplan that cuts the overflow by 80%, since adopted.
 * ``top_placement.rst``: the top's placement on the placed partition's abstract.
-* ``partition_route.rst``: the partition's clock tree and global route on the half-column floorplan.
+* ``partition_route.rst``: the partition's clock tree, the routing study of the second pass and its route to GDS.
+* ``partition_signoff.rst``: the partition's first whole sign-off run, with its worst paths.
 * ``top_route.rst``: the top's routing layers, power stacks and clock tree.
 * ``function.rst``: the testbench, coverage and mutant runs of both levels.
 
@@ -61,5 +67,6 @@ Pictures
 --------
 
 * ``rf_partition_placed.png``: the placed partition of run base on the half-column floorplan (commit fac0faf).
-* ``cedaredge_rf_placed.png``: the placed top of runs base and bal (commit 153ac2d), partitions in red as abstracts
+* ``rf_partition_final.png``: the partition of run grp after its detailed route (commit 3fca445).
+* ``cedaredge_rf_placed.png``: the placed top of run tgrp (commit dac1a8f), partitions in red as abstracts
   and cache SRAMs in green.
