@@ -28,7 +28,7 @@ is frozen at abcc094.
 |---|---|---|---|---|
 | core clock | 800 MHz at SS, 5% OCV, 30 ps setup uncertainty | partition -45.4 ps at SS on 2 endpoints in its first sign-off run, on a route stopped at 4,236 violations (+101.9 ps after the clock tree); top +4.3 ps after its tree, on views of the partition's tree | partition grp at 3fca445, top tgrp at dac1a8f | open |
 | hold | 8 ps uncertainty, checked at FF | partition -57.5 ps at FF in its first sign-off run, 706 endpoints (met within its 10 ps margin after the tree, 4,311 hold buffers); top met within 10 ps after its tree, 2,611 buffers | partition grp at 3fca445, top tgrp at dac1a8f | open |
-| clock skew | registers on port paths near the mean arrival | partition: 182 of 3,463 port registers beyond 62.5 ps of the mean at SS (run base); top at SS with placement parasitics: gated branches' mean arrivals 833 to 899 ps against 865 ps for the free registers, partitions' registers within 10 ps of the top's at SS and up to 86 ps after them at FF | partition base at fac0faf, top bal at 5abb04c | open |
+| clock skew | registers on port paths near the mean arrival | partition: port skew 63.5 ps at SS in its first sign-off run, 87 of 3,465 port registers beyond 62.5 ps of the mean (run grp at 3fca445); top at SS with placement parasitics: gated branches' mean arrivals 833 to 899 ps against 865 ps for the free registers, partitions' registers within 10 ps of the top's at SS and up to 86 ps after them at FF | partition grp at 3fca445, top bal at 5abb04c | open |
 | issue rate | one warp instruction per cycle per partition | 1000 per 1000 cycles in every partition | bench workload, 689606b | met |
 | operand latency | at most 6 cycles, conflict-free | 4 cycles, 5 with a forced spill grant; checked by the bench | bench, 689606b | met in RTL |
 | partition utilization | 54% | 55.1% after routing | grp, 3fca445 | met |
@@ -36,8 +36,8 @@ is frozen at abcc094.
 | SLVT | at most 25% of cells | partition 8.5% placed, top 2.6% at global placement | partition base at 200b851, top trial before e28d585 | met at placement |
 | static IR drop | 3% per rail (partition 1%, top 2%) | partition passes sign-off's IR check; top not analysed | partition grp at 3fca445 | open at the top |
 | cells | about 104,000 and 36 SRAMs as placed | partition 31,025 synthesized, 35,198 at the clock tree with taps and port buffers, and 4,311 hold buffers after it (run grp); top 22,151 synthesized; 36 SRAMs | partition base at e28d585 and grp at bf41fac, top base at e28d585 | estimate corrected in the plan |
-| routing | partition M2-M5, top M2-M7 | partition: global route 1,634 of overflow (47,896 on the first floorplan), detailed route stopped at 4,236 violations after four passes, GDS without its wires; top: global route 753 | partition grp at 3fca445, top tgrp at dac1a8f | open |
-| flat timing across both levels | every mode, both corners | not run (nothing routed to the end) | - | open |
+| routing | partition M2-M5, top M2-M7 | partition: global route 1,634 of overflow (47,896 on the first floorplan), detailed route stopped at 4,236 violations after four passes, so its GDS has 106 LVS shorts and fails 5 DRC rules; top: global route 753 | partition grp at 3fca445 (LVS and DRC at a0a8b20), top tgrp at dac1a8f | open |
+| flat timing across both levels | every mode, both corners | not run: the top is not routed on the current partition | - | open |
 | coverage | 90% lines and branches | rf_partition 100% lines, 99.5% branches; cedaredge_rf 100% and 99.7% | 689606b | met, in CI |
 | mutants | 85% of 30, 70% of 20 in control | partition 90% and 95%, top 86.7% and 100% | 7fcbc59 | met |
 
