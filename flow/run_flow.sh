@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# flow/run_flow.sh LEVEL TARGET [VARIABLE=VALUE ...], where TARGET is an ORFS target or one of
-# report, congestion and image on the placed database.
+# flow/run_flow.sh LEVEL TARGET [VARIABLE=VALUE ...], where TARGET is an ORFS target, eco on the
+# routed database, or one of report, congestion and image on the placed database.
 set -euo pipefail
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
@@ -24,6 +24,27 @@ orfs() {
 
 work=$root/build/flow
 mkdir -p "$work"
+results=$work/results/asap7/$level/$variant
+
+# The routed ECO runs once on each new detailed route. Its marker holds the hash of the database
+# that it wrote, and the database as routed is kept beside it. ROUTE_ECO_ARGS adds variables of its
+# own, such as the top's final partition views.
+route_eco() {
+  local odb=$results/5_2_route.odb
+  local marker=$results/5_2_route.eco
+  if [[ -f $marker && $(sha256sum < "$odb") == "$(cat "$marker")" ]]; then
+    return
+  fi
+  cp "$odb" "$results/5_2_route_routed.odb"
+  # shellcheck disable=SC2086
+  orfs run RUN_SCRIPT="$root/flow/scripts/route_eco.tcl" RUN_LOG_NAME_STEM=5_2_route_eco "$@" ${ROUTE_ECO_ARGS:-}
+  # ORFS pipes the session through tee, so its exit status is lost.
+  grep -q '^ROUTE-ECO-DONE$' "$work/logs/asap7/$level/$variant/5_2_route_eco.log" || {
+    echo "run_flow: the routed ECO did not finish" >&2
+    exit 1
+  }
+  sha256sum < "$odb" > "$marker"
+}
 
 # The floorplan is derived from the synthesized netlist, so a stage target first brings
 # synthesis up to date, and a new outline from the generator invalidates the stages after it.
@@ -44,7 +65,14 @@ case $target in
         *) exit "$status" ;;
       esac
     fi
+    if [[ $target == finish ]]; then
+      orfs "$results/5_2_route.odb" "$@"
+      route_eco "$@"
+    fi
     orfs "$target" "$@"
+    ;;
+  eco)
+    route_eco "$@"
     ;;
   report)
     orfs run RUN_SCRIPT="$root/flow/scripts/placed_report.tcl" RUN_LOG_NAME_STEM=placed_report "$@"

@@ -83,7 +83,8 @@ def session(mode, sdcs, corner, args, work):
                                     timeout=args.timeout, cwd=ROOT)
         except subprocess.TimeoutExpired:
             return [(False, f"{name}: sta timed out after {args.timeout} s (log {log})")], []
-    return judge(name, log.read_text(errors="replace"), result.returncode, log, args.instances, (mode, corner))
+    return judge(name, log.read_text(errors="replace"), result.returncode, log, args.instances or [args.top],
+                 (mode, corner))
 
 
 # Returns the checked items and the port slack rows of the session.

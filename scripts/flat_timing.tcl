@@ -52,6 +52,7 @@ report_checks -path_delay min -group_path_count 3 -digits 1 -fields {slew cap fa
 
 # PORT SLACKS
 # Worst setup and hold slack through each copy's port groups, for the partition's budget record.
+# With no copies, a level alone is timed and the groups are its own ports.
 set port_groups $::env(FLAT_PORT_GROUPS)
 proc path_slack {pins side} {
   set path [lindex [find_timing_paths -through $pins -path_delay $side -sort_by_slack] 0]
@@ -60,12 +61,17 @@ proc path_slack {pins side} {
   }
   return [get_property $path slack]
 }
-foreach instance $::env(FLAT_INSTANCES) {
+set port_owners [expr {[llength $::env(FLAT_INSTANCES)] ? $::env(FLAT_INSTANCES) : [list $::env(FLAT_TOP)]}]
+foreach owner $port_owners {
   foreach {group patterns} $port_groups {
     foreach direction {input output} {
-      set pins [get_pins -quiet -filter "direction == $direction" [lmap pattern $patterns {string cat $instance/ $pattern}]]
+      if {$owner eq $::env(FLAT_TOP)} {
+        set pins [get_ports -quiet -filter "direction == $direction" $patterns]
+      } else {
+        set pins [get_pins -quiet -filter "direction == $direction" [lmap pattern $patterns {string cat $owner/ $pattern}]]
+      }
       if {![llength $pins]} continue
-      puts "FLAT-PORT $instance $group $direction [path_slack $pins max] [path_slack $pins min]"
+      puts "FLAT-PORT $owner $group $direction [path_slack $pins max] [path_slack $pins min]"
     }
   }
 }

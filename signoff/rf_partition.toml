@@ -27,7 +27,8 @@ name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
 # PORT BUDGETS
-# Start budgets of the plan's Budgets table, one set for all four instances.
+# One set for all four instances, rebudgeted once from the first flat run of both levels (Plan,
+# Budgets).
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
@@ -35,39 +36,39 @@ load_ff = 10.0
 
 [[timing.port]]
 name = ["dispatch_*", "writeback_*", "call_*"]
-input_ns = [0.0, 0.550]
-output_ns = [0.0, 0.620]
+input_ns = [0.0, 0.620]
+output_ns = [0.0, 0.550]
 
 [[timing.port]]
 name = ["operand*"]
-output_ns = [0.0, 0.680]
+output_ns = [0.0, 0.610]
 
 [[timing.port]]
 name = ["spill_*"]
-input_ns = [0.0, 0.750]
-output_ns = [0.0, 0.750]
+input_ns = [0.0, 0.760]
+output_ns = [0.0, 0.360]
 
 [[timing.port]]
 name = ["ring_*"]
-input_ns = [0.0, 5.5]
-output_ns = [0.0, 5.5]
+input_ns = [0.0, 4.29]
+output_ns = [0.0, 4.29]
 
 # Scan chains 0 to 7 shift on core_clk and chain 8 on ring_clk; they take the budgets of their clock's ports.
 [[timing.port]]
 name = ["scan_en", "scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]", "scan_in[6]", "scan_in[7]"]
-input_ns = [0.0, 0.550]
+input_ns = [0.0, 0.620]
 
 [[timing.port]]
 name = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]"]
-output_ns = [0.0, 0.620]
+output_ns = [0.0, 0.550]
 
 [[timing.port]]
 name = ["scan_in[8]"]
-input_ns = [0.0, 5.5]
+input_ns = [0.0, 4.29]
 
 [[timing.port]]
 name = ["scan_out[8]"]
-output_ns = [0.0, 5.5]
+output_ns = [0.0, 4.29]
 
 # SCAN
 [[inserted]]

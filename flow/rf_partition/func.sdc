@@ -49,7 +49,8 @@ if {!([info exists ::sdc_without_drivers] && $::sdc_without_drivers)} {
 set_load 10 [all_outputs]
 
 # PORT BUDGETS
-# Budgets count from the mean clock arrival at the registers.
+# Budgets count from the mean clock arrival at the registers. They were set once from the first
+# flat run of both levels: the top's worst measured delay outside the four copies plus 20 ps.
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set ring_outside [at_mean_arrival ring_clk]
@@ -59,49 +60,49 @@ set north_inputs [get_ports {dispatch_valid dispatch_warp* dispatch_tag* dispatc
                              writeback_valid writeback_warp* writeback_register* writeback_data* \
                              call_valid call_warp* call_return call_size*}]
 set north_outputs [get_ports {dispatch_ready writeback_ready call_ready call_error}]
-set_input_delay {*}$core_outside -max 550 $north_inputs
+set_input_delay {*}$core_outside -max 620 $north_inputs
 set_input_delay {*}$core_outside -min 0 $north_inputs
-set_output_delay {*}$core_outside -max 620 $north_outputs
+set_output_delay {*}$core_outside -max 550 $north_outputs
 set_output_delay {*}$core_outside -min 0 $north_outputs
 
 # SOUTH EDGE, to the operand collectors
 set south_outputs [get_ports {operand0_* operand1_*}]
-set_output_delay {*}$core_outside -max 680 $south_outputs
+set_output_delay {*}$core_outside -max 610 $south_outputs
 set_output_delay {*}$core_outside -min 0 $south_outputs
 
 # SPILL PORT, to the spine
 set spill_inputs [get_ports {spill_request_ready spill_request_error spill_fill_valid spill_fill_index* spill_fill_data*}]
 set spill_outputs [get_ports {spill_request_valid spill_request_refill spill_request_warp* spill_request_size* \
                               spill_drain_* spill_fill_ready}]
-set_input_delay {*}$core_outside -max 750 $spill_inputs
+set_input_delay {*}$core_outside -max 760 $spill_inputs
 set_input_delay {*}$core_outside -min 0 $spill_inputs
-set_output_delay {*}$core_outside -max 750 $spill_outputs
+set_output_delay {*}$core_outside -max 360 $spill_outputs
 set_output_delay {*}$core_outside -min 0 $spill_outputs
 
 # RING
 set ring_inputs [get_ports {ring_in_* ring_rst_n}]
 set ring_outputs [get_ports ring_out_*]
-set_input_delay {*}$ring_outside -max 5500 $ring_inputs
+set_input_delay {*}$ring_outside -max 4290 $ring_inputs
 set_input_delay {*}$ring_outside -min 0 $ring_inputs
-set_output_delay {*}$ring_outside -max 5500 $ring_outputs
+set_output_delay {*}$ring_outside -max 4290 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # SCAN
 # Chains 0 to 7 shift on core_clk and chain 8 on ring_clk.
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$core_outside -max 550 $core_scan_inputs
+set_input_delay {*}$core_outside -max 620 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
-set_output_delay {*}$core_outside -max 620 $core_scan_outputs
+set_output_delay {*}$core_outside -max 550 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
-set_input_delay {*}$ring_outside -max 5500 [get_ports {scan_in[8]}]
+set_input_delay {*}$ring_outside -max 4290 [get_ports {scan_in[8]}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[8]}]
-set_output_delay {*}$ring_outside -max 5500 [get_ports {scan_out[8]}]
+set_output_delay {*}$ring_outside -max 4290 [get_ports {scan_out[8]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[8]}]
 # scan_en changes only between shift and capture, with the clocks slowed, so it is timed in no
 # mode at speed. Where the flow leaves it free, its setup budget is the whole period.
 if {!$::scan_shift} {
-  set_input_delay {*}$core_outside -max [expr {$scan_enable_free ? 0 : 550}] [get_ports scan_en]
+  set_input_delay {*}$core_outside -max [expr {$scan_enable_free ? 0 : 620}] [get_ports scan_en]
   set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 }
 
