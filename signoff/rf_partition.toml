@@ -50,8 +50,8 @@ output_ns = [0.0, 0.360]
 
 [[timing.port]]
 name = ["ring_*"]
-input_ns = [0.0, 4.29]
-output_ns = [0.0, 4.29]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
 
 # Scan chains 0 to 7 shift on core_clk and chain 8 on ring_clk; they take the budgets of their clock's ports.
 [[timing.port]]
@@ -64,11 +64,11 @@ output_ns = [0.0, 0.550]
 
 [[timing.port]]
 name = ["scan_in[8]"]
-input_ns = [0.0, 4.29]
+input_ns = [0.0, 5.5]
 
 [[timing.port]]
 name = ["scan_out[8]"]
-output_ns = [0.0, 4.29]
+output_ns = [0.0, 5.5]
 
 # SCAN
 [[inserted]]

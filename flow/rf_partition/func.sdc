@@ -49,8 +49,10 @@ if {!([info exists ::sdc_without_drivers] && $::sdc_without_drivers)} {
 set_load 10 [all_outputs]
 
 # PORT BUDGETS
-# Budgets count from the mean clock arrival at the registers. They were set once from the first
-# flat run of both levels: the top's worst measured delay outside the four copies plus 20 ps.
+# Budgets count from the mean clock arrival at the registers. The core_clk budgets were set once
+# from the first flat run of both levels, as the top's worst measured delay outside the four copies
+# plus 20 ps. The ring budgets stay at 5.5 ns, because a ring hop joins two copies and their two
+# insides must fit in one ring_clk period with the wire between them.
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set ring_outside [at_mean_arrival ring_clk]
@@ -82,9 +84,9 @@ set_output_delay {*}$core_outside -min 0 $spill_outputs
 # RING
 set ring_inputs [get_ports {ring_in_* ring_rst_n}]
 set ring_outputs [get_ports ring_out_*]
-set_input_delay {*}$ring_outside -max 4290 $ring_inputs
+set_input_delay {*}$ring_outside -max 5500 $ring_inputs
 set_input_delay {*}$ring_outside -min 0 $ring_inputs
-set_output_delay {*}$ring_outside -max 4290 $ring_outputs
+set_output_delay {*}$ring_outside -max 5500 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # SCAN
@@ -95,9 +97,9 @@ set_input_delay {*}$core_outside -max 620 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
 set_output_delay {*}$core_outside -max 550 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
-set_input_delay {*}$ring_outside -max 4290 [get_ports {scan_in[8]}]
+set_input_delay {*}$ring_outside -max 5500 [get_ports {scan_in[8]}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[8]}]
-set_output_delay {*}$ring_outside -max 4290 [get_ports {scan_out[8]}]
+set_output_delay {*}$ring_outside -max 5500 [get_ports {scan_out[8]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[8]}]
 # scan_en changes only between shift and capture, with the clocks slowed, so it is timed in no
 # mode at speed. Where the flow leaves it free, its setup budget is the whole period.
