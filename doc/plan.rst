@@ -496,15 +496,18 @@ Budgets
 -------
 
 Port budgets are delays outside the level, counted from the mean clock arrival at the registers. What is left
-inside is the period less the outside delay and the 30 ps setup uncertainty.
+inside is the period less the outside delay and the 30 ps setup uncertainty. The partition's core_clk budgets
+below are those of the rebudget after the first flat run (Partition port budgets), and the bullets give the
+reasoning of the start set, which was 550, 620, 680 and 750 ps each way on the spill port.
 
 ===================================  ====================  ===================  =================
 item                                 top (specification)   partition            inside partition
 ===================================  ====================  ===================  =================
-north inputs                         500 ps                550 ps               670 ps
-north outputs (ready)                500 ps                620 ps               600 ps
-south outputs                        560 ps                680 ps               540 ps
-spill port, each way                 inside the top        750 ps               470 ps
+north inputs                         500 ps                620 ps               600 ps
+north outputs (ready)                500 ps                550 ps               670 ps
+south outputs                        560 ps                610 ps               610 ps
+spill port, inputs                   inside the top        760 ps               460 ps
+spill port, outputs                  inside the top        360 ps               860 ps
 L1 port, each way                    625 ps                -                    -
 ring, each way                       4 ns                  5.5 ns               4.47 ns
 minimum delay, partition inputs      -                     0                    -
