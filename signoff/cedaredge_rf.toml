@@ -83,3 +83,35 @@ input_ns = [0.0, 4.0]
 [[timing.port]]
 name = ["scan_out[4]"]
 output_ns = [0.0, 4.0]
+
+# CLOCK-DOMAIN CROSSINGS
+# The spine's ring node has the partitions' request and acknowledge crossing (Interface Specification,
+# Ring access). ring_clk and core_clk are unrelated, and every crossing is bounded to one core_clk
+# period in the SDC. The partitions' own crossings are signed off at their level.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_crossing.request", "u_ring_node.u_crossing.acknowledge"]
+reason = "request (ring_clk) and acknowledge (core_clk) of the four-phase handshake, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.first_stage"]
+reason = "the asynchronous core reset pin into the core_clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.reset_out", "u_ring_node.u_crossing.ring_reset_registered"]
+reason = "each domain's registered reset into a two-stage synchronizer of the other domain, so that a reset of one side withdraws the handshake on the other"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_crossing.held_write", "u_ring_node.u_crossing.held_address"]
+to = ["u_ring_node.u_crossing.register_write", "u_ring_node.u_crossing.register_address"]
+reason = "held on ring_clk while the request is high, taken on core_clk under access_start, which follows the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_crossing.response_data"]
+to = ["u_ring_node.ring_out_data"]
+reason = "written on core_clk before the acknowledge rises and held while it is high, selected on ring_clk by read_answered, which follows the synchronized acknowledge"
