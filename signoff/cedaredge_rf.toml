@@ -100,14 +100,19 @@ to = ["u_core_reset_sync.first_stage"]
 reason = "the asynchronous core reset pin into the core_clk reset synchronizer"
 
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_partition*.core_rst_n"]
+reason = "each partition brings the core reset into core_clk through its own reset synchronizer, signed off at the partition's level"
+
+[[crossing]]
 scheme = "reset"
 from = ["u_core_reset_sync.reset_out", "u_ring_node.u_crossing.ring_reset_registered"]
 reason = "each domain's registered reset into a two-stage synchronizer of the other domain, so that a reset of one side withdraws the handshake on the other"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.u_crossing.held_write", "u_ring_node.u_crossing.held_address"]
-to = ["u_ring_node.u_crossing.register_write", "u_ring_node.u_crossing.register_address"]
+from = ["u_ring_node.u_crossing.held_write", "u_ring_node.u_crossing.held_address", "u_ring_node.u_crossing.held_data"]
 reason = "held on ring_clk while the request is high, taken on core_clk under access_start, which follows the synchronized request"
 
 [[crossing]]
