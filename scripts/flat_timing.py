@@ -110,14 +110,16 @@ def judge(name, text, status, log, instances, session_key):
 
     spef = re.search(r"^FLAT-SPEF-BEGIN$(.*?)^FLAT-SPEF-END$", text, re.M | re.S)
     counts = re.findall(r"Found (\d+) (unannotated|partially unannotated) drivers", spef.group(1)) if spef else []
-    if len(counts) != 2:
+    loaded = re.search(r"^FLAT-UNANNOTATED-LOADED (\d+)$", spef.group(1), re.M) if spef else None
+    if len(counts) != 2 or not loaded:
         results.append((False, f"{name}: no parasitic annotation report in {log}"))
     else:
-        missing = sum(int(count) for count, _ in counts)
+        missing = int(loaded.group(1)) + int(counts[1][0])
         spef_warnings = [line for line in spef.group(1).splitlines() if re.search(r"\b(Warning|Error)\b", line)]
         results.append((missing == 0 and not spef_warnings,
-                        f"{name}: {counts[0][0]} unannotated and {counts[1][0]} partially annotated drivers, "
-                        f"{len(spef_warnings)} SPEF warnings" + (f", first: {spef_warnings[0].strip()}" if spef_warnings else "")))
+                        f"{name}: {loaded.group(1)} unannotated drivers with a load ({counts[0][0]} in all) and "
+                        f"{counts[1][0]} partially annotated, {len(spef_warnings)} SPEF warnings"
+                        + (f", first: {spef_warnings[0].strip()}" if spef_warnings else "")))
 
     values = {}
     for key, value in re.findall(r"^FLAT-RESULT (\S+) (\S+)$", text, re.M):

@@ -43,7 +43,34 @@ set_propagated_clock [all_clocks]
 
 puts "FLAT-SPEF-BEGIN"
 read_parasitics
+sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+puts $annotation
+
+# The tree's dummy loads and other drivers without a load have no wire to annotate, so only loaded
+# drivers count. A name that sta cannot find counts too.
+set loaded 0
+set section none
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {[regexp {^Found \d+ (partially )?unannotated} $name -> partial]} {
+    set section [expr {$partial eq "" ? "unannotated" : "partial"}]
+    continue
+  }
+  if {$name eq "" || $section ne "unannotated"} continue
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $loads] && ![llength $outputs]} continue
+  }
+  puts "FLAT-UNANNOTATED $name"
+  incr loaded
+}
+puts "FLAT-UNANNOTATED-LOADED $loaded"
 puts "FLAT-SPEF-END"
 
 # WORST PATHS

@@ -49,7 +49,7 @@ expect_failure xcheck_unreset_valid python3 scripts/xcheck_sim.py --patch $cases
 # FLAT TIMING
 patterns=("FAIL  func_SS: setup WNS -" "FAIL  func_FF: setup WNS -"
           "pass  func_SS: constraints read with 0 warnings"
-          "pass  func_SS: 0 unannotated and 0 partially annotated drivers")
+          "pass  func_SS: 0 unannotated drivers with a load")
 expect_failure flat_tiny_fast_clock python3 scripts/flat_timing.py --top tiny_top \
   --top-netlist $cases/flat_tiny_top.v --partition-netlist $cases/flat_tiny_partition.v \
   --instances u_partition0 u_partition1 --port-group data=data_* \
@@ -57,6 +57,16 @@ expect_failure flat_tiny_fast_clock python3 scripts/flat_timing.py --top tiny_to
   --partition-spef SS=$cases/flat_tiny_partition.spef FF=$cases/flat_tiny_partition.spef \
   --mode func=$cases/flat_tiny_fast.sdc --partition-exceptions $cases/flat_tiny_exceptions.tcl \
   --work $work/flat_timing
+
+# The partition's SPEF lacks the net between its inverter and second flop in both copies.
+patterns=("FAIL  func_SS: 2 unannotated drivers with a load")
+expect_failure flat_tiny_missing_net python3 scripts/flat_timing.py --top tiny_top \
+  --top-netlist $cases/flat_tiny_top.v --partition-netlist $cases/flat_tiny_partition.v \
+  --instances u_partition0 u_partition1 --port-group data=data_* \
+  --top-spef SS=$cases/flat_tiny_top.spef FF=$cases/flat_tiny_top.spef \
+  --partition-spef SS=$cases/flat_tiny_partition_no_inverted.spef FF=$cases/flat_tiny_partition_no_inverted.spef \
+  --mode func=$cases/flat_tiny_fast.sdc --partition-exceptions $cases/flat_tiny_exceptions.tcl \
+  --work $work/flat_timing_missing_net
 
 # BOTH LEVELS
 patterns=("FAIL  IR drop on VDD: partition 0.95% + top 2.3% = 3.25%" "pass  IR drop on VSS"
