@@ -62,7 +62,7 @@ foreach line [split $annotation \n] {
   set pin [get_pins -quiet $name]
   if {$pin ne ""} {
     set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} continue
+    if {$net eq "" || $net eq "NULL"} continue
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
     set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
     if {![llength $loads] && ![llength $outputs]} continue
