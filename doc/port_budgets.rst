@@ -34,7 +34,29 @@ The first flat run
   not yet available. The budgets therefore rest on extracted parasitics inside the partition and on global-route
   estimates at the top.
 * Flat result (functional mode): setup -41.3 ps at SS and +254.3 ps at FF, hold -11.4 ps at SS and -19.2 ps at
-  FF (``build/checks/flat_est``).
+  FF.
+
+The partition was rebuilt under the new set from this run. The top's detailed route then finished (run tgrp,
+two passes, 1,722 violations), and the same flat timing with the parasitics that sign-off extracted from it
+gave almost the same outside delays. Its proposal differs from the set in force by at most 20 ps, in each case
+on the safe side for the top, so the set was kept.
+
+=============  ======================  ======================
+group          proposal, estimates     proposal, extracted
+=============  ======================  ======================
+north in       620 ps                  610 ps
+north out      550 ps                  550 ps
+south out      610 ps                  610 ps
+spill in       760 ps                  760 ps
+spill out      360 ps                  340 ps
+=============  ======================  ======================
+
+With extracted parasitics on both levels the flat run read setup -31.4 ps at SS (a far copy's spill input,
+``spill_fill_valid`` into the spill sequencer of ``u_partition0``) and hold -19.3 ps at FF (inside the
+partitions, from the write-back skid buffer into the bank command registers) in functional mode, and hold
+-10.7 ps at FF in shift mode. The paths from ``core_rst_n`` into the partitions' reset synchronizers read
+-16.5 ps against their one-period bound, because the input delay counts from the registers' mean clock
+arrival although the bound ignores clock latency.
 
 =============  ========  ==============  ====================  ==========
 group          before    outside (SS)    worst copy            after

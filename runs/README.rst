@@ -60,7 +60,7 @@ Records
 * ``top_placement.rst``: the top's placement on the placed partition's abstract.
 * ``partition_route.rst``: the partition's clock tree, the routing study of the second pass and its route to GDS.
 * ``partition_signoff.rst``: the partition's first whole sign-off run, with its worst paths.
-* ``top_route.rst``: the top's routing layers, power stacks and clock tree.
+* ``top_route.rst``: the top's routing layers, power stacks, clock tree and detailed route.
 * ``function.rst``: the testbench, coverage and mutant runs of both levels.
 
 Pictures
@@ -68,5 +68,6 @@ Pictures
 
 * ``rf_partition_placed.png``: the placed partition of run base on the half-column floorplan (commit fac0faf).
 * ``rf_partition_final.png``: the partition of run grp after its detailed route (commit 3fca445).
-* ``cedaredge_rf_placed.png``: the placed top of run tgrp (commit dac1a8f), partitions in red as abstracts
-  and cache SRAMs in green.
+* ``cedaredge_rf_final.png``: the top of run tgrp after its detailed route (two passes), partitions in red as
+  abstracts. M6 (blue) carries the far copies' spill buses over the inner copies, and M7 the spine's nets over
+  the cache column.

@@ -152,3 +152,18 @@ Scan chains
 ``scripts/scan_shift_sim.py`` shifted 64 bits through every chain of the placed database (``3_place.odb``)
 and of the database after the clock tree and its 7,485 hold buffers (``4_cts.odb``): chains 0 to 7 with 601
 flops each and chain 8 with 202, 29 of 29 items passed on each.
+
+Where the stopped route's violations sit
+----------------------------------------
+
+Of the 4,236 violations that run grp's route left, 1,614 lie inside the SRAM outlines, 1,295 of them M4 shorts,
+and 851 more within 2 um outside a pin edge (``5_route_drc.rpt`` against the slots of the floorplan). Of the M4
+shorts inside a macro, 1,051 are within 2 um of its pin edge and 885 are in the lower row. Their nets are mostly
+the upper banks' read data (for example ``g_bank[0].u_low.read_data[129]`` against the obstruction of
+``g_bank[2].u_low``) and the SRAM's own M4 supply bars (563 of 1,295). The detailed router thus carries M4 from
+the channel into the lower macros beside their pins, where the kit's view obstructs it. The global route ran on
+the routing view, whose M4 over each SRAM is closed only by a region adjustment over the macro's outline.
+
+The next candidates are therefore the routing view at the pin edges (keep the M4 obstruction, or close M4 and
+M5 for a few gcells beside each pin column to through traffic) rather than the arrangement of the macros, and
+the detailed router's pin access on a column with a pin on every M4 track.

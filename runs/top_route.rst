@@ -59,3 +59,20 @@ After the tree and its setup repair, run bal read -45.0 ps of setup at SS and -1
 views, with hold repair left out as in run base. Its global route left 930 of overflow (513 s), and the
 database after it, timed with placement parasitics, read -11.6 ps of setup (TNS -11.6 ps) and -172.1 ps of
 hold. Its detailed route was started at the end of the session and has no result in this record.
+
+Detailed route on the partition's clock-tree views
+--------------------------------------------------
+
+Run tgrp (the top on views of run grp's clock-tree database, hold repaired at a 10 ps margin) was routed again
+from its global route at 12 threads, with the detailed route set to two passes (``DETAILED_ROUTE_END_ITERATION
+= 1``). The first pass took 31 minutes and left 24,754 violations, the second 42 minutes and left 1,722
+(73 minutes in all, 12.6 CPU hours). The flow then filled the design, extracted it and merged the partition's
+final GDS.
+
+The global route points at the spill buses as the top's routing stress. Of the 481 congested gcells that its
+report lists, 408 carry spill nets, nearly all horizontal, over P1 and P2 (x 180 to 350 and 420 to 590 um) where
+the far copies' buses cross the inner ones on M6. Each copy has 537 spill pins on M4, one on every 48 nm track of
+its street (y 77.6 to 111.8 um in the partition). The bus of P0 (and of P3) must leave its pins within the
+4.75 um channel to the inner copy, climb to M6 and spread over the 34 um of height in which it arrived, where M6
+offers about 530 tracks for 537 nets. This is the top's counterpart of the partition's SRAM pin edges: a full
+column of M4 pins whose nets must all turn within a few microns.

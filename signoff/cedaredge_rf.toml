@@ -85,8 +85,8 @@ name = ["scan_out[4]"]
 output_ns = [0.0, 4.0]
 
 # CLOCK-DOMAIN CROSSINGS
-# The spine's ring node has the partitions' request and acknowledge crossing (Interface Specification,
-# Ring access). ring_clk and core_clk are unrelated, and every crossing is bounded to one core_clk
+# The spine's ring node has the partitions' request and acknowledge crossing (Cedaredge-RF interface,
+# Ring). ring_clk and core_clk are unrelated, and every crossing is bounded to one core_clk
 # period in the SDC. The partitions' own crossings are signed off at their level.
 [[crossing]]
 scheme = "synchroniser"
@@ -120,3 +120,9 @@ scheme = "qualified"
 from = ["u_ring_node.u_crossing.response_data"]
 to = ["u_ring_node.ring_out_data"]
 reason = "written on core_clk before the acknowledge rises and held while it is high, selected on ring_clk by read_answered, which follows the synchronized acknowledge"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["mem_request_address[0]", "mem_request_address[1]", "mem_request_address[2]", "mem_request_address[3]", "mem_request_address[4]"]
+reason = "the L1 request carries the byte address of a 32-byte beat, so its five low bits are always 0 (Cedaredge-RF interface, Top ports)"

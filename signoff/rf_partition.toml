@@ -78,9 +78,9 @@ stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
 
 # CLOCK-DOMAIN CROSSINGS
-# The ring node's request and acknowledge crossing (Interface Specification, Ring access; Plan,
-# Clocking): ring_clk and core_clk are unrelated, and every crossing is bounded to one core_clk period
-# in the SDC.
+# The ring node's request and acknowledge crossing (Cedaredge-RF interface, Ring; Cedaredge-RF plan,
+# Clocks and resets). ring_clk and core_clk are unrelated, and every crossing is bounded to one
+# core_clk period in the SDC.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_partition_registers.u_ring_node.u_crossing.request", "u_partition_registers.u_ring_node.u_crossing.acknowledge"]
