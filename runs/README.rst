@@ -28,6 +28,8 @@ grp0        rf_partition  GRT        as grp      as grp    as grp     234       
 grpb0       rf_partition  CTS        as grp      as grp    as grp     n/a       n/a   as grp                      53c5b56
 grp         rf_partition  final      -45.4       -0.047    -57.5      1,634     4,236 54% of 170.64 x 184.68      3fca445
 tgrp        cedaredge_rf  GRT        +4.3 (CTS)  0         met        753       n/a   790.128 x 205.470 um die     dac1a8f
+tgrp        cedaredge_rf  final      +2.6        0         +1.8       753       1,722 790.128 x 205.470 um die     7fe9a5a
+rbg         rf_partition  GRT        +2.8 (CTS)  0         met        1,714     n/a   54% of 170.64 x 184.68      4545845
 ==========  ============  =========  ==========  ========  =========  ========  ====  ==========================  =======
 
 The trial rows ran on the RTL of commit 29d4d90 with the flow scripts as they stood before commit
@@ -49,6 +51,12 @@ route once grpb had failed. Three detailed routes were stopped without a databas
 pass, run tflip's in its first pass (at 3 threads) and run tgrp's in its first pass, the last to give the
 partition's route the machine. Readings of three rip-up rounds on the placed databases, outside the table, gave
 4,655 of overflow for run adj and 8,725 for run flip.
+
+The final row of run tgrp is the top's detailed route on the same global route, two passes at 12 threads, with
+the figures of its first whole sign-off run, which times each partition copy by the final views of run grp.
+Run rbg is the partition rebuilt under the port budgets of the rebudget (``doc/port_budgets.rst``); its
+detailed route was killed by the kernel for memory in its first pass while the top's sign-off and a flat timing
+run shared the machine, and was started again from its global route.
 
 Records
 -------
