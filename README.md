@@ -15,29 +15,30 @@ clock threads the top and each partition.
 channels, the north band, the street and the south band. The west pair of each row holds the low halves of its two banks and the east
 pair the high halves.*
 
-**Status: not signed off.** The partition reached GDS for the first time and had its first whole sign-off
-run (SIGNOFF FAIL, runs/partition_signoff.rst): its detailed route does not converge beside the SRAM pins and
-was stopped after four passes with 4,236 violations, and the flow's GDS lacks its wires. The top has clock
-trees and a global route on the current partition but was not routed to the end, so it has no GDS or sign-off
-run, and flat timing across the levels and the rebudget of the partition's ports have not been done. The RTL
-is frozen at abcc094.
+**Status: not signed off.** Both levels reached GDS and had a whole sign-off run, and both fail. The
+partition's detailed route does not converge beside the SRAM pins (run grp, 4,236 violations after four
+passes), and the top's was stopped after two passes with 1,722 violations (run tgrp). At its own level the top
+meets setup (+2.6 ps at SS) and hold (+1.8 ps at FF); flat timing across both levels with extracted parasitics
+misses by 31.4 ps of setup at SS and 19.3 ps of hold at FF. The partition's ports were rebudgeted once from
+that flat run (doc/port_budgets.rst) and the partition is rebuilt under the new budgets (run rbg). The RTL is
+frozen at abcc094.
 
 ## Targets and results
 
 | target | specification | result | run, commit | state |
 |---|---|---|---|---|
-| core clock | 800 MHz at SS, 5% OCV, 30 ps setup uncertainty | partition -45.4 ps at SS on 2 endpoints in its first sign-off run, on a route stopped at 4,236 violations (+101.9 ps after the clock tree); top +4.3 ps after its tree, on views of the partition's tree | partition grp at 3fca445, top tgrp at dac1a8f | open |
-| hold | 8 ps uncertainty, checked at FF | partition -57.5 ps at FF in its first sign-off run, 706 endpoints (met within its 10 ps margin after the tree, 4,311 hold buffers); top met within 10 ps after its tree, 2,611 buffers | partition grp at 3fca445, top tgrp at dac1a8f | open |
-| clock skew | registers on port paths near the mean arrival | partition: port skew 63.5 ps at SS in its first sign-off run, 87 of 3,465 port registers beyond 62.5 ps of the mean (run grp at 3fca445); top at SS with placement parasitics: gated branches' mean arrivals 833 to 899 ps against 865 ps for the free registers, partitions' registers within 10 ps of the top's at SS and up to 86 ps after them at FF | partition grp at 3fca445, top bal at 5abb04c | open |
+| core clock | 800 MHz at SS, 5% OCV, 30 ps setup uncertainty | partition -45.4 ps at SS on 2 endpoints in its sign-off run, on a route stopped at 4,236 violations; top +2.6 ps at its level in its sign-off run; flat across both levels -31.4 ps at SS (a far copy's spill input) | partition grp at 3fca445, top tgrp at 7fe9a5a, flat at 99b5516 | open |
+| hold | 8 ps uncertainty, checked at FF | partition -57.5 ps at FF in its sign-off run, 706 endpoints; top +1.8 ps at its level; flat -19.3 ps at FF inside the partitions | partition grp at 3fca445, top tgrp at 7fe9a5a, flat at 99b5516 | open |
+| clock skew | registers on port paths near the mean arrival | partition: port skew 63.5 ps at SS, 87 of 3,465 port registers beyond 62.5 ps of the mean (run grp); top: port skew 35.8 ps, clock skew 148 ps, clock slew 140.9 ps at TT on 27 pins (run tgrp) | partition grp at 3fca445, top tgrp at 7fe9a5a | open |
 | issue rate | one warp instruction per cycle per partition | 1000 per 1000 cycles in every partition | bench workload, 689606b | met |
 | operand latency | at most 6 cycles, conflict-free | 4 cycles, 5 with a forced spill grant; checked by the bench | bench, 689606b | met in RTL |
 | partition utilization | 54% | 55.1% after routing | grp, 3fca445 | met |
-| top channels | at most 10 um | at most 9.99 um (die 790.128 x 205.470 um) | top base at e28d585 | met at placement |
-| SLVT | at most 25% of cells | partition 8.5% placed, top 2.6% at global placement | partition base at 200b851, top trial before e28d585 | met at placement |
-| static IR drop | 3% per rail (partition 1%, top 2%) | partition passes sign-off's IR check; top not analysed | partition grp at 3fca445 | open at the top |
-| cells | about 104,000 and 36 SRAMs as placed | partition 31,025 synthesized, 35,198 at the clock tree with taps and port buffers, and 4,311 hold buffers after it (run grp); top 22,151 synthesized; 36 SRAMs | partition base at e28d585 and grp at bf41fac, top base at e28d585 | estimate corrected in the plan |
-| routing | partition M2-M5, top M2-M7 | partition: global route 1,634 of overflow (47,896 on the first floorplan), detailed route stopped at 4,236 violations after four passes, so its GDS has 106 LVS shorts and fails 5 DRC rules; top: global route 753 | partition grp at 3fca445 (LVS and DRC at a0a8b20), top tgrp at dac1a8f | open |
-| flat timing across both levels | every mode, both corners | not run: the top is not routed on the current partition | - | open |
+| top channels | at most 10 um | at most 9.99 um on the routed top (die 790.128 x 205.470 um) | top tgrp at 7fe9a5a | met |
+| SLVT | at most 25% of cells | partition 9.5% and top 6.0% of their final netlists (levels check) | partition grp at 3fca445, top tgrp at 7fe9a5a | met |
+| static IR drop | 3% per rail (partition 1%, top 2%) | partition 0.23% VDD and 0.64% VSS; top VDD 0.78%, VSS 61% on the M1 rails of the two channel rows above and below the partitions | partition grp at 3fca445, top tgrp at 7fe9a5a | open at the top |
+| cells | about 104,000 and 36 SRAMs as placed | partition 39,693 in its final netlist (run grp); top 36,848 placed of its own; 195,620 with the four copies; 36 SRAMs (levels check) | partition grp at 3fca445, top tgrp at 7fe9a5a | estimate corrected in the plan |
+| routing | partition M2-M5, top M2-M7 | partition: detailed route stopped at 4,236 violations after four passes (106 LVS shorts, 5 DRC rules); top: detailed route stopped at 1,722 after two passes (63 LVS shorts, 12 DRC rules) | partition grp at 3fca445, top tgrp at 7fe9a5a | open |
+| flat timing across both levels | every mode, both corners | func: setup -31.4 ps at SS, +262.7 ps at FF, hold -5.7 ps at SS and -19.3 ps at FF; shift: setup +15.8 ps at SS, hold -10.7 ps at FF | top tgrp, partition grp, at 99b5516 | open |
 | coverage | 90% lines and branches | rf_partition 100% lines, 99.5% branches; cedaredge_rf 100% and 99.7% | 689606b | met, in CI |
 | mutants | 85% of 30, 70% of 20 in control | partition 90% and 95%, top 86.7% and 100% | 7fcbc59 | met |
 
