@@ -69,6 +69,7 @@ Records
 * ``partition_route.rst``: the partition's clock tree, the routing study of the second pass and its route to GDS.
 * ``partition_signoff.rst``: the partition's first whole sign-off run, with its worst paths.
 * ``top_route.rst``: the top's routing layers, power stacks, clock tree and detailed route.
+* ``flat_timing.rst``: flat timing across both levels with each level's extracted parasitics.
 * ``function.rst``: the testbench, coverage and mutant runs of both levels.
 
 Pictures

@@ -1,0 +1,38 @@
+Flat timing across both levels
+==============================
+
+``scripts/flat_timing.py`` times the top's final netlist with the partition's final netlist linked under all
+four copies, reads the top's SPEF and the partition's SPEF once for each copy (``read_spef -path``), and applies
+the top's SDC of each mode. Sign-off's own extraction gives the SPEF of each level (``parasitics/SS.spef`` and
+``FF.spef`` of its whole run). The figures are in ps.
+
+First run
+---------
+
+Top run tgrp (two-pass detailed route, commit 7fe9a5a) with the partition of run grp (commit 3fca445), both
+with their sign-off extraction.
+
+=======  ======  ==========  ==========  ==========  ===========
+mode     corner  setup WNS   setup TNS   hold WNS    hold TNS
+=======  ======  ==========  ==========  ==========  ===========
+func     SS      -31.4       -64.1       -5.7        -22.7
+func     FF      +262.7      0           -19.3       -16,689.8
+shift    SS      +15.8       0           +5.8        0
+shift    FF      +422.9      0           -10.7       -1,489.8
+=======  ======  ==========  ==========  ==========  ===========
+
+* Setup at SS. The worst path runs from the spine's spill register ``g_spill_port[0].u_registers.spill_fill_valid``
+  over P1 into ``u_partition0/u_spill_sequencer.spill_fill_ready`` (-31.4 ps). Alone, the partition missed this
+  input by 45.4 ps against its budget of 750 ps. The next paths run from ``core_rst_n`` into the far copies'
+  reset synchronizers (-16.5 ps), where the input delay counts from the registers' mean clock arrival while the
+  one-period bound ignores clock latency. The top itself meets at its level (+2.6 ps).
+* Hold at FF. The misses lie inside the partitions, from the write-back skid buffer into the bank command
+  registers (``u_north_ingress.u_writeback_buffer.out_data[402]`` to ``u_bank_command.writeback_data_b[402]``,
+  -19.3 ps in every copy). Alone, the partition's route of run grp missed hold by 57.5 ps at FF on 706
+  endpoints, and its build had no routed repair.
+* 2,512 drivers have no parasitics, all without a load: 2,476 dummy loads of the clock trees and 36 tie cells.
+  The check counts only drivers with a load.
+
+An earlier run on the top's global route, with parasitics estimated from it (``flow/scripts/grt_parasitics.tcl``)
+and the same partition, read setup -41.3 ps at SS and hold -19.2 ps at FF in functional mode. The port
+budgets were set from it, since the top's detailed route had not finished (``doc/port_budgets.rst``).
