@@ -55,9 +55,8 @@ partition-final:
 	  -- $(PARTITION_ENV) flow/run_flow.sh rf_partition finish
 
 # The top is placed, given its tree and routed on views of the partition's clock-tree database, so
-# that it can start while the partition routes. Its routed ECO times the partition by the final
-# views, and it merges the partition's final GDS. Sign-off and flat timing read the final views. The
-# placed views serve the early checks of CI.
+# that it can start while the partition routes, and it merges the partition's final GDS. Sign-off and
+# flat timing read the final views. The placed views serve the early checks of CI.
 partition-views: partition-final
 	$(STAGE) partition-views --input $(PARTITION_RESULTS)/6_final.odb $(PARTITION_RESULTS)/6_final.spef \
 	  $(PARTITION_RESULTS)/6_final.gds $(VIEW_INPUTS) --output $(addprefix $(FINAL_VIEWS)/,$(VIEW_FILES)) \
@@ -81,8 +80,7 @@ top-synth-placed: partition-placed-views
 top-final: partition-cts-views partition-views
 	$(STAGE) top-final --input $(TOP_INPUTS) $(CTS_VIEWS) $(addprefix $(FINAL_VIEWS)/,$(VIEW_FILES)) \
 	  --output $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.spef \
-	  -- $(TOP_ENV) ROUTE_ECO_ARGS=PARTITION_VIEWS=$(CURDIR)/$(FINAL_VIEWS) \
-	  flow/run_flow.sh cedaredge_rf finish PARTITION_VIEWS=$(CURDIR)/$(CTS_VIEWS) \
+	  -- $(TOP_ENV) flow/run_flow.sh cedaredge_rf finish PARTITION_VIEWS=$(CURDIR)/$(CTS_VIEWS) \
 	  PARTITION_CLOCK_LATENCY= PARTITION_GDS=$(CURDIR)/$(FINAL_VIEWS)/rf_partition.gds
 
 # CHECKS ON THE PLACED PARTITION

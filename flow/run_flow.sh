@@ -26,9 +26,10 @@ work=$root/build/flow
 mkdir -p "$work"
 results=$work/results/asap7/$level/$variant
 
-# The routed ECO runs once on each new detailed route. Its marker holds the hash of the database
-# that it wrote, and the database as routed is kept beside it. ROUTE_ECO_ARGS adds variables of its
-# own, such as the top's final partition views.
+# The routed ECO (target eco) runs once on each new detailed route. Its marker holds the hash of the
+# database that it wrote, and the database as routed is kept beside it. ROUTE_ECO_ARGS adds variables
+# of its own, such as the top's final partition views. It is not part of finish: its detailed route
+# on the routed partition reported over two million violations in its first pass.
 route_eco() {
   local odb=$results/5_2_route.odb
   local marker=$results/5_2_route.eco
@@ -64,10 +65,6 @@ case $target in
         3) ;;
         *) exit "$status" ;;
       esac
-    fi
-    if [[ $target == finish ]]; then
-      orfs "$results/5_2_route.odb" "$@"
-      route_eco "$@"
     fi
     orfs "$target" "$@"
     ;;
