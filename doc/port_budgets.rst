@@ -84,3 +84,51 @@ Port slacks of each copy
 
 Worst setup slack through each group at SS in functional mode, in ps. "Alone" is the partition timed by itself
 against the budget in force, and "flat" is the copy in the flat run.
+
+"Before" is the partition of run grp under the start set, with the top of run tgrp in the flat run. "After" is
+the partition of run rbg, rebuilt under the new set, in the same top (the top was not rebuilt). Every figure
+comes from sign-off's extraction of each level. ``scripts/port_budgets.py table`` wrote the table from the four
+port-slack tables of ``scripts/flat_timing.py``.
+
+============  =========  =============  =======  =======  ============  =======  =======
+copy          group      budget before  alone    flat     budget after  alone    flat   
+============  =========  =============  =======  =======  ============  =======  =======
+u_partition0  north in   550            +43.0    +14.4    620           -35.0    +7.4   
+u_partition1  north in   550            +43.0    +24.6    620           -35.0    +17.8  
+u_partition2  north in   550            +43.0    +28.4    620           -35.0    +21.5  
+u_partition3  north in   550            +43.0    +4.6     620           -35.0    -2.4   
+u_partition0  north out  620            +437.9   +553.4   550           +461.0   +505.9 
+u_partition1  north out  620            +437.9   +536.8   550           +461.0   +489.3 
+u_partition2  north out  620            +437.9   +532.0   550           +461.0   +484.4 
+u_partition3  north out  620            +437.9   +560.0   550           +461.0   +512.5 
+u_partition0  south out  680            +281.9   +393.7   610           +323.8   +361.8 
+u_partition1  south out  680            +281.9   +379.6   610           +323.8   +343.9 
+u_partition2  south out  680            +281.9   +374.5   610           +323.8   +339.5 
+u_partition3  south out  680            +281.9   +402.3   610           +323.8   +369.1 
+u_partition0  spill in   750            -45.4    -31.4    760           +17.3    +73.6  
+u_partition1  spill in   750            -45.4    +290.7   760           +17.3    +387.8 
+u_partition2  spill in   750            -45.4    +302.2   760           +17.3    +399.4 
+u_partition3  spill in   750            -45.4    +13.4    760           +17.3    +116.6 
+u_partition0  spill out  750            -13.2    +421.2   360           +402.1   +427.3 
+u_partition1  spill out  750            -13.2    +651.0   360           +402.1   +686.1 
+u_partition2  spill out  750            -13.2    +624.3   360           +402.1   +676.3 
+u_partition3  spill out  750            -13.2    +440.0   360           +402.1   +414.6 
+u_partition0  ring in    5500           +4071.2  +5321.2  5500          +4066.7  +5319.0
+u_partition1  ring in    5500           +4071.2  +5543.7  5500          +4066.7  +5541.6
+u_partition2  ring in    5500           +4071.2  +5429.9  5500          +4066.7  +5427.2
+u_partition3  ring in    5500           +4071.2  +5461.7  5500          +4066.7  +5458.9
+u_partition0  ring out   5500           +4317.0  +9271.7  5500          +4323.2  +9267.9
+u_partition1  ring out   5500           +4317.0  +9272.3  5500          +4323.2  +9274.2
+u_partition2  ring out   5500           +4317.0  +9256.6  5500          +4323.2  +9254.3
+u_partition3  ring out   5500           +4317.0  +5531.4  5500          +4323.2  +5531.1
+============  =========  =============  =======  =======  ============  =======  =======
+
+* Spill inputs. The far copies' worst flat slack went from -31.4 to +73.6 ps (``u_partition0``) and from +13.4
+  to +116.6 ps (``u_partition3``). The rebuilt partition closed its own spill input path, which had missed by
+  45.4 ps, and now meets the tighter budget by 17.3 ps.
+* North inputs. Alone, the rebuilt partition misses the tighter budget by 35.0 ps, and in the flat run the
+  north inputs of ``u_partition3`` miss by 2.4 ps, against +4.6 ps before. This is the group that the
+  partition must still close: its inside path from the dispatch ports into the skid buffers is 35 ps too long.
+* Outputs. North, south and spill outputs keep 340 to 690 ps of flat slack in every copy before and after.
+* Ring. Budgets unchanged, flat slack above 5.3 ns in every copy.
+

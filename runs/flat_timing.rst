@@ -36,3 +36,28 @@ shift    FF      +422.9      0           -10.7       -1,489.8
 An earlier run on the top's global route, with parasitics estimated from it (``flow/scripts/grt_parasitics.tcl``)
 and the same partition, read setup -41.3 ps at SS and hold -19.2 ps at FF in functional mode. The port
 budgets were set from it, since the top's detailed route had not finished (``doc/port_budgets.rst``).
+
+After the rebudget
+------------------
+
+The same top (run tgrp) with the partition of run rbg, rebuilt under the new port budgets (commit 4545845).
+
+=======  ======  ==========  ==========  ==========  ===========
+mode     corner  setup WNS   setup TNS   hold WNS    hold TNS
+=======  ======  ==========  ==========  ==========  ===========
+func     SS      -40.3       -86.2       -17.0       -157.5
+func     FF      +278.1      0           -20.4       -1,583.7
+shift    SS      -33.2       -65.9       +26.0       0
+shift    FF      +380.4      0           -8.9        -461.8
+=======  ======  ==========  ==========  ==========  ===========
+
+* Every setup miss at SS now runs from ``core_rst_n`` into the far copies' reset synchronizers (-40.3 ps in
+  functional mode, -33.2 ps in shift). The port groups' worst flat slack is -2.4 ps (north inputs of
+  ``u_partition3``), and the spill input of ``u_partition0`` went from -31.4 to +73.6 ps
+  (``doc/port_budgets.rst``). The reset path is timed from an input delay that counts from the registers' mean
+  clock arrival while its one-period bound ignores clock latency, in both levels' SDC. A plain input delay of 0
+  would time the wire alone; the constraints were not changed in this pass, since both levels' recorded runs
+  used them.
+* Hold at FF improved from -16,689.8 to -1,583.7 ps of TNS, with the worst path still inside the partitions
+  (-20.4 ps). The rebuilt partition alone misses hold by 20.4 ps at FF on 82 endpoints, against 57.5 ps on
+  706 for run grp.

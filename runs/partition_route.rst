@@ -167,3 +167,36 @@ the routing view, whose M4 over each SRAM is closed only by a region adjustment 
 The next candidates are therefore the routing view at the pin edges (keep the M4 obstruction, or close M4 and
 M5 for a few gcells beside each pin column to through traffic) rather than the arrangement of the macros, and
 the detailed router's pin access on a column with a pin on every M4 track.
+
+Rebuild under the new port budgets (run rbg)
+--------------------------------------------
+
+The partition was built again from synthesis with the port budgets of the rebudget (commit 4545845, settings
+otherwise those of run grp, 14 threads). The tighter north inputs (620 ps against 550) cost most of the margin
+that run grp had after its tree.
+
+=====================================  ==============  ==============
+figure                                 run grp         run rbg
+=====================================  ==============  ==============
+setup at SS after the tree's repair    +101.9 ps       +2.8 ps
+hold buffers after the tree            4,311           4,065
+global-route overflow                  1,634           1,714
+violations after passes 0 to 3         26,503, 9,243,  25,677, 8,162,
+                                       8,027, 4,236    7,163, 4,074
+final report, setup at SS              -63.9 ps        -50.4 ps
+final report, setup TNS at SS          -0.09 ns        -4.99 ns
+final report, hold                     n/a             -21.2 ps
+utilization                            55.1%           55.1%
+=====================================  ==============  ==============
+
+The first detailed route of run rbg was killed by the kernel for memory 11 minutes in (15.7 GB, while the top's
+sign-off and a flat timing run with four sessions shared the machine), and ran again from its global route.
+
+A routed ECO (``flow/scripts/route_eco.tcl``) then ran on the detailed route: extraction, read for each corner,
+found setup -17.9 ps (TNS -0.47 ns), hold -20.4 ps and 110 slew violations. Repair added 103 buffers for slew and
+778 hold buffers (881 cells with legalization), and 1,761 nets lost their wires. The global route took them
+incrementally, but the detailed route that followed reported 1,289,552 violations at 30% of its first pass and
+2,057,647 at 60%, as if it laid every net again over the wires already in place. It was stopped, the ECO was
+taken out of the finish stage, and the partition went to GDS from its detailed route. An ECO on the routed
+database still needs a detailed route that keeps the existing wires; the next step is to destroy the wires of
+every net and keep the guides, as the routed partition's nets would then be laid once.
