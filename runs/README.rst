@@ -76,7 +76,7 @@ Pictures
 --------
 
 * ``rf_partition_placed.png``: the placed partition of run base on the half-column floorplan (commit fac0faf).
-* ``rf_partition_final.png``: the partition of run grp after its detailed route (commit 3fca445).
+* ``rf_partition_final.png``: the partition of run rbg after its detailed route (commit 4545845).
 * ``cedaredge_rf_final.png``: the top of run tgrp after its detailed route (two passes), partitions in red as
   abstracts. M6 (blue) carries the far copies' spill buses over the inner copies, and M7 the spine's nets over
   the cache column.

@@ -143,9 +143,6 @@ Its own final report, with extracted parasitics of the unclean route, reads setu
 The views written from it differ little from those of the clock-tree database that the top was built on: the
 clock pin's insertion delay is 417.9 ps at SS and 288.4 ps at FF, against 412.1 and 303.3 ps.
 
-.. image:: rf_partition_final.png
-   :width: 60%
-
 Scan chains
 -----------
 
@@ -200,3 +197,6 @@ incrementally, but the detailed route that followed reported 1,289,552 violation
 taken out of the finish stage, and the partition went to GDS from its detailed route. An ECO on the routed
 database still needs a detailed route that keeps the existing wires; the next step is to destroy the wires of
 every net and keep the guides, as the routed partition's nets would then be laid once.
+
+.. image:: rf_partition_final.png
+   :width: 60%

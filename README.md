@@ -11,9 +11,9 @@ clock threads the top and each partition.
 
 ![Routed partition](runs/rf_partition_final.png)
 
-*The partition of run grp after its detailed route (M5 in red): two rows of facing SRAM pairs with their pin
-channels, the north band, the street and the south band. The west pair of each row holds the low halves of its two banks and the east
-pair the high halves.*
+*The partition of run rbg after its detailed route (M5 in red): two rows of facing SRAM pairs with their pin
+channels, the north band, the street and the south band. The west pair of each row holds the low halves of its
+two banks and the east pair the high halves.*
 
 **Status: not signed off.** Both levels reached GDS and had a whole sign-off run, and both fail. The
 partition's detailed route does not converge beside the SRAM pins (run grp, 4,236 violations after four
