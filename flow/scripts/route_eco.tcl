@@ -74,14 +74,19 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 960 "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] new cells,\
-  [dict size $touched] nets to route again."
-dict for {name net} $touched {
+  [dict size $touched] nets touched."
+global_route -end_incremental
+
+# With only the touched nets cleared, the detailed route reported millions of violations in its first
+# pass on the routed partition. Every signal wire is therefore destroyed and the guides are kept, so
+# that the detailed route lays every net afresh.
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental
 
 # DETAILED ROUTE
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
