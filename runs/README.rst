@@ -30,6 +30,7 @@ grp         rf_partition  final      -45.4       -0.047    -57.5      1,634     
 tgrp        cedaredge_rf  GRT        +4.3 (CTS)  0         met        753       n/a   790.128 x 205.470 um die     dac1a8f
 tgrp        cedaredge_rf  final      +2.6        0         +1.8       753       1,722 790.128 x 205.470 um die     7fe9a5a
 rbg         rf_partition  GRT        +2.8 (CTS)  0         met        1,714     n/a   54% of 170.64 x 184.68      4545845
+rbg         rf_partition  final      -34.7       -1.98     -20.4      1,714     4,074 55.1% of 170.64 x 184.68    4545845
 ==========  ============  =========  ==========  ========  =========  ========  ====  ==========================  =======
 
 The trial rows ran on the RTL of commit 29d4d90 with the flow scripts as they stood before commit
@@ -67,7 +68,7 @@ Records
   floorplan that cuts the overflow by 80%, since adopted.
 * ``top_placement.rst``: the top's placement on the placed partition's abstract.
 * ``partition_route.rst``: the partition's clock tree, the routing study of the second pass and its route to GDS.
-* ``partition_signoff.rst``: the partition's first whole sign-off run, with its worst paths.
+* ``partition_signoff.rst``: the partition's two whole sign-off runs (runs grp and rbg), with the worst paths.
 * ``top_route.rst``: the top's routing layers, power stacks, clock tree and detailed route.
 * ``flat_timing.rst``: flat timing across both levels with each level's extracted parasitics.
 * ``function.rst``: the testbench, coverage and mutant runs of both levels.

@@ -1,5 +1,8 @@
-Partition sign-off, first whole run
-===================================
+Partition sign-off
+==================
+
+First whole run
+---------------
 
 The partition's first whole sign-off run (``signoff run signoff/rf_partition.toml -j 8 --record``) judged the
 layout of run grp at commit 3fca445: the detailed route stopped after four passes with 4,236 violations, fill, and
@@ -40,3 +43,35 @@ Worst paths (func mode):
 
 Static IR drop, power (50.1 mW with the workload's activity; the SRAMs by their Liberty only), parasitics, the
 equivalence of the final netlist with the RTL and the gate-level simulation pass. The top was not run.
+
+Second whole run, after the rebudget
+------------------------------------
+
+The second whole run judged run rbg at commit 4545845 (the partition rebuilt under the new port budgets, its
+detailed route stopped after four passes with 4,074 violations, no routed ECO). Verdict:
+
+.. code-block:: text
+
+   SIGNOFF OPEN rf_partition (not signed off): 21 passed; open: routing, drc, lvs, slack, clocks, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+=====================================  ==================================  ==================================
+item                                   run grp                             run rbg
+=====================================  ==================================  ==================================
+setup at SS                            -45.4 ps, 2 endpoints               -34.7 ps, 122 endpoints (1.98 ns)
+hold at FF                             -57.5 ps, 706 endpoints (4.32 ns)   -20.4 ps, 82 endpoints (0.27 ns)
+port skew at SS                        63.5 ps, 87 registers over          38.7 ps, passes
+clock slew at TT                       110.7 ps on 2 pins                  128.9 ps on 1 pin
+slew over 0.32 ns at SS                144 pins                            110 pins
+crossings                              46 unlisted                         passes
+router violations (sign-off's count)   4,236                               4,206
+DRC                                    5 rules in 69 of 342 windows        5 rules, 58 markers
+LVS shorts                             106                                 80
+static IR drop                         0.64%                               0.52%
+=====================================  ==================================  ==================================
+
+The setup misses now run from the north inputs (``dispatch_valid``) into the write-back skid buffer, whose
+budget the rebudget raised from 550 to 620 ps. The worst hold path is a scan link in the spill port
+(``spill_drain_data[68]`` to ``[71]``). The clock slew miss sits on the same operand register as before, beside
+the lower row's channel, and the DRC markers lie beside the lower row's SRAM pins (y 28 to 30 um).
+
