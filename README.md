@@ -15,30 +15,32 @@ clock threads the top and each partition.
 channels, the north band, the street and the south band. The west pair of each row holds the low halves of its
 two banks and the east pair the high halves.*
 
-**Status: not signed off.** Both levels reached GDS and had a whole sign-off run, and both fail. The
-partition's detailed route does not converge beside the SRAM pins (run grp, 4,236 violations after four
-passes), and the top's was stopped after two passes with 1,722 violations (run tgrp). At its own level the top
-meets setup (+2.6 ps at SS) and hold (+1.8 ps at FF); flat timing across both levels with extracted parasitics
-misses by 31.4 ps of setup at SS and 19.3 ps of hold at FF. The partition's ports were rebudgeted once from
-that flat run (doc/port_budgets.rst) and the partition is rebuilt under the new budgets (run rbg). The RTL is
-frozen at abcc094.
+**Status: not signed off.** Both levels reached GDS and had whole sign-off runs, and neither passes. The
+partition's ports were rebudgeted once from the first flat timing run with extracted parasitics
+(doc/port_budgets.rst), and the partition was rebuilt under the new budgets (run rbg). Its sign-off run is
+OPEN with 21 checks passing: its detailed route still stalls beside the SRAM pins (4,074 violations after four
+passes), and it misses setup by 34.7 ps at SS on the tightened north inputs and hold by 20.4 ps at FF. The top
+was routed on the partition of run grp with its detailed route stopped after two passes (1,722 violations,
+run tgrp); at its own level it meets setup (+2.6 ps) and hold (+1.8 ps), and its VSS rails in the channel rows
+drop by 61%. Flat timing across both levels after the rebudget misses setup by 40.3 ps at SS, all on the
+asynchronous reset into the far copies, and hold by 20.4 ps at FF. The RTL is frozen at abcc094.
 
 ## Targets and results
 
 | target | specification | result | run, commit | state |
 |---|---|---|---|---|
-| core clock | 800 MHz at SS, 5% OCV, 30 ps setup uncertainty | partition -45.4 ps at SS on 2 endpoints in its sign-off run, on a route stopped at 4,236 violations; top +2.6 ps at its level in its sign-off run; flat across both levels -31.4 ps at SS (a far copy's spill input) | partition grp at 3fca445, top tgrp at 7fe9a5a, flat at 99b5516 | open |
-| hold | 8 ps uncertainty, checked at FF | partition -57.5 ps at FF in its sign-off run, 706 endpoints; top +1.8 ps at its level; flat -19.3 ps at FF inside the partitions | partition grp at 3fca445, top tgrp at 7fe9a5a, flat at 99b5516 | open |
-| clock skew | registers on port paths near the mean arrival | partition: port skew 63.5 ps at SS, 87 of 3,465 port registers beyond 62.5 ps of the mean (run grp); top: port skew 35.8 ps, clock skew 148 ps, clock slew 140.9 ps at TT on 27 pins (run tgrp) | partition grp at 3fca445, top tgrp at 7fe9a5a | open |
+| core clock | 800 MHz at SS, 5% OCV, 30 ps setup uncertainty | partition -34.7 ps at SS on 122 endpoints under the rebudgeted ports (north inputs), on a route stopped at 4,074 violations; top +2.6 ps at its level; flat across both levels -40.3 ps at SS on the reset into the far copies, port groups at worst -2.4 ps | partition rbg at 4545845, top tgrp at 7fe9a5a, flat at 4fbc743 | open |
+| hold | 8 ps uncertainty, checked at FF | partition -20.4 ps at FF on 82 endpoints; top +1.8 ps at its level; flat -20.4 ps at FF inside the partitions | partition rbg at 4545845, top tgrp at 7fe9a5a, flat at 4fbc743 | open |
+| clock skew | registers on port paths near the mean arrival | partition: port skew 38.7 ps at SS, passes, clock slew 128.9 ps at TT on 1 pin (run rbg); top: port skew 35.8 ps, clock skew 148 ps, clock slew 140.9 ps at TT on 27 pins (run tgrp) | partition rbg at 4545845, top tgrp at 7fe9a5a | open on clock slew |
 | issue rate | one warp instruction per cycle per partition | 1000 per 1000 cycles in every partition | bench workload, 689606b | met |
 | operand latency | at most 6 cycles, conflict-free | 4 cycles, 5 with a forced spill grant; checked by the bench | bench, 689606b | met in RTL |
-| partition utilization | 54% | 55.1% after routing | grp, 3fca445 | met |
+| partition utilization | 54% | 55.1% after routing | rbg, 4545845 | met |
 | top channels | at most 10 um | at most 9.99 um on the routed top (die 790.128 x 205.470 um) | top tgrp at 7fe9a5a | met |
-| SLVT | at most 25% of cells | partition 9.5% and top 6.0% of their final netlists (levels check) | partition grp at 3fca445, top tgrp at 7fe9a5a | met |
-| static IR drop | 3% per rail (partition 1%, top 2%) | partition 0.23% VDD and 0.64% VSS; top VDD 0.78%, VSS 61% on the M1 rails of the two channel rows above and below the partitions | partition grp at 3fca445, top tgrp at 7fe9a5a | open at the top |
-| cells | about 104,000 and 36 SRAMs as placed | partition 39,693 in its final netlist (run grp); top 36,848 placed of its own; 195,620 with the four copies; 36 SRAMs (levels check) | partition grp at 3fca445, top tgrp at 7fe9a5a | estimate corrected in the plan |
-| routing | partition M2-M5, top M2-M7 | partition: detailed route stopped at 4,236 violations after four passes (106 LVS shorts, 5 DRC rules); top: detailed route stopped at 1,722 after two passes (63 LVS shorts, 12 DRC rules) | partition grp at 3fca445, top tgrp at 7fe9a5a | open |
-| flat timing across both levels | every mode, both corners | func: setup -31.4 ps at SS, +262.7 ps at FF, hold -5.7 ps at SS and -19.3 ps at FF; shift: setup +15.8 ps at SS, hold -10.7 ps at FF | top tgrp, partition grp, at 99b5516 | open |
+| SLVT | at most 25% of cells | partition 9.5% and top 6.0% of their final netlists (levels check) | partition rbg at 4545845, top tgrp at 7fe9a5a | met |
+| static IR drop | 3% per rail (partition 1%, top 2%) | partition 0.52% (run rbg); top VDD 0.78%, VSS 61% on the M1 rails of the two channel rows above and below the partitions | partition rbg at 4545845, top tgrp at 7fe9a5a | open at the top |
+| cells | about 104,000 and 36 SRAMs as placed | partition 39,467 placed (run rbg); top 36,848 placed of its own; 194,716 with the four copies; 36 SRAMs (levels check) | partition rbg at 4545845, top tgrp at 7fe9a5a | estimate corrected in the plan |
+| routing | partition M2-M5, top M2-M7 | partition: detailed route stopped at 4,074 violations after four passes (80 LVS shorts, 5 DRC rules); top: detailed route stopped at 1,722 after two passes (63 LVS shorts, 12 DRC rules) | partition rbg at 4545845, top tgrp at 7fe9a5a | open |
+| flat timing across both levels | every mode, both corners | after the rebudget, func: setup -40.3 ps at SS (reset into the far copies), +278.1 ps at FF, hold -17.0 ps at SS and -20.4 ps at FF; shift: setup -33.2 ps at SS (the same reset), hold -8.9 ps at FF (runs/flat_timing.rst) | top tgrp, partition rbg, at 4fbc743 | open |
 | coverage | 90% lines and branches | rf_partition 100% lines, 99.5% branches; cedaredge_rf 100% and 99.7% | 689606b | met, in CI |
 | mutants | 85% of 30, 70% of 20 in control | partition 90% and 95%, top 86.7% and 100% | 7fcbc59 | met |
 
