@@ -39,7 +39,7 @@ route_eco() {
   cp "$odb" "$results/5_2_route_routed.odb"
   # shellcheck disable=SC2086
   orfs run RUN_SCRIPT="$root/flow/scripts/route_eco.tcl" RUN_LOG_NAME_STEM=5_2_route_eco "$@" ${ROUTE_ECO_ARGS:-}
-  # ORFS pipes the session through tee, so its exit status is lost.
+  # The session's last line marks a finished ECO.
   grep -q '^ROUTE-ECO-DONE$' "$work/logs/asap7/$level/$variant/5_2_route_eco.log" || {
     echo "run_flow: the routed ECO did not finish" >&2
     exit 1

@@ -1,5 +1,5 @@
-# Timing repair on the routed database with extracted parasitics, then a route of the touched nets.
-# run_flow.sh runs it between the detailed route and fill, and it rewrites 5_2_route.odb.
+# Timing repair on the routed database with extracted parasitics, then a new detailed route.
+# run_flow.sh runs it as target eco between the detailed route and fill, and it rewrites 5_2_route.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 source [file join [file dirname [file normalize [info script]]] allow_congestion.tcl]

@@ -66,6 +66,9 @@ Other targets:
 - `make model` runs the Murphi models of the spill protocol and the window pipeline (outside CI, about 6
   minutes, needs the Debian package rumur).
 - `make partition-place`, `make top-final` run the flow of one level or of both.
+- `flow/run_flow.sh LEVEL eco` runs the routed ECO on a level's detailed route: extraction, slew, setup and
+  hold repair, and a new detailed route of every net on the kept guides (`flow/scripts/route_eco.tcl`). It is
+  not part of `make signoff`; runs/partition_route.rst gives its state.
 
 The clock-pin slew of each tree is judged by `signoff` (clocks); the SDC sets no clock slew limit of its own,
 so the project has no separate check of it.
