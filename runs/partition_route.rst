@@ -194,9 +194,26 @@ found setup -17.9 ps (TNS -0.47 ns), hold -20.4 ps and 110 slew violations. Repa
 778 hold buffers (881 cells with legalization), and 1,761 nets lost their wires. The global route took them
 incrementally, but the detailed route that followed reported 1,289,552 violations at 30% of its first pass and
 2,057,647 at 60%, as if it laid every net again over the wires already in place. It was stopped, the ECO was
-taken out of the finish stage, and the partition went to GDS from its detailed route. An ECO on the routed
-database still needs a detailed route that keeps the existing wires; the next step is to destroy the wires of
-every net and keep the guides, as the routed partition's nets would then be laid once.
+taken out of the finish stage, and the partition went to GDS from its detailed route.
+
+A second ECO run (variant rbgeco, on a copy of run rbg's routed database) made the same repair and then
+destroyed every signal wire, keeping the guides of the incremental global route. Its detailed route behaved as
+the stage's did (26,237, 8,389, 7,596 and 4,271 violations after passes 0 to 3, against 25,677, 8,162, 7,163
+and 4,074). With its extraction it read:
+
+=====================  ==============  ==============
+figure                 before the ECO  after the ECO
+=====================  ==============  ==============
+setup at SS            -17.9 ps        -371.0 ps
+setup TNS              -0.47 ns        -2.54 ns
+hold at FF             -20.4 ps        +3.5 ps
+slew violations        110             76
+=====================  ==============  ==============
+
+Hold was repaired, but setup fell by 353 ps. The worst path was not read in this pass. The clock nets lost
+their wires with the rest and were laid again without the tree's routing, which is the first suspect. The ECO
+is not adopted. The session also ended on an error after its database was written, because the script was
+edited while it ran; the ECO's figures above come from its log before that point.
 
 .. image:: rf_partition_final.png
    :width: 60%
