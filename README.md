@@ -29,8 +29,8 @@ asynchronous reset into the far copies, and hold by 20.4 ps at FF. The RTL is fr
 
 | target | specification | result | run, commit | state |
 |---|---|---|---|---|
-| core clock | 800 MHz at SS, 5% OCV, 30 ps setup uncertainty | partition -34.7 ps at SS on 122 endpoints under the rebudgeted ports (north inputs), on a route stopped at 4,074 violations; top +2.6 ps at its level; flat across both levels -40.3 ps at SS on the reset into the far copies, port groups at worst -2.4 ps | partition rbg at 4545845, top tgrp at 7fe9a5a, flat at 4fbc743 | open |
-| hold | 8 ps uncertainty, checked at FF | partition -20.4 ps at FF on 82 endpoints; top +1.8 ps at its level; flat -20.4 ps at FF inside the partitions | partition rbg at 4545845, top tgrp at 7fe9a5a, flat at 4fbc743 | open |
+| core clock | 800 MHz at SS, 5% OCV, 30 ps setup uncertainty | partition -34.7 ps at SS on 122 endpoints under the rebudgeted ports (north inputs), on a route stopped at 4,074 violations; top +2.6 ps at its level; flat across both levels -40.3 ps at SS on the reset into the far copies, port groups at worst -2.4 ps | partition rbg at 4545845, top tgrp at 7fe9a5a, flat recorded at 2b12211 | open |
+| hold | 8 ps uncertainty, checked at FF | partition -20.4 ps at FF on 82 endpoints; top +1.8 ps at its level; flat -20.4 ps at FF inside the partitions | partition rbg at 4545845, top tgrp at 7fe9a5a, flat recorded at 2b12211 | open |
 | clock skew | registers on port paths near the mean arrival | partition: port skew 38.7 ps at SS, passes, clock slew 128.9 ps at TT on 1 pin (run rbg); top: port skew 35.8 ps, clock skew 148 ps, clock slew 140.9 ps at TT on 27 pins (run tgrp) | partition rbg at 4545845, top tgrp at 7fe9a5a | open on clock slew |
 | issue rate | one warp instruction per cycle per partition | 1000 per 1000 cycles in every partition | bench workload, 689606b | met |
 | operand latency | at most 6 cycles, conflict-free | 4 cycles, 5 with a forced spill grant; checked by the bench | bench, 689606b | met in RTL |
@@ -40,7 +40,7 @@ asynchronous reset into the far copies, and hold by 20.4 ps at FF. The RTL is fr
 | static IR drop | 3% per rail (partition 1%, top 2%) | partition 0.52% (run rbg); top VDD 0.78%, VSS 61% on the M1 rails of the two channel rows above and below the partitions | partition rbg at 4545845, top tgrp at 7fe9a5a | open at the top |
 | cells | about 104,000 and 36 SRAMs as placed | partition 39,467 placed (run rbg); top 36,848 placed of its own; 194,716 with the four copies; 36 SRAMs (levels check) | partition rbg at 4545845, top tgrp at 7fe9a5a | estimate corrected in the plan |
 | routing | partition M2-M5, top M2-M7 | partition: detailed route stopped at 4,074 violations after four passes (80 LVS shorts, 5 DRC rules); top: detailed route stopped at 1,722 after two passes (63 LVS shorts, 12 DRC rules) | partition rbg at 4545845, top tgrp at 7fe9a5a | open |
-| flat timing across both levels | every mode, both corners | after the rebudget, func: setup -40.3 ps at SS (reset into the far copies), +278.1 ps at FF, hold -17.0 ps at SS and -20.4 ps at FF; shift: setup -33.2 ps at SS (the same reset), hold -8.9 ps at FF (runs/flat_timing.rst) | top tgrp, partition rbg, at 4fbc743 | open |
+| flat timing across both levels | every mode, both corners | after the rebudget, func: setup -40.3 ps at SS (reset into the far copies), +278.1 ps at FF, hold -17.0 ps at SS and -20.4 ps at FF; shift: setup -33.2 ps at SS (the same reset), hold -8.9 ps at FF (runs/flat_timing.rst) | top tgrp, partition rbg, recorded at 2b12211 | open |
 | coverage | 90% lines and branches | rf_partition 100% lines, 99.5% branches; cedaredge_rf 100% and 99.7% | 689606b | met, in CI |
 | mutants | 85% of 30, 70% of 20 in control | partition 90% and 95%, top 86.7% and 100% | 7fcbc59 | met |
 
