@@ -28,8 +28,8 @@ results=$work/results/asap7/$level/$variant
 
 # The routed ECO (target eco) runs once on each new detailed route. Its marker holds the hash of the
 # database that it wrote, and the database as routed is kept beside it. ROUTE_ECO_ARGS adds variables
-# of its own, such as the top's final partition views. It is not part of finish: on the routed
-# partition it repaired hold but lost 353 ps of setup in its new detailed route.
+# of its own, such as the top's final partition views. It is not part of finish: its one complete run
+# on the routed partition repaired hold with barred hold buffers and lost 353 ps of setup.
 route_eco() {
   local odb=$results/5_2_route.odb
   local marker=$results/5_2_route.eco

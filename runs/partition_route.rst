@@ -210,9 +210,10 @@ hold at FF             -20.4 ps        +3.5 ps
 slew violations        110             76
 =====================  ==============  ==============
 
-Hold was repaired, but setup fell by 353 ps. The worst path was not read in this pass. The clock nets lost
-their wires with the rest and were laid again without the tree's routing, which is the first suspect. The ECO
-is not adopted. The session also ended on an error after its database was written, because the script was
+Hold was repaired, but setup fell by 353 ps. The worst path after it (a spill input into the spill sequencer)
+runs through hold buffers of the barred ``HB4xp67`` (360 ps and a 529 ps slew at SS for one of them): the ECO's
+session, unlike the flow's stages, never set the barred cells (``DONT_USE_CELLS``) before its repair. The script
+now sets them, but has not run again, so the ECO is not adopted. The session also ended on an error after its database was written, because the script was
 edited while it ran; the ECO's figures above come from its log before that point.
 
 .. image:: rf_partition_final.png

@@ -35,6 +35,8 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# The flow's stages each set the barred cells themselves, and a session of its own does not.
+set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal
