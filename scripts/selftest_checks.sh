@@ -47,25 +47,23 @@ expect_failure xcheck_unreset_valid python3 scripts/xcheck_sim.py --patch $cases
   --work $work/xcheck
 
 # FLAT TIMING
+# Two copies of a tiny partition; each case adds the partition's SPEF.
+flat_tiny=(python3 scripts/flat_timing.py --top tiny_top
+           --top-netlist $cases/flat_tiny_top.v --partition-netlist $cases/flat_tiny_partition.v
+           --instances u_partition0 u_partition1 --port-group data=data_*
+           --top-spef SS=$cases/flat_tiny_top.spef FF=$cases/flat_tiny_top.spef
+           --mode func=$cases/flat_tiny_fast.sdc --partition-exceptions $cases/flat_tiny_exceptions.tcl)
+
 patterns=("FAIL  func_SS: setup WNS -" "FAIL  func_FF: setup WNS -"
           "pass  func_SS: constraints read with 0 warnings"
           "pass  func_SS: 0 unannotated drivers with a load")
-expect_failure flat_tiny_fast_clock python3 scripts/flat_timing.py --top tiny_top \
-  --top-netlist $cases/flat_tiny_top.v --partition-netlist $cases/flat_tiny_partition.v \
-  --instances u_partition0 u_partition1 --port-group data=data_* \
-  --top-spef SS=$cases/flat_tiny_top.spef FF=$cases/flat_tiny_top.spef \
-  --partition-spef SS=$cases/flat_tiny_partition.spef FF=$cases/flat_tiny_partition.spef \
-  --mode func=$cases/flat_tiny_fast.sdc --partition-exceptions $cases/flat_tiny_exceptions.tcl \
-  --work $work/flat_timing
+expect_failure flat_tiny_fast_clock "${flat_tiny[@]}" \
+  --partition-spef SS=$cases/flat_tiny_partition.spef FF=$cases/flat_tiny_partition.spef --work $work/flat_timing
 
 # The partition's SPEF lacks the net between its inverter and second flop in both copies.
 patterns=("FAIL  func_SS: 2 unannotated drivers with a load")
-expect_failure flat_tiny_missing_net python3 scripts/flat_timing.py --top tiny_top \
-  --top-netlist $cases/flat_tiny_top.v --partition-netlist $cases/flat_tiny_partition.v \
-  --instances u_partition0 u_partition1 --port-group data=data_* \
-  --top-spef SS=$cases/flat_tiny_top.spef FF=$cases/flat_tiny_top.spef \
+expect_failure flat_tiny_missing_net "${flat_tiny[@]}" \
   --partition-spef SS=$cases/flat_tiny_partition_no_inverted.spef FF=$cases/flat_tiny_partition_no_inverted.spef \
-  --mode func=$cases/flat_tiny_fast.sdc --partition-exceptions $cases/flat_tiny_exceptions.tcl \
   --work $work/flat_timing_missing_net
 
 # BOTH LEVELS

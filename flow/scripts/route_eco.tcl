@@ -32,7 +32,7 @@ eco_summary before
 # REPAIR
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
 # The flow's stages each set the barred cells themselves, and a session of its own does not.
@@ -47,7 +47,7 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal
 set statuses [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
     dict set statuses $name [$inst getPlacementStatus]
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
@@ -61,22 +61,7 @@ dict for {name status} $statuses {
 }
 check_placement -verbose
 
-# TOUCHED NETS
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-utl::info FLW 960 "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] new cells,\
-  [dict size $touched] nets touched."
+utl::info FLW 960 "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] new cells."
 global_route -end_incremental
 
 # With only the touched nets cleared, the detailed route reported millions of violations in its first
