@@ -31,6 +31,7 @@ tgrp        cedaredge_rf  GRT        +4.3 (CTS)  0         met        753       
 tgrp        cedaredge_rf  final      +2.6        0         +1.8       753       1,722 790.128 x 205.470 um die     7fe9a5a
 rbg         rf_partition  GRT        +2.8 (CTS)  0         met        1,714     n/a   54% of 170.64 x 184.68      4545845
 rbg         rf_partition  final      -34.7       -1.98     -20.4      1,714     4,074 55.1% of 170.64 x 184.68    4545845
+rbgeco      rf_partition  ECO        -371.0      -2.54     +3.5       1,714     4,271 as rbg                      4fbc743
 ==========  ============  =========  ==========  ========  =========  ========  ====  ==========================  =======
 
 The trial rows ran on the RTL of commit 29d4d90 with the flow scripts as they stood before commit
@@ -58,6 +59,9 @@ the figures of its first whole sign-off run, which times each partition copy by 
 Run rbg is the partition rebuilt under the port budgets of the rebudget (``doc/port_budgets.rst``); its
 detailed route was killed by the kernel for memory in its first pass while the top's sign-off and a flat timing
 run shared the machine, and was started again from its global route.
+Run rbgeco is the routed ECO on a copy of run rbg's detailed route (``flow/run_flow.sh rf_partition eco``),
+with the figures of the ECO's own extraction after its new detailed route (``partition_route.rst``). It is not
+adopted.
 
 Records
 -------
