@@ -19,10 +19,9 @@ VIEW_INPUTS := flow/rf_partition/write_views.sh flow/rf_partition/views.tcl flow
 VIEW_FILES := rf_partition.lef rf_partition_slow.lib rf_partition_typical.lib rf_partition_fast.lib rf_partition.gds
 FINAL_VIEWS := build/views
 PLACED_VIEWS := build/flow/views/rf_partition
-CTS_VIEWS := build/flow/views/rf_partition_cts
 
 .PHONY: help ci test model-test function flow-check early-partition early-top model clean \
-        partition-place partition-final partition-views partition-cts-views partition-placed-views top-synth-placed top-final \
+        partition-place partition-final partition-views partition-placed-views top-synth-placed top-final \
         signoff own-checks flat-timing scan-shift four-state floorplans levels
 
 help:
@@ -49,23 +48,18 @@ partition-place:
 	$(STAGE) partition-place --input $(PARTITION_INPUTS) --output $(PARTITION_RESULTS)/3_place.odb \
 	  -- $(PARTITION_ENV) flow/run_flow.sh rf_partition place
 
+# The routed ECO runs between the detailed route and fill (flow/run_flow.sh, target eco-finish).
 partition-final:
 	$(STAGE) partition-final --input $(PARTITION_INPUTS) \
 	  --output $(PARTITION_RESULTS)/6_final.odb $(PARTITION_RESULTS)/6_final.gds $(PARTITION_RESULTS)/6_final.spef \
-	  -- $(PARTITION_ENV) flow/run_flow.sh rf_partition finish
+	  -- $(PARTITION_ENV) flow/run_flow.sh rf_partition eco-finish
 
-# The top is placed, given its tree and routed on views of the partition's clock-tree database, so
-# that it can start while the partition routes, and it merges the partition's final GDS. Sign-off and
-# flat timing read the final views. The placed views serve the early checks of CI.
+# The top is built on the final views and merges the partition's final GDS. The placed views serve
+# the early checks of CI.
 partition-views: partition-final
 	$(STAGE) partition-views --input $(PARTITION_RESULTS)/6_final.odb $(PARTITION_RESULTS)/6_final.spef \
 	  $(PARTITION_RESULTS)/6_final.gds $(VIEW_INPUTS) --output $(addprefix $(FINAL_VIEWS)/,$(VIEW_FILES)) \
 	  -- flow/rf_partition/write_views.sh 6_final $(FINAL_VIEWS)
-
-partition-cts-views: partition-final
-	$(STAGE) partition-cts-views --input $(PARTITION_RESULTS)/4_cts.odb $(VIEW_INPUTS) \
-	  --output $(addprefix $(CTS_VIEWS)/,$(filter %.lef %.lib,$(VIEW_FILES))) \
-	  -- flow/rf_partition/write_views.sh 4_cts $(CTS_VIEWS)
 
 partition-placed-views: partition-place
 	$(STAGE) partition-placed-views --input $(PARTITION_RESULTS)/3_place.odb $(VIEW_INPUTS) \
@@ -77,10 +71,12 @@ top-synth-placed: partition-placed-views
 	$(STAGE) top-synth-placed --input $(TOP_INPUTS) $(PLACED_VIEWS) --output $(TOP_RESULTS)/1_2_yosys.v \
 	  -- $(TOP_ENV) flow/run_flow.sh cedaredge_rf synth PARTITION_VIEWS=$(CURDIR)/$(PLACED_VIEWS)
 
-top-final: partition-cts-views partition-views
-	$(STAGE) top-final --input $(TOP_INPUTS) $(CTS_VIEWS) $(addprefix $(FINAL_VIEWS)/,$(VIEW_FILES)) \
+# A top built on the clock-tree views failed sign-off's macro check, since that LEF differs from the
+# final one, so the top now waits for the final views.
+top-final: partition-views
+	$(STAGE) top-final --input $(TOP_INPUTS) $(addprefix $(FINAL_VIEWS)/,$(VIEW_FILES)) \
 	  --output $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.spef \
-	  -- $(TOP_ENV) flow/run_flow.sh cedaredge_rf finish PARTITION_VIEWS=$(CURDIR)/$(CTS_VIEWS) \
+	  -- $(TOP_ENV) flow/run_flow.sh cedaredge_rf finish PARTITION_VIEWS=$(CURDIR)/$(FINAL_VIEWS) \
 	  PARTITION_CLOCK_LATENCY= PARTITION_GDS=$(CURDIR)/$(FINAL_VIEWS)/rf_partition.gds
 
 # CHECKS ON THE PLACED PARTITION

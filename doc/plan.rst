@@ -276,7 +276,10 @@ Clocking
 * Every path between the two clocks gets ``set_max_delay -ignore_clock_latency`` of 1.25 ns, one ``core_clk``
   period, and ``set_false_path -hold``. The derivations in Ring and in Minimum reset lengths use that bound. The
   data paths of the crossing (held fields, read data) are qualified by the synchronized request or acknowledge.
-* The path from ``core_rst_n`` to the first stage of each reset synchronizer has the same bound.
+* The path from ``core_rst_n`` to the first stage of each reset synchronizer has the same bound. At the top the
+  port's input delay of 0 counts from the clock's source, so that the whole bound is the wire's to the far
+  partitions; the partition's own constraint counts it from its registers' mean arrival, which leaves the part
+  inside a partition the smaller share.
 * Scan shift (mode ``shift``) runs both clocks at 10 ns with ``scan_en`` at 1. Functional mode holds ``scan_en``
   at 0. It changes only between shift and capture with the clocks slowed, so no mode times it at speed. The flow
   leaves it free, so that hold is also repaired on the shift paths.

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # flow/run_flow.sh LEVEL TARGET [VARIABLE=VALUE ...], where TARGET is an ORFS target, eco on the
-# routed database, or one of report, congestion and image on the placed database.
+# routed database, eco-finish (detailed route, routed ECO, then finish), or one of report, congestion
+# and image on the placed database.
 set -euo pipefail
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
@@ -26,10 +27,9 @@ work=$root/build/flow
 mkdir -p "$work"
 results=$work/results/asap7/$level/$variant
 
-# The routed ECO (target eco) runs once on each new detailed route. Its marker holds the hash of the
-# database that it wrote, and the database as routed is kept beside it. ROUTE_ECO_ARGS adds variables
-# of its own, such as the top's final partition views. It is not part of finish: its one complete run
-# on the routed partition repaired hold with barred hold buffers and lost 353 ps of setup.
+# The routed ECO (target eco, and eco-finish before fill) runs once on each new detailed route. Its
+# marker holds the hash of the database that it wrote, and the database as routed is kept beside it.
+# ROUTE_ECO_ARGS adds variables of its own.
 route_eco() {
   local odb=$results/5_2_route.odb
   local marker=$results/5_2_route.eco
@@ -53,7 +53,7 @@ case $target in
   synth)
     orfs synth "$@"
     ;;
-  floorplan|place|cts|route|grt|finish|[2-6]_*)
+  floorplan|place|cts|route|grt|finish|eco-finish|[2-6]_*)
     orfs synth "$@"
     generator=$root/flow/$level/floorplan.py
     if [[ -f $generator ]]; then
@@ -66,7 +66,13 @@ case $target in
         *) exit "$status" ;;
       esac
     fi
-    orfs "$target" "$@"
+    if [[ $target == eco-finish ]]; then
+      orfs "$results/5_2_route.odb" "$@"
+      route_eco "$@"
+      orfs finish "$@"
+    else
+      orfs "$target" "$@"
+    fi
     ;;
   eco)
     route_eco "$@"

@@ -34,6 +34,11 @@ SOUTH_CHANNEL = 8.64
 CACHE_END = 2.16         # die edge to the SRAM pairs; the street between them takes the rest
 STRIP_REACH = 8.0        # rows of the spine channels kept open above and below the street
 MACRO_HALO = 1.08
+# A row whose rail lies on the edge of a partition's halo gets no via from the M5 straps, which end
+# at that edge: in run tgrp the VSS rails of the rows beside the partitions' north and south halos
+# (y 7.56 and 196.56 um) dropped 427 mV. Half a row more takes that row out, and its neighbour's
+# rail lies inside the straps' reach.
+PARTITION_HALO_Y = MACRO_HALO + ROW_HEIGHT / 2
 CORE_MARGIN_X = 0.432
 CORE_MARGIN_Y = 0.54     # keeps the outer rails inside the die
 
@@ -181,7 +186,14 @@ foreach name $srams {{
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
 }}
 
-foreach name [concat $partitions $srams] {{
+# The rows that the halos cut end half a row inside a partition's north and south halo, where the
+# spine straps still reach the outermost rail left beside it.
+foreach name $partitions {{
+  set inst [$block findInst $name]
+  $inst setPlacementStatus FIRM
+  odb::dbBox_create $inst {halo_dbu} {partition_halo_y_dbu} {halo_dbu} {partition_halo_y_dbu}
+}}
+foreach name $srams {{
   set inst [$block findInst $name]
   $inst setPlacementStatus FIRM
   odb::dbBox_create $inst {halo_dbu} {halo_dbu} {halo_dbu} {halo_dbu}
@@ -406,6 +418,7 @@ def render(layout):
     floorplan = TCL_FLOORPLAN.format(
         die_x2=die_x2, die_y2=die_y2, partition=PARTITION, sram=CACHE_SRAM,
         partition_slots=partition_slots, sram_slots=sram_slots, strip_closures=strip_closures, halo_dbu=round(MACRO_HALO * 1000),
+        partition_halo_y_dbu=round(PARTITION_HALO_Y * 1000),
         strap_start=round(strap_start, 4), strap_pitch=straps["pitch"], strap_band=round(strap_band, 4),
         track_offset=TRACK_OFFSET, track_pitch=TRACK_PITCH,
         pin_depth=PIN_DEPTH, control_start=round(control_start, 3), control_pitch=CONTROL_PIN_PITCH,

@@ -124,7 +124,10 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # CORE RESET
 # core_rst_n is asynchronous at the pin and enters only the reset synchronizers of the top
 # and the partitions. The zero input delay gives it a clock, and its paths to the first
-# stages get the crossing bound and no hold check, like the ring crossing.
-set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+# stages get the crossing bound and no hold check, like the ring crossing. The delay counts
+# from the clock's source and not from the registers' mean arrival: the bound ignores clock
+# latency, so a reference pin would put the mean arrival (733 ps at SS in run tgrp) in front
+# of the wire, which then had less than half the bound to reach the far partitions.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]

@@ -203,3 +203,16 @@ report_partition_clocks "balanced"
 # SHARED TREE REPAIR
 source $shared_hook
 report_partition_clocks "after repair"
+
+# DESIGN RULES
+# Timing repair builds the scan enable's buffer tree again for setup alone, and nothing repaired its
+# slew after that: in run tgrp 1,286 pins were over the slew limit at SS after routing, worst
+# 1.28 ns on the ring node's scan enables, behind BUFx24 branches of up to 154 loads fed by BUFx2.
+# The design rules are repaired here with a margin for the routed wires, and hold again after it.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+report_worst_slack -max
+report_worst_slack -min
+report_partition_clocks "after design rules"

@@ -39,7 +39,9 @@ foreach inst [$block getInsts] {
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal
+# Sign-off read run rbg's worst setup 16.8 ps below this session's own extraction (-34.7 against -17.9 ps
+# at SS), so setup is repaired with 20 ps beyond the flow's margin.
+repair_timing -setup -setup_margin [expr {$::env(SETUP_SLACK_MARGIN) + 20}] -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal
 
 # LEGALIZATION
