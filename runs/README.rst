@@ -32,6 +32,7 @@ tgrp        cedaredge_rf  final      +2.6        0         +1.8       753       
 rbg         rf_partition  GRT        +2.8 (CTS)  0         met        1,714     n/a   54% of 170.64 x 184.68      4545845
 rbg         rf_partition  final      -34.7       -1.98     -20.4      1,714     4,074 55.1% of 170.64 x 184.68    4545845
 rbgeco      rf_partition  ECO        -371.0      -2.54     +3.5       1,714     4,271 as rbg                      4fbc743
+rbge        rf_partition  final      -7.1        -0.03     +5.3       1,714     4,416 55.4% of 170.64 x 184.68    c7ef7b7
 ==========  ============  =========  ==========  ========  =========  ========  ====  ==========================  =======
 
 The trial rows ran on the RTL of commit 29d4d90 with the flow scripts as they stood before commit
@@ -61,7 +62,10 @@ detailed route was killed by the kernel for memory in its first pass while the t
 run shared the machine, and was started again from its global route.
 Run rbgeco is the routed ECO on a copy of run rbg's detailed route (``flow/run_flow.sh rf_partition eco``),
 with the figures of the ECO's own extraction after its new detailed route (``partition_route.rst``). It is not
-adopted.
+adopted. Run rbge is run rbg's detailed route with the routed ECO of commit c7ef7b7, now part of the partition's
+final stage (variant ``base``), with the figures of its whole sign-off run. Sign-off's count of routing rule
+violations on it is 29,300 against the router's 4,416, because the ECO's detailed route wrote no patch shapes
+(``partition_signoff.rst``).
 
 Records
 -------

@@ -216,5 +216,30 @@ session, unlike the flow's stages, never set the barred cells (``DONT_USE_CELLS`
 now sets them, but has not run again, so the ECO is not adopted. The session also ended on an error after its database was written, because the script was
 edited while it ran; the ECO's figures above come from its log before that point.
 
+Routed ECO adopted (run rbge)
+----------------------------
+
+The routed ECO ran again on run rbg's detailed route in the partition's own variant, with the barred cells set
+and setup repaired with 20 ps beyond the flow's margin, since sign-off had read run rbg's worst setup 16.8 ps
+below the flow's own extraction (commit c7ef7b7, 14 threads). Its repair added 104 buffers for slew, resized
+10 cells for setup and added 1,092 hold buffers (1,196 new cells). The resizer timed the nets that it touched
+with wire-load estimates (EST-0027), so its own setup figure after repair (+27.0 ps) is not a reading; the
+extraction after the new detailed route is. The detailed route again followed the stage's path:
+
+=====================  ==============  ==============
+figure                 before the ECO  after the ECO
+=====================  ==============  ==============
+setup at SS            -17.9 ps        +13.1 ps
+setup TNS              -0.47 ns        0
+hold at FF             -20.4 ps        +4.0 ps
+slew violations        110             47
+violations, passes     25,677, 8,162,  26,601, 8,699,
+0 to 3                 7,163, 4,074    7,848, 4,416
+=====================  ==============  ==============
+
+The ECO is now part of the partition's final stage (``flow/run_flow.sh rf_partition eco-finish``, run by
+``make partition-final``); its marker keeps it from running twice on one detailed route. The database, the
+views and the sign-off run of this run are those of variant ``base``, named rbge in the runs table.
+
 .. image:: rf_partition_final.png
    :width: 60%

@@ -75,3 +75,46 @@ budget the rebudget raised from 550 to 620 ps. The worst hold path is a scan lin
 (``spill_drain_data[68]`` to ``[71]``). The clock slew miss sits on the same operand register as before, beside
 the lower row's channel, and the DRC markers lie beside the lower row's SRAM pins (y 28 to 30 um).
 
+
+Third whole run, after the routed ECO (run rbge)
+------------------------------------------------
+
+The third run judged run rbge: run rbg's detailed route with the routed ECO of commit c7ef7b7 (repair, every signal
+wire laid again, four passes, 4,416 violations), then fill and the flow's GDS. Verdict:
+
+.. code-block:: text
+
+   SIGNOFF OPEN rf_partition (not signed off): 21 passed; open: routing, drc, lvs, slack, clocks, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+=====================================  ==================================  ==================================
+item                                   run rbg                             run rbge
+=====================================  ==================================  ==================================
+setup at SS                            -34.7 ps, 122 endpoints (1.98 ns)   -7.1 ps, 16 endpoints (0.03 ns)
+hold at FF                             -20.4 ps, 82 endpoints (0.27 ns)    +5.3 ps, passes
+port skew at SS                        38.7 ps, passes                     37.6 ps, passes
+clock slew at TT                       128.9 ps on 1 pin                   130.1 ps on 1 pin
+slew over 0.32 ns at SS                110 pins                            47 pins
+router violations (sign-off's count)   4,206                               29,300
+DRC                                    5 rules, 58 markers                 10 rules, 14,337 markers
+LVS shorts                             80                                  70, and 3 M2 shapes missing
+static IR drop                         0.52%                               0.90%
+placed cells                           39,467                              40,663
+=====================================  ==================================  ==================================
+
+Timing gained what the ECO was for: the remaining setup misses are the same north input (``dispatch_valid``) into
+the write-back skid buffer, and hold passes at every corner. The layout lost: sign-off's rule check counts 14,986
+M2 minimum-area markers, 4,893 M3 corner-spacing markers and 12,310 DRC markers of V1 enclosure by M2, which the
+detailed router's own count (4,416) does not contain. A DEF written from each database shows why: the stage's
+detailed route (``5_2_route_routed.odb``) holds 68,770 patch rectangles in its routing, the ECO's 4. Run inside
+the ECO's session, after its repair, the detailed route wrote no patch shapes. The ECO's detailed route therefore
+has to run in a session of its own, as the stage's does; that change has not yet run on the committed flow, so
+run rbge stands as routed.
+
+Worst paths (func mode):
+
+.. code-block:: text
+
+   SS setup   dispatch_valid (input) -> u_north_ingress.u_writeback_buffer.spare_data[138]   -7.1 ps
+   SS setup   dispatch_valid (input) -> u_north_ingress.u_writeback_buffer.spare_data[67]    -6.2 ps
+   FF hold    u_bank_command.writeback_data_b[205] -> g_bank[1].u_low SRAM                   +5.3 ps
