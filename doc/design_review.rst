@@ -128,14 +128,16 @@ First review
      - 750 ps outside leave 470 ps inside.
      - the partition's timing against its spill budget, and the flat timing run
      - passes after the rebudget: flat spill inputs +73.6 ps and outputs +414.6 ps in the worst copy at SS
-       (``doc/port_budgets.rst``)
+       (``doc/port_budgets.rst``), and +167.8 and +364.2 ps on the top of run tfin with the partition of run
+       rbge (``runs/flat_timing.rst``)
    * - 13
      - With 4.5 ns outside each way, each partition may use 5.5 ns inside, so a hop from P0 to P1 takes 11 ns of a
        10 ns period.
      - minor
      - 5.5 ns outside each way, 4.5 ns inside.
      - the flat timing run
-     - passes: flat ring slack above 5.3 ns in every copy, and the budgets stayed at 5.5 ns in the rebudget
+     - passes: flat ring slack above 5.2 ns in every copy (runs tgrp and tfin), and the budgets stayed at
+       5.5 ns in the rebudget
    * - 14
      - A partition that just meets 600 ps on its south outputs leaves 40 ps for the top's wire and its clock
        insertion to the partition pin.
@@ -143,7 +145,7 @@ First review
      - 680 ps on the south outputs and 620 ps on the north outputs. The inputs keep 550 ps.
      - the flat timing run
      - passes: flat south outputs +339.5 ps and north outputs +484.4 ps in the worst copy at SS after the
-       rebudget, which set 610 and 550 ps
+       rebudget, which set 610 and 550 ps, and +338.7 and +478.1 ps on the top of run tfin
    * - 15
      - At FF the spine register's clock to output and a short wire are shorter than the partition's clock
        insertion, so refill inputs miss hold by about 45 to 75 ps while the budget hides it.
@@ -151,8 +153,9 @@ First review
      - Every partition input has a minimum delay of 0, so hold is repaired inside the partition for every
        instance.
      - the flat timing run, with hold at FF
-     - passes for the spill inputs: +21.4 ps before and +31.7 ps after the rebudget in the worst copy at FF.
-       Other flat hold misses remain (-20.4 ps inside the partitions, ``runs/flat_timing.rst``)
+     - passes for the spill inputs: +21.4 ps before and +31.7 ps after the rebudget in the worst copy at FF,
+       +58.7 ps on the top of run tfin. Other flat hold misses remain there: the top's own (-9.4 ps) and the
+       north inputs of ``u_partition3`` (-6.3 ps, ``runs/flat_timing.rst``)
    * - 16
      - A forced spill grant delays a request by one cycle, so spending both spare cycles of the six-cycle limit on
        registers gives 7.
@@ -231,7 +234,10 @@ a to e, the RTL and the plan carry the fix of f, and the plan's Floorplan sectio
        pins in the top's IR analysis.
      - the top's IR analysis
      - run in the top's first whole sign-off run (run tgrp): VDD 0.78% passes, VSS 61% fails on the M1 rails
-       of the channel rows above and below the partitions, so open
+       of the channel rows above and below the partitions. In that run every partition's node stayed at the
+       full supply, so the partitions drew no current there. On the top of run tfin, built on the final views,
+       they do, the channel rails pass, and the drop at the partitions is 4.22% on VDD and 4.27% on VSS
+       (at most 2%), so open
    * - d
      - With the depth limit as first worded, a warp could drain a frame at depth 256, which lands on the next
        warp's frame at depth 0.

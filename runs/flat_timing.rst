@@ -61,3 +61,28 @@ shift    FF      +380.4      0           -8.9        -461.8
 * Hold at FF improved from -16,689.8 to -1,583.7 ps of TNS, with the worst path still inside the partitions
   (-20.4 ps). The rebuilt partition alone misses hold by 20.4 ps at FF on 82 endpoints, against 57.5 ps on
   706 for run grp.
+
+After the routed ECO and the top on the final views
+---------------------------------------------------
+
+Top run tfin with the partition of run rbge (commit c7ef7b7; ``scripts/flat_timing.py --jobs 2`` on the two
+whole sign-off runs). The top's SDC now gives ``core_rst_n`` its input delay of 0 from the clock's source, so
+its one-period bound is the wire's alone.
+
+=======  ======  ==========  ==========  ==========  ===========
+mode     corner  setup WNS   setup TNS   hold WNS    hold TNS
+=======  ======  ==========  ==========  ==========  ===========
+func     SS      +29.5       0           -4.8        -6.8
+func     FF      +292.3      0           -9.4        -437.8
+shift    SS      +759.4      0           +27.3       0
+shift    FF      +921.6      0           -1.1        -1.9
+=======  ======  ==========  ==========  ==========  ===========
+
+* Setup meets in both modes at both corners. ``core_rst_n`` now reaches the partitions' reset synchronizers
+  with 759.4 ps or more to spare at SS. The worst path at SS runs from ``scan_in[0]`` into the scan input of
+  ``u_partition0/u_operand_select.operand1_data[56]`` (+29.5 ps), and the worst port group is the north inputs
+  of ``u_partition0`` (+35.6 ps).
+* Hold misses at FF are the top's own: the spill cache's write data into SRAM pair 0 (-9.4 ps, the miss of the
+  top's sign-off run) and the L1 response inputs into ``u_l1_port.response_data`` (-8.3 ps). Among the port
+  groups the north inputs of ``u_partition3`` miss hold by 6.3 ps at FF. The top had no routed ECO.
+* 0 drivers with a load lack parasitics in any session.

@@ -76,3 +76,35 @@ its street (y 77.6 to 111.8 um in the partition). The bus of P0 (and of P3) must
 4.75 um channel to the inner copy, climb to M6 and spread over the 34 um of height in which it arrived, where M6
 offers about 530 tracks for 537 nets. This is the top's counterpart of the partition's SRAM pin edges: a full
 column of M4 pins whose nets must all turn within a few microns.
+
+Rebuilt on the partition's final views (run tfin)
+-------------------------------------------------
+
+Run tfin rebuilt the top from synthesis through ``make top-final`` (commit c7ef7b7, 12 threads) on the final
+views of run rbge, after three changes that run tgrp called for:
+
+* Sign-off's macro check had found the clock-tree LEF that run tgrp was built on different from the final LEF
+  in 11 items, so the top now waits for the final views.
+* Partition halos reach half a row further north and south (1.215 um against 1.08). In run tgrp the rows just
+  outside the halos had their VSS rails (y 7.56 and 196.56 um) on the halo's edge, where the spine's M5 straps
+  end, so no via stack reached them and they dropped 427 mV. Those rows are now cut, and the outermost rail on
+  each side (VDD at y 7.29 and 196.83 um) lies inside the straps' reach; the floorplan database shows an M2 to
+  M5 stack on each of them at every strap (checked at the floorplan of trial variant tvss).
+* The design rules are repaired after the tree's timing repair (``partition_clocks.tcl``). Timing repair had
+  built the scan enable's branches for setup alone: BUFx24 and BUFx16f drivers of up to 154 loads, fed by
+  BUFx2, gave 1,286 pins over the slew limit after routing. The repair found 722 slew and 4 capacitance
+  violations with a 20% margin and inserted 478 buffers; hold repair after it held the 10 ps margin.
+
+=====================================  ==============  ==============
+figure                                 run tgrp        run tfin
+=====================================  ==============  ==============
+setup at SS after the tree             +4.3 ps         +5.6 ps
+hold at FF after the tree              met             met (+10.0 ps)
+hold buffers after the tree            2,611           1,402
+global-route overflow                  753             693
+violations after passes 0 and 1        24,754, 1,722   25,219, 1,722
+=====================================  ==============  ==============
+
+The two routes end on the same count after their second pass by coincidence; their first passes and their
+breakdowns differ (run tfin: 411 M2 end-of-line keep-outs, 230 M3 spacing, 135 V4 cut spacing among them).
+The detailed route took 82 minutes (4,945 s) at 12 threads, and the whole flow 2 hours 13 minutes.
