@@ -33,6 +33,8 @@ rbg         rf_partition  GRT        +2.8 (CTS)  0         met        1,714     
 rbg         rf_partition  final      -34.7       -1.98     -20.4      1,714     4,074 55.1% of 170.64 x 184.68    4545845
 rbgeco      rf_partition  ECO        -371.0      -2.54     +3.5       1,714     4,271 as rbg                      4fbc743
 rbge        rf_partition  final      -7.1        -0.03     +5.3       1,714     4,416 55.4% of 170.64 x 184.68    c7ef7b7
+tvss        cedaredge_rf  CTS        +4.9 (CTS)  0         met        n/a       n/a   790.128 x 205.470 um die     c7ef7b7
+tfin        cedaredge_rf  final      +9.4        0         -9.4       693       1,722 790.128 x 205.470 um die     c7ef7b7
 ==========  ============  =========  ==========  ========  =========  ========  ====  ==========================  =======
 
 The trial rows ran on the RTL of commit 29d4d90 with the flow scripts as they stood before commit
@@ -66,6 +68,10 @@ adopted. Run rbge is run rbg's detailed route with the routed ECO of commit c7ef
 final stage (variant ``base``), with the figures of its whole sign-off run. Sign-off's count of routing rule
 violations on it is 29,300 against the router's 4,416, because the ECO's detailed route wrote no patch shapes
 (``partition_signoff.rst``).
+Run tvss is a trial of the top through its clock tree on run rbg's final views at 2 threads, which checked the
+new halos' rails and vias and the design-rule repair after the tree before run tfin; its figures are its
+clock-tree stage's. Run tfin is the top rebuilt from synthesis by ``make top-final`` on the final views of run rbge, with
+the figures of its whole sign-off run (``top_route.rst``).
 
 Records
 -------

@@ -108,3 +108,39 @@ violations after passes 0 and 1        24,754, 1,722   25,219, 1,722
 The two routes end on the same count after their second pass by coincidence; their first passes and their
 breakdowns differ (run tfin: 411 M2 end-of-line keep-outs, 230 M3 spacing, 135 V4 cut spacing among them).
 The detailed route took 82 minutes (4,945 s) at 12 threads, and the whole flow 2 hours 13 minutes.
+
+Its whole sign-off run (``signoff run signoff/cedaredge_rf.toml -j 8 --record``, commit c7ef7b7) read:
+
+.. code-block:: text
+
+   SIGNOFF FAIL cedaredge_rf (not signed off): 20 passed; failed: macros, slack; open: routing, ir, drc, lvs,
+   clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Macros failed only because its pending row had nothing left to cover, and slack because it had no row; with the
+rows of commit ae467c2, ``signoff run --only macros,slack`` passes macros (11 of 11) and leaves slack open.
+
+=====================================  ==================================  ==================================
+item                                   run tgrp                            run tfin
+=====================================  ==================================  ==================================
+setup at SS                            +2.6 ps                             +9.4 ps
+hold at FF                             +1.8 ps                             -9.4 ps, 5 endpoints (12 ps)
+port skew at SS                        35.8 ps                             25.4 ps
+clock slew at TT                       140.9 ps on 27 pins                 91.1 ps on 27 pins
+slew over 0.32 ns at SS                1,286 pins                          625 pins
+static IR drop, VDD and VSS            0.78% and 60.95%                    4.22% and 4.27%
+router violations (sign-off's count)   1,432                               1,461
+DRC                                    12 rule items, 472 markers          18 rule items, 19,903 markers
+LVS shorts                             63                                  62
+placed cells of the top                36,848                              35,807
+=====================================  ==================================  ==================================
+
+* The hold misses are the spill cache's write data into SRAM pair 0 (``u_spill_cache.write_data[152]`` to
+  ``g_pair[0].u_high`` ``wd_in[24]``, -9.4 ps); the top had no routed ECO.
+* The slew misses now sit on the spill drain bus from the partitions (worst 0.764 ns at
+  ``g_spill_port[3].u_registers.drain_data[182]``), where the far copies' buses cross the inner ones.
+* In run tgrp every partition's supply node stayed at the full supply, so the partitions drew no current in the
+  top's IR analysis. On the final views they do: the drop at each partition is 29.5 mV on VDD and 29.9 mV on
+  VSS, the same for all four, against the top's 2% share. The channel rails that dropped 427 mV no longer
+  appear among the worst nodes.
+* Of the 19,903 DRC markers, the 17,143 of V1 enclosure by M2 and the 2,026 of M3 corner spacing lie nearly all
+  inside the partitions' outlines, in the merged GDS of run rbge, whose ECO route has no patch shapes.

@@ -11,36 +11,37 @@ clock threads the top and each partition.
 
 ![Routed partition](runs/rf_partition_final.png)
 
-*The partition of run rbg after its detailed route (M5 in red): two rows of facing SRAM pairs with their pin
+*The partition of run rbge after its routed ECO (M5 in red): two rows of facing SRAM pairs with their pin
 channels, the north band, the street and the south band. The west pair of each row holds the low halves of its
 two banks and the east pair the high halves.*
 
 **Status: not signed off.** Both levels reached GDS and had whole sign-off runs, and neither passes. The
 partition's ports were rebudgeted once from the first flat timing run with extracted parasitics
-(doc/port_budgets.rst), and the partition was rebuilt under the new budgets (run rbg). Its sign-off run is
-OPEN with 21 checks passing: its detailed route still stalls beside the SRAM pins (4,074 violations after four
-passes), and it misses setup by 34.7 ps at SS on the tightened north inputs and hold by 20.4 ps at FF. The top
-was routed on the partition of run grp with its detailed route stopped after two passes (1,722 violations,
-run tgrp); at its own level it meets setup (+2.6 ps) and hold (+1.8 ps), and its VSS rails in the channel rows
-drop by 61%. Flat timing across both levels after the rebudget misses setup by 40.3 ps at SS, all on the
-asynchronous reset into the far copies, and hold by 20.4 ps at FF. The RTL is frozen at abcc094.
+(doc/port_budgets.rst) and the partition was rebuilt under the new budgets (run rbg); its final stage now ends
+with a routed ECO (run rbge). Its sign-off run is OPEN with 21 checks passing: it misses setup by 7.1 ps at SS on
+16 endpoints and meets hold, but its detailed route still stalls beside the SRAM pins (4,416 violations after four
+passes), and the ECO's route lacks the router's patch shapes, so sign-off counts 29,300 routing and 14,337 DRC
+markers. The top was rebuilt on the final views (run tfin, detailed route stopped after two passes with 1,722
+violations): at its level it meets setup (+9.4 ps) and misses hold by 9.4 ps at FF on 5 endpoints, and its
+supply drop at the partitions is 4.2% on each rail. Flat timing across both levels meets setup in every mode at
+both corners and misses hold by up to 9.4 ps at FF. The RTL is frozen at abcc094.
 
 ## Targets and results
 
 | target | specification | result | run, commit | state |
 |---|---|---|---|---|
-| core clock | 800 MHz at SS, 5% OCV, 30 ps setup uncertainty | partition -34.7 ps at SS on 122 endpoints under the rebudgeted ports (north inputs), on a route stopped at 4,074 violations; top +2.6 ps at its level; flat across both levels -40.3 ps at SS on the reset into the far copies, port groups at worst -2.4 ps | partition rbg at 4545845, top tgrp at 7fe9a5a, flat recorded at 2b12211 | open |
-| hold | 8 ps uncertainty, checked at FF | partition -20.4 ps at FF on 82 endpoints; top +1.8 ps at its level; flat -20.4 ps at FF inside the partitions | partition rbg at 4545845, top tgrp at 7fe9a5a, flat recorded at 2b12211 | open |
-| clock skew | registers on port paths near the mean arrival | partition: port skew 38.7 ps at SS, passes, clock slew 128.9 ps at TT on 1 pin (run rbg); top: port skew 35.8 ps, clock skew 148 ps, clock slew 140.9 ps at TT on 27 pins (run tgrp) | partition rbg at 4545845, top tgrp at 7fe9a5a | open on clock slew |
+| core clock | 800 MHz at SS, 5% OCV, 30 ps setup uncertainty | partition -7.1 ps at SS on 16 endpoints (north input into the write-back skid buffer); top +9.4 ps at its level; flat across both levels +29.5 ps at SS in functional mode, port groups at worst +35.6 ps | partition rbge and top tfin at c7ef7b7, flat recorded at ae467c2 | open |
+| hold | 8 ps uncertainty, checked at FF | partition +5.3 ps at FF; top -9.4 ps at FF on 5 endpoints (spill cache write data); flat -9.4 ps at FF (TNS -0.44 ns), -4.8 ps at SS | partition rbge and top tfin at c7ef7b7, flat recorded at ae467c2 | open |
+| clock skew | registers on port paths near the mean arrival | partition: port skew 37.6 ps at SS, passes, clock slew 130.1 ps at TT on 1 pin; top: port skew 25.4 ps, passes, clock slew 91.1 ps at TT on 27 pins | partition rbge and top tfin at c7ef7b7 | open on clock slew |
 | issue rate | one warp instruction per cycle per partition | 1000 per 1000 cycles in every partition | bench workload, 689606b | met |
 | operand latency | at most 6 cycles, conflict-free | 4 cycles, 5 with a forced spill grant; checked by the bench | bench, 689606b | met in RTL |
-| partition utilization | 54% | 55.1% after routing | rbg, 4545845 | met |
-| top channels | at most 10 um | at most 9.99 um on the routed top (die 790.128 x 205.470 um) | top tgrp at 7fe9a5a | met |
-| SLVT | at most 25% of cells | partition 9.5% and top 6.0% of their final netlists (levels check) | partition rbg at 4545845, top tgrp at 7fe9a5a | met |
-| static IR drop | 3% per rail (partition 1%, top 2%) | partition 0.52% (run rbg); top VDD 0.78%, VSS 61% on the M1 rails of the two channel rows above and below the partitions | partition rbg at 4545845, top tgrp at 7fe9a5a | open at the top |
-| cells | about 104,000 and 36 SRAMs as placed | partition 39,467 placed (run rbg); top 36,848 placed of its own; 194,716 with the four copies; 36 SRAMs (levels check) | partition rbg at 4545845, top tgrp at 7fe9a5a | estimate corrected in the plan |
-| routing | partition M2-M5, top M2-M7 | partition: detailed route stopped at 4,074 violations after four passes (80 LVS shorts, 5 DRC rules); top: detailed route stopped at 1,722 after two passes (63 LVS shorts, 12 DRC rules) | partition rbg at 4545845, top tgrp at 7fe9a5a | open |
-| flat timing across both levels | every mode, both corners | after the rebudget, func: setup -40.3 ps at SS (reset into the far copies), +278.1 ps at FF, hold -17.0 ps at SS and -20.4 ps at FF; shift: setup -33.2 ps at SS (the same reset), hold -8.9 ps at FF (runs/flat_timing.rst) | top tgrp, partition rbg, recorded at 2b12211 | open |
+| partition utilization | 54% | 55.4% after routing | rbge, c7ef7b7 | met |
+| top channels | at most 10 um | at most 9.99 um on the routed top (die 790.128 x 205.470 um) | top tfin at c7ef7b7 | met |
+| SLVT | at most 25% of cells | partition 9.3% and top 6.1% of their final netlists (levels check) | partition rbge and top tfin at c7ef7b7 | met |
+| static IR drop | 3% per rail (partition 1%, top 2%) | partition VDD 0.24%, VSS 0.90%; top 4.22% and 4.27% at the partitions' supply nodes; 4.46% and 5.17% summed over both levels | partition rbge and top tfin at c7ef7b7 | open at the top |
+| cells | about 104,000 and 36 SRAMs as placed | partition 40,663 placed (run rbge); top 35,807 placed of its own; 198,459 with the four copies; 36 SRAMs (levels check) | partition rbge and top tfin at c7ef7b7 | estimate corrected in the plan |
+| routing | partition M2-M5, top M2-M7 | partition: routed ECO's detailed route stopped at 4,416 violations after four passes, without patch shapes (sign-off counts 29,300; 70 LVS shorts, 10 DRC rules with 14,337 markers); top: detailed route stopped at 1,722 after two passes (62 LVS shorts, 18 DRC rules, most markers inside the partitions' GDS) | partition rbge and top tfin at c7ef7b7 | open |
+| flat timing across both levels | every mode, both corners | func: setup +29.5 ps at SS and +292.3 ps at FF, hold -4.8 ps at SS and -9.4 ps at FF; shift: setup +759.4 and +921.6 ps, hold +27.3 ps at SS and -1.1 ps at FF (runs/flat_timing.rst) | top tfin, partition rbge, recorded at ae467c2 | open on hold |
 | coverage | 90% lines and branches | rf_partition 100% lines, 99.5% branches; cedaredge_rf 100% and 99.7% | 689606b | met, in CI |
 | mutants | 85% of 30, 70% of 20 in control | partition 90% and 95%, top 86.7% and 100% | 7fcbc59 | met |
 
@@ -67,8 +68,9 @@ Other targets:
   minutes, needs the Debian package rumur).
 - `make partition-place`, `make top-final` run the flow of one level or of both.
 - `flow/run_flow.sh LEVEL eco` runs the routed ECO on a level's detailed route: extraction, slew, setup and
-  hold repair, and a new detailed route of every net on the kept guides (`flow/scripts/route_eco.tcl`). It is
-  not part of `make signoff`; runs/partition_route.rst gives its state.
+  hold repair, and a new detailed route of every net on the kept guides (`flow/scripts/route_eco.tcl`). The
+  partition's final stage runs it (`eco-finish`); the top's does not. Its detailed route runs inside the
+  repair's session and there writes no patch shapes (runs/partition_signoff.rst), which is open.
 
 The clock-pin slew of each tree is judged by `signoff` (clocks); the SDC sets no clock slew limit of its own,
 so the project has no separate check of it.
