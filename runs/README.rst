@@ -82,8 +82,10 @@ Records
   floorplan that cuts the overflow by 80%, since adopted.
 * ``top_placement.rst``: the top's placement on the placed partition's abstract.
 * ``partition_route.rst``: the partition's clock tree, the routing study of the second pass and its route to GDS.
-* ``partition_signoff.rst``: the partition's two whole sign-off runs (runs grp and rbg), with the worst paths.
-* ``top_route.rst``: the top's routing layers, power stacks, clock tree and detailed route.
+* ``partition_signoff.rst``: the partition's three whole sign-off runs (runs grp, rbg and rbge), with the
+  worst paths.
+* ``top_route.rst``: the top's routing layers, power stacks, clock tree, detailed route, and its rebuild on
+  the partition's final views (run tfin) with its whole sign-off run.
 * ``flat_timing.rst``: flat timing across both levels with each level's extracted parasitics.
 * ``function.rst``: the testbench, coverage and mutant runs of both levels.
 
@@ -91,7 +93,7 @@ Pictures
 --------
 
 * ``rf_partition_placed.png``: the placed partition of run base on the half-column floorplan (commit fac0faf).
-* ``rf_partition_final.png``: the partition of run rbg after its detailed route (commit 4545845).
-* ``cedaredge_rf_final.png``: the top of run tgrp after its detailed route (two passes), partitions in red as
+* ``rf_partition_final.png``: the partition of run rbge after its routed ECO (commit c7ef7b7).
+* ``cedaredge_rf_final.png``: the top of run tfin after its detailed route (two passes), partitions in red as
   abstracts. M6 (blue) carries the far copies' spill buses over the inner copies, and M7 the spine's nets over
   the cache column.
