@@ -125,8 +125,8 @@ four-state:
 
 floorplans:
 	openroad -python -exit scripts/check_floorplan.py -- $(PARTITION_RESULTS)/6_final.odb
-	python3 scripts/check_top_floorplan.py --def $(TOP_RESULTS)/6_final.def --lef $(FINAL_VIEWS)/rf_partition.lef \
-	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef --partition-netlist $(PARTITION_RESULTS)/1_2_yosys.v
+	$(FLOW_ENV) make -C flow/cedaredge_rf check PARTITION_VIEWS=$(CURDIR)/$(FINAL_VIEWS) \
+	  TOP_DEF=$(CURDIR)/$(TOP_RESULTS)/6_final.def
 
 levels:
 	python3 scripts/check_levels.py --partition-run $(SIGNOFF_RUNS)/rf_partition --top-run $(SIGNOFF_RUNS)/cedaredge_rf

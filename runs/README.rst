@@ -72,6 +72,10 @@ Run tvss is a trial of the top through its clock tree on run rbg's final views a
 new halos' rails and vias and the design-rule repair after the tree before run tfin; its figures are its
 clock-tree stage's. Run tfin is the top rebuilt from synthesis by ``make top-final`` on the final views of run rbge, with
 the figures of its whole sign-off run (``top_route.rst``).
+A trial of the routed ECO with its detailed route in a session of its own (on a copy of run rbg's route, with
+scripts outside the repository) wrote a repaired database with all 43,147 signal nets guided and none wired,
+and its route read 26,601 violations after pass 0, as run rbge's did; it was stopped in pass 1, so it has no
+row and no result on the patch shapes.
 
 Records
 -------

@@ -34,8 +34,11 @@ placed-report:
 top_variable = $(shell $(MAKE) --no-print-directory -s -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TOP_FLOW_DIR)/config.mk print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
 
+# The placed report's DEF by default; sign-off's floorplan step gives the routed one.
+TOP_DEF ?= $(TOP_REPORTS)/3_place.def
+
 .PHONY: check
 check:
-	$(PYTHON) $(REPOSITORY)/scripts/check_top_floorplan.py --def $(TOP_REPORTS)/3_place.def \
+	$(PYTHON) $(REPOSITORY)/scripts/check_top_floorplan.py --def $(TOP_DEF) \
 	  --lef $(PARTITION_VIEWS)/rf_partition.lef --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
 	  --partition-netlist $(PARTITION_RESULTS)/1_2_yosys.v
