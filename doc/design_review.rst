@@ -282,3 +282,87 @@ a to e, the RTL and the plan carry the fix of f, and the plan's Floorplan sectio
        spine's grid through M6 and M7 via stacks as before.
      - the top's global-route congestion report, with no overflow
      - open: 927 at the stage's global route, against 32,720 at placement
+
+Third review
+------------
+
+The partition floorplan was revised after the first routes: the bank channels hold no rows, the row halo above
+and below each macro row is 2.16 um, the SRAMs' input and hold buffers stand in the bands, and the pins are frozen
+at run rbge's positions. The revised plan was reviewed as before, from the requirements and the plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 22 7
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - i
+     - Below the lower row each channel's 512 read-data nets fan out to the four-bank mux of their column, about
+       256 across each channel edge. A 2.16 um halo holds about 93 horizontal tracks, so most of them still turn
+       over placed rows, where run rbg had 1,068 of its 4,074 violations.
+     - serious
+     - A cell-free strip of about 6.5 um under each macro row, or a placement blockage of that height under each
+       column. Not taken in this pass: the detailed route without channel rows read 25,271 and 8,184 violations
+       after its first two passes, against 25,677 and 8,162 for run rbg, and the pin columns hold as many
+       violations as the mouths.
+     - the detailed route's violations within 7 um below each channel end (``flow/scripts/route_violations.py``)
+     - open
+   * - j
+     - Five hold and input buffers on each of the 2,112 SRAM inputs add about 530 um2 to a frozen outline, so the
+       routed utilization rises above 54%.
+     - serious
+     - The routed utilization is measured by sign-off's placement figures and the project's floorplan check. The
+       outline stays frozen with the pins, since the top is routed to it.
+     - the partition's routed utilization
+     - open
+   * - k
+     - The band table used the start height of 164.16 um, while the synthesized netlist set 184.68 um.
+     - minor
+     - The table now gives the bands of the derived outline (26.64, 35.28 and 29.16 um).
+     - the plan
+     - fixed
+   * - l
+     - The halo above and below a macro row (2.16 um) was called two row pairs. It is four.
+     - minor
+     - The plan says four row pairs.
+     - the plan
+     - fixed
+   * - m
+     - The buffer area was one bank's share (150 um2) and the band row area did not match the outline.
+     - minor
+     - The plan gives about 530 um2 of buffers against about 10,500 um2 of band rows.
+     - the plan
+     - fixed
+   * - n
+     - The band crossings (512 write-back nets across the north band, 1,024 operand nets across the south band)
+       were those of the first arrangement. In the half-column arrangement they follow the order of the pins.
+     - minor
+     - The plan says so. The crossings were not counted again.
+     - the plan
+     - fixed in text, not counted
+   * - o
+     - The spill port's 537 pins would not fit on the M4 tracks of a 20.16 um street.
+     - minor
+     - No fault at the derived outline. The street is 35.28 um and its pin region holds 714 M4 tracks, and
+       ``floorplan.py`` sizes the street from the spill pin count.
+     - the floorplan check's pin sides
+     - passes
+   * - p
+     - The IR budget is derived at 0.7 V, while the timing targets hold at SS, 0.63 V. At 0.63 V the 1% and 2%
+       shares are 6.3 and 12.6 mV.
+     - minor
+     - Static IR is analysed at the typical corner, sign-off's default, and the plan's shares are percentages of
+       that supply. Not analysed at SS.
+     - sign-off's IR check
+     - open
+   * - q
+     - The top's table gave six east-west channels of 4.752 um. Two are 4.536 and 4.968 um.
+     - minor
+     - The table gives the range.
+     - the top's floorplan check
+     - fixed
+

@@ -416,40 +416,49 @@ follows the pins:
   end carries about 520 nets (512 read, or 512 write data with the bank's address and controls).
 * A 16 um channel end has 444 M3 and 333 M5 tracks, 777 in all, so each end is filled to about 67%. With every
   net at one end of a 14 um channel, that end had to take about 1,035 nets on 679 tracks.
-* The first routes found the south end of each lower channel to be the limit. The global route left its read data
-  without vertical tracks there and sent them over the SRAMs (1,107 of 1,631 overflow), and the detailed route
-  stalled beside those pins at about 4,000 violations. Turning one macro of each pair to MX, so that its read
-  data leave at the north end, cost 6,257 of overflow (run flip), and is not taken. The floorplan stays open on
-  this point (see the runs).
-* The channels get a soft placement blockage, so that only the hold and input buffers of the SRAM pins are
-  placed there. At five buffers for each of a bank's 528 data and control inputs they need about 150 um2.
+* The first routes found the lower row's read pins to be the limit. Run rbg's detailed route stopped at 4,074
+  violations after four passes. Of these, 1,134 lay within 2 um of the lower row's read pins and 1,068 within
+  2 um below the lower row, where the read data turn from the channel into the south band, and most of them
+  were on the lower banks' own read data. Turning one macro of each pair to MX, so that its read data leave at
+  the north end, cost 6,257 of overflow (run flip), and is not taken.
+* Each of a macro's 256 read pins needs a vertical track of its own between its pin and the channel's end, since
+  the via of a lower pin would cut the wire of a higher one. The half of a channel beside one macro has about 225
+  M3 and 169 M5 tracks, so the escape fills about 65% of them before any other net. The channels therefore hold
+  no rows. The row halo reaches 8.64 um from each macro's sides, across the whole 16.2 um channel, so no cell,
+  tap, rail or rail via takes a track between the pin columns. Above and below each macro row the halo is 2.16
+  um, four row pairs, so that the read data turn into the bands over rows without cells.
+* The SRAMs' input and hold buffers stand in the bands at the channel ends. At five buffers for each of the
+  2,112 data and control inputs they need about 530 um2, against about 10,500 um2 of rows in the bands.
 
-The 70.56 um of height that the macro rows leave form three bands. Over the macros there are no horizontal tracks, so
-every horizontal net of the partition runs in a band, on M2 (six tracks a row) and M4, about 43 tracks per um.
+The synthesized netlist set the core at 170.64 x 184.68 um, and the 91.08 um of height that the macro rows leave
+form three bands. Over the macros there are no horizontal tracks, so every horizontal net of the partition runs
+in a band, on M2 (six tracks a row) and M4, about 43 tracks per um.
 
 ==========  ========  ========================================================  ===========  ========
 band        height    holds                                                     peak nets    tracks
 ==========  ========  ========================================================  ===========  ========
-north       16 um     I registers, window state, T, the registers of banks      about 610    about 690
+north       26.64 um  I registers, window state, T, the registers of banks      about 610    about 1,150
                       0 and 1
-street      20 um     the registers of banks 2 and 3, refill buffer, spill      about 770    about 860
+street      35.28 um  the registers of banks 2 and 3, refill buffer, spill      about 770    about 1,520
                       port registers, ring node
-south       34.5 um   read data of all banks, four-bank mux, drain mux,         about 1,300  about 1,480
+south       29.16 um  read data of all banks, four-bank mux, drain mux,         about 1,300  about 1,250
                       operand registers
 ==========  ========  ========================================================  ===========  ========
 
-* North band. Every write-back bit must reach both columns, so about 512 nets cross its middle. The write bus
-  for banks 2 and 3 runs down over the upper row on M5.
+* North band. Each write-back bit feeds the column of its own half, so the number of nets that cross the band's
+  middle follows the order of the ``writeback_`` pins. The write bus for banks 2 and 3 runs down over the upper
+  row on M5.
 * Street. The read data of banks 0 and 1 leave their channels and run down over the lower row on M5 to the mux
   under their column. The write nets of banks 2 and 3 gather into their channels.
 * South band. The four-bank mux of each half sits under its column. The muxed operand bits reach the port
-  registers, which the pin placer puts near their pins along the south edge, so about 1,024 nets cross between
-  the columns after the mux.
+  registers, which the pin placer puts near their pins along the south edge, so the number of nets that cross
+  between the columns after the mux follows the order of the operand pins.
 * The drain beat is selected from the bank read data beside the operand mux and taken up the west side on M5
   to the spill output register at the street, the only register on that path.
 
-The track estimates of the table were made for the first arrangement, where they came to about 90% of the
-horizontal tracks and the route overflowed. The bands are the partition's main routing risk, and the partition's
+The peak net counts of the table were estimated for the first arrangement, where they came to about 90% of the
+horizontal tracks of the start outline and the route overflowed. They were not counted again for the half-column
+arrangement. The bands are the partition's main routing risk, and the partition's
 global-route congestion report is the check.
 
 Pins and layers:
@@ -460,6 +469,8 @@ Pins and layers:
   the clock and reset pins near it.
 * Signals on M2 to M5. Supply on M1 and M2 rails and M5 straps over the whole block, SRAMs included. The M5
   straps are the supply pins. M6 and above stay free for the top.
+* The pins are frozen at the positions of run rbge, to which the top is routed, so the outline and the pins of
+  the partition's abstract stay as they are while its inside changes.
 
 Top
 ~~~
@@ -471,7 +482,7 @@ P2 (R0) and P3 (R0). Channels between neighbours and to the die edge are at most
 ==================================  ==========================================
 item                                start value
 ==================================  ==========================================
-east-west channels (6)              4.752 um (11 x 0.432)
+east-west channels (6)              4.536 to 4.968 um (about 11 x 0.432)
 spine                               60.048 um (139 x 0.432)
 south and north channels            8.64 um and 9.18 um
 partition x (lower left)            4.97, 180.36, 420.34, 595.73 um

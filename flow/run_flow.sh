@@ -27,16 +27,22 @@ work=$root/build/flow
 mkdir -p "$work"
 results=$work/results/asap7/$level/$variant
 
-# The routed ECO (target eco, and eco-finish before fill) runs once on each new detailed route. Its
-# marker holds the hash of the database that it wrote, and the database as routed is kept beside it.
-# ROUTE_ECO_ARGS adds variables of its own.
+# The routed ECO (target eco, and eco-finish before fill) runs once on each new detailed route and
+# again when its script changes. Its marker holds the hash of the database that it wrote and of the
+# script, and the database as routed is kept beside it. ROUTE_ECO_ARGS adds variables of its own.
 route_eco() {
   local odb=$results/5_2_route.odb
+  local routed=$results/5_2_route_routed.odb
   local marker=$results/5_2_route.eco
-  if [[ -f $marker && $(sha256sum < "$odb") == "$(cat "$marker")" ]]; then
-    return
+  local script
+  script=$(sha256sum < "$root/flow/scripts/route_eco.tcl")
+  if [[ -f $marker && $(sha256sum < "$odb") == "$(sed -n 1p "$marker")" ]]; then
+    if [[ $script == "$(sed -n 2p "$marker")" ]]; then
+      return
+    fi
+    cp "$routed" "$odb"
   fi
-  cp "$odb" "$results/5_2_route_routed.odb"
+  cp "$odb" "$routed"
   # shellcheck disable=SC2086
   orfs run RUN_SCRIPT="$root/flow/scripts/route_eco.tcl" RUN_LOG_NAME_STEM=5_2_route_eco "$@" ${ROUTE_ECO_ARGS:-}
   # The session's last line marks a finished ECO.
@@ -44,7 +50,7 @@ route_eco() {
     echo "run_flow: the routed ECO did not finish" >&2
     exit 1
   }
-  sha256sum < "$odb" > "$marker"
+  { sha256sum < "$odb"; echo "$script"; } > "$marker"
 }
 
 # The floorplan is derived from the synthesized netlist, so a stage target first brings

@@ -39,7 +39,7 @@ def fail(message):
 
 
 def flow_settings():
-    names = list(SETTINGS) + ["FLOORPLAN_DIR", "MACRO_ROWS_HALO_X"]
+    names = list(SETTINGS) + ["FLOORPLAN_DIR", "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y"]
     command = [os.path.join(ROOT, "flow", "run_flow.sh"), "rf_partition"] + ["print-" + n for n in names]
     text = subprocess.run(command, capture_output=True, text=True, check=True).stdout
     found = dict(re.findall(r"^([A-Z_]+): ?(.*)$", text, re.M))
@@ -123,15 +123,19 @@ def check_macros(block, halo):
         gaps.append((f"gap of row {index}", boxes[1].xMax(), y, boxes[2].xMin(), boxes[1].yMax()))
 
     # KEEP-OUTS
-    soft = [b.getBBox() for b in block.getBlockages() if b.isSoft()]
+    # The bank channels hold no rows, and no cell lies within the row halo of a macro.
     for name, x0, y0, x1, y1 in channels:
-        if not any(b.xMin() <= x0 and b.xMax() >= x1 and b.yMin() <= y0 and b.yMax() >= y1 for b in soft):
-            fail(f"{name} has no soft blockage")
+        rows = [row for row in block.getRows()
+                if row.getBBox().xMin() < x1 and row.getBBox().xMax() > x0
+                and row.getBBox().yMin() < y1 and row.getBBox().yMax() > y0]
+        if rows:
+            fail(f"{name} holds {len(rows)} rows")
+    halo_x, halo_y = halo
     keepouts = []
     for inst in blocks:
         box = inst.getBBox()
-        keepouts.append((inst.getName(), box.xMin() - halo, box.yMin() - halo,
-                         box.xMax() + halo, box.yMax() + halo))
+        keepouts.append((inst.getName(), box.xMin() - halo_x, box.yMin() - halo_y,
+                         box.xMax() + halo_x, box.yMax() + halo_y))
     keepouts.extend(gaps)
     inside = {}
     for inst in block.getInsts():
@@ -356,7 +360,8 @@ def main(path):
         scope = {}
         exec(open(os.environ["CHECK_FLOORPLAN_EDIT"]).read(), scope)
         scope["edit"](block)
-    halo = block.micronsToDbu(float(settings["MACRO_ROWS_HALO_X"]))
+    halo = (block.micronsToDbu(float(settings["MACRO_ROWS_HALO_X"])),
+            block.micronsToDbu(float(settings["MACRO_ROWS_HALO_Y"])))
     check_settings(settings)
     check_utilization(block)
     check_macros(block, halo)

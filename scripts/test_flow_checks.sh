@@ -66,6 +66,7 @@ sram_turned (0, 'low', 'R0')
 pin_on_east_edge on east M5, not north M5
 flop_on_other_clock not core_clk alone
 cell_in_gap in the keep-out of gap
+channel_row holds 1 rows
 core_grown utilization
 CASES
 expect fail floorplan_settings_above_m5 "MAX_ROUTING_LAYER is 'M6'" env CHECK_FLOORPLAN_SETTINGS=$cases/settings_above_m5.txt openroad -python -exit scripts/check_floorplan.py -- "$placed"

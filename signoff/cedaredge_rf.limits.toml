@@ -70,3 +70,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_warp_instructions_per_kcycle"
 min = 1000
+
+# OUTLINE
+# Four partitions at their 54% outline, the spine and channels of at most 10 um, about four to one.
+[[goal]]
+figure = "die_area_um2"
+max = 166500

@@ -32,3 +32,10 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# OUTLINE
+# 54% utilization of the measured cells (4,910 um2) and eight SRAMs (12,449 um2) gives a core of
+# about 32,150 um2 and a die of about 32,850 um2; 1% more is allowed for closure's cells.
+[[goal]]
+figure = "die_area_um2"
+max = 33200

@@ -42,8 +42,14 @@ FLOW_VARIANT              ?= base
 export FLOORPLAN_DIR       = $(WORK_HOME)/floorplan/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
 -include $(FLOORPLAN_DIR)/outline.mk
 export MACRO_PLACEMENT_TCL = $(PARTITION_DIR)/macros.tcl
-export MACRO_ROWS_HALO_X   = 1.08
-export MACRO_ROWS_HALO_Y   = 1.08
+# The bank channels hold no rows. Each channel end carries about 520 nets on 777 vertical tracks,
+# every M4 track along the pin edge carries a pin, and run rbg's detailed route left 2,300 of its
+# 4,074 violations at the read pins of the lower row and the mouths below them, where the rows and
+# their supply vias took tracks. So the row halo beside a macro (8.64 um) reaches across the whole
+# 16.2 um channel, and the halo above and below a macro row is two row pairs (2.16 um), where the
+# read data turn into the bands.
+export MACRO_ROWS_HALO_X   = 8.64
+export MACRO_ROWS_HALO_Y   = 2.16
 export TAPCELL_TCL         = $(PARTITION_DIR)/tapcell.tcl
 export PDN_TCL             = $(PARTITION_DIR)/pdn.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_swap.tcl
@@ -57,7 +63,7 @@ export IO_PLACER_V         = M5
 
 # PLACEMENT
 export PLACE_DENSITY       = 0.40
-export PRE_IO_PLACEMENT_TCL = $(PARTITION_DIR)/pins.tcl
+export PRE_IO_PLACEMENT_TCL = $(PARTITION_DIR)/pins_frozen.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PLACE_PINS_ARGS     = -min_distance 1 -min_distance_in_tracks
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
@@ -100,9 +106,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # (EST-0005) after a route with overflow. The repair after detailed routing stays.
 export SKIP_ANTENNA_REPAIR    = 1
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/route_view_restore.tcl
-# The detailed route does not converge beside the SRAM pins (3,828 violations after ten passes in
-# run adj, slowly falling). This pass stops it after iteration 3, its fourth pass, and takes the
-# partition to GDS with its violations, which stay open.
+# The detailed route does not converge beside the SRAM read pins (run adj: 3,828 violations after ten
+# passes, slowly falling; without the channel rows, 25,271 and 8,184 after the first two passes against
+# run rbg's 25,677 and 8,162). The route and the routed ECO stop after iteration 3, their fourth pass,
+# and the partition goes to GDS with its violations, which stay open.
 export DETAILED_ROUTE_END_ITERATION = 3
 
 # FINISH

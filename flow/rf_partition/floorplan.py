@@ -74,9 +74,10 @@ def read_synthesis(reports):
 
 
 def tap_area(core_width, core_height):
-    # Every row segment has an end cap at each end. Rows through the macro rows keep two
-    # segments (the channels), which are too short for a tap between their end caps, and full
-    # rows get a tap every 2 * TAP_DISTANCE in each row.
+    # Every row segment has an end cap at each end, and full rows get a tap every 2 * TAP_DISTANCE
+    # in each row. The estimate still counts two segments in each row through the macro rows,
+    # which the channels held before their rows were cut (about 20 um2), because the outline is
+    # frozen with the pins that the top is routed to.
     rows = core_height / ROW_HEIGHT
     macro_share = min(1.0, 2 * SRAM_HEIGHT / core_height)
     per_row = 2 * (1 + macro_share) + (1 - macro_share) * core_width / (2 * TAP_DISTANCE)
@@ -171,7 +172,7 @@ def render(plan):
     lines.append("}")
     lines.append("")
 
-    # The channel of a facing pair carries the pins of both macros and takes no logic at first.
+    # The channel of a facing pair carries the pins of both macros and holds no rows.
     lines.append("# x0 y0 x1 y1")
     lines.append("set floorplan_channels {")
     for bank in (0, 2):

@@ -21,12 +21,3 @@ foreach inst [$block getInsts] {
 if {$placed != [llength $floorplan_slots]} {
   utl::error FLW 922 "Placed $placed SRAMs for [llength $floorplan_slots] slots."
 }
-
-# KEEP-OUTS
-# The bank channels take no logic in global placement, so that their pins can leave at both
-# ends. The blockages are soft, and repair buffers may still go there.
-foreach channel $floorplan_channels {
-  lassign [lmap value $channel {$block micronsToDbu $value}] x0 y0 x1 y1
-  set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
-  $blockage setSoft
-}

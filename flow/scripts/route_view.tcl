@@ -1,10 +1,13 @@
 # SRAM ROUTING VIEW
 # The global router blocks the layer above an SRAM's top obstruction over the whole macro, so
 # with M5 as the top layer it sees no track over the banks, although the SRAM obstructs only
-# M1 to M4 and the detailed router uses M5 there. Global routing therefore runs on a run-time
-# copy of the SRAM view with obstructions on M1 to M3 alone, and M4 over the macros is taken out
-# by a region adjustment. A renamed copy of the SRAM's Liberty view keeps the repairs of the stage
-# timed, and route_view_restore.tcl swaps the kit's macro back before the database is written.
+# M1 to M4 and the detailed router uses M5 there (M5 capacity 669,739 against 1,106,641). Global
+# routing therefore runs on a run-time copy of the SRAM view with obstructions on M1 to M3 alone,
+# and M4 over each macro is closed by a routing obstruction of the block with the macro's outline,
+# which the router does not extend upwards. Its pin-edge gcells keep the M4 tracks outside the
+# outline, as in the kit's view that the detailed router uses. A renamed copy of the SRAM's Liberty
+# view keeps the repairs of the stage timed, and route_view_restore.tcl swaps the kit's macro back
+# and removes the obstructions before the database is written.
 set block [ord::get_db_block]
 set sram $::env(SRAM_MASTER)
 set view_name ${sram}_route
@@ -52,6 +55,8 @@ foreach obstruction [$view getObstructions] {
   }
 }
 set ::route_view_insts {}
+set ::route_view_obstructions {}
+set m4 [[ord::get_db_tech] findLayer M4]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram} continue
   if {![$inst swapMaster $view]} {
@@ -59,8 +64,8 @@ foreach inst [$block getInsts] {
   }
   lappend ::route_view_insts [$inst getName]
   set box [$inst getBBox]
-  set area [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
-  set_global_routing_region_adjustment $area -layer M4 -adjustment 1.0
+  lappend ::route_view_obstructions \
+    [odb::dbObstruction_create $block $m4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
 # The SRAM keeps its derate on the copy.

@@ -1,6 +1,12 @@
 # The kit's SRAM view goes back before the database is written. Its pins match the routing
 # view's, so the routes and guides stay valid.
 set block [ord::get_db_block]
+foreach obstruction $::route_view_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+if {[llength [$block getObstructions]]} {
+  utl::error FLW 947 "[llength [$block getObstructions]] routing obstructions are left in the block."
+}
 set master [[ord::get_db] findMaster $::env(SRAM_MASTER)]
 foreach name $::route_view_insts {
   set inst [$block findInst $name]
