@@ -72,11 +72,11 @@ top-synth-placed: partition-placed-views
 	  -- $(TOP_ENV) flow/run_flow.sh cedaredge_rf synth PARTITION_VIEWS=$(CURDIR)/$(PLACED_VIEWS)
 
 # A top built on the clock-tree views failed sign-off's macro check, since that LEF differs from the
-# final one, so the top now waits for the final views.
+# final one, so the top now waits for the final views. Its final stage also ends with the routed ECO.
 top-final: partition-views
 	$(STAGE) top-final --input $(TOP_INPUTS) $(addprefix $(FINAL_VIEWS)/,$(VIEW_FILES)) \
 	  --output $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.spef \
-	  -- $(TOP_ENV) flow/run_flow.sh cedaredge_rf finish PARTITION_VIEWS=$(CURDIR)/$(FINAL_VIEWS) \
+	  -- $(TOP_ENV) flow/run_flow.sh cedaredge_rf eco-finish PARTITION_VIEWS=$(CURDIR)/$(FINAL_VIEWS) \
 	  PARTITION_CLOCK_LATENCY= PARTITION_GDS=$(CURDIR)/$(FINAL_VIEWS)/rf_partition.gds
 
 # CHECKS ON THE PLACED PARTITION

@@ -43,10 +43,18 @@ route_eco() {
     cp "$routed" "$odb"
   fi
   cp "$odb" "$routed"
+  local logs=$work/logs/asap7/$level/$variant
+  # shellcheck disable=SC2086
+  ROUTE_ECO_EXTRACT_ONLY=1 orfs run RUN_SCRIPT="$root/flow/scripts/route_eco.tcl" \
+    RUN_LOG_NAME_STEM=5_2_route_eco_extract "$@" ${ROUTE_ECO_ARGS:-}
+  grep -q '^ROUTE-ECO-EXTRACTED$' "$logs/5_2_route_eco_extract.log" || {
+    echo "run_flow: the routed ECO's extraction did not finish" >&2
+    exit 1
+  }
   # shellcheck disable=SC2086
   orfs run RUN_SCRIPT="$root/flow/scripts/route_eco.tcl" RUN_LOG_NAME_STEM=5_2_route_eco "$@" ${ROUTE_ECO_ARGS:-}
   # The session's last line marks a finished ECO.
-  grep -q '^ROUTE-ECO-DONE$' "$work/logs/asap7/$level/$variant/5_2_route_eco.log" || {
+  grep -q '^ROUTE-ECO-DONE$' "$logs/5_2_route_eco.log" || {
     echo "run_flow: the routed ECO did not finish" >&2
     exit 1
   }

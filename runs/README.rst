@@ -35,6 +35,12 @@ rbgeco      rf_partition  ECO        -371.0      -2.54     +3.5       1,714     
 rbge        rf_partition  final      -7.1        -0.03     +5.3       1,714     4,416 55.4% of 170.64 x 184.68    c7ef7b7
 tvss        cedaredge_rf  CTS        +4.9 (CTS)  0         met        n/a       n/a   790.128 x 205.470 um die     c7ef7b7
 tfin        cedaredge_rf  final      +9.4        0         -9.4       693       1,722 790.128 x 205.470 um die     c7ef7b7
+kitv        rf_partition  GRT        as rbg      as rbg    as rbg     89,337    n/a   as rbg                      dc5bd78
+vobs        rf_partition  GRT        as rbg      as rbg    as rbg     1,817     n/a   as rbg                      f8da9aa
+inc         rf_partition  ECO        n/a         n/a       n/a        1,714     3.3M  as rbg                      dc5bd78
+inc2        rf_partition  ECO        n/a         n/a       n/a        1,714     n/a   as rbg                      dc5bd78
+inc3        rf_partition  ECO        +17.5       0         +5.3       1,714     13,876 as rbg                     f8da9aa
+rcf         rf_partition  GRT        +7.8 (CTS)  0         met        1,663     n/a   54.0% of 170.64 x 184.68    f8da9aa
 ==========  ============  =========  ==========  ========  =========  ========  ====  ==========================  =======
 
 The trial rows ran on the RTL of commit 29d4d90 with the flow scripts as they stood before commit
@@ -76,6 +82,16 @@ A trial of the routed ECO with its detailed route in a session of its own (on a 
 scripts outside the repository) wrote a repaired database with all 43,147 signal nets guided and none wired,
 and its route read 26,601 violations after pass 0, as run rbge's did; it was stopped in pass 1, so it has no
 row and no result on the patch shapes.
+
+Runs kitv and vobs are global routes on run rbg's clock-tree database with other SRAM routing views: the kit's
+view, and the view without the M4 obstruction with routing obstructions of the block on M4 over each SRAM (the
+flow's since commit f8da9aa). Runs inc, inc2 and inc3 are the routed ECO with the other wires kept, on copies of
+run rbg's detailed route, each with one detailed pass: inc with the guides of every net, inc2 with the guides of
+the touched nets alone, and inc3 also with the extraction in a session of its own (the ECO of commit f8da9aa's
+successor); run inc crashed at the end of its pass and run inc2 was stopped a third of the way through it
+(``partition_route.rst``). Run rcf is the partition without rows in the bank channels, built by ``make
+partition-final``; its detailed route was first started without an end iteration and stopped in its third pass,
+then run again from its global route with the end iteration at 3.
 
 Records
 -------

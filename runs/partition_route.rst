@@ -241,5 +241,114 @@ The ECO is now part of the partition's final stage (``flow/run_flow.sh rf_partit
 ``make partition-final``); its marker keeps it from running twice on one detailed route. The database, the
 views and the sign-off run of this run are those of variant ``base``, named rbge in the runs table.
 
+Where the violations sit, by the router's report
+------------------------------------------------
+
+``flow/scripts/route_violations.py`` sums the detailed router's markers by type, layer and floorplan region.
+On run rbg's route (4,074 markers after four passes) it read:
+
+==========================================  ========
+region                                      markers
+==========================================  ========
+within 2 um of the lower row's read pins    1,134
+within 2 um below the lower row (south)     1,068
+street                                      460
+within 2 um of the upper row's read pins    623
+within 2 um of the write pins, both rows    279
+over the SRAMs, away from the pins          208
+elsewhere                                   302
+==========================================  ========
+
+The markers below the lower row lie at y 28 to 30.24 um, within the 1.08 um halo and the first rows, beside the
+lower channels' ends (x 30 to 55 and 120 to 140 um), and 1,484 of the 1,663 read-data net names there are the lower banks' own
+read data. The upper banks' read data take only 179. So the lower read pins and the turn of their nets into the
+south band hold over half of the violations, and the upper banks' read data that cross the lower row are not the
+main load. M4 shorts (1,558) and M4 end-of-line keep-outs (546) lead the types.
+
+Two points of the global route were settled on run rbg's clock-tree database:
+
+* The kit's SRAM view (run kitv, no region adjustment) takes M5 over the banks out of the global router's
+  resources (669,739 against 1,106,641), since the router blocks the layer above a macro's top obstruction, and
+  read 89,337 of overflow. An M4 obstruction cut back by 0.2 um at the pin edge (run v02) did the same (671,555).
+  A routing obstruction of the block on M4 over each macro's outline (run vobs) keeps M5 open and closes M4
+  exactly where the detailed router sees it; it read 1,817 against 1,714 with the region adjustment, so the
+  adjustment over the pin gcells was not what held the overflow. The flow now uses the block obstructions.
+* Of run vobs's overflow, 861 is horizontal within 6 um of the lower pin edges. A pin-edge gcell holds about 12
+  M4 tracks, every one of them a pin, and the 10% M4 adjustment leaves it 10.8 tracks, so those gcells overflow
+  by construction. The global route's overflow there does not predict the detailed route.
+
+Channels without rows (run rcf)
+-------------------------------
+
+Since the pin columns and the mouths below them hold most markers, the bank channels lost their rows (row halo
+8.64 um beside each macro, across the whole 16.2 um channel) and the halo above and below each macro row grew
+to 2.16 um, so that no cell, tap, rail or rail via takes a track beside the pins. The hold and input buffers of
+the SRAM pins then stand in the bands.
+
+Routed ECO with the other wires kept
+------------------------------------
+
+The routed ECO of run rbge destroyed every signal wire and laid every net again, and its detailed route ran in
+the same session after the extraction. Both were traced to their cause on copies of run rbg's detailed route
+(variant ``inc``, one detailed pass each, 6 or 4 threads):
+
+* Sign-off reads the database as written, and ``extract_parasitics`` drops the router's patch shapes from the
+  wires in memory. Run rbge extracted after its route and then wrote the database, so it kept 4 of the patch
+  shapes (the stage's database had 68,770). The ECO now writes its database before the final extraction.
+* With only the touched nets' wires destroyed, the first pass read 1,282,974 violations a third of the way in
+  and 3,264,907 at its end, then reported 837 broken nets, zero-length wire segments and crashed (run inc). The
+  track assignment had laid 358,778 wires, one set for every guided net, so every kept net got a second route
+  over its own wires. Guides kept on the touched nets alone (52,460 guides against 501,871, 30,942 track
+  wires) still read 1,283,915 a third of the way in (run inc2). The cause of that was the extraction at the
+  start of the ECO's session, which altered the kept wires' patch shapes before the route. With the extraction
+  in a session of its own and the SPEF read back, the first pass ran through (run inc3):
+
+=============================================  ============  ============  ============
+figure                                         run inc       run inc2      run inc3
+=============================================  ============  ============  ============
+guides read by the detailed router             501,871       52,460        24,571
+violations a third of the way through pass 0   1,282,974     1,283,915     4,516
+violations after pass 0                        3,264,907,    stopped       13,876
+                                               then a crash
+setup at SS after the ECO                      none          none          +17.5 ps
+hold at FF after the ECO                       none          none          +5.3 ps
+slew violations after the ECO                  none          none          28
+patch shapes in the written database           none          none          72,125
+=============================================  ============  ============  ============
+
+Before the ECO, run rbg's route read -17.9 ps of setup, -20.4 ps of hold and 110 slew violations at the
+extraction. Run inc3 added the same 1,196 cells as run rbge (2,347 touched nets, 40,800 nets kept their wires).
+The ECO of the flow now runs so: an extraction session, then the repair, the incremental global route, the
+removal of the touched nets' wires and of the kept nets' guides, and the detailed route, which ends by writing
+the database before its own extraction.
+
+The partition was built again from synthesis under these settings (run rcf, ``make partition-final``, 14
+threads). Its global route read 1,663 of overflow, and the detailed route followed run rbg's path for three
+passes and then ended lower:
+
+=====================================  ==============  ==============
+figure                                 run rbg         run rcf
+=====================================  ==============  ==============
+setup at SS after the tree's repair    +2.8 ps         +7.8 ps
+hold buffers after the tree            4,065           5,844
+global-route overflow                  1,714           1,663
+violations after passes 0 to 3         25,677, 8,162,  25,271, 8,184,
+                                       7,163, 4,074    7,145, 3,627
+markers within 2 um below lower row    1,068           742
+markers at the lower read pins         1,134           1,015
+markers at the upper read pins         623             541
+markers in the street                  460             609
+markers in the channels                106             3
+=====================================  ==============  ==============
+
+The channels themselves are now clean and the mouths below the lower row hold 30% fewer markers, but the pin
+columns hold about as many as before. Most of what remains is M4 beside the pins: 1,491 M4 shorts (many of them
+a read-data wire run into its own macro's obstruction within 1 um of the pin edge) and 448 M4 end-of-line
+keep-outs. The kit's view gives the SRAM pins planar access only (3,647 access points, none by via), so every
+pin leaves on its own M4 track, and each M4 track along the read pins carries a pin. Each pin's wire must then
+step to M3 or M5 at an x of its own, with the end-of-line keep-out (0.025 um, extension 0.048 um) and the cut
+spacing of its neighbours' vias, and the router does not find that staircase for 256 pins in a row. The route
+still stops after four passes.
+
 .. image:: rf_partition_final.png
    :width: 60%

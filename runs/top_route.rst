@@ -144,3 +144,33 @@ placed cells of the top                36,848                              35,80
   appear among the worst nodes.
 * Of the 19,903 DRC markers, the 17,143 of V1 enclosure by M2 and the 2,026 of M3 corner spacing lie nearly all
   inside the partitions' outlines, in the merged GDS of run rbge, whose ECO route has no patch shapes.
+
+Supply drop at the partitions and the spill bus of run tfin
+-----------------------------------------------------------
+
+The drop map of run tfin's sign-off (``ir/VDD.current.csv``) was read for u_partition0. The analysis attaches
+each partition's power at the centre of each of its M5 supply straps (y 102.06 um), so every strap's current
+runs from the M8 stacks along the strap to that point. Of the 72.6 mA that enter u_partition0 through its 608
+V5 cuts on VDD, the stacks at y 103.64 um carry the most, 1.2 mA each. The stacks have two cuts at each of V5,
+V6 and V7 (``ROWCOL 2 1`` in the DEF), 14.1 ohm with sign-off's cut resistances (11.8, 8.2 and 8.2 ohm).
+
+==========================================================  ==============
+part of the path to the node of u_partition0 (VDD)           drop
+==========================================================  ==============
+V5 to V7 stack at y 103.64 um, 1.25 mA through 14.1 ohm      about 17.6 mV
+M5 strap from the stack to its centre, 1.58 um at 3.9 ohm/um  about 10.4 mV
+   and 1.7 mA
+M8 and M9 straps with the V8 arrays, by difference           about 1.5 mV
+total, as reported                                           29.5 mV
+==========================================================  ==============
+
+The drop therefore lies in the stacks' two cut rows and in the partition's own strap, not in M8 or M9. Eight cut
+rows would bring a stack to about 3.5 ohm (about 4 mV), at the cost of about 0.6 um of M6 under each M8 strap at
+every partition strap that it crosses. That change needs a rebuilt top and was not made in this pass.
+
+The worst slew misses sit on the far copies' spill drain bus. For bit 182 of u_partition0, the top buffers the
+partition's output at once (BUFx3, then BUFx16f at x 181.44 um in the channel beside u_partition1) and the
+BUFx16f drives the spine's drain register at x 360.56 um over a net of 40.8 fF and 4.74 kohm (SPEF). The route
+climbs from y 113 to 176 um on M7 and back on M6 around the other spill nets over u_partition1 before it
+reaches the spine, about twice the straight length, so the wire's delay is about four times that of a
+straight route. The slew misses follow that congestion of M6 over the inner copies.

@@ -1,5 +1,6 @@
-# Timing repair on the routed database with extracted parasitics, then a new detailed route.
-# run_flow.sh runs it as target eco between the detailed route and fill, and it rewrites 5_2_route.odb.
+# Timing repair on the routed database with extracted parasitics, then an incremental route of the nets that
+# the repair touched. run_flow.sh runs it as target eco between the detailed route and fill, first with
+# ROUTE_ECO_EXTRACT_ONLY = 1 for the extraction and then for the rest, and it rewrites 5_2_route.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 source [file join [file dirname [file normalize [info script]]] allow_congestion.tcl]
@@ -10,17 +11,26 @@ read_sdc $::env(BLOCK_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# One extraction, read for each corner, so that the fast corner's hold sees the routed wires too.
+# One extraction, read for each corner, so that the fast corner's hold sees the routed wires too. It runs in a
+# session of its own, because extract_parasitics changes the router's patch shapes on the wires in memory,
+# and the wires that the ECO keeps must reach the detailed route as they were routed.
 define_process_corner -ext_model_index 0 X
 set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
 proc eco_extract {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
+}
+proc eco_read_spef {spef} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
 }
-eco_extract $spef
+if {[info exists ::env(ROUTE_ECO_EXTRACT_ONLY)] && $::env(ROUTE_ECO_EXTRACT_ONLY)} {
+  eco_extract $spef
+  puts ROUTE-ECO-EXTRACTED
+  exit
+}
+eco_read_spef $spef
 
 proc eco_summary {label} {
   puts "ECO $label"
@@ -87,18 +97,54 @@ dict for {name status} $statuses {
 check_placement -verbose
 
 # TOUCHED NETS
-# A net is touched when its connections changed or when one of its cells is new, resized or moved.
-set touched [dict create]
+# A net is touched when its connections changed or when one of its cells is new, resized or moved. The nets of
+# the cells beside such a cell are touched too: the first route of this kind stopped on DRT-1231, because a new
+# hold buffer beside a kept scan flop took the access points of its scan-enable pin.
+set ::touched [dict create]
+proc eco_touch_inst {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [eco_signal_net $net]} {
+      dict set ::touched [$net getName] $net
+    }
+  }
+}
+set margin_x [ord::microns_to_dbu 0.216]
+set margin_y [ord::microns_to_dbu 0.27]
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]
       && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [eco_signal_net $net]} {
-      dict set touched [$net getName] $net
+  eco_touch_inst $inst
+  set box [$inst getBBox]
+  lappend changed [list [expr {[$box xMin] - $margin_x}] [expr {[$box yMin] - $margin_y}] \
+    [expr {[$box xMax] + $margin_x}] [expr {[$box yMax] + $margin_y}]]
+}
+set bin [ord::microns_to_dbu 5.4]
+set bins [dict create]
+foreach box $changed {
+  lassign $box x0 y0 x1 y1
+  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+      dict lappend bins $bx,$by $box
+    }
+  }
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set key [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]
+  if {![dict exists $bins $key]} continue
+  foreach other [dict get $bins $key] {
+    lassign $other x0 y0 x1 y1
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      eco_touch_inst $inst
+      incr neighbours
+      break
     }
   }
 }
@@ -110,30 +156,29 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 960 "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] new cells,\
-  [dict size $touched] touched nets."
-global_route -end_incremental
+  $neighbours cells beside changed ones, [dict size $touched] touched nets."
 
 # WIRES
-# With ROUTE_ECO_KEEP_WIRES = 1 only the touched nets lose their wires and guides stay on them alone,
-# since the detailed router lays track-assignment wires along every guide and would give each kept
-# net a second route. On run rbg's route that still reported 1.28 million violations a third of the
-# way through the first pass and crashed on broken nets at its end, so by default every signal wire
-# is destroyed and the detailed route lays every net afresh on the kept guides.
-set keep_wires [expr {[info exists ::env(ROUTE_ECO_KEEP_WIRES)] && $::env(ROUTE_ECO_KEEP_WIRES)}]
+# The touched nets lose their wires before the incremental global route, which then guides them. Every other
+# net keeps its wires and loses its guides, because the detailed router lays track-assignment wires along
+# every guide and would give a kept net a second route. A net left without wires keeps its guides.
 set cleared 0
-foreach net [$block getNets] {
-  if {![eco_signal_net $net]} continue
-  if {$keep_wires && ![dict exists $touched [$net getName]]} {
-    $net clearGuides
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
     incr cleared
   }
 }
-utl::info FLW 961 "ECO: wires destroyed on $cleared nets."
+global_route -end_incremental
+set kept 0
+foreach net [$block getNets] {
+  if {![eco_signal_net $net]} continue
+  if {![dict exists $touched [$net getName]] && [$net getWire] ne "NULL"} {
+    $net clearGuides
+    incr kept
+  }
+}
+utl::info FLW 961 "ECO: $kept nets keep their wires, $cleared touched nets lose theirs."
 
 # DETAILED ROUTE
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
@@ -146,6 +191,7 @@ detailed_route {*}$route_args
 # The database is written before the extraction, which drops the router's patch shapes.
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 eco_extract $spef
+eco_read_spef $spef
 eco_summary after
 
 puts ROUTE-ECO-DONE
