@@ -41,6 +41,8 @@ inc         rf_partition  ECO        n/a         n/a       n/a        1,714     
 inc2        rf_partition  ECO        n/a         n/a       n/a        1,714     n/a   as rbg                      dc5bd78
 inc3        rf_partition  ECO        +17.5       0         +5.3       1,714     13,876 as rbg                     f8da9aa
 rcf         rf_partition  GRT        +7.8 (CTS)  0         met        1,663     n/a   54.0% of 170.64 x 184.68    f8da9aa
+rcf         rf_partition  route      -50.6       -2.49     -81.5      1,663     3,627 as rcf                      f8da9aa
+rcfi        rf_partition  ECO        -485.0      -36.9     -11.6      1,663     9,057 as rcf                      552c708
 ==========  ============  =========  ==========  ========  =========  ========  ====  ==========================  =======
 
 The trial rows ran on the RTL of commit 29d4d90 with the flow scripts as they stood before commit
@@ -87,11 +89,12 @@ Runs kitv and vobs are global routes on run rbg's clock-tree database with other
 view, and the view without the M4 obstruction with routing obstructions of the block on M4 over each SRAM (the
 flow's since commit f8da9aa). Runs inc, inc2 and inc3 are the routed ECO with the other wires kept, on copies of
 run rbg's detailed route, each with one detailed pass: inc with the guides of every net, inc2 with the guides of
-the touched nets alone, and inc3 also with the extraction in a session of its own (the ECO of commit f8da9aa's
-successor); run inc crashed at the end of its pass and run inc2 was stopped a third of the way through it
+the touched nets alone, and inc3 also with the extraction in a session of its own (the flow's ECO from commit
+552c708 on); run inc crashed at the end of its pass and run inc2 was stopped a third of the way through it
 (``partition_route.rst``). Run rcf is the partition without rows in the bank channels, built by ``make
 partition-final``; its detailed route was first started without an end iteration and stopped in its third pass,
-then run again from its global route with the end iteration at 3.
+then run again from its global route with the end iteration at 3; its route row is timed at the ECO's
+extraction. Run rcfi is the ECO with the other wires kept on that route, not adopted.
 
 Records
 -------
@@ -113,6 +116,9 @@ Pictures
 --------
 
 * ``rf_partition_placed.png``: the placed partition of run base on the half-column floorplan (commit fac0faf).
+* ``rf_partition_congestion.png``: the global-route overflow of run rcf over its floorplan (SRAMs grey, bank
+  channels light blue, horizontal overflow red, vertical blue), drawn by ``flow/scripts/congestion_map.py``
+  from the stage's congestion report: horizontal at the read pin edges, vertical at the lower channels' ends.
 * ``rf_partition_final.png``: the partition of run rbge after its routed ECO (commit c7ef7b7).
 * ``cedaredge_rf_final.png``: the top of run tfin after its detailed route (two passes), partitions in red as
   abstracts. M6 (blue) carries the far copies' spill buses over the inner copies, and M7 the spine's nets over

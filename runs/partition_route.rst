@@ -350,5 +350,22 @@ step to M3 or M5 at an x of its own, with the end-of-line keep-out (0.025 um, ex
 spacing of its neighbours' vias, and the router does not find that staircase for 256 pins in a row. The route
 still stops after four passes.
 
+Routed ECO on run rcf
+---------------------
+
+Run rcf's detailed route read -50.6 ps of setup at SS (TNS -2.49 ns), -81.5 ps of hold at FF and 121 slew
+violations at the ECO's extraction, worse than run rbg's route (-17.9 and -20.4 ps). Its first ECO kept the
+other wires (run rcfi). The repair added 3,197 hold buffers and 92 other cells. Its first detailed route stopped
+on DRT-1231 at two kept scan flops, whose scan-enable pins had lost their access points to new hold buffers
+beside them, so the nets of the cells beside every changed cell were routed again too (8,113 cells, 12,175
+touched nets, 34,814 nets kept). That route read 61,561, 12,205, 10,457 and 9,057 violations after passes 0
+to 3, and the extraction after it read -485.0 ps of setup (TNS -36.9 ns), -11.6 ps of hold and 180 slew
+violations. Of the 9,057 violations 4,604 lie in the street, where the new hold buffers of the lower banks'
+write data stand, against 609 after the stage's route. Keeping the wires left the router no room to move them
+out of the way. The ECO is therefore back to destroying every signal wire after the incremental global route,
+with its extraction in a session of its own and its database written before the last extraction, and keeping
+the wires stays an option (``ROUTE_ECO_KEEP_WIRES = 1``) for small changes. The ECO of run rcf runs again so.
+
+
 .. image:: rf_partition_final.png
    :width: 60%

@@ -1,6 +1,6 @@
-# Timing repair on the routed database with extracted parasitics, then an incremental route of the nets that
-# the repair touched. run_flow.sh runs it as target eco between the detailed route and fill, first with
-# ROUTE_ECO_EXTRACT_ONLY = 1 for the extraction and then for the rest, and it rewrites 5_2_route.odb.
+# Timing repair on the routed database with extracted parasitics, then a new detailed route. run_flow.sh runs
+# it as target eco between the detailed route and fill, first with ROUTE_ECO_EXTRACT_ONLY = 1 for the
+# extraction and then for the rest, and it rewrites 5_2_route.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 source [file join [file dirname [file normalize [info script]]] allow_congestion.tcl]
@@ -159,26 +159,37 @@ utl::info FLW 960 "ECO: [expr {[llength [$block getInsts]] - [dict size $before]
   $neighbours cells beside changed ones, [dict size $touched] touched nets."
 
 # WIRES
-# The touched nets lose their wires before the incremental global route, which then guides them. Every other
-# net keeps its wires and loses its guides, because the detailed router lays track-assignment wires along
-# every guide and would give a kept net a second route. A net left without wires keeps its guides.
+# With ROUTE_ECO_KEEP_WIRES = 1 the touched nets lose their wires before the incremental global route, which
+# then guides them, and every other net keeps its wires and loses its guides, because the detailed router lays
+# track-assignment wires along every guide and would give a kept net a second route. On run rcf's route that
+# left 9,057 violations and broken timing (3,197 new hold buffers, most of the violations in the street), so by
+# default every signal wire is destroyed after the incremental global route and the detailed route lays every
+# net again on the guides.
+set keep_wires [expr {[info exists ::env(ROUTE_ECO_KEEP_WIRES)] && $::env(ROUTE_ECO_KEEP_WIRES)}]
 set cleared 0
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
+if {$keep_wires} {
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
   }
 }
 global_route -end_incremental
 set kept 0
 foreach net [$block getNets] {
   if {![eco_signal_net $net]} continue
-  if {![dict exists $touched [$net getName]] && [$net getWire] ne "NULL"} {
-    $net clearGuides
-    incr kept
+  if {$keep_wires} {
+    if {![dict exists $touched [$net getName]] && [$net getWire] ne "NULL"} {
+      $net clearGuides
+      incr kept
+    }
+  } elseif {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
   }
 }
-utl::info FLW 961 "ECO: $kept nets keep their wires, $cleared touched nets lose theirs."
+utl::info FLW 961 "ECO: $kept nets keep their wires, $cleared nets lose theirs."
 
 # DETAILED ROUTE
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]

@@ -67,10 +67,14 @@ Other targets:
 - `make model` runs the Murphi models of the spill protocol and the window pipeline (outside CI, about 6
   minutes, needs the Debian package rumur).
 - `make partition-place`, `make top-final` run the flow of one level or of both.
-- `flow/run_flow.sh LEVEL eco` runs the routed ECO on a level's detailed route: extraction, slew, setup and
-  hold repair, and a new detailed route of every net on the kept guides (`flow/scripts/route_eco.tcl`). The
-  partition's final stage runs it (`eco-finish`); the top's does not. Its detailed route runs inside the
-  repair's session and there writes no patch shapes (runs/partition_signoff.rst), which is open.
+- `flow/run_flow.sh LEVEL eco` runs the routed ECO on a level's detailed route (`flow/scripts/route_eco.tcl`):
+  an extraction in a session of its own, then slew, setup and hold repair, an incremental global route, and a
+  new detailed route of every net on the guides, written before the last extraction so that it keeps the
+  router's patch shapes. With `ROUTE_ECO_KEEP_WIRES=1` it routes only the touched nets and the nets of the
+  cells beside them and keeps every other wire (runs/partition_route.rst). Both levels' final stages run it
+  (`eco-finish`). The top's has not run yet, since the top was not rebuilt after the change.
+- `python3 flow/scripts/route_violations.py` sums a detailed route's violations by floorplan region, and
+  `congestion_summary.py` and `congestion_map.py` (same folder) do so for a global route's overflow.
 
 The clock-pin slew of each tree is judged by `signoff` (clocks); the SDC sets no clock slew limit of its own,
 so the project has no separate check of it.
