@@ -426,7 +426,10 @@ follows the pins:
   M3 and 169 M5 tracks, so the escape fills about 65% of them before any other net. The channels therefore hold
   no rows. The row halo reaches 8.64 um from each macro's sides, across the whole 16.2 um channel, so no cell,
   tap, rail or rail via takes a track between the pin columns. Above and below each macro row the halo is 2.16
-  um, four row pairs, so that the read data turn into the bands over rows without cells.
+  um, four row pairs, so that the read data turn into the bands over rows without cells. On run rcf this
+  cleared the channels and cut the markers below the lower row by 30%, and the route still stopped at 3,627
+  violations after four passes, most of them M4 beside the read pins, where the kit's view allows planar
+  access only. The partition's route stays open on this point.
 * The SRAMs' input and hold buffers stand in the bands at the channel ends. At five buffers for each of the
   2,112 data and control inputs they need about 530 um2, against about 10,500 um2 of rows in the bands.
 

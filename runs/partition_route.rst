@@ -273,7 +273,7 @@ Two points of the global route were settled on run rbg's clock-tree database:
   A routing obstruction of the block on M4 over each macro's outline (run vobs) keeps M5 open and closes M4
   exactly where the detailed router sees it; it read 1,817 against 1,714 with the region adjustment, so the
   adjustment over the pin gcells was not what held the overflow. The flow now uses the block obstructions.
-* Of run vobs's overflow, 861 is horizontal within 6 um of the lower pin edges. A pin-edge gcell holds about 12
+* Of run vobs's overflow, 889 is horizontal within 8 um of the lower pin edges. A pin-edge gcell holds about 12
   M4 tracks, every one of them a pin, and the 10% M4 adjustment leaves it 10.8 tracks, so those gcells overflow
   by construction. The global route's overflow there does not predict the detailed route.
 
