@@ -43,6 +43,7 @@ inc3        rf_partition  ECO        +17.5       0         +5.3       1,714     
 rcf         rf_partition  GRT        +7.8 (CTS)  0         met        1,663     n/a   54.0% of 170.64 x 184.68    f8da9aa
 rcf         rf_partition  route      -50.6       -2.49     -81.5      1,663     3,627 as rcf                      f8da9aa
 rcfi        rf_partition  ECO        -485.0      -36.9     -11.6      1,663     9,057 as rcf                      552c708
+rcf         rf_partition  ECO        -273.8      -11.8     -5.4       1,663     10,065 as rcf                     8842f2b
 ==========  ============  =========  ==========  ========  =========  ========  ====  ==========================  =======
 
 The trial rows ran on the RTL of commit 29d4d90 with the flow scripts as they stood before commit
@@ -94,7 +95,8 @@ the touched nets alone, and inc3 also with the extraction in a session of its ow
 (``partition_route.rst``). Run rcf is the partition without rows in the bank channels, built by ``make
 partition-final``; its detailed route was first started without an end iteration and stopped in its third pass,
 then run again from its global route with the end iteration at 3; its route row is timed at the ECO's
-extraction. Run rcfi is the ECO with the other wires kept on that route, not adopted.
+extraction. Run rcfi is the ECO with the other wires kept on that route, not adopted, and the ECO row of run rcf is the
+flow's final stage with every wire routed again. Its figures are the ECO's own extraction.
 
 Records
 -------

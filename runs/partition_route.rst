@@ -364,7 +364,26 @@ violations. Of the 9,057 violations 4,604 lie in the street, where the new hold 
 write data stand, against 609 after the stage's route. Keeping the wires left the router no room to move them
 out of the way. The ECO is therefore back to destroying every signal wire after the incremental global route,
 with its extraction in a session of its own and its database written before the last extraction, and keeping
-the wires stays an option (``ROUTE_ECO_KEEP_WIRES = 1``) for small changes. The ECO of run rcf runs again so.
+the wires stays an option (``ROUTE_ECO_KEEP_WIRES = 1``) for small changes.
+
+The ECO ran again so on run rcf's route (the flow's final stage, commit 8842f2b). The repair was the same (3,289
+new cells), and the new route of every net read 35,297, 16,198, 14,468 and 10,065 violations after passes 0 to
+3 (run rbge: 26,601, 8,699, 7,848 and 4,416). Its extraction read -273.8 ps of setup (TNS -11.8 ns), -5.4 ps
+of hold and 75 slew violations. Run rcf is therefore worse than run rbge on every figure after its ECO. The
+worst hold path before the ECO was already -81.5 ps (TNS -32.8 ns, ``u_spill_sequencer.g_entry[3].data_e[7]``),
+where the tree's stage had met hold, and the ECO's 3,197 hold buffers on top of the tree's 5,844 crowd the
+street, where most of the new violations lie. Why hold fell so far between the tree and the route was not found
+in this pass. The partition's best layout stays run rbge, on which the top is built.
+
+================================  ==============  ==============
+figure after the routed ECO       run rbge        run rcf
+================================  ==============  ==============
+setup at SS (ECO's extraction)    +13.1 ps        -273.8 ps
+hold at FF (ECO's extraction)     +4.0 ps         -5.4 ps
+hold buffers, tree and ECO        4,065 + 1,092   5,844 + 3,197
+violations after four passes      4,416           10,065
+patch shapes kept                 4               written before extraction
+================================  ==============  ==============
 
 
 .. image:: rf_partition_final.png

@@ -26,6 +26,12 @@ violations): at its level it meets setup (+9.4 ps) and misses hold by 9.4 ps at 
 supply drop at the partitions is 4.2% on each rail. Flat timing across both levels meets setup in every mode at
 both corners and misses hold by up to 9.4 ps at FF. The RTL is frozen at abcc094.
 
+The flow now builds a partition whose bank channels hold no rows, with its pins frozen at run rbge's positions so
+that the top's route stays valid (run rcf). Its detailed route ended lower than run rbg's (3,627 violations after
+four passes against 4,074), but after the routed ECO it is worse than run rbge on every figure (10,065 violations,
+setup -273.8 ps at the ECO's extraction), so the figures below stay those of runs rbge and tfin, and the committed
+flow does not rebuild them. The routed ECO now keeps the router's patch shapes (runs/partition_route.rst).
+
 ## Targets and results
 
 | target | specification | result | run, commit | state |
