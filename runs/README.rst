@@ -121,6 +121,8 @@ Pictures
 * ``rf_partition_congestion.png``: the global-route overflow of run rcf over its floorplan (SRAMs grey, bank
   channels light blue, horizontal overflow red, vertical blue), drawn by ``flow/scripts/congestion_map.py``
   from the stage's congestion report: horizontal at the read pin edges, vertical at the lower channels' ends.
+* ``rf_partition_rcf.png``: the partition of run rcf after its routed ECO (commit 8842f2b), with no rows in the
+  bank channels; it is not the adopted layout.
 * ``rf_partition_final.png``: the partition of run rbge after its routed ECO (commit c7ef7b7).
 * ``cedaredge_rf_final.png``: the top of run tfin after its detailed route (two passes), partitions in red as
   abstracts. M6 (blue) carries the far copies' spill buses over the inner copies, and M7 the spine's nets over
