@@ -118,3 +118,32 @@ Worst paths (func mode):
    SS setup   dispatch_valid (input) -> u_north_ingress.u_writeback_buffer.spare_data[138]   -7.1 ps
    SS setup   dispatch_valid (input) -> u_north_ingress.u_writeback_buffer.spare_data[67]    -6.2 ps
    FF hold    u_bank_command.writeback_data_b[205] -> g_bank[1].u_low SRAM                   +5.3 ps
+
+Run rcf
+-------
+
+The whole sign-off run of run rcf (``signoff run signoff/rf_partition.toml -j 12 --record``, commit bcdde80's
+flow, which is 8842f2b's) read SIGNOFF OPEN with 22 checks passing. The routed ECO now writes its database
+before its last extraction, and sign-off's routing count (10,137) matches the router's (10,065), where run
+rbge's 29,300 stood against 4,416. DRC fell from 10 rules with 14,337 markers to 8 rules with 506. The layout
+itself is worse than run rbge's:
+
+==============================  ==============================  ==============================
+item                            run rbge                        run rcf
+==============================  ==============================  ==============================
+setup at SS                     -7.1 ps, 16 endpoints           -291.7 ps, 301 endpoints
+hold at FF                      +5.3 ps                         -5.4 ps, 3 endpoints
+port skew at SS                 37.6 ps                         120.7 ps (783 registers over)
+clock slew at TT                130.1 ps on 1 pin               121.4 ps on 8 pins
+slew over 0.32 ns at SS         47 pins                         75 pins
+router violations (sign-off)    29,300                          10,137
+DRC                             10 rules, 14,337 markers        8 rules, 506 markers
+LVS shorts                      70                              230
+placed cells, utilization       40,663, 55.4%                   44,535, 56.1%
+==============================  ==============================  ==============================
+
+The port registers' clock arrivals spread from the tree's stage to the routed layout (120.7 ps of port skew
+against 37.6 ps), which fits the -81.5 ps of hold that the ECO met before its repair. The worst setup paths run
+from ``spill_fill_data`` into the spill sequencer's entries, at the street's west end, where most routing
+shorts lie. The LEF written from run rcf is byte for byte that of run rbge, so the top's route stays valid.
+
