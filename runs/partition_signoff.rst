@@ -122,8 +122,8 @@ Worst paths (func mode):
 Run rcf
 -------
 
-The whole sign-off run of run rcf (``signoff run signoff/rf_partition.toml -j 12 --record``, commit bcdde80's
-flow, which is 8842f2b's) read SIGNOFF OPEN with 22 checks passing. The routed ECO now writes its database
+The whole sign-off run of run rcf (``signoff run signoff/rf_partition.toml -j 12 --record``, on the flow of
+commit 8842f2b) read SIGNOFF OPEN with 22 checks passing. The routed ECO now writes its database
 before its last extraction, and sign-off's routing count (10,137) matches the router's (10,065), where run
 rbge's 29,300 stood against 4,416. DRC fell from 10 rules with 14,337 markers to 8 rules with 506. The layout
 itself is worse than run rbge's:
