@@ -36,10 +36,12 @@ rbge        rf_partition  final      -7.1        -0.03     +5.3       1,714     
 tvss        cedaredge_rf  CTS        +4.9 (CTS)  0         met        n/a       n/a   790.128 x 205.470 um die     c7ef7b7
 tfin        cedaredge_rf  final      +9.4        0         -9.4       693       1,722 790.128 x 205.470 um die     c7ef7b7
 kitv        rf_partition  GRT        as rbg      as rbg    as rbg     89,337    n/a   as rbg                      dc5bd78
+v02         rf_partition  GRT        as rbg      as rbg    as rbg     stopped   n/a   as rbg                      dc5bd78
 vobs        rf_partition  GRT        as rbg      as rbg    as rbg     1,817     n/a   as rbg                      f8da9aa
 inc         rf_partition  ECO        n/a         n/a       n/a        1,714     3.3M  as rbg                      dc5bd78
 inc2        rf_partition  ECO        n/a         n/a       n/a        1,714     n/a   as rbg                      dc5bd78
 inc3        rf_partition  ECO        +17.5       0         +5.3       1,714     13,876 as rbg                     f8da9aa
+cf          rf_partition  placement  stopped     n/a       n/a        n/a       n/a   54.0% of 170.64 x 184.68    f8da9aa
 rcf         rf_partition  GRT        +7.8 (CTS)  0         met        1,663     n/a   54.0% of 170.64 x 184.68    f8da9aa
 rcf         rf_partition  route      -50.6       -2.49     -81.5      1,663     3,627 as rcf                      f8da9aa
 rcfi        rf_partition  ECO        -485.0      -36.9     -11.6      1,663     9,057 as rcf                      552c708
@@ -92,7 +94,11 @@ flow's since commit f8da9aa). Runs inc, inc2 and inc3 are the routed ECO with th
 run rbg's detailed route, each with one detailed pass: inc with the guides of every net, inc2 with the guides of
 the touched nets alone, and inc3 also with the extraction in a session of its own (the flow's ECO from commit
 552c708 on); run inc crashed at the end of its pass and run inc2 was stopped a third of the way through it
-(``partition_route.rst``). Run rcf is the partition without rows in the bank channels, built by ``make
+(``partition_route.rst``). Run v02 cut the M4 obstruction of the SRAM view back by 0.2 um at the pin edge and was stopped once its
+resource report showed M5 over the banks still blocked (671,555). Run cf was a first variant of run rcf's
+settings at 6 threads; it stopped in pin placement on the pin groups' slot count once the pins were frozen,
+was started again with the frozen pins alone, and was stopped in global placement in favour of run rcf.
+Run rcf is the partition without rows in the bank channels, built by ``make
 partition-final``; its detailed route was first started without an end iteration and stopped in its third pass,
 then run again from its global route with the end iteration at 3; its route row is timed at the ECO's
 extraction. Run rcfi is the ECO with the other wires kept on that route, not adopted, and the ECO row of run rcf is the
