@@ -22,7 +22,7 @@ PLACED_VIEWS := build/flow/views/rf_partition
 
 .PHONY: help ci test model-test function flow-check early-partition early-top model clean \
         partition-place partition-final partition-views partition-placed-views top-synth-placed top-final \
-        signoff own-checks flat-timing scan-shift four-state floorplans levels
+        signoff own-checks flat-timing scan-shift four-state floorplans levels handoff
 
 help:
 	@echo "make ci          what CI runs: model tests, signoff function checks with coverage and mutants on both levels,"
@@ -32,6 +32,8 @@ help:
 	@echo "make partition-place   the partition's flow through detailed placement"
 	@echo "make top-final         both levels to GDS: the partition, its views, then the top"
 	@echo "make signoff           both levels to GDS, signoff on each, then the project's own checks"
+	@echo "make handoff           hand-off views of both levels into build/handoff from the final databases of"
+	@echo "                       make signoff; HANDOFF_PARTITION_RUN and HANDOFF_TOP_RUN name the runs in its MANIFEST"
 
 # TESTS
 model-test:
@@ -130,6 +132,17 @@ floorplans:
 
 levels:
 	python3 scripts/check_levels.py --partition-run $(SIGNOFF_RUNS)/rf_partition --top-run $(SIGNOFF_RUNS)/cedaredge_rf
+
+# HAND-OFF
+# GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode for both levels, from
+# what make signoff leaves. It does not rebuild them, and it fails on a missing input. The top's
+# abstract and timing views are written from its final database, one session per corner.
+HANDOFF_PARTITION_RUN ?=
+HANDOFF_TOP_RUN ?=
+
+handoff:
+	$(FLOW_ENV) python3 scripts/handoff.py --out build/handoff --partition-run "$(HANDOFF_PARTITION_RUN)" \
+	  --top-run "$(HANDOFF_TOP_RUN)"
 
 ci: model-test
 	$(MAKE) -j 2 function partition-place

@@ -60,12 +60,13 @@ def existing(path, what):
     return path
 
 
-def session(mode, sdcs, corner, args, work):
+# extra_liberty adds views of hardened blocks, so that a level can be timed on its macros' views.
+def session(mode, sdcs, corner, args, work, extra_liberty=()):
     name = f"{mode}_{corner}"
     log = work / f"{name}.log"
     environment = dict(os.environ)
     environment.update({
-        "FLAT_LIBERTY": " ".join(str(p) for p in liberty(corner)),
+        "FLAT_LIBERTY": " ".join(str(p) for p in liberty(corner) + list(extra_liberty)),
         "FLAT_NETLISTS": " ".join(str(p) for p in args.netlists),
         "FLAT_TOP": args.top,
         "FLAT_TOP_SPEF": str(args.top_spef[corner]) if args.top_spef.get(corner) else "",

@@ -14,12 +14,15 @@ link_design $::env(FLAT_TOP)
 # PARASITICS
 # Every copy of the partition takes the partition's own SPEF under its instance path. The SPEF is
 # read again after the SDC, because a load that the SDC sets later is otherwise timed wrongly.
+# Without a partition SPEF the copies are Liberty macros.
 proc read_parasitics {} {
   if {$::env(FLAT_TOP_SPEF) ne ""} {
     read_spef $::env(FLAT_TOP_SPEF)
   }
-  foreach instance $::env(FLAT_INSTANCES) {
-    read_spef -path $instance $::env(FLAT_PARTITION_SPEF)
+  if {$::env(FLAT_PARTITION_SPEF) ne ""} {
+    foreach instance $::env(FLAT_INSTANCES) {
+      read_spef -path $instance $::env(FLAT_PARTITION_SPEF)
+    }
   }
 }
 read_parasitics

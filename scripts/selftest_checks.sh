@@ -89,6 +89,18 @@ patterns=("FAIL: channel east of u_partition2 to u_partition3 is 12.096 um")
 expect_failure top_wide_channel python3 scripts/check_top_floorplan.py --def $flow_cases/top_wide_channel.def \
   "${top_floorplan[@]}"
 
+# ABSTRACT AGAINST THE ROUTED DESIGN
+handoff_cases=tests/cases/handoff
+abstract=(openroad -python -exit -threads 2 scripts/check_abstract.py -- --def $handoff_cases/abstract_tiny.def)
+patterns=("FAIL  pin shapes within 1 nm: 3 of 4 pins agree"
+          "data_out: design M5 (5.388 8.556 5.412 8.64), LEF M5 (5.484 8.556 5.508 8.64)"
+          "pass  pin names: 4 of 4" "pass  obstruction M2: 1 rectangles cover 3 of 3" "CHECK FAIL")
+expect_failure abstract_pin_moved "${abstract[@]}" --lef $handoff_cases/abstract_tiny_pin_moved.lef
+# Only the patch rectangle at the end of data_in sticks out of the shortened M2 obstruction.
+patterns=("FAIL  obstruction M2: 1 rectangles cover 2 of 3 routed shapes" "net data_in (6 1.991 6.023 2.009)"
+          "pass  pin shapes within 1 nm: 4 of 4" "CHECK FAIL")
+expect_failure abstract_obstruction_short "${abstract[@]}" --lef $handoff_cases/abstract_tiny_obstruction_short.lef
+
 # PARTITION FLOW AND FLOORPLAN
 # scripts/test_flow_checks.sh runs those checks on their bad inputs and on the placed partition.
 # Only its bad inputs count here; a miss on the placed partition is shown as a note.
