@@ -112,6 +112,9 @@ export SKIP_ANTENNA_REPAIR     = 1
 # This pass stops the detailed route after iteration 1, its second pass, and goes to GDS with what
 # is left, so that the top's sign-off and flat timing can run.
 export DETAILED_ROUTE_END_ITERATION = 1
+# The routed ECO adds a few hundred slew and hold buffers here, so it routes only the nets that it
+# touched and those of the cells beside them, and keeps every other wire.
+export ROUTE_ECO_KEEP_WIRES = 1
 
 # FINISH
 # The cache SRAMs have no layout in the kit. The partition's GDS is merged once it exists, and its

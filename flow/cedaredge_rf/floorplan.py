@@ -45,10 +45,13 @@ CORE_MARGIN_Y = 0.54     # keeps the outer rails inside the die
 # POWER GRID
 RAIL_WIDTH = 0.018
 SPINE_STRAPS = dict(width=0.12, spacing=0.072, pitch=5.4, offset=0.3)        # M5
-MESH_M8 = dict(width=1.6, spacing=1.6, pitch=10.8, offset=2.7)
+# Sign-off feeds each partition strap's current in at the strap's middle, so one VSS and one VDD strap
+# of M8 stand either side of that line, 0.2 um apart (offset set in render). Most of the current then
+# takes the stacks nearest that line, and their cut rows set the drop.
+MESH_M8 = dict(width=1.2, spacing=0.2, pitch=10.8)
 MESH_M9 = dict(width=1.6, spacing=1.6, pitch=21.6, offset=5.4)
 STACK_CUT_PITCH = "0.34 0.08"   # V5 to V7 under the M8 straps
-STACK_ROWS = 2                  # cut rows of each V5 to V7 stack
+STACK_ROWS = 8                  # cut rows of each V5 to V7 stack
 TOP_CUT_PITCH = "0.114 0.114"   # V8
 
 # PINS
@@ -426,8 +429,14 @@ def render(layout):
 
     routing = TCL_ROUTING
 
+    # M8 offsets count from the core's edge to a strap's centre line.
+    _, partition_y, _ = layout["partitions"][0]
+    strap_middle = partition_y + layout["partition_size"][1] / 2
+    first_centre = strap_middle - (MESH_M8["width"] + MESH_M8["spacing"]) / 2
+    mesh_m8 = dict(MESH_M8, offset=round((first_centre - layout["core"][1]) % MESH_M8["pitch"], 4))
+
     pdn = TCL_PDN.format(
-        rail=RAIL_WIDTH, rail_pitch=2 * ROW_HEIGHT, m5=SPINE_STRAPS, m8=MESH_M8, m9=MESH_M9,
+        rail=RAIL_WIDTH, rail_pitch=2 * ROW_HEIGHT, m5=SPINE_STRAPS, m8=mesh_m8, m9=MESH_M9,
         stack_cut=STACK_CUT_PITCH, stack_rows=STACK_ROWS, top_cut=TOP_CUT_PITCH, partition=PARTITION, sram=CACHE_SRAM,
         halo=MACRO_HALO)
 
