@@ -24,6 +24,24 @@ The two clocks need no phase or frequency relation. Both must run whenever eithe
 every flop has a synchronous reset and each reset is passed to the other clock's side of the ring crossing. In
 scan shift both clocks run at 10 ns.
 
+Clock entry and insertion delay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both clocks enter on M5 at the north edge of the spine (x 392.076 and 392.460 um in R0). The clock tree of the top
+drives the clock pins of each partition, on M4 on its spine side near its north edge, and is balanced against the
+insertion delay in the Liberty views of the partition (in run tfin, those of run rbge). The table gives that delay
+in run rcf, from the Liberty views on the extraction of the flow and as the mean that sign-off takes on its
+extraction for the port budgets. For the registers of the top it is not recorded in run tfin. The timing views of
+the top carry it without source latency, which the chip adds.
+
+======  ==================  ==================  ==================  ==================
+corner  ``core_clk``, view  ``core_clk``, mean  ``ring_clk``, view  ``ring_clk``, mean
+======  ==================  ==================  ==================  ==================
+SS      304.6 to 496.5 ps   393.0 ps            69.6 to 74.8 ps     81.3 ps
+TT      239.5 to 407.2 ps   307.8 ps            53.7 to 57.8 ps     61.3 ps
+FF      203.7 to 361.0 ps   263.2 ps            45.2 to 48.6 ps     50.8 ps
+======  ==================  ==================  ==================  ==================
+
 Resets
 ------
 
@@ -128,13 +146,26 @@ port                  width  use
 ====================  =====  =====================================================================
 
 * The block has full scan with muxed-D scan flops. Chain ``c`` (0 to 3) runs from ``scan_in[c]`` through
-  partition chains ``2c`` and ``2c + 1`` of sub-core 0, then of sub-cores 1, 2 and 3, and then through the top's
-  own ``core_clk`` flops of that chain to ``scan_out[c]``. Chain 4 runs through the ``ring_clk`` chain of sub-cores
-  0 to 3 and then through the top's ``ring_clk`` flops.
-* In scan shift both clocks run at 10 ns with ``scan_en`` at 1, and every clock gate passes the clock.
+  partition chains ``2c`` and ``2c + 1`` (601 flops each) of sub-core 0, then of sub-cores 1, 2 and 3, and then
+  through the top's own ``core_clk`` flops of that chain to ``scan_out[c]``. Chain 4 runs through the ``ring_clk``
+  chain (202 flops) of sub-cores 0 to 3 and then through the top's ``ring_clk`` flops.
+* In scan shift both clocks run at 10 ns with ``scan_en`` at 1, and every clock gate passes the clock. Capture
+  runs in functional mode. ``scan_en`` may change only while the clocks run at 10 ns, since no mode times it at
+  speed.
 * The scan flops have only an inverted output, so a chain inverts at some cells. The pattern generator must take
   the polarity of each chain from the scan netlist.
-* Chain lengths are measured after scan insertion and are not available yet.
+
+==============================  ===============================================  =====  =============
+chain                           path                                             flops  polarity
+==============================  ===============================================  =====  =============
+``scan_in[0]``, ``scan_in[2]``  8 partition chains, then 1,523 flops of the top  6,331  inverting
+``scan_in[1]``, ``scan_in[3]``  8 partition chains, then 1,524 flops of the top  6,332  non-inverting
+``scan_in[4]``                  4 partition chains, then 226 flops of the top    1,034  non-inverting
+==============================  ===============================================  =====  =============
+
+In the scan shift simulation of the final netlists of runs rbge and tfin, 64 bits left each chain after as many
+cycles as it has flops, so a full load takes 6,332 shift cycles. The simulation held both resets high, and a
+shift with a reset asserted was not simulated.
 
 Port timing
 -----------
@@ -151,19 +182,119 @@ ports                                            delay outside, each way
 ``ring_in_*``, ``ring_out_*``, ``ring_rst_n``    4 ns
 ===============================================  ========================
 
+Placement
+---------
+
+The block is a hard macro of 790.128 x 205.470 um. West to east it holds ``u_partition0`` and ``u_partition1``
+in MY, the spine with the top logic and the spill cache, and ``u_partition2`` and ``u_partition3`` in R0, each
+copy 172.368 x 186.84 um at y 8.64 um. The west SRAM of each cache pair is in MY as well. The chip may place the
+block in R0 or MY, and in MY the ring enters at the east edge. With its origin at a multiple of 0.432 um in x
+(0.216 um past one in MY) and of 0.048 um in y, the pins of the block lie on the tracks of the kit.
+
+=====  =====  ====================================================  ===================
+edge   layer  ports                                                 position in R0
+=====  =====  ====================================================  ===================
+north  M5     ``subcoreN_dispatch_``, ``writeback_`` and ``call_``  above copy N
+north  M5     clocks, resets and scan                               x 392.1 to 397.5 um
+south  M5     ``subcoreN_operand0_`` and ``operand1_``              below copy N
+south  M5     ``mem_``                                              x 380.7 to 409.1 um
+west   M4     ``ring_in_``                                          y 172.6 to 193.7 um
+east   M4     ``ring_out_``                                         y 173.8 to 193.9 um
+=====  =====  ====================================================  ===================
+
+Signals use M2 to M7 and the clock nets of the top M4 to M7. Over the copies, whose abstract closes M1 to M5, the
+top routes on M6 and M7. Supply uses M1 and M2 rails, M5 straps and a mesh on M8 and M9, so the chip must route
+nothing across the block.
+
+Supply
+------
+
+The supply pins are 37 M9 straps of ``VDD`` and 37 of ``VSS``, 1.6 um wide over the full height of the core, one
+of each net in every 21.6 um. Below them, V5 to V7 stacks join the M8 straps to the M5 straps of the spine and
+of each partition, where a partition has its supply pins.
+
+Currents are taken at 0.7 V from the power of sign-off at TT with the activity of the workload test (50.4 mW for a
+copy, 228.4 mW for the block). They are estimates, because each SRAM counts with its Liberty power plus the figure
+of the specification for IR analysis. The levels share the static IR limit of 3% per rail, since their drops add.
+
+================  =======  =====  ===============  ===============  =============  ======
+level             current  share  VDD drop         VSS drop         run            state
+================  =======  =====  ===============  ===============  =============  ======
+partition copy    72.0 mA  1%     0.25% (1.73 mV)  0.28% (1.99 mV)  rcf            met
+top, whole block  326 mA   2%     4.22% (29.5 mV)  4.27% (29.9 mV)  tfin           missed
+both levels                3%     4.46%            5.17%            rbge and tfin  missed
+================  =======  =====  ===============  ===============  =============  ======
+
+Each analysis feeds its pin straps ideally along their length, and the chip grid must do the same on M9. In run
+tfin 72.6 mA of ``VDD`` enter ``u_partition0`` from the top, and the drop of the top lies in the two cut rows of
+the V5 to V7 stacks (about 17.6 mV) and along the partition strap (about 10.4 mV). The sum takes run rbge (0.24%
+and 0.90%), on which the top is built. The flow now builds eight cut rows per stack, and that grid is not analysed
+yet.
+
+Constraints
+-----------
+
+The top has ``func.sdc`` and ``shift.sdc`` in ``flow/cedaredge_rf``, and the partition the same in
+``flow/rf_partition``. The shift file selects the shift mode and reads the functional file, which then sets both
+clocks to 10 ns and ``scan_en`` to 1 and keeps the rest. The functional file sets:
+
+* ``core_clk`` at 1.25 ns and ``ring_clk`` at 10 ns on their ports, with 30 ps of setup and 8 ps of hold
+  uncertainty and no clock groups, propagated once the session sets ``::clock_tree_built``.
+* ``scan_en`` at 0 by case analysis. In implementation the flow leaves it free (``SCAN_ENABLE_FREE``), so that
+  hold is also repaired on the shift paths.
+* the delays of Port timing above at the top, and the budgets of the Cedaredge-RF plan, section Budgets, in the
+  partition, with a minimum of 0. The scan ports take the delays of the other ports of their clock.
+* 1.25 ns of maximum delay ignoring clock latency, and no hold check, between ``ring_clk`` and ``core_clk``. The
+  fields that cross beside a synchronized request or acknowledge are taken two cycles of the receiving clock
+  after its first synchronizer stage, which one ``core_clk`` period bounds with a period to spare. Hold has no
+  meaning between the unrelated clocks.
+* the same bound from ``core_rst_n``, which is asynchronous and reaches only the reset synchronizers. At the top
+  its input delay of 0 counts from the clock source, so that the whole bound is left to the wire.
+
+The other port delays count from the mean clock arrival at the registers, which both levels take from
+``/opt/signoff/sdc.tcl`` of the sign-off command. The hand-off does not contain that file.
+
 Hand-off views
 --------------
 
-==================  ==============================================================  =============
-view                content                                                         status
-==================  ==============================================================  =============
-GDS                 the assembled top with its four partitions                      not built yet
-LEF                 abstract of the top, signal pins to M7, supply on M8 and M9     not built yet
-Liberty             timing views at SS, TT and FF, one corner per file              not built yet
-netlist             the top and the partition, with scan inserted                   not built yet
-SPEF                extracted parasitics of both levels                             not built yet
-SDC                 constraints of the functional and scan shift modes              not built yet
-==================  ==============================================================  =============
+``make handoff`` writes the views of both levels into ``build/handoff/``, with a MANIFEST that names the commit,
+run and source of each file. It takes the final databases of ``make signoff``, which are not signed off, and
+writes the LEF and Liberty views of the top from its database, each corner in a separate session.
 
-A target of the repository's Makefile builds every view from a clean checkout. Each Liberty view is written in
-a session of its own corner, so that the fast view carries the fast clock to output.
+=======  ===============================================  ===============================================
+view     content                                          rests on
+=======  ===============================================  ===============================================
+GDS      both levels, the partitions merged into the top  final layouts, with the SRAMs as empty cells
+LEF      abstract of each level                           final databases
+Liberty  SS, TT and FF of each level, functional mode     typical-only SRAM views
+netlist  final netlist of each level, with scan           final databases
+SPEF     extraction of each level by the flow             one extraction for all corners
+SDC      both modes of each level, with what they source  ``sdc.tcl`` of the sign-off command, not copied
+=======  ===============================================  ===============================================
+
+The kit has no layout of the SRAMs and only typical views, so the SS and FF views of both levels are estimates on
+paths through an SRAM. The views of the top time each copy by the partition view of the same corner.
+``scripts/check_abstract.py`` holds the partition abstract to its routed database and passes on run rcf, whose
+abstract is that of run rbge byte for byte. How closely the partition views follow flat timing has not been
+measured yet.
+
+What is open
+------------
+
+The block misses these targets, each of which stands with its figure in ``signoff/pending``.
+
+==================  ===============================================================================  ==========
+item                figure                                                                           run
+==================  ===============================================================================  ==========
+partition route     stopped after four passes at 4,416 violations (29,300 by sign-off)               rbge
+partition DRC, LVS  10 rules with 14,337 markers, 70 shorts, one joining VDD and VSS                 rbge
+partition timing    setup -7.1 ps at SS, clock slew 130.1 ps at TT, slew over 0.32 ns on 47 pins     rbge
+top route           stopped after two passes at 1,722 violations                                     tfin
+top DRC, LVS        18 of 21 rule items with 19,903 markers, 62 shorts, one joining VDD and VSS      tfin
+top timing          hold -9.4 ps at FF, clock slew 91.1 ps at TT, slew over 0.32 ns on 625 pins      tfin
+static IR drop      top 4.22% and 4.27%, both levels 4.46% and 5.17%                                 tfin, rbge
+flat timing         hold -4.8 ps at SS and -9.4 ps at FF in functional mode, -1.1 ps at FF in shift  tfin, rbge
+==================  ===============================================================================  ==========
+
+Run rcf, the latest whole sign-off run of the partition, has fewer routing violations (10,137) and DRC markers
+(506), but misses setup by 291.7 ps at SS and port skew with 120.7 ps, so run rbge stays the adopted layout.
