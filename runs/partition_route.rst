@@ -217,7 +217,7 @@ now sets them, but has not run again, so the ECO is not adopted. The session als
 edited while it ran; the ECO's figures above come from its log before that point.
 
 Routed ECO adopted (run rbge)
-----------------------------
+-----------------------------
 
 The routed ECO ran again on run rbg's detailed route in the partition's own variant, with the barred cells set
 and setup repaired with 20 ps beyond the flow's margin, since sign-off had read run rbg's worst setup 16.8 ps
@@ -384,6 +384,64 @@ hold buffers, tree and ECO        4,065 + 1,092   5,844 + 3,197
 violations after four passes      4,416           10,065
 patch shapes kept                 4               written before extraction
 ================================  ==============  ==============
+
+
+Why run rcf's clock arrivals spread after the tree
+--------------------------------------------------
+
+The worst hold path of run rcf's route was read on three databases of the run at FF, each in a session of its
+own with only the fast corner loaded: the tree's database with the flow's placement estimate, the global route
+with its own parasitics, and the detailed route with the ECO's extraction. The path is an input of the spill
+port (``spill_fill_index[3]``, minimum delay 0) into ``u_spill_sequencer.g_entry[2].index_e[3]``, behind the
+entry's clock gate.
+
+==============================================  ==========  ============  ==============
+figure                                          tree        global route  detailed route
+==============================================  ==========  ============  ==============
+worst hold at FF                                +3.2 ps     -109.2 ps     -125.2 ps
+hold TNS at FF                                  0           -50.6 ns      -46.4 ns
+latest clock at the entry register              244.1 ps    391.9 ps      372.7 ps
+latest clock at the inputs' reference register  257.4 ps    267.2 ps      276.1 ps
+load of ``clknet_1_0_0_core_clk``               26.5 fF     48.1 fF       47.4 fF
+stage ``clkbuf_leaf_5_core_clk``                33.1 ps     140.2 ps      125.0 ps
+==============================================  ==========  ============  ==============
+
+The gate tree's upper nets span the partition. ``clknet_1_0_0_core_clk`` (four pins, 136.7 um half perimeter)
+was routed over 235 um, 72 um on M4 and 163 um on M5, with 5.39 kohm and 44.4 fF in the extraction, against about
+137 um in the tree's estimate. The clock may use only M4 and M5, M4 is closed over every SRAM, and M5 runs
+north to south, so a clock net that crosses a macro row must go round it through the street or the bands. The
+tree builder times its wires as straight M5, so it balanced the gated branches on delays that the route then
+added 90 to 130 ps to. The spread is already in the global route, so a change to the tree can be judged there.
+This is the cause of the route's hold misses (3,197 hold buffers in the ECO) and of its port skew (120.7 ps). The
+flow was not changed in this pass: the next tree must be built from the floorplan's crossings (trunks along the
+street and the bands, or a latency target taken from the global route) and judged at global route.
+
+Pin-escape trials
+-----------------
+
+Three ways of giving each SRAM pin a fixed way out were tried with the detailed router on a layout of one
+facing SRAM pair with the lower row's logic below it, outside the repository (three or four threads, passes 0
+to 2). Each turns the pins of one column in two zones, the even pins near the edge and the odd pins beyond
+them, one M3 or M5 track a pin, because the M4 end-of-line keep-out (0.02425 um to the side) reaches the next
+track.
+
+===================================================  ===================================================
+escape                                               detailed route
+===================================================  ===================================================
+none (the flow as it stands)                         2,148 and 538 violations after passes 0 and 1
+special wires of each pin's net                      the same counts up to 80% of pass 0, then
+                                                     stopped: the router ignores special wires of
+                                                     signal nets
+regular wires of each pin's net                      1,777, 171 and 67, but the nets were never routed
+                                                     beyond their escape: the router takes a net with
+                                                     wires as routed
+routing obstructions that leave each pin one path    29,733 after pass 0, most between nets at the
+                                                     obstructions
+pins extended on a copy of the macro for each SRAM   42,092 at 80% of pass 0, then stopped
+===================================================  ===================================================
+
+None of them is usable as it stands, and the flow carries none. The one that lowered the count (regular wires)
+would need the router to complete a partly wired net, which this version does not do.
 
 
 .. image:: rf_partition_final.png
