@@ -46,7 +46,7 @@ export MACRO_PLACEMENT_TCL = $(PARTITION_DIR)/macros.tcl
 # every M4 track along the pin edge carries a pin, and run rbg's detailed route left 2,300 of its
 # 4,074 violations at the read pins of the lower row and the mouths below them, where the rows and
 # their supply vias took tracks. So the row halo beside a macro (8.64 um) reaches across the whole
-# 16.2 um channel, and the halo above and below a macro row is two row pairs (2.16 um), where the
+# 16.2 um channel, and the halo above and below a macro row is four row pairs (2.16 um), where the
 # read data turn into the bands.
 export MACRO_ROWS_HALO_X   = 8.64
 export MACRO_ROWS_HALO_Y   = 2.16
@@ -85,6 +85,12 @@ export TNS_END_PERCENT     = 100
 # SLVT buffers of moderate size gave 376 ps of mean insertion and 49 ps between the 5th and 95th
 # percentile of the register latencies, against 434 ps and 102 ps with the platform's BUFx24.
 export CTS_BUF_LIST           = BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+# The clock gates are sinks of the tree builder's macro tree. Its default clusters of four gates over
+# up to 93.6 um gave leaf nets that the route takes round the macro rows (M4 is closed over them), and
+# in run rcf the spill sequencer's gated branches then came 130 ps late at FF after global route.
+# Clusters of two within 20 um took the global route's worst hold at FF from -109.2 to -26.3 ps.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
+                                -macro_clustering_size 2 -macro_clustering_max_diameter 20
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
