@@ -286,6 +286,10 @@ Clocking
 * The top's clock tree balances the partitions' registers against its own, using the clock-pin latency that the
   partition's routed abstract gives. The SRAM clock pins are balanced with the registers that feed them: they
   leave the clock nets before the tree is built and join the nearest leaf net of the register tree after it.
+* In the partition the clock may use only M4 and M5, and M4 is closed over the SRAMs, so a clock net that
+  crosses a macro row goes round it through the street or a band. The clock gates are therefore clustered in
+  twos within 20 um, so that each gate's leaf net stays local and the gated branches keep the balance that the
+  tree builder gave them.
 
 Resets
 ~~~~~~

@@ -61,13 +61,32 @@ route_eco() {
   { sha256sum < "$odb"; echo "$script"; } > "$marker"
 }
 
+# SETTINGS
+# ORFS reruns a stage only when one of its input files is newer, and it watches neither the
+# configuration nor most hooks, so a change to either cleans every stage of the level first. The
+# routed ECO's script is left out, since the ECO keeps a marker of its own.
+settings_hash() {
+  (cd "$root" && find "flow/$level" flow/scripts -type f ! -name route_eco.tcl ! -name '*.py' -print0 \
+    | sort -z | xargs -0 sha256sum | sha256sum)
+}
+check_settings() {
+  local stamp=$results/settings.sha
+  if [[ ! -f $stamp || "$(cat "$stamp")" != "$(settings_hash)" ]]; then
+    orfs clean_all "$@"
+    mkdir -p "$results"
+    settings_hash > "$stamp"
+  fi
+}
+
 # The floorplan is derived from the synthesized netlist, so a stage target first brings
 # synthesis up to date, and a new outline from the generator invalidates the stages after it.
 case $target in
   synth)
+    check_settings "$@"
     orfs synth "$@"
     ;;
   floorplan|place|cts|route|grt|finish|eco-finish|[2-6]_*)
+    check_settings "$@"
     orfs synth "$@"
     generator=$root/flow/$level/floorplan.py
     if [[ -f $generator ]]; then
