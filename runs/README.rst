@@ -7,46 +7,49 @@ the slow corner (0.63 V, 100 C), FF the fast one. Overflow is the global router'
 rounds, with the SRAM routing view of ``flow/scripts/route_view.tcl`` unless the row says otherwise. DRC is
 the detailed router's violation count.
 
-==========  ============  =========  ==========  ========  =========  ========  ====  ==========================  =======
-run         level         stage      WNS SS ps   TNS SS    hold FF    overflow  DRC   area                        commit
-==========  ============  =========  ==========  ========  =========  ========  ====  ==========================  =======
-trial1      rf_partition  placement  +64         0         n/a        77,171    n/a   56% of 170.64 x 176.58 um   29d4d90
-trial2      rf_partition  placement  +37.0       0         -0.4       62,404    n/a   56.0% of 170.64 x 177.12    29d4d90
-base        rf_partition  placement  +93.5       0         -0.3       47,896    n/a   53.7% of 170.64 x 184.68    200b851
-base        cedaredge_rf  placement  -33.1       -62.3     -12.3      32,720    n/a   790.128 x 205.470 um die     e28d585
-base        rf_partition  CTS        +64.0       0         met        n/a       n/a   53.7% of 170.64 x 184.68    fac0faf
-adj         rf_partition  GRT        n/a         n/a       n/a        1,701     n/a   as base                     153ac2d
-base        cedaredge_rf  CTS        +4.0        n/a       -184.6     927       n/a   790.128 x 205.470 um die     153ac2d
-bal         cedaredge_rf  GRT        -11.6       -11.6     -172.1     930       n/a   790.128 x 205.470 um die     5abb04c
-flip        rf_partition  GRT        +51.3 (CTS) 0         met        6,257     n/a   54.0% of 170.64 x 184.68    bf41fac
-tflip       cedaredge_rf  GRT        +6.6 (CTS)  0         met        765       n/a   790.128 x 205.470 um die     bf41fac
-grp         rf_partition  GRT        +101.9 (CTS) 0        met        1,634     n/a   54% of 170.64 x 184.68      bf41fac
-pin         rf_partition  GRT        +21.6 (CTS) 0         met        1,757     n/a   53% of 170.64 x 184.68      bf41fac
-grpm5       rf_partition  GRT        as grp      as grp    as grp     2,398     n/a   as grp                      53c5b56
-grpb        rf_partition  GRT        as grp      as grp    as grp     4,207     n/a   as grp                      53c5b56
-grp0        rf_partition  GRT        as grp      as grp    as grp     234       n/a   as grp                      53c5b56
-grpb0       rf_partition  CTS        as grp      as grp    as grp     n/a       n/a   as grp                      53c5b56
-grp         rf_partition  final      -45.4       -0.047    -57.5      1,634     4,236 54% of 170.64 x 184.68      3fca445
-tgrp        cedaredge_rf  GRT        +4.3 (CTS)  0         met        753       n/a   790.128 x 205.470 um die     dac1a8f
-tgrp        cedaredge_rf  final      +2.6        0         +1.8       753       1,722 790.128 x 205.470 um die     7fe9a5a
-rbg         rf_partition  GRT        +2.8 (CTS)  0         met        1,714     n/a   54% of 170.64 x 184.68      4545845
-rbg         rf_partition  final      -34.7       -1.98     -20.4      1,714     4,074 55.1% of 170.64 x 184.68    4545845
-rbgeco      rf_partition  ECO        -371.0      -2.54     +3.5       1,714     4,271 as rbg                      4fbc743
-rbge        rf_partition  final      -7.1        -0.03     +5.3       1,714     4,416 55.4% of 170.64 x 184.68    c7ef7b7
-tvss        cedaredge_rf  CTS        +4.9 (CTS)  0         met        n/a       n/a   790.128 x 205.470 um die     c7ef7b7
-tfin        cedaredge_rf  final      +9.4        0         -9.4       693       1,722 790.128 x 205.470 um die     c7ef7b7
-kitv        rf_partition  GRT        as rbg      as rbg    as rbg     89,337    n/a   as rbg                      dc5bd78
-v02         rf_partition  GRT        as rbg      as rbg    as rbg     stopped   n/a   as rbg                      dc5bd78
-vobs        rf_partition  GRT        as rbg      as rbg    as rbg     1,817     n/a   as rbg                      f8da9aa
-inc         rf_partition  ECO        n/a         n/a       n/a        1,714     3.3M  as rbg                      dc5bd78
-inc2        rf_partition  ECO        n/a         n/a       n/a        1,714     n/a   as rbg                      dc5bd78
-inc3        rf_partition  ECO        +17.5       0         +5.3       1,714     13,876 as rbg                     f8da9aa
-cf          rf_partition  placement  stopped     n/a       n/a        n/a       n/a   54.0% of 170.64 x 184.68    f8da9aa
-rcf         rf_partition  GRT        +7.8 (CTS)  0         met        1,663     n/a   54.0% of 170.64 x 184.68    f8da9aa
-rcf         rf_partition  route      -50.6       -2.49     -81.5      1,663     3,627 as rcf                      f8da9aa
-rcfi        rf_partition  ECO        -485.0      -36.9     -11.6      1,663     9,057 as rcf                      552c708
-rcf         rf_partition  ECO        -273.8      -11.8     -5.4       1,663     10,065 as rcf                     8842f2b
-==========  ============  =========  ==========  ========  =========  ========  ====  ==========================  =======
+======  ============  =========  ============  ======  =======  ========  ======  =========================  =======
+run     level         stage      WNS SS ps     TNS SS  hold FF  overflow  DRC     area                       commit
+======  ============  =========  ============  ======  =======  ========  ======  =========================  =======
+trial1  rf_partition  placement  +64           0       n/a      77,171    n/a     56% of 170.64 x 176.58 um  29d4d90
+trial2  rf_partition  placement  +37.0         0       -0.4     62,404    n/a     56.0% of 170.64 x 177.12   29d4d90
+base    rf_partition  placement  +93.5         0       -0.3     47,896    n/a     53.7% of 170.64 x 184.68   200b851
+base    cedaredge_rf  placement  -33.1         -62.3   -12.3    32,720    n/a     790.128 x 205.470 um die   e28d585
+base    rf_partition  CTS        +64.0         0       met      n/a       n/a     53.7% of 170.64 x 184.68   fac0faf
+adj     rf_partition  GRT        n/a           n/a     n/a      1,701     n/a     as base                    153ac2d
+base    cedaredge_rf  CTS        +4.0          n/a     -184.6   927       n/a     790.128 x 205.470 um die   153ac2d
+bal     cedaredge_rf  GRT        -11.6         -11.6   -172.1   930       n/a     790.128 x 205.470 um die   5abb04c
+flip    rf_partition  GRT        +51.3 (CTS)   0       met      6,257     n/a     54.0% of 170.64 x 184.68   bf41fac
+tflip   cedaredge_rf  GRT        +6.6 (CTS)    0       met      765       n/a     790.128 x 205.470 um die   bf41fac
+grp     rf_partition  GRT        +101.9 (CTS)  0       met      1,634     n/a     54% of 170.64 x 184.68     bf41fac
+pin     rf_partition  GRT        +21.6 (CTS)   0       met      1,757     n/a     53% of 170.64 x 184.68     bf41fac
+grpm5   rf_partition  GRT        as grp        as grp  as grp   2,398     n/a     as grp                     53c5b56
+grpb    rf_partition  GRT        as grp        as grp  as grp   4,207     n/a     as grp                     53c5b56
+grp0    rf_partition  GRT        as grp        as grp  as grp   234       n/a     as grp                     53c5b56
+grpb0   rf_partition  CTS        as grp        as grp  as grp   n/a       n/a     as grp                     53c5b56
+grp     rf_partition  final      -45.4         -0.047  -57.5    1,634     4,236   54% of 170.64 x 184.68     3fca445
+tgrp    cedaredge_rf  GRT        +4.3 (CTS)    0       met      753       n/a     790.128 x 205.470 um die   dac1a8f
+tgrp    cedaredge_rf  final      +2.6          0       +1.8     753       1,722   790.128 x 205.470 um die   7fe9a5a
+rbg     rf_partition  GRT        +2.8 (CTS)    0       met      1,714     n/a     54% of 170.64 x 184.68     4545845
+rbg     rf_partition  final      -34.7         -1.98   -20.4    1,714     4,074   55.1% of 170.64 x 184.68   4545845
+rbgeco  rf_partition  ECO        -371.0        -2.54   +3.5     1,714     4,271   as rbg                     4fbc743
+rbge    rf_partition  final      -7.1          -0.03   +5.3     1,714     4,416   55.4% of 170.64 x 184.68   c7ef7b7
+tvss    cedaredge_rf  CTS        +4.9 (CTS)    0       met      n/a       n/a     790.128 x 205.470 um die   c7ef7b7
+tfin    cedaredge_rf  final      +9.4          0       -9.4     693       1,722   790.128 x 205.470 um die   c7ef7b7
+kitv    rf_partition  GRT        as rbg        as rbg  as rbg   89,337    n/a     as rbg                     dc5bd78
+v02     rf_partition  GRT        as rbg        as rbg  as rbg   stopped   n/a     as rbg                     dc5bd78
+vobs    rf_partition  GRT        as rbg        as rbg  as rbg   1,817     n/a     as rbg                     f8da9aa
+inc     rf_partition  ECO        n/a           n/a     n/a      1,714     3.3M    as rbg                     dc5bd78
+inc2    rf_partition  ECO        n/a           n/a     n/a      1,714     n/a     as rbg                     dc5bd78
+inc3    rf_partition  ECO        +17.5         0       +5.3     1,714     13,876  as rbg                     f8da9aa
+cf      rf_partition  placement  stopped       n/a     n/a      n/a       n/a     54.0% of 170.64 x 184.68   f8da9aa
+rcf     rf_partition  GRT        +7.8 (CTS)    0       met      1,663     n/a     54.0% of 170.64 x 184.68   f8da9aa
+rcf     rf_partition  route      -50.6         -2.49   -81.5    1,663     3,627   as rcf                     f8da9aa
+rcfi    rf_partition  ECO        -485.0        -36.9   -11.6    1,663     9,057   as rcf                     552c708
+rcf     rf_partition  ECO        -273.8        -11.8   -5.4     1,663     10,065  as rcf                     8842f2b
+ctsm    rf_partition  GRT        -23.9         -0.98   -26.3    1,421     n/a     as rcf                     a3d264a
+tir     cedaredge_rf  final      -94.9         -0.24   -33.7    623       2,381   790.128 x 205.470 um die   844a05f
+rcg     rf_partition  GRT        +9.8 (CTS)    0       met      1,421     n/a     as rcf                     950fdbc
+======  ============  =========  ============  ======  =======  ========  ======  =========================  =======
 
 The trial rows ran on the RTL of commit 29d4d90 with the flow scripts as they stood before commit
 200b851; trial1 without the routing view read 215,140 of overflow. The rows from fac0faf on use the
@@ -120,6 +123,14 @@ Records
 * ``flat_timing.rst``: flat timing across both levels with each level's extracted parasitics.
 * ``function.rst``: the testbench, coverage and mutant runs of both levels.
 
+Run ctsm is run rcf's placement with the clock gates clustered in twos within 20 um on the tree builder's macro
+tree, timed at its global route with the global router's parasitics, each corner in a session of its own (run
+rcf's global route read -39.0 ps, -1.65 ns and -109.2 ps there). Run rcg is the partition built again by ``make
+partition-final`` with that setting; its detailed route was still running when this record was written. Run tir is
+the top built again on run rcf's views with the supply stacks of ``top_route.rst`` (section Supply stacks at the
+partitions' strap middle); its routed ECO was stopped and it went to GDS from its detailed route, and its
+figures are those of sign-off's checks without drc.
+
 Pictures
 --------
 
@@ -130,6 +141,7 @@ Pictures
 * ``rf_partition_rcf.png``: the partition of run rcf after its routed ECO (commit 8842f2b), with no rows in the
   bank channels; it is not the adopted layout.
 * ``rf_partition_final.png``: the partition of run rbge after its routed ECO (commit c7ef7b7).
+* ``cedaredge_rf_tir.png``: the top of run tir after its detailed route, on run rcf's partition.
 * ``cedaredge_rf_final.png``: the top of run tfin after its detailed route (two passes), partitions in red as
   abstracts. M6 (blue) carries the far copies' spill buses over the inner copies, and M7 the spine's nets over
   the cache column.

@@ -154,15 +154,15 @@ runs from the M8 stacks along the strap to that point. Of the 72.6 mA that enter
 V5 cuts on VDD, the stacks at y 103.64 um carry the most, 1.2 mA each. The stacks have two cuts at each of V5,
 V6 and V7 (``ROWCOL 2 1`` in the DEF), 14.1 ohm with sign-off's cut resistances (11.8, 8.2 and 8.2 ohm).
 
-==========================================================  ==============
-part of the path to the node of u_partition0 (VDD)           drop
-==========================================================  ==============
-V5 to V7 stack at y 103.64 um, 1.25 mA through 14.1 ohm      about 17.6 mV
+============================================================  ==============
+part of the path to the node of u_partition0 (VDD)            drop
+============================================================  ==============
+V5 to V7 stack at y 103.64 um, 1.25 mA through 14.1 ohm       about 17.6 mV
 M5 strap from the stack to its centre, 1.58 um at 3.9 ohm/um  about 10.4 mV
-   and 1.7 mA
-M8 and M9 straps with the V8 arrays, by difference           about 1.5 mV
-total, as reported                                           29.5 mV
-==========================================================  ==============
+and 1.7 mA
+M8 and M9 straps with the V8 arrays, by difference            about 1.5 mV
+total, as reported                                            29.5 mV
+============================================================  ==============
 
 The drop therefore lies in the stacks' two cut rows and in the partition's own strap, not in M8 or M9. Eight cut
 rows would bring a stack to about 3.5 ohm (about 4 mV), at the cost of about 0.6 um of M6 under each M8 strap at
@@ -174,3 +174,47 @@ BUFx16f drives the spine's drain register at x 360.56 um over a net of 40.8 fF a
 climbs from y 113 to 176 um on M7 and back on M6 around the other spill nets over u_partition1 before it
 reaches the spine, about twice the straight length, so the wire's delay is about four times that of a
 straight route. The slew misses follow that congestion of M6 over the inner copies.
+
+Supply stacks at the partitions' strap middle (run tir)
+-------------------------------------------------------
+
+Sign-off feeds each partition strap's current in at the strap's middle, so the M8 mesh was moved to put one VSS and
+one VDD strap 0.7 um either side of that line (y 101.36 and 102.76 um, 1.2 um wide, 0.2 um apart, still one pair
+every 10.8 um), and every V5 to V7 stack got eight cut rows (``VIA56_8_1_80_340``) in place of two. Two cut columns
+do not fit on the partition's 0.12 um straps at the V6 pitch. The top was built again from synthesis on run rcf's
+views, whose abstract equals run rbge's (commit 844a05f, 12 threads), so its timing carries run rcf's partition.
+
+==============================================  ==============  ==============
+figure                                          run tfin        run tir
+==============================================  ==============  ==============
+VDD drop at the partitions' supply node         4.22%, 29.5 mV  2.01%, 14.1 mV
+VSS drop at the partitions' supply node         4.27%, 29.9 mV  2.34%, 16.4 mV
+global-route overflow                           693             623
+detailed route, passes 0 and 1                  25,219, 1,722   27,831, 2,381
+setup at SS (sign-off)                          +9.4 ps         -94.9 ps on 8 endpoints
+hold at FF (sign-off)                           -9.4 ps         -33.7 ps on 33 endpoints
+slew over 0.32 ns at SS                         625 pins        635 pins
+==============================================  ==============  ==============
+
+The drop fell to about half, as estimated from the stacks and the strap, but each rail still misses the top's
+share of 2% (VDD by 0.01%, VSS by 0.34%). Both levels together are within 3% on each rail with run rcf's
+partition (levels check below). The setup and hold misses sit on the L1 port's response inputs
+(``mem_response_data[243]`` and ``[189]`` into ``u_l1_port.response_data``); the top's registers now average
+817 ps of clock latency at SS, against 710 ps in run tfin, because the tree delays them to match run rcf's
+partition views (496.5 ps of insertion at SS).
+
+The routed ECO ran with the other wires kept. Before it, its extraction read -392.4 ps of setup, -39.4 ps of hold
+and 656 slew violations (that session times all corners together). Its repair added 177 slew buffers and 331 hold
+buffers (525 new cells, 2,465 cells beside them, 4,830 touched nets), and its detailed route then read 733
+violations at 10% of its first pass and 8,572 at 30%, so it was stopped, as run rcfi had been on the partition.
+The top went to GDS from its detailed route (ORFS finish on ``5_2_route.odb``). The flow's ECO at the top now
+routes every net again. The sign-off checks of run tir were run without drc, the function checks and mutants
+(``--only``), so it is not a whole sign-off run.
+
+The clock slew misses of run tfin sit on the L1 port's request branch. On the tree's estimate at TT, one leaf
+(``clknet_1_1_0_u_l1_port.request_clock``, BUFx12f) drives 16 of the ``mem_request_address`` registers spread
+over 40 um, up to 96 ps of slew. The top's tree now clusters registers within 20 um and, as in the partition,
+its clock gates in twos within 20 um. That setting has not run yet.
+
+.. image:: cedaredge_rf_tir.png
+   :width: 90%

@@ -90,9 +90,14 @@ export PARTITION_CLOCK_LATENCY ?= 421 296
 # back by 4 ns, so with PARTITION_CLOCK_LATENCY set the balance is left to the hook alone.
 # SLVT buffers of moderate size, as in the partition, where they halved the spread of the register
 # latencies against the platform's BUFx24.
+# The clock gates are clustered in twos within 20 um, as in the partition, where the default fours
+# over up to 94 um left gated branches 130 ps late after the route. Register clusters stay within
+# 20 um too: in run tir one leaf of the L1 port's request branch spread 16 registers over 40 um and
+# reached 96 ps of slew at TT.
 CTS_INSERTION = $(if $(strip $(PARTITION_CLOCK_LATENCY)),-no_insertion_delay,)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(CTS_INSERTION) \
-                  -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+                  -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+                  -macro_clustering_size 2 -macro_clustering_max_diameter 20 -sink_clustering_max_diameter 20
 # Scan chains go clock gate by clock gate, since shifts between branches of the tree missed hold by
 # up to 115 ps and took most of 8,188 hold buffers.
 export HOLD_SLACK_MARGIN      = 10
@@ -112,9 +117,8 @@ export SKIP_ANTENNA_REPAIR     = 1
 # This pass stops the detailed route after iteration 1, its second pass, and goes to GDS with what
 # is left, so that the top's sign-off and flat timing can run.
 export DETAILED_ROUTE_END_ITERATION = 1
-# The routed ECO adds a few hundred slew and hold buffers here, so it routes only the nets that it
-# touched and those of the cells beside them, and keeps every other wire.
-export ROUTE_ECO_KEEP_WIRES = 1
+# The routed ECO routes every net again. With the other wires kept (run tir), its 525 new cells and
+# the nets beside them took the route from 2,381 to 8,572 violations a third into its first pass.
 
 # FINISH
 # The cache SRAMs have no layout in the kit. The partition's GDS is merged once it exists, and its
