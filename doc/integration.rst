@@ -222,14 +222,17 @@ level             current  share  VDD drop         VSS drop         run         
 ================  =======  =====  ===============  ===============  =============  ======
 partition copy    72.0 mA  1%     0.25% (1.73 mV)  0.28% (1.99 mV)  rcf            met
 top, whole block  326 mA   2%     4.22% (29.5 mV)  4.27% (29.9 mV)  tfin           missed
-both levels                3%     4.46%            5.17%            rbge and tfin  missed
+top, new grid              2%     2.01% (14.1 mV)  2.34% (16.4 mV)  tir            missed
+both levels                3%     2.26%            2.62%            rcf and tir    met
 ================  =======  =====  ===============  ===============  =============  ======
 
 Each analysis feeds its pin straps ideally along their length, and the chip grid must do the same on M9. In run
 tfin 72.6 mA of ``VDD`` enter ``u_partition0`` from the top, and the drop of the top lies in the two cut rows of
 the V5 to V7 stacks (about 17.6 mV) and along the partition strap (about 10.4 mV). The sum takes run rbge (0.24%
-and 0.90%), on which the top is built. The flow now builds eight cut rows per stack, and that grid is not analysed
-yet.
+and 0.90%), on which the top is built. The flow now puts one M8 pair 0.2 um apart either side of the partitions'
+strap middle and eight cut rows in every stack. On that grid (run tir, on run rcf's partition) the top's drop
+halved, and both levels together are within 3%, summed by hand because that run's sign-off stopped before its
+levels check.
 
 Constraints
 -----------
@@ -292,9 +295,10 @@ partition timing    setup -7.1 ps at SS, clock slew 130.1 ps at TT, slew over 0.
 top route           stopped after two passes at 1,722 violations                                     tfin
 top DRC, LVS        18 of 21 rule items with 19,903 markers, 62 shorts, one joining VDD and VSS      tfin
 top timing          hold -9.4 ps at FF, clock slew 91.1 ps at TT, slew over 0.32 ns on 625 pins      tfin
-static IR drop      top 4.22% and 4.27%, both levels 4.46% and 5.17%                                 tfin, rbge
+static IR drop      top 2.01% and 2.34% against its 2% share, both levels 2.26% and 2.62%            tir, rcf  
 flat timing         hold -4.8 ps at SS and -9.4 ps at FF in functional mode, -1.1 ps at FF in shift  tfin, rbge
 ==================  ===============================================================================  ==========
 
 Run rcf, the latest whole sign-off run of the partition, has fewer routing violations (10,137) and DRC markers
-(506), but misses setup by 291.7 ps at SS and port skew with 120.7 ps, so run rbge stays the adopted layout.
+(506), but misses setup by 291.7 ps at SS and port skew with 120.7 ps, so run rbge stays the adopted layout. Its
+clock gates are now clustered in twos, and the partition built again with that (run rcg) has not finished.

@@ -132,3 +132,48 @@ u_partition3  ring out   5500           +4317.0  +5531.4  5500          +4323.2 
 * Outputs. North, south and spill outputs keep 340 to 690 ps of flat slack in every copy before and after.
 * Ring. Budgets unchanged, flat slack above 5.3 ns in every copy.
 
+Latest flat run
+---------------
+
+The budget set above is unchanged. The latest flat run (top run tir on run rcf's views, with run rcf's
+partition, both from sign-off's extraction) gives each copy's worst port slacks in functional mode, in ps. It is
+not the final flat run: run rcf's gated clocks came late after its route, and the partition is being built again
+with its clock gates clustered (run rcg in the runs table).
+
+============  =========  =============  ============
+copy          group      setup at SS    hold at FF
+============  =========  =============  ============
+u_partition0  north in   +53.5          +13.7
+u_partition1  north in   +29.4          +43.5
+u_partition2  north in   +57.1          +26.7
+u_partition3  north in   +50.2          +14.0
+u_partition0  north out  +541.3         +56.9
+u_partition1  north out  +522.7         +48.9
+u_partition2  north out  +521.3         +51.8
+u_partition3  north out  +544.3         +56.4
+u_partition0  south out  +399.8         +56.8
+u_partition1  south out  +429.8         +47.5
+u_partition2  south out  +398.5         +50.7
+u_partition3  south out  +402.5         +56.8
+u_partition0  spill in   -54.6          +145.2
+u_partition1  spill in   +198.7         +112.3
+u_partition2  spill in   +190.0         +110.8
+u_partition3  spill in   -54.5          +149.1
+u_partition0  spill out  +338.9         +73.8
+u_partition1  spill out  +556.2         -3.1
+u_partition2  spill out  +595.1         +5.8
+u_partition3  spill out  +259.2         +41.9
+u_partition0  ring in    +5317.5        +49.9
+u_partition1  ring in    +5570.4        +30.0
+u_partition2  ring in    +5361.7        +54.8
+u_partition3  ring in    +5257.9        +95.3
+u_partition0  ring out   +9285.0        +66.8
+u_partition1  ring out   +9294.1        +23.7
+u_partition2  ring out   +9232.3        +95.3
+u_partition3  ring out   +5605.1        +135.8
+============  =========  =============  ============
+
+* Spill inputs of the far copies miss setup by 54.6 and 54.5 ps, inside the partition, where run rcf's spill
+  sequencer entries are clocked late. The inner copies keep 190 ps.
+* The spill outputs of ``u_partition1`` miss hold by 3.1 ps at FF. Every other group meets setup and hold in
+  every copy.

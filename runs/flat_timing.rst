@@ -86,3 +86,28 @@ shift    FF      +921.6      0           -1.1        -1.9
   top's sign-off run) and the L1 response inputs into ``u_l1_port.response_data`` (-8.3 ps). Among the port
   groups the north inputs of ``u_partition3`` miss hold by 6.3 ps at FF. The top had no routed ECO.
 * 0 drivers with a load lack parasitics in any session.
+
+Top run tir with partition run rcf
+----------------------------------
+
+``scripts/flat_timing.py`` ran on the parasitics of run tir's sign-off checks and of run rcf's whole sign-off
+run (four sessions, 14 passed, 10 failed).
+
+=======  ======  ==========  ==========  ==========  ===========
+mode     corner  setup WNS   setup TNS   hold WNS    hold TNS
+=======  ======  ==========  ==========  ==========  ===========
+func     SS      -54.6       -0.32 ns    -64.0       -1.88 ns
+func     FF      +280.0      0           -77.4       -5.70 ns
+shift    SS      +657.0      0           -69.4       -0.30 ns
+shift    FF      +909.0      0           -55.3       -0.42 ns
+=======  ======  ==========  ==========  ==========  ===========
+
+* The setup miss is run rcf's own: ``spill_fill_data`` from the spine's registers into the spill sequencer's
+  entries of the far copies (``u_partition0`` -54.6 ps, ``u_partition3`` -54.5 ps), whose gated clocks come late
+  (``partition_route.rst``, section Why run rcf's clock arrivals spread after the tree). Alone, run rcf misses
+  the same paths by 291.7 ps against its 760 ps spill budget.
+* The worst hold misses are the top's L1 response inputs (``mem_response_data[189]`` into
+  ``u_l1_port.response_data``, -77.4 ps at FF), where the top's tree delayed its registers to run rcf's
+  insertion. Among the partitions' port groups the spill outputs of ``u_partition1`` miss hold by 3.1 ps at FF.
+* Neither run is the adopted layout: run rcf's partition is being built again with its clock gates clustered
+  (run rcg), and the top will be built again on that run's views.

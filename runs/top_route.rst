@@ -209,7 +209,12 @@ buffers (525 new cells, 2,465 cells beside them, 4,830 touched nets), and its de
 violations at 10% of its first pass and 8,572 at 30%, so it was stopped, as run rcfi had been on the partition.
 The top went to GDS from its detailed route (ORFS finish on ``5_2_route.odb``). The flow's ECO at the top now
 routes every net again. The sign-off checks of run tir were run without drc, the function checks and mutants
-(``--only``), so it is not a whole sign-off run.
+(``--only``), so it is not a whole sign-off run, and the kernel ended that process for memory (32.6 GB) beside
+the partition's detailed route before clocks, lvs, sdc, constrained, exceptions and levels had reported. Of the
+checks that reported, placement, grid, macros, structure, equiv, crossings, parasitics, corners and power pass,
+and sign-off's rule check counts 2,026 routing violations (29 of 33 items fail). Flat timing across both levels
+with run rcf's partition reads -54.6 ps of setup at SS (``spill_fill_data`` into the far copies' spill sequencer
+entries) and -77.4 ps of hold at FF (the L1 response inputs), ``runs/flat_timing.rst``.
 
 The clock slew misses of run tfin sit on the L1 port's request branch. On the tree's estimate at TT, one leaf
 (``clknet_1_1_0_u_l1_port.request_clock``, BUFx12f) drives 16 of the ``mem_request_address`` registers spread

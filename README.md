@@ -28,9 +28,15 @@ both corners and misses hold by up to 9.4 ps at FF. The RTL is frozen at abcc094
 
 The flow now builds a partition whose bank channels hold no rows, with its pins frozen at run rbge's positions so
 that the top's route stays valid (run rcf). Its detailed route ended lower than run rbg's (3,627 violations after
-four passes against 4,074), but after the routed ECO it is worse than run rbge on every figure (10,065 violations,
-setup -273.8 ps at the ECO's extraction), so the figures below stay those of runs rbge and tfin, and the committed
-flow does not rebuild them. The routed ECO now keeps the router's patch shapes (runs/partition_route.rst).
+four passes against 4,074), but its clock gates' leaf nets go round the macro rows, so its gated branches came up
+to 130 ps late after the route, and after the routed ECO it is worse than run rbge on every figure (10,065
+violations, setup -291.7 ps at SS by sign-off). The flow now clusters the partition's clock gates in twos within
+20 um, which took the global route's worst hold at FF from -109.2 to -26.3 ps on run rcf's placement (trial ctsm);
+the partition built again with it (run rcg, commit 950fdbc) has not finished its detailed route. The top was built
+again on run rcf's views with a new supply grid (run tir, commit 844a05f): its drop at the partitions fell from
+4.22% to 2.01% on VDD and from 4.27% to 2.34% on VSS, and both levels together are within 3%, but its timing
+carries run rcf's partition, and its routed ECO was stopped. The figures below stay those of runs rbge and tfin
+except where a row names run tir or rcf, and the committed flow rebuilds neither rbge nor tfin.
 
 ## Targets and results
 
@@ -44,10 +50,10 @@ flow does not rebuild them. The routed ECO now keeps the router's patch shapes (
 | partition utilization | 54% | 55.4% after routing | rbge, c7ef7b7 | met |
 | top channels | at most 10 um | at most 9.99 um on the routed top (die 790.128 x 205.470 um) | top tfin at c7ef7b7 | met |
 | SLVT | at most 25% of cells | partition 9.3% and top 6.1% of their final netlists (levels check) | partition rbge and top tfin at c7ef7b7 | met |
-| static IR drop | 3% per rail (partition 1%, top 2%) | partition VDD 0.24%, VSS 0.90%; top 4.22% and 4.27% at the partitions' supply nodes; 4.46% and 5.17% summed over both levels | partition rbge and top tfin at c7ef7b7 | open at the top |
+| static IR drop | 3% per rail (partition 1%, top 2%) | partition VDD 0.25%, VSS 0.28% (rcf); top 2.01% and 2.34% at the partitions' supply node (tir); 2.26% and 2.62% summed by hand over both levels | partition rcf at 8842f2b, top tir at 844a05f | open on the top's 2% share |
 | cells | about 104,000 and 36 SRAMs as placed | partition 40,663 placed (run rbge); top 35,807 placed of its own; 198,459 with the four copies; 36 SRAMs (levels check) | partition rbge and top tfin at c7ef7b7 | estimate corrected in the plan |
 | routing | partition M2-M5, top M2-M7 | partition: routed ECO's detailed route stopped at 4,416 violations after four passes, without patch shapes (sign-off counts 29,300; 70 LVS shorts, 10 DRC rules with 14,337 markers); top: detailed route stopped at 1,722 after two passes (62 LVS shorts, 18 DRC rules, most markers inside the partitions' GDS) | partition rbge and top tfin at c7ef7b7 | open |
-| flat timing across both levels | every mode, both corners | func: setup +29.5 ps at SS and +292.3 ps at FF, hold -4.8 ps at SS and -9.4 ps at FF; shift: setup +759.4 and +921.6 ps, hold +27.3 ps at SS and -1.1 ps at FF (runs/flat_timing.rst) | top tfin, partition rbge, recorded at ae467c2 | open on hold |
+| flat timing across both levels | every mode, both corners | tfin with rbge: func setup +29.5 ps at SS and +292.3 ps at FF, hold -4.8 ps at SS and -9.4 ps at FF; shift hold -1.1 ps at FF; tir with rcf: func setup -54.6 ps at SS, hold -77.4 ps at FF (runs/flat_timing.rst) | tfin and rbge recorded at ae467c2; tir and rcf at c970e33 | open |
 | coverage | 90% lines and branches | rf_partition 100% lines, 99.5% branches; cedaredge_rf 100% and 99.7% | 689606b | met, in CI |
 | mutants | 85% of 30, 70% of 20 in control | partition 90% and 95%, top 86.7% and 100% | 7fcbc59 | met |
 
@@ -69,7 +75,14 @@ Other targets:
   on them), runs `signoff` on each level with `--record`, and then the project's own checks: flat timing
   across both levels in both modes at SS and FF (`scripts/flat_timing.py`), scan shift through every chain of
   both levels, the four-state run, the floorplan checks of both levels, and the levels check of IR share,
-  macro count and SLVT share. Each stage runs again only when the content of its inputs changes.
+  macro count and SLVT share. Each stage runs again only when the content of its inputs changes, and a
+  changed configuration or hook cleans that level's ORFS stages first. It has not yet been run as one command.
+- `make handoff` writes the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF,
+  the SDC of each mode) from the final databases into `build/handoff/`, with a MANIFEST of the commit and run
+  behind each file (`HANDOFF_PARTITION_RUN`, `HANDOFF_TOP_RUN`). `scripts/check_abstract.py` holds the
+  partition's LEF to its routed database (it passes on run rcf's views), and `scripts/view_accuracy.py`
+  compares the top timed on the partition's Liberty with flat timing. `make handoff` has not run on a final
+  pair of databases yet.
 - `make model` runs the Murphi models of the spill protocol and the window pipeline (outside CI, about 6
   minutes, needs the Debian package rumur).
 - `make partition-place`, `make top-final` run the flow of one level or of both.
@@ -78,7 +91,8 @@ Other targets:
   new detailed route of every net on the guides, written before the last extraction so that it keeps the
   router's patch shapes. With `ROUTE_ECO_KEEP_WIRES=1` it routes only the touched nets and the nets of the
   cells beside them and keeps every other wire (runs/partition_route.rst). Both levels' final stages run it
-  (`eco-finish`). The top's has not run yet, since the top was not rebuilt after the change.
+  (`eco-finish`). At the top (run tir) the kept-wire mode grew the route's violations and was stopped, so
+  both levels route every net again.
 - `python3 flow/scripts/route_violations.py` sums a detailed route's violations by floorplan region, and
   `congestion_summary.py` and `congestion_map.py` (same folder) do so for a global route's overflow.
 
