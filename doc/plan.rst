@@ -553,7 +553,9 @@ static IR drop                       3% per rail, top 2%   1%                   
   than the partition's insertion, and refill inputs would miss hold by about 45 to 75 ps if the budget hid it.
   With 0 the partition repairs hold once inside, for every instance and both orientations.
 * IR drop. The drops of the two levels add at the partition's M5 pins. The partition's own grid is short and
-  takes 1%, and the top's M8 and M9 mesh carries the whole die's current and takes 2%.
+  takes 1%, and the top's M8 and M9 mesh carries the whole die's current and takes 2%. Each partition strap's
+  current enters at the strap's middle, so the top puts one M8 pair 0.2 um apart either side of that line and
+  eight cut rows in every V5 to V7 stack, which costs about 0.6 um of M6 at each stack.
 
 The partition budgets are rebudgeted once after the first flat run with extracted parasitics, and each
 instance's port slacks are recorded before and after. There is no per-instance exception. Rebudget and port
