@@ -278,8 +278,14 @@ SDC      both modes of each level, with what they source  ``sdc.tcl`` of the sig
 The kit has no layout of the SRAMs and only typical views, so the SS and FF views of both levels are estimates on
 paths through an SRAM. The views of the top time each copy by the partition view of the same corner.
 ``scripts/check_abstract.py`` holds the partition abstract to its routed database and passes on run rcf, whose
-abstract is that of run rbge byte for byte. How closely the partition views follow flat timing has not been
-measured yet.
+abstract is that of run rbge byte for byte.
+
+``scripts/view_accuracy.py`` timed the top of run tir with the copies as run rcf's Liberty views and again flat
+across both levels, in functional mode. The views do not yet stand in for flat timing. At SS they are about 51 ps
+pessimistic on the north inputs' setup and about 95 ps optimistic on the outputs' setup, and on the far copies'
+spill inputs they are 178 to 186 ps optimistic (+131.7 ps in the view, -54.6 ps flat). At FF the spill inputs of
+the far copies are about 102 ps optimistic. Both columns rest on the typical-only SRAM views, so these are
+estimates. The cause is not found yet, and the spill inputs' late gated clocks in run rcf are the first candidate.
 
 What is open
 ------------
