@@ -82,7 +82,7 @@ Other targets:
   behind each file (`HANDOFF_PARTITION_RUN`, `HANDOFF_TOP_RUN`). `scripts/check_abstract.py` holds the
   partition's LEF to its routed database (it passes on run rcf's views), and `scripts/view_accuracy.py`
   compares the top timed on the partition's Liberty with flat timing (on runs tir and rcf the views were up to
-  186 ps optimistic on the far copies' spill inputs, doc/integration.rst). `make handoff` has not run on a
+  186 ps optimistic on the far copies' spill inputs, see the integration notes, section Hand-off views). `make handoff` has not run on a
   final pair of databases yet.
 - `make model` runs the Murphi models of the spill protocol and the window pipeline (outside CI, about 6
   minutes, needs the Debian package rumur).
