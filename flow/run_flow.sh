@@ -70,11 +70,12 @@ settings_hash() {
     | sort -z | xargs -0 sha256sum | sha256sum)
 }
 check_settings() {
-  local stamp=$results/settings.sha
-  if [[ ! -f $stamp || "$(cat "$stamp")" != "$(settings_hash)" ]]; then
+  local stamp=$results/settings.sha hash
+  hash=$(settings_hash)
+  if [[ ! -f $stamp || "$(cat "$stamp")" != "$hash" ]]; then
     orfs clean_all "$@"
     mkdir -p "$results"
-    settings_hash > "$stamp"
+    echo "$hash" > "$stamp"
   fi
 }
 
