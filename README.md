@@ -53,7 +53,7 @@ except where a row names run tir or rcf, and the committed flow rebuilds neither
 | static IR drop | 3% per rail (partition 1%, top 2%) | partition VDD 0.25%, VSS 0.28% (rcf); top 2.01% and 2.34% at the partitions' supply node (tir); 2.26% and 2.62% summed by hand over both levels | partition rcf at 8842f2b, top tir at 844a05f | open on the top's 2% share |
 | cells | about 104,000 and 36 SRAMs as placed | partition 40,663 placed (run rbge); top 35,807 placed of its own; 198,459 with the four copies; 36 SRAMs (levels check) | partition rbge and top tfin at c7ef7b7 | estimate corrected in the plan |
 | routing | partition M2-M5, top M2-M7 | partition: routed ECO's detailed route stopped at 4,416 violations after four passes, without patch shapes (sign-off counts 29,300; 70 LVS shorts, 10 DRC rules with 14,337 markers); top: detailed route stopped at 1,722 after two passes (62 LVS shorts, 18 DRC rules, most markers inside the partitions' GDS) | partition rbge and top tfin at c7ef7b7 | open |
-| flat timing across both levels | every mode, both corners | tfin with rbge: func setup +29.5 ps at SS and +292.3 ps at FF, hold -4.8 ps at SS and -9.4 ps at FF; shift hold -1.1 ps at FF; tir with rcf: func setup -54.6 ps at SS, hold -77.4 ps at FF (runs/flat_timing.rst) | tfin and rbge recorded at ae467c2; tir and rcf at c970e33 | open |
+| flat timing across both levels | every mode, both corners | tfin with rbge: func setup +29.5 ps at SS and +292.3 ps at FF, hold -4.8 ps at SS and -9.4 ps at FF; shift hold -1.1 ps at FF; tir with rcf: func setup -54.6 ps at SS, hold -77.4 ps at FF (runs/flat_timing.rst) | tfin and rbge recorded at ae467c2; top tir at 844a05f with partition rcf at 8842f2b, recorded at c970e33 | open |
 | coverage | 90% lines and branches | rf_partition 100% lines, 99.5% branches; cedaredge_rf 100% and 99.7% | 689606b | met, in CI |
 | mutants | 85% of 30, 70% of 20 in control | partition 90% and 95%, top 86.7% and 100% | 7fcbc59 | met |
 
