@@ -285,7 +285,14 @@ across both levels, in functional mode. The views do not yet stand in for flat t
 pessimistic on the north inputs' setup and about 95 ps optimistic on the outputs' setup, and on the far copies'
 spill inputs they are 178 to 186 ps optimistic (+131.7 ps in the view, -54.6 ps flat). At FF the spill inputs of
 the far copies are about 102 ps optimistic. Both columns rest on the typical-only SRAM views, so these are
-estimates. The cause is not found yet, and the spill inputs' late gated clocks in run rcf are the first candidate.
+estimates. The cause of the spill inputs' error lies in the views: ``write_timing_model`` writes each input's
+setup and hold check as one scalar value, characterized with no driving cell, so the check does not grow with the
+input's transition. On the worst path (``spill_fill_data[62]`` of u_partition0, SS) the top's INVx2 after the
+spine register drives 74.5 fF over the inner copy, and the edge reaches the partition's pin with a transition of
+955 ps, three times the 320 ps limit. Flat timing counts that slow edge into the partition's first buffer; the view
+keeps its setup check of 46.7 ps, where the same path flat needs the equivalent of 232.9 ps (527.0 ps from pin to
+register less 320.4 ps of clock insertion plus the register's 26.3 ps). The views therefore hold only while every
+input meets the slew limit, which the spill buses do not yet (see What is open).
 
 What is open
 ------------

@@ -105,7 +105,12 @@ shift    FF      +909.0      0           -55.3       -0.42 ns
 * The setup miss is run rcf's own: ``spill_fill_data`` from the spine's registers into the spill sequencer's
   entries of the far copies (``u_partition0`` -54.6 ps, ``u_partition3`` -54.5 ps), whose gated clocks come late
   (``partition_route.rst``, section Why run rcf's clock arrivals spread after the tree). Alone, run rcf misses
-  the same paths by 291.7 ps against its 760 ps spill budget.
+  the same paths by 291.7 ps against its 760 ps spill budget. The worst path, read from ``func_SS.log``:
+  launch at 878.5 ps at the spine register, 135.5 ps in the top's INVx2, which drives 74.5 fF over the inner
+  copy with a 611 ps transition, then 451.4 ps to the output of the partition's first buffer (the pin sees
+  955 ps of transition), then nine more hold buffers and the input buffer, 351.4 ps, to the entry register,
+  clocked at 617.5 ps. Both halves are fixed at the driver: the top's spill fill drivers sized for the far
+  copy's wire, and fewer hold buffers once the partition's gated clocks no longer come late.
 * The worst hold misses are the top's L1 response inputs (``mem_response_data[189]`` into
   ``u_l1_port.response_data``, -77.4 ps at FF), where the top's tree delayed its registers to run rcf's
   insertion. Among the partitions' port groups the spill outputs of ``u_partition1`` miss hold by 3.1 ps at FF.
