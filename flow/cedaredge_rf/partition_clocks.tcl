@@ -113,6 +113,17 @@ proc report_partition_clocks {title} {
   }
 }
 
+# CLOCK NETS SPREAD WIDE
+# Split before the balance and the repair, so that both see the final leaves (clock_leaves.tcl).
+# On trial ctsc's tree, by placement estimate, the split took the clock pins over 60 ps at TT from
+# 26 (worst 137.7 ps) to none (worst 57.1 ps) with 129 driver copies on 72 nets, and moved the worst
+# hold at FF from -36.4 to -104.0 ps (TNS -2.79 to -4.37 ns, 564 to 428 endpoints), which the
+# repair after it takes up.
+source [file join [file dirname [info script]] clock_leaves.tcl]
+set clock_split_span 30.0
+split_clock_nets $clock_split_span
+detailed_placement
+
 # BALANCE
 # Each partition clock pin gets a driver of its own at the pin, so that its load leaves the tree.
 # While a pin arrives late, that driver's input moves up its tree one buffer at a time. A pin that
