@@ -49,6 +49,9 @@ rcf     rf_partition  ECO        -273.8        -11.8   -5.4     1,663     10,065
 ctsm    rf_partition  GRT        -23.9         -0.98   -26.3    1,421     n/a     as rcf                     a3d264a
 tir     cedaredge_rf  final      -94.9         -0.24   -33.7    623       2,381   790.128 x 205.470 um die   844a05f
 rcg     rf_partition  GRT        +9.8 (CTS)    0       met      1,421     n/a     as rcf                     950fdbc
+rcg     rf_partition  route      -49.6         -2.93   -20.7    1,421     3,052   as rcf                     950fdbc
+rcg     rf_partition  final      +20.1         0       +6.4     1,421     3,421   55.3% of 170.64 x 184.68   950fdbc
+ctsc    cedaredge_rf  GRT        -48.1         -0.19   -7.3     671       n/a     790.128 x 205.470 um die   c970e33
 ======  ============  =========  ============  ======  =======  ========  ======  =========================  =======
 
 The trial rows ran on the RTL of commit 29d4d90 with the flow scripts as they stood before commit
@@ -126,7 +129,13 @@ Records
 Run ctsm is run rcf's placement with the clock gates clustered in twos within 20 um on the tree builder's macro
 tree, timed at its global route with the global router's parasitics, each corner in a session of its own (run
 rcf's global route read -39.0 ps, -1.65 ns and -109.2 ps there). Run rcg is the partition built again by ``make
-partition-final`` with that setting; its detailed route was still running when this record was written. Run tir is
+partition-final`` with that setting; its route row is timed at the ECO's extraction before repair, and its final
+row gives the figures of its whole sign-off run (``partition_route.rst``, section Clock gates clustered in twos).
+Run ctsc is a trial of the top through global route (variant ``ctsc``, 4 threads) on run rcf's views, with the
+tree's registers and gates clustered within 20 um; it is timed by the global router's parasitics with the
+functional SDC (scan enable held at 0), one corner a session. Its worst setup is on the north inputs of
+u_partition3 into the view, its clock pins over 60 ps at TT were 57 (worst 134.8 ps on the L1 port's
+response_valid), and the clock nets that caused them led to the split of wide clock nets of commit a08a479. Run tir is
 the top built again on run rcf's views with the supply stacks of ``top_route.rst`` (section Supply stacks at the
 partitions' strap middle); its routed ECO was stopped and it went to GDS from its detailed route, and its
 figures are those of sign-off's checks without drc.
@@ -138,6 +147,8 @@ Pictures
 * ``rf_partition_congestion.png``: the global-route overflow of run rcf over its floorplan (SRAMs grey, bank
   channels light blue, horizontal overflow red, vertical blue), drawn by ``flow/scripts/congestion_map.py``
   from the stage's congestion report: horizontal at the read pin edges, vertical at the lower channels' ends.
+* ``rf_partition_rcg.png``: the partition of run rcg after its routed ECO (commit 950fdbc), the adopted layout
+  from this run on.
 * ``rf_partition_rcf.png``: the partition of run rcf after its routed ECO (commit 8842f2b), with no rows in the
   bank channels; it is not the adopted layout.
 * ``rf_partition_final.png``: the partition of run rbge after its routed ECO (commit c7ef7b7).

@@ -444,5 +444,48 @@ None of them is usable as it stands, and the flow carries none. The one that low
 would need the router to complete a partly wired net, which this version does not do.
 
 
+Clock gates clustered in twos (run rcg)
+---------------------------------------
+
+Run rcg is the partition built again by ``make partition-final`` (14 threads) at commit 950fdbc, with the clock
+gates clustered in twos within 20 um on the tree builder's macro tree (trial ctsm). Its detailed route was
+killed by the kernel for memory once, beside the top's sign-off, and ran again from its global route. Sign-off
+is its whole run, without ``--record``.
+
+=====================================  ==============  ==============
+figure                                 run rcf         run rcg
+=====================================  ==============  ==============
+global-route overflow                  1,663           1,421
+detailed route, passes 0 to 3          25,271, 8,184,  23,228, 7,224,
+                                       7,145, 3,627    6,310, 3,052
+ECO's extraction before repair         -50.6 ps,       -49.6 ps,
+                                       hold -81.5 ps   hold -20.7 ps
+hold buffers (tree, ECO)               5,844, 3,197    4,317, 1,418
+ECO's detailed route, after pass 3     10,065          3,421
+sign-off routing count                 10,137          3,463
+setup at SS (sign-off)                 -291.7 ps       +20.1 ps
+hold at FF (sign-off)                  -5.4 ps         +6.4 ps
+port skew at SS                        120.7 ps, 783   65.3 ps, 33 of
+                                       registers over  3,466 over 62.5
+clock slew at TT                       121.4 ps, 8     113.2 ps, 1 pin
+                                       pins
+slew over 0.32 ns at SS                75 pins         19 pins (worst
+                                                       0.468 ns)
+DRC (windows judged)                   8 rules, 506    6 rules, 88
+                                       markers         markers (69 of
+                                                       342 windows)
+LVS shorts                             230             118
+utilization (floorplan check)          56.10%, FAIL    55.33%, PASS
+static IR drop VDD, VSS                0.25%, 0.28%    0.26%, 0.29%
+=====================================  ==============  ==============
+
+The clock-gate clustering removed the cause found in run rcf: the gated branches no longer arrive late after
+the route, so the ECO needed 1,418 hold buffers instead of 3,197, and setup and hold both pass at sign-off. The
+one clock pin over 60 ps is ``u_spill_port.drain_half_o``, as in run rcf. Of the ECO's 3,421 violations
+(``route_violations.py``), 686 lie in the south band, 648 in the street and 1,890 at the SRAM pin columns
+(read pins 1,462, write pins 282); by layer M4 shorts (1,344) and M4 end-of-line keep-outs (418) lead, then M3
+and M2 shorts (294, 187). Sign-off's count (3,463) is within 42 of the router's on the ECO's database.
+
+
 .. image:: rf_partition_final.png
    :width: 60%

@@ -147,3 +147,36 @@ against 37.6 ps), which fits the -81.5 ps of hold that the ECO met before its re
 from ``spill_fill_data`` into the spill sequencer's entries, at the street's west end, where most routing
 shorts lie. The LEF written from run rcf is byte for byte that of run rbge, so the top's route stays valid.
 
+
+Run rcg
+-------
+
+The whole sign-off run of run rcg (``signoff run signoff/rf_partition.toml -j 8``, without ``--record``, on the
+flow of commit 950fdbc) read SIGNOFF FAIL with 22 checks passing. ``slack`` failed only because its pending row
+no longer covered anything (the row is removed), and ``record`` because the figures differ from run rcf's
+recorded ones; routing, drc, lvs, clocks and electrical are open.
+
+==============================  ==============================  ==============================
+item                            run rcf                         run rcg
+==============================  ==============================  ==============================
+setup at SS                     -291.7 ps, 301 endpoints        +20.1 ps
+hold at FF                      -5.4 ps, 3 endpoints            +6.4 ps
+port skew at SS                 120.7 ps (783 registers over)   65.3 ps (33 registers over)
+clock slew at TT                121.4 ps on 8 pins              113.2 ps on 1 pin
+slew over 0.32 ns at SS         75 pins                         19 pins
+router violations (sign-off)    10,137                          3,463
+DRC                             8 rules, 506 markers            6 rules, 88 markers
+LVS shorts                      230                             118
+utilization                     56.1%                           55.33%
+static IR drop VDD, VSS         0.25%, 0.28%                    0.26%, 0.29%
+==============================  ==============================  ==============================
+
+Worst paths (sign-off's slack items):
+
+::
+
+   SS setup   dispatch_valid -> u_north_ingress.u_writeback_buffer.spare_data[297]        +20.1 ps
+   FF hold    u_north_ingress.u_writeback_buffer.out_data[350] -> writeback_data_b[350]   +6.4 ps
+   SS hold    spill_fill_data[120] -> u_spill_sequencer.g_entry[1].data_e[120]            +23.1 ps
+   SS port    u_spill_sequencer.g_entry[1].data_e[53] at 431.6 ps, mean 366.3 ps          65.3 ps skew
+   TT clock   u_spill_port.drain_half_o/CLK                                               113.2 ps slew

@@ -9,50 +9,39 @@ write-back per cycle), placed four times around the spine of the top level, `ced
 spill engine, the spill cache of four 256x128 SRAMs and the L1 port. A register ring on its own 100 MHz
 clock threads the top and each partition.
 
-![Routed partition](runs/rf_partition_final.png)
+![Routed partition](runs/rf_partition_rcg.png)
 
-*The partition of run rbge after its routed ECO (M5 in red): two rows of facing SRAM pairs with their pin
-channels, the north band, the street and the south band. The west pair of each row holds the low halves of its
-two banks and the east pair the high halves.*
+*The partition of run rcg after its routed ECO (M5 in red): two rows of facing SRAM pairs with their pin
+channels, the north band, the street and the south band, with no rows in the bank channels. The west pair of each
+row holds the low halves of its two banks and the east pair the high halves.*
 
-**Status: not signed off.** Both levels reached GDS and had whole sign-off runs, and neither passes. The
-partition's ports were rebudgeted once from the first flat timing run with extracted parasitics
-(doc/port_budgets.rst) and the partition was rebuilt under the new budgets (run rbg); its final stage now ends
-with a routed ECO (run rbge). Its sign-off run is OPEN with 21 checks passing: it misses setup by 7.1 ps at SS on
-16 endpoints and meets hold, but its detailed route still stalls beside the SRAM pins (4,416 violations after four
-passes), and the ECO's route lacks the router's patch shapes, so sign-off counts 29,300 routing and 14,337 DRC
-markers. The top was rebuilt on the final views (run tfin, detailed route stopped after two passes with 1,722
-violations): at its level it meets setup (+9.4 ps) and misses hold by 9.4 ps at FF on 5 endpoints, and its
-supply drop at the partitions is 4.2% on each rail. Flat timing across both levels meets setup in every mode at
-both corners and misses hold by up to 9.4 ps at FF. The RTL is frozen at abcc094.
-
-The flow now builds a partition whose bank channels hold no rows, with its pins frozen at run rbge's positions so
-that the top's route stays valid (run rcf). Its detailed route ended lower than run rbg's (3,627 violations after
-four passes against 4,074), but its clock gates' leaf nets go round the macro rows, so its gated branches came up
-to 130 ps late after the route, and after the routed ECO it is worse than run rbge on every figure (10,065
-violations, setup -291.7 ps at SS by sign-off). The flow now clusters the partition's clock gates in twos within
-20 um, which took the global route's worst hold at FF from -109.2 to -26.3 ps on run rcf's placement (trial ctsm);
-the partition built again with it (run rcg, commit 950fdbc) has not finished its detailed route. The top was built
-again on run rcf's views with a new supply grid (run tir, commit 844a05f): its drop at the partitions fell from
-4.22% to 2.01% on VDD and from 4.27% to 2.34% on VSS, and both levels together are within 3%, but its timing
-carries run rcf's partition, and its routed ECO was stopped. The figures below stay those of runs rbge and tfin
-except where a row names run tir or rcf, and the committed flow rebuilds neither rbge nor tfin.
+**Status: not signed off.** The partition's latest build (run rcg, commit 950fdbc, `make partition-final`) meets
+setup (+20.1 ps at SS) and hold (+6.4 ps at FF) at sign-off, its supply drop is 0.29% at most and its utilization
+55.33%. Its sign-off run is FAIL with 22 checks passing: its detailed route still ends at 3,421 violations after
+four passes beside the SRAM pin columns, in the south band and in the street (sign-off counts 3,463; 6 DRC rules
+with 88 markers on the windows judged; 118 LVS shorts), one clock pin has 113.2 ps of slew at TT, the port skew is
+65.3 ps against 62.5, 19 pins are over the slew limit at SS, and its figures were not yet recorded (the record
+check compares them with run rcf's). The partition's route is the target that three attempts have missed
+(settings, a floorplan without channel rows, pin-escape patterns), and it stays open with this figure. The top is
+being built again on run rcg's views (commit a08a479) with its tree's wide clock nets split; the top's figures
+below are still those of run tir, on run rcf's partition, and of run tfin, on run rbge's. Flat timing across both
+levels has not been run on run rcg. The RTL is frozen at abcc094.
 
 ## Targets and results
 
 | target | specification | result | run, commit | state |
 |---|---|---|---|---|
-| core clock | 800 MHz at SS, 5% OCV, 30 ps setup uncertainty | partition -7.1 ps at SS on 16 endpoints (north input into the write-back skid buffer); top +9.4 ps at its level; flat across both levels +29.5 ps at SS in functional mode, port groups at worst +35.6 ps | partition rbge and top tfin at c7ef7b7, flat recorded at ae467c2 | open |
-| hold | 8 ps uncertainty, checked at FF | partition +5.3 ps at FF; top -9.4 ps at FF on 5 endpoints (spill cache write data); flat -9.4 ps at FF (TNS -0.44 ns), -4.8 ps at SS | partition rbge and top tfin at c7ef7b7, flat recorded at ae467c2 | open |
-| clock skew | registers on port paths near the mean arrival | partition: port skew 37.6 ps at SS, passes, clock slew 130.1 ps at TT on 1 pin; top: port skew 25.4 ps, passes, clock slew 91.1 ps at TT on 27 pins | partition rbge and top tfin at c7ef7b7 | open on clock slew |
+| core clock | 800 MHz at SS, 5% OCV, 30 ps setup uncertainty | partition +20.1 ps at SS; top -94.9 ps at SS on 8 endpoints (L1 response inputs, on run rcf's views, no routed ECO); flat across both levels -54.6 ps at SS (tir with rcf) | partition rcg at 950fdbc, top tir at 844a05f, flat recorded at c970e33 | open on the top |
+| hold | 8 ps uncertainty, checked at FF | partition +6.4 ps at FF; top -33.7 ps at FF on 33 endpoints (L1 response inputs); flat -77.4 ps at FF (tir with rcf) | partition rcg at 950fdbc, top tir at 844a05f, flat recorded at c970e33 | open on the top |
+| clock skew | registers on port paths near the mean arrival | partition: port skew 65.3 ps at SS against 62.5 (33 of 3,466 port registers over), clock slew 113.2 ps at TT on 1 pin; top: port skew 25.4 ps, passes, clock slew 91.1 ps at TT on 27 pins (tfin; not reached on tir) | partition rcg at 950fdbc, top tfin at c7ef7b7 | open |
 | issue rate | one warp instruction per cycle per partition | 1000 per 1000 cycles in every partition | bench workload, 689606b | met |
 | operand latency | at most 6 cycles, conflict-free | 4 cycles, 5 with a forced spill grant; checked by the bench | bench, 689606b | met in RTL |
-| partition utilization | 54% | 55.4% after routing | rbge, c7ef7b7 | met |
+| partition utilization | 54% | 55.33% after routing (floorplan check, 54 +- 2) | rcg, 950fdbc | met |
 | top channels | at most 10 um | at most 9.99 um on the routed top (die 790.128 x 205.470 um) | top tfin at c7ef7b7 | met |
 | SLVT | at most 25% of cells | partition 9.3% and top 6.1% of their final netlists (levels check) | partition rbge and top tfin at c7ef7b7 | met |
-| static IR drop | 3% per rail (partition 1%, top 2%) | partition VDD 0.25%, VSS 0.28% (rcf); top 2.01% and 2.34% at the partitions' supply node (tir); 2.26% and 2.62% summed by hand over both levels | partition rcf at 8842f2b, top tir at 844a05f | open on the top's 2% share |
+| static IR drop | 3% per rail (partition 1%, top 2%) | partition VDD 0.26%, VSS 0.29% (rcg); top 2.01% and 2.34% at the partitions' supply node (tir); with run rcf's 0.25% and 0.28%, 2.26% and 2.62% summed by hand over both levels | partition rcg at 950fdbc, top tir at 844a05f | open on the top's 2% share |
 | cells | about 104,000 and 36 SRAMs as placed | partition 40,663 placed (run rbge); top 35,807 placed of its own; 198,459 with the four copies; 36 SRAMs (levels check) | partition rbge and top tfin at c7ef7b7 | estimate corrected in the plan |
-| routing | partition M2-M5, top M2-M7 | partition: routed ECO's detailed route stopped at 4,416 violations after four passes, without patch shapes (sign-off counts 29,300; 70 LVS shorts, 10 DRC rules with 14,337 markers); top: detailed route stopped at 1,722 after two passes (62 LVS shorts, 18 DRC rules, most markers inside the partitions' GDS) | partition rbge and top tfin at c7ef7b7 | open |
+| routing | partition M2-M5, top M2-M7 | partition: routed ECO's detailed route ends at 3,421 violations after four passes (sign-off counts 3,463; 118 LVS shorts, 6 DRC rules with 88 markers on the windows judged); top: detailed route stopped at 2,381 after two passes (sign-off counts 2,026) | partition rcg at 950fdbc, top tir at 844a05f | open; the partition's route is missed by three attempts |
 | flat timing across both levels | every mode, both corners | tfin with rbge: func setup +29.5 ps at SS and +292.3 ps at FF, hold -4.8 ps at SS and -9.4 ps at FF; shift hold -1.1 ps at FF; tir with rcf: func setup -54.6 ps at SS, hold -77.4 ps at FF (runs/flat_timing.rst) | tfin and rbge recorded at ae467c2; top tir at 844a05f with partition rcf at 8842f2b, recorded at c970e33 | open |
 | coverage | 90% lines and branches | rf_partition 100% lines, 99.5% branches; cedaredge_rf 100% and 99.7% | 689606b | met, in CI |
 | mutants | 85% of 30, 70% of 20 in control | partition 90% and 95%, top 86.7% and 100% | 7fcbc59 | met |
