@@ -29,17 +29,18 @@ Clock entry and insertion delay
 
 Both clocks enter on M5 at the north edge of the spine (x 392.076 and 392.460 um in R0). The clock tree of the top
 drives the clock pins of each partition, on M4 on its spine side near its north edge, and is balanced against the
-insertion delay in the Liberty views of the partition (in run tfin, those of run rbge). The table gives that delay
-in run rcf, from the Liberty views on the extraction of the flow and as the mean that sign-off takes on its
-extraction for the port budgets. For the registers of the top it is not recorded in run tfin. The timing views of
-the top carry it without source latency, which the chip adds.
+insertion delay in the Liberty views of the partition (the top now being built is balanced against those of run
+rcg). The table gives that delay in run rcg, from the Liberty views on the extraction of the flow and as the mean
+that sign-off takes on its extraction for the port budgets (its clocks check). For the registers of the top it is
+not recorded yet on run rcg's views. The timing views of the top carry it without source latency, which the chip
+adds.
 
 ======  ==================  ==================  ==================  ==================
 corner  ``core_clk``, view  ``core_clk``, mean  ``ring_clk``, view  ``ring_clk``, mean
 ======  ==================  ==================  ==================  ==================
-SS      304.6 to 496.5 ps   393.0 ps            69.6 to 74.8 ps     81.3 ps
-TT      239.5 to 407.2 ps   307.8 ps            53.7 to 57.8 ps     61.3 ps
-FF      203.7 to 361.0 ps   263.2 ps            45.2 to 48.6 ps     50.8 ps
+SS      283.7 to 415.6 ps   366.3 ps            69.6 to 74.9 ps     81.3 ps
+TT      225.1 to 315.8 ps   285.7 ps            53.7 to 57.8 ps     61.3 ps
+FF      194.3 to 266.0 ps   243.2 ps            45.2 to 48.6 ps     50.8 ps
 ======  ==================  ==================  ==================  ==================
 
 Resets
@@ -213,17 +214,17 @@ The supply pins are 37 M9 straps of ``VDD`` and 37 of ``VSS``, 1.6 um wide over 
 of each net in every 21.6 um. Below them, V5 to V7 stacks join the M8 straps to the M5 straps of the spine and
 of each partition, where a partition has its supply pins.
 
-Currents are taken at 0.7 V from the power of sign-off at TT with the activity of the workload test (50.4 mW for a
-copy, 228.4 mW for the block). They are estimates, because each SRAM counts with its Liberty power plus the figure
+Currents are taken at 0.7 V from the power of sign-off at TT with the activity of the workload test (50.1 mW for a
+copy in run rcg, 228.4 mW for the block in run tfin). They are estimates, because each SRAM counts with its Liberty power plus the figure
 of the specification for IR analysis. The levels share the static IR limit of 3% per rail, since their drops add.
 
 ================  =======  =====  ===============  ===============  =============  ======
 level             current  share  VDD drop         VSS drop         run            state
 ================  =======  =====  ===============  ===============  =============  ======
-partition copy    72.0 mA  1%     0.25% (1.73 mV)  0.28% (1.99 mV)  rcf            met
+partition copy    71.6 mA  1%     0.26% (1.80 mV)  0.29% (2.04 mV)  rcg            met
 top, whole block  326 mA   2%     4.22% (29.5 mV)  4.27% (29.9 mV)  tfin           missed
 top, new grid              2%     2.01% (14.1 mV)  2.34% (16.4 mV)  tir            missed
-both levels                3%     2.26%            2.62%            rcf and tir    met
+both levels                3%     2.27%            2.63%            rcg and tir    met
 ================  =======  =====  ===============  ===============  =============  ======
 
 Each analysis feeds its pin straps ideally along their length, and the chip grid must do the same on M9. In run
@@ -299,19 +300,21 @@ What is open
 
 The block misses these targets, each of which stands with its figure in ``signoff/pending``.
 
-==================  ===============================================================================  ==========
-item                figure                                                                           run
-==================  ===============================================================================  ==========
-partition route     stopped after four passes at 4,416 violations (29,300 by sign-off)               rbge
-partition DRC, LVS  10 rules with 14,337 markers, 70 shorts, one joining VDD and VSS                 rbge
-partition timing    setup -7.1 ps at SS, clock slew 130.1 ps at TT, slew over 0.32 ns on 47 pins     rbge
-top route           stopped after two passes at 1,722 violations                                     tfin
-top DRC, LVS        18 of 21 rule items with 19,903 markers, 62 shorts, one joining VDD and VSS      tfin
-top timing          hold -9.4 ps at FF, clock slew 91.1 ps at TT, slew over 0.32 ns on 625 pins      tfin
-static IR drop      top 2.01% and 2.34% against its 2% share, both levels 2.26% and 2.62%            tir, rcf  
-flat timing         hold -4.8 ps at SS and -9.4 ps at FF in functional mode, -1.1 ps at FF in shift  tfin, rbge
-==================  ===============================================================================  ==========
+==================  =========================================================================  =========
+item                figure                                                                     run
+==================  =========================================================================  =========
+partition route     3,421 violations after four passes (3,463 by sign-off), three attempts     rcg
+partition DRC, LVS  6 rules, 88 markers on the windows judged; 118 shorts, one VDD to VSS      rcg
+partition clocks    clock slew 113.2 ps at TT on 1 pin, port skew 65.3 ps at SS against 62.5   rcg
+partition slew      19 pins over 0.32 ns at SS                                                 rcg
+top route           stopped after two passes at 2,381 violations (2,026 by sign-off)           tir
+top DRC, LVS        not run on tir; on tfin 18 of 21 rule items and 62 shorts                  tir, tfin
+top timing          setup -94.9 ps at SS, hold -33.7 ps at FF, slew over 0.32 ns on 635 pins   tir
+top clocks          clock slew 91.1 ps at TT on 27 pins                                        tfin
+static IR drop      top 2.01% and 2.34% against its 2% share, both levels 2.27% and 2.63%      tir, rcg
+flat timing         func setup -54.6 ps at SS, hold -77.4 ps at FF; shift hold -69.4 ps at SS  tir, rcf
+==================  =========================================================================  =========
 
-Run rcf, the latest whole sign-off run of the partition, has fewer routing violations (10,137) and DRC markers
-(506), but misses setup by 291.7 ps at SS and port skew with 120.7 ps, so run rbge stays the adopted layout. Its
-clock gates are now clustered in twos, and the partition built again with that (run rcg) has not finished.
+Run rcg, the latest whole sign-off run of the partition, meets setup (+20.1 ps at SS) and hold (+6.4 ps at FF)
+and is the adopted layout. The top is being built again on its views; the top's figures above are those of run
+tir, built on run rcf's views, whose timing views differ from run rcg's.
