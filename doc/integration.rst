@@ -278,8 +278,10 @@ SDC      both modes of each level, with what they source  ``sdc.tcl`` of the sig
 
 The kit has no layout of the SRAMs and only typical views, so the SS and FF views of both levels are estimates on
 paths through an SRAM. The views of the top time each copy by the partition view of the same corner.
-``scripts/check_abstract.py`` holds the partition abstract to its routed database and passes on run rcf, whose
-abstract is that of run rbge byte for byte.
+``scripts/check_abstract.py`` holds the partition abstract to its routed database and passes on run rcg (2,246
+of 2,246 pins within 1 nm, every routed shape on M1 to M5 under the obstructions, none above M5). Run rcg's
+abstract differs from run rcf's only in the obstructions' east edge (172.355 against 172.361 um); the pins are
+those of run rbge, frozen.
 
 ``scripts/view_accuracy.py`` timed the top of run tir with the copies as run rcf's Liberty views and again flat
 across both levels, in functional mode. The views do not yet stand in for flat timing. At SS they are about 51 ps

@@ -69,7 +69,7 @@ Other targets:
 - `make handoff` writes the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF,
   the SDC of each mode) from the final databases into `build/handoff/`, with a MANIFEST of the commit and run
   behind each file (`HANDOFF_PARTITION_RUN`, `HANDOFF_TOP_RUN`). `scripts/check_abstract.py` holds the
-  partition's LEF to its routed database (it passes on run rcf's views), and `scripts/view_accuracy.py`
+  partition's LEF to its routed database (it passes on run rcg's views), and `scripts/view_accuracy.py`
   compares the top timed on the partition's Liberty with flat timing (on runs tir and rcf the views were up to
   186 ps optimistic on the far copies' spill inputs, see the integration notes, section Hand-off views). `make handoff` has not run on a
   final pair of databases yet.
