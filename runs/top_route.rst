@@ -221,5 +221,40 @@ The clock slew misses of run tfin sit on the L1 port's request branch. On the tr
 over 40 um, up to 96 ps of slew. The top's tree now clusters registers within 20 um and, as in the partition,
 its clock gates in twos within 20 um. That setting has not run yet.
 
+Spill buses: where their slew comes from (run tir)
+--------------------------------------------------
+
+Read from run tir's SS extraction (sign-off's ``parasitics/SS.spef``), for the nets that end on each copy's
+spill pins. The far copies' long wires are the top's own nets at both ends: on the drain side the top has a
+buffer in the channel at the far copy's pin (0.8 to 10 fF on the pin's net), and on the fill side the spine's
+inverter after the fill register drives the wire into the far copy's pin.
+
+==========================  ====  ==================  ==================
+nets at the copy's pins     bits  C median, max fF    R median, max ohm
+==========================  ====  ==================  ==================
+u_partition0 spill_fill     256   43.5, 74.1          4,601, 8,046
+u_partition3 spill_fill     256   42.6, 67.9          4,641, 8,595
+u_partition1 spill_fill     256   3.1, 9.8            406, 1,068
+u_partition2 spill_fill     256   2.6, 10.7           376, 1,840
+drain, every copy           256   1.0 to 1.1, <= 10   232 to 246, <= 1,100
+==========================  ====  ==================  ==================
+
+On a distributed RC line the far end rises in about 0.9 RC even behind an ideal driver: 180 ps for the median
+far-copy net, but about 530 ps for the worst one (8.0 kohm, 74 fF), which no driver brings under the 320 ps
+limit. Run tir's worst path (``flat_timing.rst``) has the spine's INVx2 on 74.5 fF with 611 ps at its output and
+955 ps at the pin. Two causes therefore stand: drivers sized on the placement estimate (the straight wire), which
+the routed ECO's repair on the extraction can resize, and detours of up to twice the straight length, which
+only a shorter route or a lower resistance per um (a wider wire on M6) can cure.
+
+The detours are already in the global route. On trial ctsc's global route (run tir's settings with the tree
+clustered, on run rcf's views), the far copies' fill nets span 192.5 um (median half perimeter) and their guides
+367 um (median 1.9 times, worst 3.6 times: ``spill_fill_data[141]`` of u_partition0, 290 um of M6 and 378 um of
+M7). M6 carries 21.8% of its resource there, but 581 of the 671 of overflow, and 276 of its 528 horizontally
+congested gcells (52%) lie in the bands of the M8 supply pairs (2.6 um of every 10.8 um, 24% of the height),
+where each of the V5 to V7 stacks onto the partitions' straps puts an M6 pad across the bus's tracks. Neither
+cause has been fixed in the flow yet; the next top build must keep the far copies' buses off the stacks' bands
+or thin the stacks there (against the supply share), or route them on a wider rule, and be judged at global
+route by the guides' length and the far-end slew of the longest bits.
+
 .. image:: cedaredge_rf_tir.png
    :width: 90%
