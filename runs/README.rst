@@ -52,6 +52,7 @@ rcg     rf_partition  GRT        +9.8 (CTS)    0       met      1,421     n/a   
 rcg     rf_partition  route      -49.6         -2.93   -20.7    1,421     3,052   as rcf                     950fdbc
 rcg     rf_partition  final      +20.1         0       +6.4     1,421     3,421   55.3% of 170.64 x 184.68   950fdbc
 ctsc    cedaredge_rf  GRT        -48.1         -0.19   -7.3     671       n/a     790.128 x 205.470 um die   c970e33
+trg     cedaredge_rf  GRT        -2.3          -0.002  -18.9    271       n/a     790.128 x 205.470 um die   a08a479
 ======  ============  =========  ============  ======  =======  ========  ======  =========================  =======
 
 The trial rows ran on the RTL of commit 29d4d90 with the flow scripts as they stood before commit
@@ -135,7 +136,10 @@ Run ctsc is a trial of the top through global route (variant ``ctsc``, 4 threads
 tree's registers and gates clustered within 20 um; it is timed by the global router's parasitics with the
 functional SDC (scan enable held at 0), one corner a session. Its worst setup is on the north inputs of
 u_partition3 into the view, its clock pins over 60 ps at TT were 57 (worst 134.8 ps on the L1 port's
-response_valid), and the clock nets that caused them led to the split of wide clock nets of commit a08a479. Run tir is
+response_valid), and the clock nets that caused them led to the split of wide clock nets of commit a08a479. Run trg is the top
+built again by ``make top-final`` on run rcg's views with that split (12 threads), timed at its global route as
+trial ctsc was; its hold at SS reads -53.3 ps (TNS -4.33 ns), on the spill cache's read data into the evict
+queue (``top_route.rst``, section Top on run rcg's views). Run tir is
 the top built again on run rcf's views with the supply stacks of ``top_route.rst`` (section Supply stacks at the
 partitions' strap middle); its routed ECO was stopped and it went to GDS from its detailed route, and its
 figures are those of sign-off's checks without drc.

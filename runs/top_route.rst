@@ -256,5 +256,36 @@ cause has been fixed in the flow yet; the next top build must keep the far copie
 or thin the stacks there (against the supply share), or route them on a wider rule, and be judged at global
 route by the guides' length and the far-end slew of the longest bits.
 
+Top on run rcg's views (run trg)
+--------------------------------
+
+Run trg is the top built again by ``make top-final`` (commit a08a479, 12 threads) on run rcg's views, with the
+clock nets of the tree that spread over 30 um split after the tree (``flow/cedaredge_rf/clock_leaves.tcl``: 148
+driver copies on 80 nets). The clock-tree stage ended at +7.4 ps of setup and met hold at its margin with 392 hold
+buffers, and the top's registers average 744.6 ps of clock latency at SS (run tir 817 ps), against run rcg's
+insertion of 415.6 ps. Its global route and the same route of trial ctsc, each timed with the global router's
+parasitics and the functional SDC, one corner a session:
+
+==========================================  ==================  ==================
+figure                                      trial ctsc          run trg
+==========================================  ==================  ==================
+views                                       run rcf             run rcg
+overflow                                    671                 271
+setup at SS                                 -48.1 ps            -2.3 ps
+hold at SS, TT, FF                          -11.7, -7.9, -7.3   -53.3, -10.4, -18.9
+clock pins over 60 ps at TT (worst)         57 (134.8 ps)       8 (148.3 ps)
+pins over the slew limit at SS, TT, FF      714, 290, 262       710, 224, 194
+==========================================  ==================  ==================
+
+The split took most clock-slew misses away; two causes are left. Three ``u_spill_cache.write_data`` registers hang
+on ``wire16894``, a buffer that the design-rule repair after the tree (``repair_design`` in the hook) put on the
+write gate's clock net, and it drives them over 149 x 55 um (up to 148.3 ps); and five registers share a leaf
+with an SRAM clock pin (``clknet_leaf_7_core_clk_regs``, 60.1 to 61.2 ps). The hold miss at SS runs from the
+spill cache's SRAM ``g_pair[1].u_high`` into the evict queue: the hook hangs each SRAM clock pin on the nearest
+leaf of its former clock net, and that was a leaf of the macro tree (``clknet_leaf_10_core_clk``) clocked at
+601.4 ps against 909.4 ps at the capturing register (``g_pair[1].u_low`` went on ``delaynet_33_core_clk`` the same
+way). Both are for the next top build: the split run again after the design-rule repair, and the SRAM pins hung
+only on leaves of the register tree. The routed ECO repairs the hold misses on the extraction in the meantime.
+
 .. image:: cedaredge_rf_tir.png
    :width: 90%
