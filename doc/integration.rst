@@ -165,7 +165,8 @@ chain                           path                                            
 ==============================  ===============================================  =====  =============
 
 In the scan shift simulation of the final netlists of runs rbge and tfin, 64 bits left each chain after as many
-cycles as it has flops, so a full load takes 6,332 shift cycles. The simulation held both resets high, and a
+cycles as it has flops, so a full load takes 6,332 shift cycles; on run rcg's partition all 9 chains passed the
+same way (29 of 29 items, ``scripts/scan_shift_sim.py``), and the top built on it has not been simulated yet. The simulation held both resets high, and a
 shift with a reset asserted was not simulated.
 
 Port timing
