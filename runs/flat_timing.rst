@@ -116,3 +116,28 @@ shift    FF      +909.0      0           -55.3       -0.42 ns
   insertion. Among the partitions' port groups the spill outputs of ``u_partition1`` miss hold by 3.1 ps at FF.
 * Neither run is the adopted layout: run rcf's partition is being built again with its clock gates clustered
   (run rcg), and the top will be built again on that run's views.
+
+Estimate: top run trg at global route with partition run rcg
+------------------------------------------------------------
+
+``scripts/flat_timing.py`` with ``--top-netlist`` and ``--top-spef`` on the top of run trg as it left global route
+(netlist and SPEF written from ``5_1_grt.odb`` with the global router's parasitics, the same for both corners) and
+run rcg's whole sign-off run (its netlist and extraction). The top's figures are an estimate before its detailed
+route and routed ECO.
+
+=======  ======  ==========  ==========  ==========  ===========
+mode     corner  setup WNS   setup TNS   hold WNS    hold TNS
+=======  ======  ==========  ==========  ==========  ===========
+func     SS      +24.0       0           -51.9       -5.41 ns
+func     FF      +267.3      0           -22.2       -2.03 ns
+shift    SS      +639.5      0           -1.1        -0.00 ns
+shift    FF      +916.9      0           -22.4       -0.31 ns
+=======  ======  ==========  ==========  ==========  ===========
+
+* Setup now meets in every mode at both corners, the far copies' spill inputs included, where run tir with run
+  rcf missed by 54.6 ps: run rcg's spill inputs have fewer hold buffers and no late gated clocks.
+* The hold misses are the top's own: the spill cache's SRAM ``g_pair[1].u_high`` into the evict queue at SS
+  (-51.9 ps, the SRAM clock pin on a macro-tree leaf, ``top_route.rst``, section Top on run rcg's views), and the
+  L1 response inputs into ``u_l1_port.response_data`` at FF (-22.2 ps). Among the port groups the spill outputs
+  of ``u_partition1`` miss hold by 8.7 ps at SS and 6.2 ps at FF, ``u_partition2``'s by 0.3 ps at SS, and the
+  north inputs of ``u_partition3`` by 7.1 ps at FF in shift mode; each is repaired at the top's side of the port.
