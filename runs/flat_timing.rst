@@ -140,4 +140,4 @@ shift    FF      +916.9      0           -22.4       -0.31 ns
   (-51.9 ps, the SRAM clock pin on a macro-tree leaf, ``top_route.rst``, section Top on run rcg's views), and the
   L1 response inputs into ``u_l1_port.response_data`` at FF (-22.2 ps). Among the port groups the spill outputs
   of ``u_partition1`` miss hold by 8.7 ps at SS and 6.2 ps at FF, ``u_partition2``'s by 0.3 ps at SS, and the
-  north inputs of ``u_partition3`` by 7.1 ps at FF in shift mode; each is repaired at the top's side of the port.
+  north inputs of ``u_partition3`` by 7.1 ps at FF in shift mode. Each has its hold buffers to come on the top's side of the port, from the routed ECO, which has not run on run trg.
