@@ -42,7 +42,7 @@ levels has not been run on run rcg. The RTL is frozen at abcc094.
 | static IR drop | 3% per rail (partition 1%, top 2%) | partition VDD 0.26%, VSS 0.29% (rcg); top 2.01% and 2.34% at the partitions' supply node (tir); with run rcf's 0.25% and 0.28%, 2.26% and 2.62% summed by hand over both levels | partition rcg at 950fdbc, top tir at 844a05f | open on the top's 2% share |
 | cells | about 104,000 and 36 SRAMs as placed | partition 40,663 placed (run rbge); top 35,807 placed of its own; 198,459 with the four copies; 36 SRAMs (levels check) | partition rbge and top tfin at c7ef7b7 | estimate corrected in the plan |
 | routing | partition M2-M5, top M2-M7 | partition: routed ECO's detailed route ends at 3,421 violations after four passes (sign-off counts 3,463; 118 LVS shorts, 6 DRC rules with 88 markers on the windows judged); top: detailed route stopped at 2,381 after two passes (sign-off counts 2,026) | partition rcg at 950fdbc, top tir at 844a05f | open; the partition's route is missed by three attempts |
-| flat timing across both levels | every mode, both corners | tfin with rbge: func setup +29.5 ps at SS and +292.3 ps at FF, hold -4.8 ps at SS and -9.4 ps at FF; shift hold -1.1 ps at FF; tir with rcf: func setup -54.6 ps at SS, hold -77.4 ps at FF (runs/flat_timing.rst) | tfin and rbge recorded at ae467c2; top tir at 844a05f with partition rcf at 8842f2b, recorded at c970e33 | open |
+| flat timing across both levels | every mode, both corners | tir with rcf: func setup -54.6 ps at SS, hold -77.4 ps at FF; estimate on trg's global route with rcg: setup met in both modes at SS and FF (+24.0 ps at SS), hold -51.9 ps at SS and -22.2 ps at FF, on the top's own paths (runs/flat_timing.rst) | tir at 844a05f with rcf at 8842f2b, recorded at c970e33; trg at a08a479 (global route) with rcg at 950fdbc | open |
 | coverage | 90% lines and branches | rf_partition 100% lines, 99.5% branches; cedaredge_rf 100% and 99.7% | 689606b | met, in CI |
 | mutants | 85% of 30, 70% of 20 in control | partition 90% and 95%, top 86.7% and 100% | 7fcbc59 | met |
 
