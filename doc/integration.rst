@@ -166,7 +166,7 @@ chain                           path                                            
 
 In the scan shift simulation of the final netlists of runs rbge and tfin, 64 bits left each chain after as many
 cycles as it has flops, so a full load takes 6,332 shift cycles; on run rcg's partition all 9 chains passed the
-same way (29 of 29 items, ``scripts/scan_shift_sim.py``), and the top built on it has not been simulated yet. The simulation held both resets high, and a
+same way (29 of 29 items, ``scripts/scan_shift_sim.py``), and so did the top built on it (run trg, 22 of 22). The simulation held both resets high, and a
 shift with a reset asserted was not simulated.
 
 Port timing
@@ -216,16 +216,16 @@ of each net in every 21.6 um. Below them, V5 to V7 stacks join the M8 straps to 
 of each partition, where a partition has its supply pins.
 
 Currents are taken at 0.7 V from the power of sign-off at TT with the activity of the workload test (50.1 mW for a
-copy in run rcg, 228.4 mW for the block in run tfin). They are estimates, because each SRAM counts with its Liberty power plus the figure
-of the specification for IR analysis. The levels share the static IR limit of 3% per rail, since their drops add.
+copy in run rcg, 227.8 mW for the block in run trg). They are estimates, because each SRAM counts with its
+Liberty power plus the figure of the specification for IR analysis. The levels share the static IR limit of 3% per rail, since their drops add.
 
 ================  =======  =====  ===============  ===============  =============  ======
 level             current  share  VDD drop         VSS drop         run            state
 ================  =======  =====  ===============  ===============  =============  ======
 partition copy    71.6 mA  1%     0.26% (1.80 mV)  0.29% (2.04 mV)  rcg            met
 top, whole block  326 mA   2%     4.22% (29.5 mV)  4.27% (29.9 mV)  tfin           missed
-top, new grid              2%     2.01% (14.1 mV)  2.34% (16.4 mV)  tir            missed
-both levels                3%     2.27%            2.63%            rcg and tir    met
+top, new grid    325 mA   2%     2.00% (14.0 mV)  2.33% (16.3 mV)  trg            missed
+both levels                3%     2.26%            2.62%            rcg and trg    met
 ================  =======  =====  ===============  ===============  =============  ======
 
 Each analysis feeds its pin straps ideally along their length, and the chip grid must do the same on M9. In run
@@ -303,21 +303,21 @@ What is open
 
 The block misses these targets, each of which stands with its figure in ``signoff/pending``.
 
-==================  =========================================================================  =========
-item                figure                                                                     run
-==================  =========================================================================  =========
-partition route     3,421 violations after four passes (3,463 by sign-off), three attempts     rcg
-partition DRC, LVS  6 rules, 88 markers on the windows judged; 118 shorts, one VDD to VSS      rcg
-partition clocks    clock slew 113.2 ps at TT on 1 pin, port skew 65.3 ps at SS against 62.5   rcg
-partition slew      19 pins over 0.32 ns at SS                                                 rcg
-top route           stopped after two passes at 2,381 violations (2,026 by sign-off)           tir
-top DRC, LVS        not run on tir; on tfin 18 of 21 rule items and 62 shorts                  tir, tfin
-top timing          setup -94.9 ps at SS, hold -33.7 ps at FF, slew over 0.32 ns on 635 pins   tir
-top clocks          clock slew 91.1 ps at TT on 27 pins                                        tfin
-static IR drop      top 2.01% and 2.34% against its 2% share, both levels 2.27% and 2.63%      tir, rcg
-flat timing         func setup -54.6 ps at SS, hold -77.4 ps at FF; shift hold -69.4 ps at SS  tir, rcf
-==================  =========================================================================  =========
+==================  ========================================================================  ========
+item                figure                                                                    run
+==================  ========================================================================  ========
+partition route     3,421 violations after four passes (3,463 by sign-off), three attempts    rcg
+partition DRC, LVS  6 rules, 88 markers on the windows judged; 118 shorts, one VDD to VSS     rcg
+partition clocks    clock slew 113.2 ps at TT on 1 pin, port skew 65.3 ps at SS against 62.5  rcg
+partition slew      19 pins over 0.32 ns at SS                                                rcg
+top route           stopped after two passes at 1,930 violations (1,646 by sign-off)          trg
+top DRC, LVS        DRC not run on trg; 85 shorts, one VDD to VSS                             trg
+top timing          setup -8.7 ps at SS, hold -44.3 ps at SS, slew over 0.32 ns on 600 pins   trg
+top clocks          clock slew 184 ps at TT on 3 pins, port skew 82.3 ps at SS                trg
+static IR drop      top 2.00% and 2.33% against its 2% share, both levels 2.26% and 2.62%     trg, rcg
+flat timing         setup met; hold -44.3 ps at SS and -22.0 ps at FF, top's own paths        trg, rcg
+==================  ========================================================================  ========
 
 Run rcg, the latest whole sign-off run of the partition, meets setup (+20.1 ps at SS) and hold (+6.4 ps at FF)
-and is the adopted layout. The top is being built again on its views; the top's figures above are those of run
-tir, built on run rcf's views, whose timing views differ from run rcg's.
+and is the adopted layout. The top built on its views (run trg) went to GDS from its detailed route before its
+routed ECO, and its figures above are those of sign-off's checks without drc on that GDS.

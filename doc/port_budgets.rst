@@ -135,45 +135,49 @@ u_partition3  ring out   5500           +4317.0  +5531.4  5500          +4323.2 
 Latest flat run
 ---------------
 
-The budget set above is unchanged. The latest flat run (top run tir on run rcf's views, with run rcf's
-partition, both from sign-off's extraction) gives each copy's worst port slacks in functional mode, in ps. It is
-not the final flat run: run rcf's gated clocks came late after its route, and the partition is being built again
-with its clock gates clustered (run rcg in the runs table).
+The budget set above is unchanged. The latest flat run (top run trg on run rcg's views, with run rcg's partition,
+both from sign-off's extraction; the top before its routed ECO) gives each copy's worst port slacks in functional
+mode, in ps. It is not yet the final flat run, since the top's routed ECO has not run on it.
 
 ============  =========  =============  ============
 copy          group      setup at SS    hold at FF
 ============  =========  =============  ============
-u_partition0  north in   +53.5          +13.7
-u_partition1  north in   +29.4          +43.5
-u_partition2  north in   +57.1          +26.7
-u_partition3  north in   +50.2          +14.0
-u_partition0  north out  +541.3         +56.9
-u_partition1  north out  +522.7         +48.9
-u_partition2  north out  +521.3         +51.8
-u_partition3  north out  +544.3         +56.4
-u_partition0  south out  +399.8         +56.8
-u_partition1  south out  +429.8         +47.5
-u_partition2  south out  +398.5         +50.7
-u_partition3  south out  +402.5         +56.8
-u_partition0  spill in   -54.6          +145.2
-u_partition1  spill in   +198.7         +112.3
-u_partition2  spill in   +190.0         +110.8
-u_partition3  spill in   -54.5          +149.1
-u_partition0  spill out  +338.9         +73.8
-u_partition1  spill out  +556.2         -3.1
-u_partition2  spill out  +595.1         +5.8
-u_partition3  spill out  +259.2         +41.9
-u_partition0  ring in    +5317.5        +49.9
-u_partition1  ring in    +5570.4        +30.0
-u_partition2  ring in    +5361.7        +54.8
-u_partition3  ring in    +5257.9        +95.3
-u_partition0  ring out   +9285.0        +66.8
-u_partition1  ring out   +9294.1        +23.7
-u_partition2  ring out   +9232.3        +95.3
-u_partition3  ring out   +5605.1        +135.8
+u_partition0  north in   +51.4          +16.4
+u_partition1  north in   +51.0          +32.6
+u_partition2  north in   +60.8          +23.0
+u_partition3  north in   +78.2          +5.0
+u_partition0  north out  +567.6         +31.5
+u_partition1  north out  +568.2         +28.8
+u_partition2  north out  +554.9         +26.5
+u_partition3  north out  +537.5         +40.6
+u_partition0  south out  +407.9         +67.2
+u_partition1  south out  +409.1         +53.2
+u_partition2  south out  +398.0         +61.2
+u_partition3  south out  +379.7         +76.7
+u_partition0  spill in   +286.4         +111.2
+u_partition1  spill in   +537.9         +70.9
+u_partition2  spill in   +558.6         +68.8
+u_partition3  spill in   +297.9         +114.1
+u_partition0  spill out  +344.3         +26.5
+u_partition1  spill out  +621.2         +0.3
+u_partition2  spill out  +614.4         -0.4
+u_partition3  spill out  +353.6         +23.8
+u_partition0  ring in    +5360.9        +29.7
+u_partition1  ring in    +5544.0        +49.6
+u_partition2  ring in    +5408.4        +60.8
+u_partition3  ring in    +5259.5        +94.4
+u_partition0  ring out   +9204.4        +91.4
+u_partition1  ring out   +9265.0        +25.8
+u_partition2  ring out   +9185.4        +94.4
+u_partition3  ring out   +5583.9        +115.3
 ============  =========  =============  ============
 
-* Spill inputs of the far copies miss setup by 54.6 and 54.5 ps, inside the partition, where run rcf's spill
-  sequencer entries are clocked late. The inner copies keep 190 ps.
-* The spill outputs of ``u_partition1`` miss hold by 3.1 ps at FF. Every other group meets setup and hold in
-  every copy.
+* Every group of every copy meets setup at SS, the far copies' spill inputs by 286.4 and 297.9 ps (run tir with
+  run rcf missed them by 54.6 and 54.5 ps, where run rcf's spill sequencer entries were clocked late).
+* The spill outputs of ``u_partition2`` miss hold by 0.4 ps at FF, and in shift mode the north inputs of
+  ``u_partition3`` by 7.4 ps at FF. Both lie on the top's side of the port, where the routed ECO's hold repair
+  runs. Every other group meets setup and hold in every copy, in both modes.
+
+The run before it (top run tir on run rcf's views, with run rcf's partition) read -54.6 and -54.5 ps of setup at SS
+on the far copies' spill inputs and -3.1 ps of hold at FF on the spill outputs of ``u_partition1``; every other
+group met.

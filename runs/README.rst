@@ -53,6 +53,7 @@ rcg     rf_partition  route      -49.6         -2.93   -20.7    1,421     3,052 
 rcg     rf_partition  final      +20.1         0       +6.4     1,421     3,421   55.3% of 170.64 x 184.68   950fdbc
 ctsc    cedaredge_rf  GRT        -48.1         -0.19   -7.3     671       n/a     790.128 x 205.470 um die   c970e33
 trg     cedaredge_rf  GRT        -2.3          -0.002  -18.9    271       n/a     790.128 x 205.470 um die   a08a479
+trg     cedaredge_rf  route      -8.7          -0.009  -22.0    271       1,930   790.128 x 205.470 um die   a08a479
 ======  ============  =========  ============  ======  =======  ========  ======  =========================  =======
 
 The trial rows ran on the RTL of commit 29d4d90 with the flow scripts as they stood before commit
@@ -139,7 +140,8 @@ u_partition3 into the view, its clock pins over 60 ps at TT were 57 (worst 134.8
 response_valid), and the clock nets that caused them led to the split of wide clock nets of commit a08a479. Run trg is the top
 built again by ``make top-final`` on run rcg's views with that split (12 threads), timed at its global route as
 trial ctsc was; its hold at SS reads -53.3 ps (TNS -4.33 ns), on the spill cache's read data into the evict
-queue (``top_route.rst``, section Top on run rcg's views). Run tir is
+queue (``top_route.rst``, section Top on run rcg's views). Its route row gives the figures of sign-off's checks
+(without drc) on its GDS from the detailed route, before its routed ECO. Run tir is
 the top built again on run rcf's views with the supply stacks of ``top_route.rst`` (section Supply stacks at the
 partitions' strap middle); its routed ECO was stopped and it went to GDS from its detailed route, and its
 figures are those of sign-off's checks without drc.
@@ -156,6 +158,7 @@ Pictures
 * ``rf_partition_rcf.png``: the partition of run rcf after its routed ECO (commit 8842f2b), with no rows in the
   bank channels; it is not the adopted layout.
 * ``rf_partition_final.png``: the partition of run rbge after its routed ECO (commit c7ef7b7).
+* ``cedaredge_rf_trg.png``: the top of run trg after its detailed route, on run rcg's partition (commit a08a479).
 * ``cedaredge_rf_tir.png``: the top of run tir after its detailed route, on run rcf's partition.
 * ``cedaredge_rf_final.png``: the top of run tfin after its detailed route (two passes), partitions in red as
   abstracts. M6 (blue) carries the far copies' spill buses over the inner copies, and M7 the spine's nets over

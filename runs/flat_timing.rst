@@ -141,3 +141,25 @@ shift    FF      +916.9      0           -22.4       -0.31 ns
   L1 response inputs into ``u_l1_port.response_data`` at FF (-22.2 ps). Among the port groups the spill outputs
   of ``u_partition1`` miss hold by 8.7 ps at SS and 6.2 ps at FF, ``u_partition2``'s by 0.3 ps at SS, and the
   north inputs of ``u_partition3`` by 7.1 ps at FF in shift mode. Each has its hold buffers to come on the top's side of the port, from the routed ECO, which has not run on run trg.
+
+Top run trg with partition run rcg
+----------------------------------
+
+``scripts/flat_timing.py`` (four sessions) on the parasitics of run trg's sign-off checks (its GDS from the detailed
+route, before its routed ECO) and of run rcg's whole sign-off run: 16 passed, 8 failed.
+
+=======  ======  ==========  ==========  ==========  ===========
+mode     corner  setup WNS   setup TNS   hold WNS    hold TNS
+=======  ======  ==========  ==========  ==========  ===========
+func     SS      +50.4       0           -44.3       -2.70 ns
+func     FF      +283.7      0           -22.0       -1.40 ns
+shift    SS      +628.0      0           -8.7        -0.01 ns
+shift    FF      +900.1      0           -32.6       -0.48 ns
+=======  ======  ==========  ==========  ==========  ===========
+
+* Setup meets in every mode at both corners across both levels, for the first time since run tfin with run rbge.
+* The hold misses are the top's own and match its sign-off: the spill cache's SRAM ``g_pair[1].u_high`` into the
+  evict queue at SS, scan links of the evict queue at FF, and ``mem_request_ready`` into
+  ``u_spill_engine.memory_turn`` in shift mode. Among the port groups only the spill outputs of ``u_partition2``
+  (-0.4 ps at FF) and, in shift mode, the north inputs of ``u_partition3`` (-7.4 ps at FF) miss
+  (``doc/port_budgets.rst``, section Latest flat run).

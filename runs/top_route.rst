@@ -285,7 +285,37 @@ spill cache's SRAM ``g_pair[1].u_high`` into the evict queue: the hook hangs eac
 leaf of its former clock net, and that was a leaf of the macro tree (``clknet_leaf_10_core_clk``) clocked at
 601.4 ps against 909.4 ps at the capturing register (``g_pair[1].u_low`` went on ``delaynet_33_core_clk`` the same
 way). Both are for the next top build: the split run again after the design-rule repair, and the SRAM pins hung
-only on leaves of the register tree. The routed ECO repairs the hold misses on the extraction in the meantime.
+only on leaves of the register tree.
 
-.. image:: cedaredge_rf_tir.png
+The detailed route read 26,985 violations after pass 0 and 1,930 after pass 1 (run tir 27,831 and 2,381), in 52
+minutes. The routed ECO was started by the stage and stopped in its first session, so that the top could go to
+GDS from its detailed route (ORFS ``finish`` on ``5_2_route.odb``, as for run tir) and be judged by sign-off this
+pass; ``make top-final`` runs the ECO again from that route. Sign-off ran with ``--only`` and without drc, the
+function checks and mutants (``goals`` then errs, since the bench's figure is not measured). Its figures, with
+run tir's:
+
+==========================================  ==================  ==================
+figure                                      run tir             run trg
+==========================================  ==================  ==================
+setup at SS                                 -94.9 ps, 8         -8.7 ps, 1 endpoint
+hold at SS, TT, FF                          n/a, n/a, -33.7     -44.3 (166), -13.5,
+                                                                -22.0 ps
+clock slew at TT (pins over 60 ps)          not reached         184 ps (3 pins)
+port skew at SS, TT                         not reached         82.3 ps (16 of 564
+                                                                over), 63.4 ps
+slew over 0.32 ns at SS, TT, FF             635, 344, 345       600, 262, 296
+routing violations (sign-off's count)       2,026               1,646
+LVS shorts                                  not reached         85
+IR drop VDD, VSS at the partitions          2.01%, 2.34%        2.00%, 2.33%
+power at TT                                 n/a                 227.8 mW
+==========================================  ==================  ==================
+
+The setup miss is ``mem_request_ready`` into the L1 port's data clock gate. The hold misses at SS are the SRAM
+clock pins above, and at TT and FF scan links in the evict queue (``stored[233]`` to ``stored[239]``/SI). The three
+clock pins over 60 ps are the ``u_spill_cache.write_data`` registers behind ``wire16894``, and the port skew sits
+on the L1 port's request registers (``mem_request_address[16]`` at 813 ps against 730.8 ps mean). The project's
+own checks on this pair: scan shift 22 of 22, the top's floorplan check passes, and the levels check passes
+(IR 0.258% + 2% = 2.26% on VDD and 0.291% + 2.33% = 2.62% on VSS, 36 SRAMs, SLVT 9.2% and 4.1%).
+
+.. image:: cedaredge_rf_trg.png
    :width: 90%
