@@ -224,7 +224,7 @@ level             current  share  VDD drop         VSS drop         run         
 ================  =======  =====  ===============  ===============  =============  ======
 partition copy    71.6 mA  1%     0.26% (1.80 mV)  0.29% (2.04 mV)  rcg            met
 top, whole block  326 mA   2%     4.22% (29.5 mV)  4.27% (29.9 mV)  tfin           missed
-top, new grid     325 mA  2%     2.00% (14.0 mV)  2.33% (16.3 mV)  trg            missed
+top, new grid     325 mA   2%     2.00% (14.0 mV)  2.33% (16.3 mV)  trg            missed
 both levels                3%     2.26%            2.62%            rcg and trg    met
 ================  =======  =====  ===============  ===============  =============  ======
 
