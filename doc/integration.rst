@@ -284,19 +284,33 @@ of 2,246 pins within 1 nm, every routed shape on M1 to M5 under the obstructions
 abstract differs from run rcf's only in the obstructions' east edge (172.355 against 172.361 um); the pins are
 those of run rbge, frozen.
 
-``scripts/view_accuracy.py`` timed the top of run tir with the copies as run rcf's Liberty views and again flat
-across both levels, in functional mode. The views do not yet stand in for flat timing. At SS they are about 51 ps
-pessimistic on the north inputs' setup and about 95 ps optimistic on the outputs' setup, and on the far copies'
-spill inputs they are 178 to 186 ps optimistic (+131.7 ps in the view, -54.6 ps flat). At FF the spill inputs of
-the far copies are about 102 ps optimistic. Both columns rest on the typical-only SRAM views, so these are
-estimates. The cause of the spill inputs' error lies in the views: ``write_timing_model`` writes each input's
-setup and hold check as one scalar value, characterized with no driving cell, so the check does not grow with the
-input's transition. On the worst path (``spill_fill_data[62]`` of u_partition0, SS) the top's INVx2 after the
-spine register drives 74.5 fF over the inner copy, and the edge reaches the partition's pin with a transition of
-955 ps, three times the 320 ps limit. Flat timing counts that slow edge into the partition's first buffer; the view
-keeps its setup check of 46.7 ps, where the same path flat needs the equivalent of 232.9 ps (527.0 ps from pin to
-register less 320.4 ps of clock insertion plus the register's 26.3 ps). The views therefore hold only while every
-input meets the slew limit, which the spill buses do not yet (see What is open).
+``scripts/view_accuracy.py`` timed the top of run trg (before its routed ECO) with the copies as run rcg's Liberty
+views and again flat across both levels, in functional mode, from sign-off's extraction of each level. The
+differences below are the view's slack less the flat slack, in ps, so a positive figure is the view's optimism.
+They rest on the typical-only SRAM views, so they are estimates.
+
+=============  ========================  ========================  ========================
+group          setup at SS               hold at SS                hold at FF
+=============  ========================  ========================  ========================
+north inputs   -18.6 to -19.5            +72.8 to +73.9            +33.6 to +34.4
+outputs        +60.4 to +61.7            -41.5 to -44.6            -12.4 to -13.4
+spill in       +49.5, +51.8 (inner),     -8.8 to +15.0             -3.4 to +13.9
+               +130.3, +157.0 (far)
+spill out      +17.2 to +65.5            +12.1 to +14.6            +6.5 to +11.1
+ring           +45.3 to +82.9            -105.0 to +5.2            -38.0 to +1.9
+=============  ========================  ========================  ========================
+
+The views do not yet stand in for flat timing, and the block is judged by flat timing across both levels
+(``scripts/flat_timing.py``). The largest errors are the far copies' spill inputs at setup and the north inputs
+at hold, where the view is optimistic by up to 73.9 ps at SS and 34.4 ps at FF. The spill inputs' error has its
+cause in the views: ``write_timing_model`` writes each input's setup and hold check as one scalar value,
+characterized with no driving cell, so the check does not grow with the input's transition. On run tir's worst
+path (``spill_fill_data[62]`` of u_partition0, SS) the top's INVx2 after the spine register drives 74.5 fF over
+the inner copy, and the edge reaches the partition's pin with a transition of 955 ps, three times the 320 ps
+limit; flat timing counts that slow edge into the partition's first buffer, and the view keeps its setup check of
+46.7 ps, where the same path flat needs the equivalent of 232.9 ps (527.0 ps from pin to register less 320.4 ps
+of clock insertion plus the register's 26.3 ps). The views therefore hold only while every input meets the slew
+limit, which the far copies' spill buses do not yet. The cause of the north inputs' hold error was not read.
 
 What is open
 ------------

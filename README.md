@@ -74,9 +74,11 @@ Other targets:
   the SDC of each mode) from the final databases into `build/handoff/`, with a MANIFEST of the commit and run
   behind each file (`HANDOFF_PARTITION_RUN`, `HANDOFF_TOP_RUN`). `scripts/check_abstract.py` holds the
   partition's LEF to its routed database (it passes on run rcg's views), and `scripts/view_accuracy.py`
-  compares the top timed on the partition's Liberty with flat timing (on runs tir and rcf the views were up to
-  186 ps optimistic on the far copies' spill inputs, see the integration notes, section Hand-off views). `make handoff` has not run on a
-  final pair of databases yet.
+  compares the top timed on the partition's Liberty with flat timing (on runs trg and rcg the views were up to
+  157.0 ps optimistic on the far copies' spill inputs' setup and 73.9 ps on the north inputs' hold at SS, see the
+  integration notes, section Hand-off views). `make
+  handoff` wrote all 18 files and its MANIFEST from runs rcg and trg (the top before its routed ECO) in 2.5 minutes;
+  it has not yet run after a `make signoff`.
 - `make model` runs the Murphi models of the spill protocol and the window pipeline (outside CI, about 6
   minutes, needs the Debian package rumur).
 - `make partition-place`, `make top-final` run the flow of one level or of both.
