@@ -54,6 +54,8 @@ rcg     rf_partition  final      +20.1         0       +6.4     1,421     3,421 
 ctsc    cedaredge_rf  GRT        -48.1         -0.19   -7.3     671       n/a     790.128 x 205.470 um die   c970e33
 trg     cedaredge_rf  GRT        -2.3          -0.002  -18.9    271       n/a     790.128 x 205.470 um die   a08a479
 trg     cedaredge_rf  route      -8.7          -0.009  -22.0    271       1,930   790.128 x 205.470 um die   a08a479
+trg     cedaredge_rf  ECO        n/a           n/a     -7.3     271       2,578   790.128 x 205.470 um die   a08a479
+fix     cedaredge_rf  GRT        +1.9          0       -27.8    504       n/a     790.128 x 205.470 um die   a2ceb89
 ======  ============  =========  ============  ======  =======  ========  ======  =========================  =======
 
 The trial rows ran on the RTL of commit 29d4d90 with the flow scripts as they stood before commit
@@ -141,7 +143,16 @@ response_valid), and the clock nets that caused them led to the split of wide cl
 built again by ``make top-final`` on run rcg's views with that split (12 threads), timed at its global route as
 trial ctsc was; its hold at SS reads -53.3 ps (TNS -4.33 ns), on the spill cache's read data into the evict
 queue (``top_route.rst``, section Top on run rcg's views). Its route row gives the figures of sign-off's checks
-(without drc) on its GDS from the detailed route, before its routed ECO. Run tir is
+(without drc) on its GDS from the detailed route, before its routed ECO. Its ECO row is the stage's routed ECO, run afterwards by
+``make top-final`` (691 new cells, every net routed again): the hold figure is the ECO's own extraction after
+its route, with the flow's SDC (scan enable free, both corners in one session), whose setup figure is that of the
+scan enable's paths and is left out; the final database of ``make top-final`` is this ECO's, and it has not been
+judged by sign-off. Run fix is a trial of the top through global route (variant ``fix``, 3 threads, in a work tree
+of branch trial-fix at a2ceb89, not on main): the SRAM clock pins moved to the register tree's nearest leaf, and
+the clock nets held out of the hook's design-rule repair. Its hold at SS went from -53.3 to -5.9 ps, but at FF
+from -18.9 to -27.8 ps (TNS -1.66 ns), and its clock pins over 60 ps at TT from 8 to 12: ``wire16894`` comes from
+the tree builder's own clock-net repair, before the hook, and the SRAM of ``g_pair[1].u_low`` on a leaf 48.2 um
+away put four more registers over 60 ps. It is not adopted. Run tir is
 the top built again on run rcf's views with the supply stacks of ``top_route.rst`` (section Supply stacks at the
 partitions' strap middle); its routed ECO was stopped and it went to GDS from its detailed route, and its
 figures are those of sign-off's checks without drc.

@@ -26,7 +26,9 @@ pin-escape patterns), and it stays open with this figure. The top was built agai
 tree's wide clock nets split (run trg, commit a08a479); it went to GDS from its detailed route (1,930 violations
 after two passes) before its routed ECO, and sign-off's checks without drc read setup -8.7 ps at SS on one
 endpoint, hold -44.3 ps at SS, 3 clock pins over 60 ps at TT, 600 slew pins at SS (the far copies' spill buses)
-and 2.00% and 2.33% of supply drop against the top's 2% share. Flat timing across both levels on runs trg and rcg
+and 2.00% and 2.33% of supply drop against the top's 2% share. The stage's routed ECO then ran on that route
+(691 new cells, every net routed again, 2,578 violations after two passes, hold -7.3 ps at its own extraction);
+that final database has not been judged by sign-off. Flat timing across both levels on runs trg and rcg
 meets setup in every mode at both corners and misses hold by up to 44.3 ps, on the top's own paths. The project's
 own checks on that pair pass for scan shift, four-state, both floorplans and levels (2.26% and 2.62% over both
 levels). `make signoff` has not yet run as one command. The RTL is frozen at abcc094.
