@@ -278,13 +278,15 @@ pins over the slew limit at SS, TT, FF      714, 290, 262       710, 224, 194
 ==========================================  ==================  ==================
 
 The split took most clock-slew misses away; two causes are left. Three ``u_spill_cache.write_data`` registers hang
-on ``wire16894``, a buffer that the design-rule repair after the tree (``repair_design`` in the hook) put on the
-write gate's clock net, and it drives them over 149 x 55 um (up to 148.3 ps); and five registers share a leaf
+on ``wire16894``, a buffer on the write gate's clock net that drives them over 149 x 55 um (up to 148.3 ps). It is
+not the hook's design-rule repair's: it stayed when trial fix held every clock net out of that repair (runs table,
+run fix), so it comes before the hook, most likely from the tree builder's own clock-net repair
+(``-repair_clock_nets``), and the split, which takes only the tree's ``clkbuf_*`` drivers, leaves it. Five registers share a leaf
 with an SRAM clock pin (``clknet_leaf_7_core_clk_regs``, 60.1 to 61.2 ps). The hold miss at SS runs from the
 spill cache's SRAM ``g_pair[1].u_high`` into the evict queue: the hook hangs each SRAM clock pin on the nearest
 leaf of its former clock net, and that was a leaf of the macro tree (``clknet_leaf_10_core_clk``) clocked at
 601.4 ps against 909.4 ps at the capturing register (``g_pair[1].u_low`` went on ``delaynet_33_core_clk`` the same
-way). Both are for the next top build: the split run again after the design-rule repair, and the SRAM pins hung
+way). Both are for the next top build: the split taken to every buffer on a clock net, and the SRAM pins hung
 only on leaves of the register tree.
 
 The detailed route read 26,985 violations after pass 0 and 1,930 after pass 1 (run tir 27,831 and 2,381), in 52
