@@ -8,7 +8,7 @@ STAGE := python3 scripts/stage.py
 # The flow's own make must not join this make's job server, or its stages run side by side. The
 # thread counts are those of the recorded runs; detailed routing differs with the count.
 FLOW_ENV := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL
-PARTITION_ENV := $(FLOW_ENV) NUM_CORES=14
+PARTITION_ENV := $(FLOW_ENV) NUM_CORES=12
 TOP_ENV := $(FLOW_ENV) NUM_CORES=12
 PARTITION_RESULTS := build/flow/results/asap7/rf_partition/base
 TOP_RESULTS := build/flow/results/asap7/cedaredge_rf/base

@@ -119,7 +119,7 @@ proc report_partition_clocks {title} {
 # 26 (worst 137.7 ps) to none (worst 57.1 ps) with 129 driver copies on 72 nets, and moved the worst
 # hold at FF from -36.4 to -104.0 ps (TNS -2.79 to -4.37 ns, 564 to 428 endpoints), which the
 # repair after it takes up.
-source [file join [file dirname [info script]] clock_leaves.tcl]
+source [file join [file dirname [file dirname [info script]]] scripts clock_leaves.tcl]
 set clock_split_span 30.0
 split_clock_nets $clock_split_span
 detailed_placement

@@ -93,7 +93,7 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_
                                 -macro_clustering_size 2 -macro_clustering_max_diameter 20
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
+export POST_CTS_TCL           = $(PARTITION_DIR)/clocks.tcl
 export BLOCK_SDC_FILE         = $(PARTITION_DIR)/func.sdc
 
 # ROUTING

@@ -1,7 +1,8 @@
 # SRAM CLOCK PINS
 # Each detached macro clock pin joins the leaf net of its former clock net's tree whose driver is
 # nearest to the pin. The walk passes only buffers, which the tree is built of; clock gates and
-# registers end it.
+# registers end it. A level that defines the procedure sram_clock_connect (ITERM ROOT LEAVES)
+# connects its pins itself instead.
 proc clock_leaf_nets {root} {
   set leaves {}
   set pending [list $root]
@@ -34,6 +35,10 @@ foreach entry $::detached_sram_clocks {
   set root [$block findNet $net_name]
   if {$root eq "NULL"} {
     utl::error FLW 951 "Clock net $net_name of [[$iterm getInst] getName] is gone after the tree."
+  }
+  if {[llength [info procs sram_clock_connect]]} {
+    sram_clock_connect $iterm $root [clock_leaf_nets $root]
+    continue
   }
   lassign [$iterm getAvgXY] - pin_x pin_y
   set best $root

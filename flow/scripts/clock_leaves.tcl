@@ -114,16 +114,18 @@ proc clock_split_net {net span depth} {
   return $copies
 }
 
-# Nets driven by the tree's buffers (clkbuf_*), whose loads are cells and not the partitions' clock
-# pins, which have drivers of their own.
+# Nets of the clock network (as the timer traces it from the clocks, through the clock gates) that a
+# buffer drives, whose loads are not blocks: the partitions' clock pins have drivers of their own and
+# the SRAM clock pins join the tree after it. In run trg the split took only the tree builder's
+# clkbuf_* drivers and left wire16894, a buffer that the builder's clock-net repair put on the L1
+# port's write gate, driving registers at 184 ps of slew at TT; every buffer is taken now.
 proc split_clock_nets {span} {
   set block [ord::get_db_block]
   set nets {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
+  foreach net [sta::find_all_clk_nets] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
-    if {![string match clkbuf_* [[$driver getInst] getName]]} continue
+    if {![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} continue
     set macro 0
     foreach iterm [$net getITerms] {
       if {[[[$iterm getInst] getMaster] isBlock]} {
