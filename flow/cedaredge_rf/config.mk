@@ -114,9 +114,12 @@ export GLOBAL_ROUTE_ARGS    = -congestion_iterations 10 -congestion_report_iter_
 # the repair after detailed routing stays.
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR     = 1
-# This pass stops the detailed route after iteration 1, its second pass, and goes to GDS with what
-# is left, so that the top's sign-off and flat timing can run.
-export DETAILED_ROUTE_END_ITERATION = 1
+# The routed ECO routes every net again, so the stage's own detailed route only gives the ECO's
+# extraction its wires: it stops after its first pass. The ECO's route stops after iteration 7, its
+# eighth pass (run trg's ECO: 29,886 and 2,578 violations after its first two passes), and the top
+# goes to GDS with what is left.
+export DETAILED_ROUTE_END_ITERATION = 0
+export ROUTE_ECO_END_ITERATION      = 7
 # The routed ECO routes every net again. With the other wires kept (run tir), its 525 new cells and
 # the nets beside them took the route from 2,381 to 8,572 violations a third into its first pass.
 

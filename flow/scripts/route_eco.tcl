@@ -192,8 +192,12 @@ foreach net [$block getNets] {
 utl::info FLW 961 "ECO: $kept nets keep their wires, $cleared nets lose theirs."
 
 # DETAILED ROUTE
+# ROUTE_ECO_END_ITERATION, where a level sets it, caps this route apart from the stage's own, which
+# then only has to give the ECO's extraction its wires.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
-if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+if {[info exists ::env(ROUTE_ECO_END_ITERATION)] && $::env(ROUTE_ECO_END_ITERATION) ne ""} {
+  lappend route_args -droute_end_iter $::env(ROUTE_ECO_END_ITERATION)
+} elseif {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
 detailed_route {*}$route_args
