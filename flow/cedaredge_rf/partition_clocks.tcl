@@ -212,68 +212,12 @@ foreach pin [partition_clock_pins] {
 report_partition_clocks "balanced"
 
 # SRAM CLOCK PINS
-# The shared hook would join each spill cache SRAM clock pin to the nearest leaf of its tree, and
-# at the top the nearest leaf can be one that feeds clock gates, ahead of the registers: in run trg
-# g_pair[1].u_high hung on clknet_leaf_10_core_clk and clocked at 601 ps at SS against 909 ps at
-# the registers, and its read data into the evict queue missed hold by 44.3 ps. Trial fix (branch
-# trial-fix) joined the pins to the nearest leaf that drives registers: SS hold went to -5.9 ps,
-# but one pin landed 48.2 um from that leaf's driver and the clock slew of the leaf's registers rose.
-# Here each pin gets a copy of that leaf's driver, fed from the driver's own input and placed at
-# the pin, so the SRAM clocks at the registers' level of the tree and loads no register's leaf.
-proc sram_clock_connect {iterm root leaves} {
-  set block [ord::get_db_block]
-  lassign [$iterm getAvgXY] - pin_x pin_y
-  set best ""
-  set best_distance inf
-  foreach leaf $leaves {
-    set driver [$leaf getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set registers 0
-    foreach load [$leaf getITerms] {
-      if {[$load isInputSignal] && [regexp {^(DFF|SDF|ASYNC_DFF)} [[[$load getInst] getMaster] getName]]} {
-        incr registers
-      }
-    }
-    if {!$registers} continue
-    lassign [$driver getAvgXY] - x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    utl::error FLW 965 "No leaf of [$root getName] drives registers for [[$iterm getInst] getName]."
-  }
-  set inst [[$best getFirstOutput] getInst]
-  set master [$inst getMaster]
-  set input_net "NULL"
-  foreach other [$inst getITerms] {
-    if {[$other isInputSignal]} {
-      set input_net [$other getNet]
-      set input_name [[$other getMTerm] getName]
-    }
-  }
-  if {$input_net eq "NULL"} {
-    utl::error FLW 966 "The driver [$inst getName] of [$best getName] has no input net."
-  }
-  set name "sram_clock_driver_[regsub -all {[^A-Za-z0-9]+} [[$iterm getInst] getName] _]"
-  set copy [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block "${name}_clk"]
-  $net setSigType CLOCK
-  foreach pin [$copy getITerms] {
-    if {[[$pin getMTerm] getName] eq $input_name} {
-      $pin connect $input_net
-    } elseif {[$pin isOutputSignal]} {
-      $pin connect $net
-    }
-  }
-  $iterm connect $net
-  $copy setLocation [expr {$pin_x - [$master getWidth] / 2}] [expr {$pin_y - [$master getHeight] / 2}]
-  $copy setPlacementStatus PLACED
-  utl::info FLW 967 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $name, a copy of the\
-    driver of [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um from the pin."
-}
+# In run trg the shared hook joined g_pair[1].u_high to the nearest leaf, one that feeds clock gates,
+# and it clocked at 601 ps at SS against 909 ps at the registers (hold -44.3 ps on its read data into
+# the evict queue). Trial fix (branch trial-fix) joined the pins to the nearest leaf that drives
+# registers: SS hold went to -5.9 ps, but one pin landed 48.2 um from that leaf's driver and the
+# clock slew of the leaf's registers rose. Each pin now gets a driver of its own (sram_clocks.tcl).
+source [file join [file dirname [file dirname [info script]]] scripts sram_clocks.tcl]
 
 # SHARED TREE REPAIR
 source $shared_hook
