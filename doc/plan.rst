@@ -285,7 +285,12 @@ Clocking
   leaves it free, so that hold is also repaired on the shift paths.
 * The top's clock tree balances the partitions' registers against its own, using the clock-pin latency that the
   partition's routed abstract gives. The SRAM clock pins are balanced with the registers that feed them: they
-  leave the clock nets before the tree is built and join the nearest leaf net of the register tree after it.
+  leave the clock nets before the tree is built, and after it each gets a copy of the driver of the nearest
+  leaf that drives registers, fed from that driver's input and placed at the pin. The SRAM then clocks at the
+  registers' level of the tree, on a wire of its own, at both levels.
+* After the tree, a clock net that a buffer drives and whose loads spread over more than 30 um (half
+  perimeter) is split at the median of its longer side, each half with a driver copy at the same level of the
+  tree, so that no clock pin hangs at the end of a long leaf (the limit is 60 ps of clock slew at TT).
 * In the partition the clock may use only M4 and M5, and M4 is closed over the SRAMs, so a clock net that
   crosses a macro row goes round it through the street or a band. The clock gates are therefore clustered in
   twos within 20 um, so that each gate's leaf net stays local and the gated branches keep the balance that the

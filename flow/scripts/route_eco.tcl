@@ -71,7 +71,9 @@ foreach net [$block getNets] {
 # The flow's stages each set the barred cells themselves, and a session of its own does not.
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
-repair_design
+# Every net is routed again after the repair, so the design rules are repaired with a margin for the
+# new wires: run rcg's sign-off found 19 pins over the slew limit at SS after a repair without one.
+repair_design -slew_margin 20 -cap_margin 20
 # Sign-off read run rbg's worst setup 16.8 ps below this session's own extraction (-34.7 against -17.9 ps
 # at SS), so setup is repaired with 20 ps beyond the flow's margin.
 repair_timing -setup -setup_margin [expr {$::env(SETUP_SLACK_MARGIN) + 20}] -skip_buffer_removal
