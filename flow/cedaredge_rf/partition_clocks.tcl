@@ -211,6 +211,16 @@ foreach pin [partition_clock_pins] {
 }
 report_partition_clocks "balanced"
 
+# A leaf that also drove a partition's clock pin was left whole by the first split, which takes no
+# net with a block on it. Once the pin has its driver of its own the leaf is split too: in trial tsc
+# (placed views) clknet_leaf_3_ring_clk kept 28 of the ring node's registers over 185 x 10 um, and
+# their clock pins reached 192 ps of slew at SS at global route.
+split_clock_nets $clock_split_span
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_partition_clocks "split again"
+
 # SRAM CLOCK PINS
 # In run trg the shared hook joined g_pair[1].u_high to the nearest leaf, one that feeds clock gates,
 # and it clocked at 601 ps at SS against 909 ps at the registers (hold -44.3 ps on its read data into
