@@ -98,6 +98,10 @@ CTS_INSERTION = $(if $(strip $(PARTITION_CLOCK_LATENCY)),-no_insertion_delay,)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(CTS_INSERTION) \
                   -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
                   -macro_clustering_size 2 -macro_clustering_max_diameter 20 -sink_clustering_max_diameter 20
+# Timing repair after the tree cloned clock gates: in trial tsc clone_1_g_spill_port[3].u_registers.
+# u_drain_gate.u_icg hung on its original's leaf from 171 um away, behind two wire buffers of the
+# design-rule repair. A clone is no sink of the tree, so gates are not cloned at the top.
+export SKIP_GATE_CLONING      = 1
 # Scan chains go clock gate by clock gate, since shifts between branches of the tree missed hold by
 # up to 115 ps and took most of 8,188 hold buffers.
 export HOLD_SLACK_MARGIN      = 10
