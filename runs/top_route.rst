@@ -321,3 +321,45 @@ own checks on this pair: scan shift 22 of 22, the top's floorplan check passes, 
 
 .. image:: cedaredge_rf_trg.png
    :width: 90%
+
+Trial tsc: SRAM clock drivers and the clock nets split again (top on placed views)
+----------------------------------------------------------------------------------
+
+Trial tsc is the top taken to global route (``FLOW_VARIANT=trial``, 3 threads) on views written from the
+placement of partition run rch (``write_views.sh 3_place``), with the flow of commit 54f380f: each spill cache
+SRAM clock pin gets a copy of the driver of the nearest leaf that drives registers, placed at the pin
+(``flow/scripts/sram_clocks.tcl``), and the split takes every buffer on the timer's clock nets. Its partition
+timing is that of a view without a tree, so only the top's own clock figures are read from it. Figures from a
+probe script on the global-routed database (global-route parasitics, slow corner), not from sign-off.
+
+* The four SRAM clock pins hang on drivers of their own, 7.2 to 22.6 um from the leaf drivers that they copy, with
+  32 to 38 ps of slew at SS; they clock at 474 to 533 ps against a register mean of 627 ps (run trg: 601 ps against
+  909 ps at sign-off).
+* 114 clock pins were over 60 ps at SS, on six nets. 28 are the ring node's registers on ``clknet_leaf_3_ring_clk``
+  (up to 192 ps), which spans 185 x 10 um: at the first split it also drove a partition's ``ring_clk`` pin, and
+  the split takes no net with a block on it. The top's hook now splits again once the partition pins have their
+  own drivers (767cae1). Rerun from the tree (``clean_cts cts``), the second split took 2 nets with 14 copies,
+  and at the placement estimate one clock pin was left over 60 ps at SS. The other 83 pins over 60 ps at global
+  route sit on three leaves of 31 registers each within 16 x 5 um; the placement estimate puts them under 60 ps,
+  and the rerun was not taken to global route, so whether they stay over at SS there was not read.
+* That pin is ``clone_1_g_spill_port[3].u_registers.u_drain_gate.u_icg/CLK`` (139.7 ps at SS): timing repair after
+  the tree cloned three clock gates, and this clone hangs on its original's leaf 171 um away behind two wire
+  buffers. Gate cloning is now off at the top (a65e4ce); not yet run.
+* The far copies' spill fill nets have guides 1.65 (u_partition0) and 1.62 (u_partition3) times their half
+  perimeter (run trg: 1.9): 194.7 um of half perimeter and 321.3 um of guide on the mean, of which M6 208 um, M7
+  45, M5 37, M3 and M4 27. M6 over the inner copy u_partition1 is not crowded: its guides fill about 3 tracks of
+  the 15.6 per um of height, evenly from y 30 to 170 um. The extra length is vertical, at the ends: each copy's
+  263 fill pins sit on 28.7 um of its edge (y 91.7 to 120.4 um) in the 6.9 um channel, beside its drain pins,
+  and their drivers lie from x 179.6 to 402.5 um.
+* A wider wire for those nets is not free on M6: its width table allows 0.032 um and then 0.16 um, so 526 wide
+  nets would take about 2,100 of the 2,920 M6 tracks over the inner copy; a rule of double spacing would take
+  about 1,050 and cut the coupling part of the capacitance. Neither is in the flow yet.
+
+Extra M8 straps at the partitions' supply node (not adopted)
+------------------------------------------------------------
+
+A second M8 strap of each rail beside the middle pair (1.4 um outside it) was meant to give each rail a second
+stack near the node where sign-off attaches each partition's power. ``pdngen`` placed none of them: with
+``-nets``, with ``-number_of_straps``, as a pair with ``-starts_with GROUND``, at spacings of 3.0, 4.6 and 5.0 um
+and with ``-skip_trim``, the M8 straps near the middle stayed those of the mesh (19 of each rail). The cause was
+not found, and the supply row stays open at run trg's figure.
