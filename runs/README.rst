@@ -56,6 +56,9 @@ trg     cedaredge_rf  GRT        -2.3          -0.002  -18.9    271       n/a   
 trg     cedaredge_rf  route      -8.7          -0.009  -22.0    271       1,930   790.128 x 205.470 um die   a08a479
 trg     cedaredge_rf  ECO        n/a           n/a     -7.3     271       2,578   790.128 x 205.470 um die   a08a479
 fix     cedaredge_rf  GRT        +1.9          0       -27.8    504       n/a     790.128 x 205.470 um die   a2ceb89
+rch     rf_partition  GRT        +2.7 (CTS)    0       met      1,350     n/a     54.0% of 170.64 x 184.68   34013e3
+rch     rf_partition  route      -51.3         -3.27   -21.4    1,350     2,991   as rcf                     34013e3
+tsc     cedaredge_rf  GRT        -27.8 (CTS)   n/a     n/a      868       n/a     790.128 x 205.470 um die   54f380f
 ======  ============  =========  ============  ======  =======  ========  ======  =========================  =======
 
 The trial rows ran on the RTL of commit 29d4d90 with the flow scripts as they stood before commit
@@ -113,6 +116,13 @@ partition-final``; its detailed route was first started without an end iteration
 then run again from its global route with the end iteration at 3; its route row is timed at the ECO's
 extraction. Run rcfi is the ECO with the other wires kept on that route, not adopted, and the ECO row of run rcf is the
 flow's final stage with every wire routed again. Its figures are the ECO's own extraction.
+
+Run rch is the partition built again by ``make partition-final`` at 12 threads from commit 34013e3, with the clock
+nets that spread over 30 um split after the tree and each SRAM clock pin on a driver of its own; its routed ECO ran
+with the script of commit f35b378 (design rules repaired with a 20% margin). Its route row is timed at the ECO's
+extraction before repair. Trial tsc is the top taken to global route on views of run rch's placement at 3 threads,
+with its clock-tree stage's setup; its partition timing rests on views without a tree, so only its own clock
+figures were read (``top_route.rst``).
 
 Records
 -------
