@@ -91,8 +91,11 @@ case $target in
     orfs synth "$@"
     generator=$root/flow/$level/floorplan.py
     if [[ -f $generator ]]; then
+      # The generator reads PARTITION_VIEWS from the environment, and make takes it from the command
+      # line: without this, the top's generator read the placed views, which a clean build of the
+      # final top does not write.
       status=0
-      python3 "$generator" --reports "$work/reports/asap7/$level/$variant" \
+      env "$@" python3 "$generator" --reports "$work/reports/asap7/$level/$variant" \
         --out "$work/floorplan/$level/$variant" --unchanged-exit 3 || status=$?
       case $status in
         0) orfs clean_floorplan clean_place clean_cts clean_route clean_finish "$@" ;;
