@@ -58,6 +58,7 @@ trg     cedaredge_rf  ECO        n/a           n/a     -7.3     271       2,578 
 fix     cedaredge_rf  GRT        +1.9          0       -27.8    504       n/a     790.128 x 205.470 um die   a2ceb89
 rch     rf_partition  GRT        +2.7 (CTS)    0       met      1,350     n/a     54.0% of 170.64 x 184.68   34013e3
 rch     rf_partition  route      -51.3         -3.27   -21.4    1,350     2,991   as rcf                     34013e3
+rch     rf_partition  final      +6.9          0       +4.4     1,350     3,607   55.35% of 170.64 x 184.68  34013e3
 tsc     cedaredge_rf  GRT        -27.8 (CTS)   n/a     n/a      868       n/a     790.128 x 205.470 um die   54f380f
 ======  ============  =========  ============  ======  =======  ========  ======  =========================  =======
 

@@ -489,3 +489,55 @@ and M2 shorts (294, 187). Sign-off's count (3,463) is within 42 of the router's 
 
 .. image:: rf_partition_final.png
    :width: 60%
+
+
+Clock nets split and SRAM clock drivers (run rch)
+-------------------------------------------------
+
+Run rch is the partition built again by ``make partition-final`` at 12 threads from commit 34013e3. After the tree,
+``flow/rf_partition/clocks.tcl`` splits every clock net that a buffer drives and whose loads spread over 30 um
+(45 nets, 54 driver copies), and each SRAM clock pin gets a copy of the driver of the nearest leaf that drives
+registers, placed at the pin (``flow/scripts/sram_clocks.tcl``). A first start with the split alone was stopped in
+its detailed route: at its global route, by a probe script, the nearest-leaf rule had hung g_bank[2].u_low on an
+upper-level copy of the split (154 ps against a register mean of 366 ps at SS) and g_bank[3].u_high on a leaf 36.9
+um away (141 ps of clock slew at SS). With the drivers of their own the eight SRAM pins clocked at 347 to 409 ps
+with 34 to 39 ps of slew at SS at global route. The routed ECO repaired the design rules with a 20% margin (commit
+f35b378). Sign-off is its whole run, without ``--record``.
+
+=====================================  ==============  ==============
+figure                                 run rcg         run rch
+=====================================  ==============  ==============
+global-route overflow                  1,421           1,350
+detailed route, passes 0 to 3          23,228, 7,224,  22,978, 6,882,
+                                       6,310, 3,052    6,009, 2,991
+ECO's extraction before repair         -49.6 ps,       -51.3 ps,
+                                       hold -20.7 ps   hold -21.4 ps
+hold buffers (tree, ECO)               4,317, 1,418    4,044, 1,365
+ECO's detailed route, after pass 3     3,421           3,607
+sign-off routing count                 3,463           3,663
+setup at SS (sign-off)                 +20.1 ps        +6.9 ps
+hold at FF (sign-off)                  +6.4 ps         +4.4 ps
+port skew at SS                        65.3 ps, 33 of  44.3 ps, none of
+                                       3,466 over      3,466 over
+clock slew at TT                       113.2 ps, 1     22.3 ps, none
+                                       pin             over 60 ps
+slew over 0.32 ns at SS                19 pins         42 pins (worst
+                                                       output2077/A
+                                                       0.992 ns)
+DRC (69 of 342 windows judged)         6 rules, 88     5 rules, 152
+                                       markers         markers
+LVS shorts                             118             139
+utilization (floorplan check)          55.33%, PASS    55.35%, PASS
+static IR drop VDD, VSS                0.26%, 0.29%    0.27%, 0.26%
+=====================================  ==============  ==============
+
+The partition's clocks check passes at every corner in both modes (its pending row is removed), so class 3 is
+met at this level. Setup and hold still pass, with less margin than run rcg. The slew misses rose from 19 to 42 pins
+although the ECO's repair had a margin: its own count fell from 105 before the repair to 42 after its route, so
+the repair left those pins (the worst an output buffer's input at 0.992 ns); their cause was not read. Of the
+ECO's 3,607 violations (``route_violations.py``), 888 lie in the street (run rcg 648), 749 in the south band
+(686) and about 1,900 at the SRAM pin columns (1,890); the street's rise has not been traced to a cause. Scan shift
+passes 29 of 29 chains on the final database.
+
+.. image:: rf_partition_rch.png
+   :width: 60%
