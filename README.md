@@ -9,45 +9,45 @@ write-back per cycle), placed four times around the spine of the top level, `ced
 spill engine, the spill cache of four 256x128 SRAMs and the L1 port. A register ring on its own 100 MHz
 clock threads the top and each partition.
 
-![Routed partition](runs/rf_partition_rcg.png)
+![Routed partition](runs/rf_partition_rch.png)
 
-*The partition of run rcg after its routed ECO (M5 in red): two rows of facing SRAM pairs with their pin
+*The partition of run rch after its routed ECO (M5 in red): two rows of facing SRAM pairs with their pin
 channels, the north band, the street and the south band, with no rows in the bank channels. The west pair of each
 row holds the low halves of its two banks and the east pair the high halves.*
 
-**Status: not signed off.** The partition's latest build (run rcg, commit 950fdbc, `make partition-final`) meets
-setup (+20.1 ps at SS) and hold (+6.4 ps at FF) at sign-off, its supply drop is 0.29% at most and its utilization
-55.33%. Its sign-off run is FAIL with 22 checks passing: its detailed route still ends at 3,421 violations after
-four passes beside the SRAM pin columns, in the south band and in the street (sign-off counts 3,463; 6 DRC rules
-with 88 markers on the windows judged; 118 LVS shorts), one clock pin has 113.2 ps of slew at TT, the port skew is
-65.3 ps against 62.5, 19 pins are over the slew limit at SS, and its figures were not yet recorded. The
-partition's route is the target that three attempts have missed (settings, a floorplan without channel rows,
-pin-escape patterns), and it stays open with this figure. The top was built again on run rcg's views with its
-tree's wide clock nets split (run trg, commit a08a479); it went to GDS from its detailed route (1,930 violations
-after two passes) before its routed ECO, and sign-off's checks without drc read setup -8.7 ps at SS on one
-endpoint, hold -44.3 ps at SS, 3 clock pins over 60 ps at TT, 600 slew pins at SS (the far copies' spill buses)
-and 2.00% and 2.33% of supply drop against the top's 2% share. The stage's routed ECO then ran on that route
-(691 new cells, every net routed again, 2,578 violations after two passes, hold -7.3 ps at its own extraction);
-that final database has not been judged by sign-off. Flat timing across both levels on runs trg and rcg
-meets setup in every mode at both corners and misses hold by up to 44.3 ps, on the top's own paths. The project's
-own checks on that pair pass for scan shift, four-state, both floorplans and levels (2.26% and 2.62% over both
-levels). `make signoff` has not yet run as one command. The RTL is frozen at abcc094.
+**Status: not signed off.** The partition's latest build (run rch, commit 34013e3, `make partition-final`) splits
+the clock nets that spread wide after the tree and gives each SRAM clock pin a driver of its own. Its sign-off run
+(whole, without `--record`) passes its clocks check at every corner (clock slew 22.3 ps at TT, port skew 44.3 ps at
+SS, none over), setup (+6.9 ps at SS) and hold (+4.4 ps at FF), IR (0.27% at most), and its utilization is 55.35%.
+It is FAIL only on its clocks row in `signoff/pending`, which that run says to remove and which is removed, and on
+record (figures not recorded); open are routing (the routed ECO's detailed route ends at 3,607 violations after
+four passes, sign-off counts 3,663), DRC (5 rules, 152 markers on the windows judged), LVS (139 shorts) and 42
+pins over the slew limit at SS. The partition's route is the target that three attempts have missed (settings, a
+floorplan without channel rows, pin-escape patterns); its best figure is run rcg's 3,421. The latest judged top is
+run trg (commit a08a479, on run rcg's views): it went to GDS from its detailed route (1,930 violations after two
+passes) before its routed ECO, and sign-off's checks without drc read setup -8.7 ps at SS on one endpoint, hold
+-44.3 ps at SS, 3 clock pins over 60 ps at TT, 600 slew pins at SS (the far copies' spill buses) and 2.00% and
+2.33% of supply drop against the top's 2% share. The top is being built again on run rch's views with its SRAM
+clock pins on drivers of their own, its wide clock nets split twice, no clock-gate cloning and an eight-pass
+routed ECO (commit 5839a17); that build has not finished, so no figure of it stands. Flat timing across both
+levels was last run on runs trg and rcg: setup met in every mode at both corners, hold missed by up to 44.3 ps
+on the top's own paths. `make signoff` has not yet run as one command. The RTL is frozen at abcc094.
 
 ## Targets and results
 
 | target | specification | result | run, commit | state |
 |---|---|---|---|---|
-| core clock | 800 MHz at SS, 5% OCV, 30 ps setup uncertainty | partition +20.1 ps at SS; top -8.7 ps at SS on 1 endpoint (mem_request_ready into the L1 port's data clock gate), before its routed ECO; flat across both levels +50.4 ps at SS in functional mode | partition rcg at 950fdbc, top trg at a08a479, flat on trg and rcg | open on the top |
-| hold | 8 ps uncertainty, checked at FF | partition +6.4 ps at FF; top -22.0 ps at FF and -44.3 ps at SS (the spill cache SRAM clocked early), before its routed ECO; flat -22.0 ps at FF and -44.3 ps at SS | partition rcg at 950fdbc, top trg at a08a479, flat on trg and rcg | open on the top |
-| clock skew | registers on port paths near the mean arrival | partition: port skew 65.3 ps at SS against 62.5 (33 of 3,466 port registers over), clock slew 113.2 ps at TT on 1 pin; top: port skew 82.3 ps at SS (16 of 564 over), clock slew 184 ps at TT on 3 pins (tfin: 27 pins) | partition rcg at 950fdbc, top trg at a08a479 | open |
+| core clock | 800 MHz at SS, 5% OCV, 30 ps setup uncertainty | partition +6.9 ps at SS (run rch); top -8.7 ps at SS on 1 endpoint (mem_request_ready into the L1 port's data clock gate), before its routed ECO; flat across both levels +50.4 ps at SS in functional mode | partition rch at 34013e3, top trg at a08a479 (on rcg's views), flat on trg and rcg | open on the top |
+| hold | 8 ps uncertainty, checked at FF | partition +4.4 ps at FF (run rch); top -22.0 ps at FF and -44.3 ps at SS (the spill cache SRAM clocked early), before its routed ECO; flat -22.0 ps at FF and -44.3 ps at SS | partition rch at 34013e3, top trg at a08a479 (on rcg's views), flat on trg and rcg | open on the top |
+| clock skew | registers on port paths near the mean arrival; clock slew at most 60 ps at TT | partition (run rch): port skew 44.3 ps at SS (none of 3,466 over 62.5), clock slew 22.3 ps at TT (none over 60; run rcg 113.2 ps on 1 pin); top: port skew 82.3 ps at SS (16 of 564 over), clock slew 184 ps at TT on 3 pins | partition rch at 34013e3, top trg at a08a479 | met on the partition, open on the top |
 | issue rate | one warp instruction per cycle per partition | 1000 per 1000 cycles in every partition | bench workload, 689606b | met |
 | operand latency | at most 6 cycles, conflict-free | 4 cycles, 5 with a forced spill grant; checked by the bench | bench, 689606b | met in RTL |
-| partition utilization | 54% | 55.33% after routing (floorplan check, 54 +- 2) | rcg, 950fdbc | met |
+| partition utilization | 54% | 55.35% after routing (floorplan check, 54 +- 2) | rch, 34013e3 | met |
 | top channels | at most 10 um | at most 9.99 um on the routed top (die 790.128 x 205.470 um) | top tfin at c7ef7b7 | met |
 | SLVT | at most 25% of cells | partition 9.2% and top 4.1% of their final netlists (levels check) | partition rcg at 950fdbc, top trg at a08a479 | met |
-| static IR drop | 3% per rail (partition 1%, top 2%) | partition VDD 0.26%, VSS 0.29%; top 2.00% and 2.33% at the partitions' supply node; 2.26% and 2.62% over both levels (levels check) | partition rcg at 950fdbc, top trg at a08a479 | open on the top's 2% share |
+| static IR drop | 3% per rail (partition 1%, top 2%) | partition VDD 0.27%, VSS 0.26% (run rch); top 2.00% and 2.33% at the partitions' supply node; 2.26% and 2.62% over both levels (levels check) | partition rch at 34013e3, top trg at a08a479; levels on rcg and trg | open on the top's 2% share |
 | cells | about 104,000 and 36 SRAMs as placed | partition 41,209 in its final netlist (run rcg), top 36,286 of its own (run trg), 201,122 with the four copies; 36 SRAMs (levels check) | partition rcg at 950fdbc, top trg at a08a479 | estimate corrected in the plan |
-| routing | partition M2-M5, top M2-M7 | partition: routed ECO's detailed route ends at 3,421 violations after four passes (sign-off counts 3,463; 118 LVS shorts, 6 DRC rules with 88 markers on the windows judged); top: detailed route stopped at 1,930 after two passes (sign-off counts 1,646; 85 LVS shorts; DRC not run) | partition rcg at 950fdbc, top trg at a08a479 | open; the partition's route is missed by three attempts |
+| routing | partition M2-M5, top M2-M7 | partition: routed ECO's detailed route ends at 3,607 violations after four passes in run rch (sign-off counts 3,663; 139 LVS shorts, 5 DRC rules with 152 markers on the windows judged); best run rcg, 3,421; top: detailed route stopped at 1,930 after two passes (sign-off counts 1,646; 85 LVS shorts; DRC not run) | partition rch at 34013e3 (best rcg at 950fdbc), top trg at a08a479 | open; the partition's route is missed by three attempts |
 | flat timing across both levels | every mode, both corners | trg with rcg: setup met in both modes at SS and FF (+50.4 ps at SS), hold -44.3 ps at SS and -22.0 ps at FF in functional mode, -32.6 ps at FF in shift, on the top's own paths; port groups -0.4 ps at worst in functional mode (runs/flat_timing.rst) | top trg at a08a479 (before its routed ECO) with partition rcg at 950fdbc | open on hold |
 | coverage | 90% lines and branches | rf_partition 100% lines, 99.5% branches; cedaredge_rf 100% and 99.7% | 689606b | met, in CI |
 | mutants | 85% of 30, 70% of 20 in control | partition 90% and 95%, top 86.7% and 100% | 7fcbc59 | met |
