@@ -206,14 +206,11 @@ foreach name $srams {{
 # The cache column blocks M1 to M4, so the spine's east-west traffic crosses it in the street
 # between the pairs. The rows of the spine channels far above or below the street are taken out
 # before the taps go in, so that only logic that reaches the street without a long detour stands
-# beside the column. A placement blockage keeps the global placer out of them too: in the build at
-# commit 494bfa8 it put u_spill_engine.u_slots.older[0][29] at y 166.8 um beside the cache column,
-# 48 um from the nearest row, and detailed placement stopped (DPL-0036).
+# beside the column.
 foreach box {{
 {strip_closures}
 }} {{
   lassign [lmap value $box {{expr {{round($value * $dbu)}}}}] x1 y1 x2 y2
-  odb::dbBlockage_create $block $x1 $y1 $x2 $y2
   foreach row [$block getRows] {{
     set bounds [$row getBBox]
     if {{[$bounds yMax] <= $y1 || [$bounds yMin] >= $y2 || [$bounds xMax] <= $x1 || [$bounds xMin] >= $x2}} {{
