@@ -59,6 +59,11 @@ export POST_FLOORPLAN_TCL = $(REPOSITORY)/flow/scripts/scan_swap.tcl
 
 # PLACEMENT
 export PLACE_DENSITY          = 0.60
+# The global placer puts a few cells where the spine channels have no rows: on run rch's views it put
+# u_spill_engine.u_slots.older[0][29] beside the cache column at y 166.8 um, 40 um above the nearest
+# row, beyond the detailed placer's default reach of 27 um, and the stage stopped (DPL-0036). A
+# placement blockage over those closed rows did not keep it out. The reach is 60 um in both directions.
+export DETAIL_PLACEMENT_ARGS   = -max_displacement {60 60}
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(REPOSITORY)/flow/scripts/scan_stitch.tcl
