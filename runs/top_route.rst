@@ -363,3 +363,19 @@ stack near the node where sign-off attaches each partition's power. ``pdngen`` p
 ``-nets``, with ``-number_of_straps``, as a pair with ``-starts_with GROUND``, at spacings of 3.0, 4.6 and 5.0 um
 and with ``-skip_trim``, the M8 straps near the middle stayed those of the mesh (19 of each rail). The cause was
 not found, and the supply row stays open at run trg's figure.
+
+Top on run rch's views: three starts
+------------------------------------
+
+``make top-final`` on run rch's final views stopped twice before its clock tree:
+
+* At the floorplan generator, which reads ``PARTITION_VIEWS`` from its environment while the Makefile passes it on
+  make's command line, so it looked for the placed views, which a clean build of the final top does not write.
+  ``flow/run_flow.sh`` now passes the run's variables to the generator (494bfa8). Earlier builds had the placed
+  views in their build folder.
+* In detailed placement (DPL-0036): the global placer put ``u_spill_engine.u_slots.older[0][29]`` beside the cache
+  column at y 166.8 um, where the spine channel's rows are closed, 40 um above the nearest row and beyond the
+  detailed placer's default reach of 27 um. Placement blockages over the closed rows (5839a17) left it at the same
+  place, so they were reverted; the top's detailed placement may now move a cell 60 um (366c907).
+
+The third start, from synthesis at 366c907, was still running when these records were written.

@@ -29,7 +29,7 @@ passes) before its routed ECO, and sign-off's checks without drc read setup -8.7
 -44.3 ps at SS, 3 clock pins over 60 ps at TT, 600 slew pins at SS (the far copies' spill buses) and 2.00% and
 2.33% of supply drop against the top's 2% share. The top is being built again on run rch's views with its SRAM
 clock pins on drivers of their own, its wide clock nets split twice, no clock-gate cloning and an eight-pass
-routed ECO (commit 5839a17); that build has not finished, so no figure of it stands. Flat timing across both
+routed ECO (commit 366c907); that build has not finished, so no figure of it stands. Flat timing across both
 levels was last run on runs trg and rcg: setup met in every mode at both corners, hold missed by up to 44.3 ps
 on the top's own paths. `make signoff` has not yet run as one command. The RTL is frozen at abcc094.
 
