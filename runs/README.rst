@@ -56,10 +56,14 @@ trg     cedaredge_rf  GRT        -2.3          -0.002  -18.9    271       n/a   
 trg     cedaredge_rf  route      -8.7          -0.009  -22.0    271       1,930   790.128 x 205.470 um die   a08a479
 trg     cedaredge_rf  ECO        n/a           n/a     -7.3     271       2,578   790.128 x 205.470 um die   a08a479
 fix     cedaredge_rf  GRT        +1.9          0       -27.8    504       n/a     790.128 x 205.470 um die   a2ceb89
+rcs     rf_partition  GRT        +3.5 (CTS)    0       met      1,409     n/a     54.0% of 170.64 x 184.68   d9a10c0
 rch     rf_partition  GRT        +2.7 (CTS)    0       met      1,350     n/a     54.0% of 170.64 x 184.68   34013e3
 rch     rf_partition  route      -51.3         -3.27   -21.4    1,350     2,991   as rcf                     34013e3
 rch     rf_partition  final      +6.9          0       +4.4     1,350     3,607   55.35% of 170.64 x 184.68  34013e3
 tsc     cedaredge_rf  GRT        -27.8 (CTS)   n/a     n/a      868       n/a     790.128 x 205.470 um die   54f380f
+tfa     cedaredge_rf  floorplan  stopped       n/a     n/a      n/a       n/a     790.128 x 205.470 um die   a65e4ce
+tfb     cedaredge_rf  placement  stopped       n/a     n/a      n/a       n/a     790.128 x 205.470 um die   5839a17
+tfc     cedaredge_rf  placement  n/a           n/a     n/a      n/a       n/a     790.128 x 205.470 um die   366c907
 ======  ============  =========  ============  ======  =======  ========  ======  =========================  =======
 
 The trial rows ran on the RTL of commit 29d4d90 with the flow scripts as they stood before commit
@@ -124,6 +128,12 @@ with the script of commit f35b378 (design rules repaired with a 20% margin). Its
 extraction before repair. Trial tsc is the top taken to global route on views of run rch's placement at 3 threads,
 with its clock-tree stage's setup; its partition timing rests on views without a tree, so only its own clock
 figures were read (``top_route.rst``).
+Run rcs was the first start of run rch, with the clock-net split alone (commit d9a10c0); it was stopped in its
+detailed route once a probe of its global route showed two SRAM clock pins on an upper-level copy and on a leaf
+36.9 um away. Runs tfa, tfb and tfc are the three starts of ``make top-final`` on run rch's views: tfa stopped at
+the floorplan generator (no placed views), tfb in detailed placement (DPL-0036), and tfc, from synthesis at
+366c907, had passed detailed placement when these records were written (``top_route.rst``, section Top on run
+rch's views: three starts).
 
 Records
 -------
