@@ -22,7 +22,7 @@ PLACED_VIEWS := build/flow/views/rf_partition
 
 .PHONY: help ci test model-test function flow-check early-partition early-top model clean \
         partition-place partition-final partition-views partition-placed-views top-synth-placed top-final \
-        signoff own-checks flat-timing scan-shift four-state floorplans levels handoff
+        signoff signoff-partition signoff-top own-checks flat-timing scan-shift four-state floorplans levels handoff
 
 help:
 	@echo "make ci          what CI runs: model tests, signoff function checks with coverage and mutants on both levels,"
@@ -103,12 +103,19 @@ SIGNOFF_RUNS := build/signoff
 CHECKS := build/checks
 SIGNOFF_FAILED := $(CHECKS)/signoff_failed
 
-signoff: top-final
+# The partition's sign-off runs beside the top's flow (12 threads), so it takes three jobs; the top's
+# sign-off runs alone and takes eight.
+signoff:
 	mkdir -p $(CHECKS) && rm -f $(SIGNOFF_FAILED)
-	signoff run signoff/rf_partition.toml -j 8 --record --out $(SIGNOFF_RUNS)/rf_partition || touch $(SIGNOFF_FAILED)
-	signoff run signoff/cedaredge_rf.toml -j 8 --record --out $(SIGNOFF_RUNS)/cedaredge_rf || touch $(SIGNOFF_FAILED)
+	$(MAKE) -j 2 signoff-partition signoff-top
 	$(MAKE) -k own-checks || touch $(SIGNOFF_FAILED)
 	test ! -e $(SIGNOFF_FAILED)
+
+signoff-partition: partition-views
+	signoff run signoff/rf_partition.toml -j 3 --record --out $(SIGNOFF_RUNS)/rf_partition || touch $(SIGNOFF_FAILED)
+
+signoff-top: top-final
+	signoff run signoff/cedaredge_rf.toml -j 8 --record --out $(SIGNOFF_RUNS)/cedaredge_rf || touch $(SIGNOFF_FAILED)
 
 own-checks: flat-timing scan-shift four-state floorplans levels
 
