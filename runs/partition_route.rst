@@ -534,10 +534,54 @@ static IR drop VDD, VSS                0.26%, 0.29%    0.27%, 0.26%
 The partition's clocks check passes at every corner in both modes (its pending row is removed), so class 3 is
 met at this level. Setup and hold still pass, with less margin than run rcg. The slew misses rose from 19 to 42 pins
 although the ECO's repair had a margin: its own count fell from 105 before the repair to 42 after its route, so
-the repair left those pins (the worst an output buffer's input at 0.992 ns); their cause was not read. Of the
+the repair left those pins (the worst an output buffer's input at 0.992 ns); their cause is read in section
+Slew misses after the routed ECO (run rch) below. Of the
 ECO's 3,607 violations (``route_violations.py``), 888 lie in the street (run rcg 648), 749 in the south band
 (686) and about 1,900 at the SRAM pin columns (1,890); the street's rise has not been traced to a cause. Scan shift
 passes 29 of 29 chains on the final database.
 
 .. image:: rf_partition_rch.png
    :width: 60%
+
+Slew misses after the routed ECO (run rch)
+------------------------------------------
+
+``make signoff`` at commit a6cace0 judged run rch again, with ``--record``, beside the top's build. Its figures
+are those of the whole run above (setup +6.9 ps at SS, hold +4.4 ps at FF, clock slew 22.3 ps at TT, port skew
+44.3 ps at SS, IR 0.27% and 0.26%, 3,663 routing violations, 5 DRC rules with 152 markers, 139 LVS shorts, 42
+slew pins at SS), and it ends SIGNOFF OPEN: every check that fails (routing, drc, lvs, electrical) is in the
+pending list.
+
+The 42 pins over the slew limit at SS were read with a probe script on sign-off's database and SS extraction:
+for each pin, its net, driver, fanout, capacitance and the driver-to-pin distance, and whether the driver stands
+in the database before the routed ECO (``5_2_route_routed.odb``).
+
+=================================================  =====  ==========================================
+driver of the net                                  pins   net
+=================================================  =====  ==========================================
+buffers that the ECO's design-rule repair          32     32.5 to 63.0 fF over 56 to 104 um,
+inserted (``wire146xx`` to ``wire148xx``,                 BUFx2 or BUFx3 driving 1 to 4 loads
+``load_slew146xx`` and ``load_slew147xx``)
+a cell that stood before the ECO, whose load is    2      ``_41599_`` (INVx1, 26.8 fF over 57 um
+an ECO buffer                                             to ``wire14798``)
+cells that stood before the ECO                    5      ``_41815_`` (INVx2, 41.0 fF over 74 um),
+                                                          ``place8151`` (BUFx5, 55.2 fF over 104 um)
+                                                          and ``place8262`` (BUFx3, 45.9 fF)
+partition input ports                              3      ``spill_fill_index[0]``,
+(the top's drive)                                         ``spill_fill_data[120]`` and ``[252]``
+=================================================  =====  ==========================================
+
+The cause lies in the ECO's parasitics. It reads the extraction of the routed database (``5_2_route_eco.spef``),
+and a net that the repair creates has no extracted parasitics: the log reads ``EST-0027 no estimated parasitics.
+Using wire load models.`` before each repair, and the kit has no wire load model, so each new net counts as a
+wire of no length. The repair then inserts a BUFx2 at one end of a 60 to 100 um span and sees no slew on the
+new net, so its 20% margin never applies; after the route the same nets carry 33 to 63 fF. The repair found 252
+slew violations and inserted 264 buffers; 105 pins were over before it and 42 after its route,
+34 of them on nets that it created. The same warning stands in the top's routed ECO (run tfc: 1,062 slew violations before
+it, 556 buffers in 811 nets).
+
+The fix, not yet run: estimate the new nets' wires during the repair, for example by repairing the design rules
+on global-route parasitics after ``global_route -start_incremental`` (which routes each changed net again as the
+repair goes), and then reading the extraction again for the timing repair, or by a second design-rule repair on
+the extraction after the ECO's route. Either changes the partition's final stage, which then needs its whole
+route and sign-off again (about four hours).
