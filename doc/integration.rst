@@ -8,7 +8,8 @@ configuration and status registers are reached over a register ring on its own c
 edge and leaves at the east edge. The ports and registers are specified in the Cedaredge-RF interface, and the
 design in the Cedaredge-RF plan.
 
-The block is not signed off yet. These notes give what the chip must provide and what it can rely on.
+The block is not signed off: ``make signoff`` at commit a6cace0 ends SIGNOFF OPEN at both levels (section What is
+open). These notes give what the chip must provide and what it can rely on.
 
 Clocks
 ------
@@ -29,19 +30,18 @@ Clock entry and insertion delay
 
 Both clocks enter on M5 at the north edge of the spine (x 392.076 and 392.460 um in R0). The clock tree of the top
 drives the clock pins of each partition, on M4 on its spine side near its north edge, and is balanced against the
-insertion delay in the Liberty views of the partition (the top now being built is balanced against those of run
-rcg). The table gives that delay in run rcg, from the Liberty views on the extraction of the flow and as the mean
-that sign-off takes on its extraction for the port budgets (its clocks check). For the registers of the top it is
-not recorded yet on run rcg's views. The timing views of the top carry it without source latency, which the chip
-adds.
+insertion delay in the Liberty views of the partition (run tfc on those of run rch). The table gives that delay in
+run rch, from the Liberty views on the extraction of the flow and as the mean that sign-off takes on its extraction
+for the port budgets (its clocks check), and the mean arrival at the top's port registers in run tfc. The timing
+views of the top carry it without source latency, which the chip adds.
 
-======  ==================  ==================  ==================  ==================
-corner  ``core_clk``, view  ``core_clk``, mean  ``ring_clk``, view  ``ring_clk``, mean
-======  ==================  ==================  ==================  ==================
-SS      283.7 to 415.6 ps   366.3 ps            69.6 to 74.9 ps     81.3 ps
-TT      225.1 to 315.8 ps   285.7 ps            53.7 to 57.8 ps     61.3 ps
-FF      194.3 to 266.0 ps   243.2 ps            45.2 to 48.6 ps     50.8 ps
-======  ==================  ==================  ==================  ==================
+======  ==================  ==================  ==================  ==================  ==============  ==============
+corner  ``core_clk``, view  ``core_clk``, mean  ``ring_clk``, view  ``ring_clk``, mean  top, core_clk    top, ring_clk
+======  ==================  ==================  ==================  ==================  ==============  ==============
+SS      289.1 to 386.3 ps   360.9 ps            70.7 to 75.5 ps     82.1 ps             749.1 ps        305.8 ps
+TT      228.4 to 314.7 ps   282.0 ps            54.5 to 58.2 ps     61.9 ps             572.0 ps        218.6 ps
+FF      196.0 to 276.2 ps   240.8 ps            45.7 to 48.9 ps     51.2 ps             478.3 ps        178.0 ps
+======  ==================  ==================  ==================  ==================  ==============  ==============
 
 Resets
 ------
@@ -166,7 +166,8 @@ chain                           path                                            
 
 In the scan shift simulation of the final netlists of runs rbge and tfin, 64 bits left each chain after as many
 cycles as it has flops, so a full load takes 6,332 shift cycles; on run rcg's partition all 9 chains passed the
-same way (29 of 29 items, ``scripts/scan_shift_sim.py``), and so did the top built on it (run trg, 22 of 22). The simulation held both resets high, and a
+same way (29 of 29 items, ``scripts/scan_shift_sim.py``), and so did the top built on it (run trg, 22 of 22). In
+``make signoff`` at a6cace0 run rch's partition passed 29 of 29 again. The simulation held both resets high, and a
 shift with a reset asserted was not simulated.
 
 Port timing
@@ -215,17 +216,17 @@ The supply pins are 37 M9 straps of ``VDD`` and 37 of ``VSS``, 1.6 um wide over 
 of each net in every 21.6 um. Below them, V5 to V7 stacks join the M8 straps to the M5 straps of the spine and
 of each partition, where a partition has its supply pins.
 
-Currents are taken at 0.7 V from the power of sign-off at TT with the activity of the workload test (50.1 mW for a
-copy in run rcg, 227.8 mW for the block in run trg). They are estimates, because each SRAM counts with its
+Currents are taken at 0.7 V from the power of sign-off at TT with the activity of the workload test (50.3 mW for a
+copy in run rch, 229.2 mW for the block in run tfc). They are estimates, because each SRAM counts with its
 Liberty power plus the figure of the specification for IR analysis. The levels share the static IR limit of 3% per rail, since their drops add.
 
 ================  =======  =====  ===============  ===============  =============  ======
 level             current  share  VDD drop         VSS drop         run            state
 ================  =======  =====  ===============  ===============  =============  ======
-partition copy    71.6 mA  1%     0.26% (1.80 mV)  0.29% (2.04 mV)  rcg            met
+partition copy    71.9 mA  1%     0.27% (1.89 mV)  0.26% (1.78 mV)  rch            met
 top, whole block  326 mA   2%     4.22% (29.5 mV)  4.27% (29.9 mV)  tfin           missed
-top, new grid     325 mA   2%     2.00% (14.0 mV)  2.33% (16.3 mV)  trg            missed
-both levels                3%     2.26%            2.62%            rcg and trg    met
+top, new grid     327 mA   2%     2.01% (14.1 mV)  2.34% (16.3 mV)  tfc            missed
+both levels                3%     2.28%            2.59%            rch and tfc    met
 ================  =======  =====  ===============  ===============  =============  ======
 
 Each analysis feeds its pin straps ideally along their length, and the chip grid must do the same on M9. In run
@@ -279,30 +280,33 @@ SDC      both modes of each level, with what they source  ``sdc.tcl`` of the sig
 
 The kit has no layout of the SRAMs and only typical views, so the SS and FF views of both levels are estimates on
 paths through an SRAM. The views of the top time each copy by the partition view of the same corner.
-``scripts/check_abstract.py`` holds the partition abstract to its routed database and passes on run rcg (2,246
-of 2,246 pins within 1 nm, every routed shape on M1 to M5 under the obstructions, none above M5). Run rcg's
+``scripts/check_abstract.py`` holds the partition abstract to its routed database and passes on run rch (2,246
+of 2,246 pins within 1 nm, every routed shape on M1 to M5 under the obstructions, none above M5), as it did on
+run rcg. Run rcg's
 abstract differs from run rcf's only in the obstructions' east edge (172.355 against 172.361 um); the pins are
 those of run rbge, frozen.
 
-``scripts/view_accuracy.py`` timed the top of run trg (before its routed ECO) with the copies as run rcg's Liberty
-views and again flat across both levels, in functional mode, from sign-off's extraction of each level. The
-differences below are the view's slack less the flat slack, in ps, so a positive figure is the view's optimism.
-They rest on the typical-only SRAM views, so they are estimates.
+``scripts/view_accuracy.py`` timed the top of run tfc (after its routed ECO, from ``make signoff`` at a6cace0)
+with the copies as run rch's Liberty views and again flat across both levels, in functional mode, from sign-off's
+extraction of each level. The differences below are the view's slack less the flat slack, in ps, so a positive
+figure is the view's optimism. They rest on the typical-only SRAM views, so they are estimates.
 
 =============  ========================  ========================  ========================
 group          setup at SS               hold at SS                hold at FF
 =============  ========================  ========================  ========================
-north inputs   -18.6 to -19.5            +72.8 to +73.9            +33.6 to +34.4
-outputs        +60.4 to +61.7            -41.5 to -44.6            -12.4 to -13.4
-spill in       +49.5, +51.8 (inner),     -8.8 to +15.0             -3.4 to +13.9
-               +130.3, +157.0 (far)
-spill out      +17.2 to +65.5            +12.1 to +14.6            +6.5 to +11.1
-ring           +45.3 to +82.9            -105.0 to +5.2            -38.0 to +1.9
+north inputs   +11.4 to +13.1            +47.5 to +49.0            +13.1 to +16.9
+outputs        +29.9 to +30.3            -18.7 to -19.3            +5.9 to +6.1
+spill in       +56.9, +78.2 (inner),     -26.0 to +25.4            -13.6 to +10.8
+               +184.9, +201.4 (far)
+spill out      -0.8 to +11.2             +13.0 to +39.6            +7.4 to +36.7
+ring           +64.9 to +97.2            -11.9 to +5.2             -16.8 to +1.1
 =============  ========================  ========================  ========================
 
 The views do not yet stand in for flat timing, and the block is judged by flat timing across both levels
-(``scripts/flat_timing.py``). The largest errors are the far copies' spill inputs at setup and the north inputs
-at hold, where the view is optimistic by up to 73.9 ps at SS and 34.4 ps at FF. The spill inputs' error has its
+(``scripts/flat_timing.py``). The largest errors are the far copies' spill inputs at setup (up to 201.4 ps
+optimistic at SS), the north inputs at hold (up to 49.0 ps at SS and 16.9 ps at FF) and the inner copies' spill
+outputs at hold (39.6 ps at SS and 36.7 ps at FF). The last two are why flat timing misses hold on those groups
+by up to 12.1 ps where the top's sign-off, on the views, meets them. The spill inputs' error has its
 cause in the views: ``write_timing_model`` writes each input's setup and hold check as one scalar value,
 characterized with no driving cell, so the check does not grow with the input's transition. On run tir's worst
 path (``spill_fill_data[62]`` of u_partition0, SS) the top's INVx2 after the spine register drives 74.5 fF over
@@ -310,28 +314,35 @@ the inner copy, and the edge reaches the partition's pin with a transition of 95
 limit; flat timing counts that slow edge into the partition's first buffer, and the view keeps its setup check of
 46.7 ps, where the same path flat needs the equivalent of 232.9 ps (527.0 ps from pin to register less 320.4 ps
 of clock insertion plus the register's 26.3 ps). The views therefore hold only while every input meets the slew
-limit, which the far copies' spill buses do not yet. The cause of the north inputs' hold error was not read.
+limit, which the far copies' spill buses do not yet. The causes of the north inputs' and spill outputs' hold
+errors were not read.
+
+On the pair before it (top run trg before its routed ECO, with run rcg) the same comparison read up to 157.0 ps of
+setup optimism on the far copies' spill inputs and 73.9 ps of hold optimism on the north inputs at SS.
 
 What is open
 ------------
 
-The block misses these targets, each of which stands with its figure in ``signoff/pending``.
+The block misses these targets, each of which stands with its figure in ``signoff/pending``. The figures are those
+of ``make signoff`` at a6cace0 (partition run rch, top run tfc), except the partition route's best, run rcg.
 
 ==================  ========================================================================  ========
 item                figure                                                                    run
 ==================  ========================================================================  ========
-partition route     3,421 violations after four passes (3,463 by sign-off), three attempts    rcg
-partition DRC, LVS  6 rules, 88 markers on the windows judged; 118 shorts, one VDD to VSS     rcg
-partition clocks    clock slew 113.2 ps at TT on 1 pin, port skew 65.3 ps at SS against 62.5  rcg
-partition slew      19 pins over 0.32 ns at SS                                                rcg
-top route           stopped after two passes at 1,930 violations (1,646 by sign-off)          trg
-top DRC, LVS        DRC not run on trg; 85 shorts, one VDD to VSS                             trg
-top timing          setup -8.7 ps at SS, hold -44.3 ps at SS, slew over 0.32 ns on 600 pins   trg
-top clocks          clock slew 184 ps at TT on 3 pins, port skew 82.3 ps at SS                trg
-static IR drop      top 2.00% and 2.33% against its 2% share, both levels 2.26% and 2.62%     trg, rcg
-flat timing         setup met; hold -44.3 ps at SS and -22.0 ps at FF, top's own paths        trg, rcg
+partition route     3,607 violations after four passes (3,663 by sign-off), three attempts;   rch, rcg
+                    best run rcg, 3,421 (3,463 by sign-off)
+partition DRC, LVS  5 rules, 152 markers on the windows judged; 139 shorts, one VDD to VSS    rch
+partition slew      42 pins over 0.32 ns at SS, 34 on nets that the routed ECO created        rch
+top route           17 violations after the routed ECO's eight passes (17 by sign-off)        tfc
+top DRC, LVS        6 rules, 349 markers on the windows judged; 3 shorts, one VDD to VSS      tfc
+top timing          setup met; hold -10.4 ps at FF on 3 endpoints; slew over 0.32 ns on 536   tfc
+                    pins and 1 capacitance pin at SS
+top clocks          clock slew met (39.1 ps at TT); port skew 94.7 ps at SS on 1 of 564       tfc
+static IR drop      top 2.01% and 2.34% against its 2% share; both levels 2.28%, 2.59%        tfc, rch
+flat timing         setup met; hold -12.1 ps at FF and -11.5 ps at SS (inner copies' spill    tfc, rch
+                    outputs, the spill cache, north inputs in shift)
 ==================  ========================================================================  ========
 
-Run rcg, the latest whole sign-off run of the partition, meets setup (+20.1 ps at SS) and hold (+6.4 ps at FF)
-and is the adopted layout. The top built on its views (run trg) went to GDS from its detailed route before its
-routed ECO, and its figures above are those of sign-off's checks without drc on that GDS.
+Run rch, the partition of ``make signoff``, meets setup (+6.9 ps at SS), hold (+4.4 ps at FF) and its clocks
+check at every corner, and is the adopted layout. The top built on its views (run tfc) meets setup and clock slew,
+and its sign-off reads SIGNOFF OPEN: every check that fails is on the pending list.

@@ -135,49 +135,57 @@ u_partition3  ring out   5500           +4317.0  +5531.4  5500          +4323.2 
 Latest flat run
 ---------------
 
-The budget set above is unchanged. The latest flat run (top run trg on run rcg's views, with run rcg's partition,
-both from sign-off's extraction; the top before its routed ECO) gives each copy's worst port slacks in functional
-mode, in ps. It is not yet the final flat run, since the top's routed ECO has not run on it.
+The budget set above is unchanged. The latest flat run is that of ``make signoff`` at commit a6cace0: top run tfc
+(after its routed ECO, on run rch's views) with run rch's partition, both from sign-off's extraction. It gives
+each copy's worst port slacks in functional mode, in ps, written by ``scripts/port_budgets.py copies`` from the
+run's ``port_slacks.csv``.
 
-============  =========  =============  ============
-copy          group      setup at SS    hold at FF
-============  =========  =============  ============
-u_partition0  north in   +51.4          +16.4
-u_partition1  north in   +51.0          +32.6
-u_partition2  north in   +60.8          +23.0
-u_partition3  north in   +78.2          +5.0
-u_partition0  north out  +567.6         +31.5
-u_partition1  north out  +568.2         +28.8
-u_partition2  north out  +554.9         +26.5
-u_partition3  north out  +537.5         +40.6
-u_partition0  south out  +407.9         +67.2
-u_partition1  south out  +409.1         +53.2
-u_partition2  south out  +398.0         +61.2
-u_partition3  south out  +379.7         +76.7
-u_partition0  spill in   +286.4         +111.2
-u_partition1  spill in   +537.9         +70.9
-u_partition2  spill in   +558.6         +68.8
-u_partition3  spill in   +297.9         +114.1
-u_partition0  spill out  +344.3         +26.5
-u_partition1  spill out  +621.2         +0.3
-u_partition2  spill out  +614.4         -0.4
-u_partition3  spill out  +353.6         +23.8
-u_partition0  ring in    +5360.9        +29.7
-u_partition1  ring in    +5544.0        +49.6
-u_partition2  ring in    +5408.4        +60.8
-u_partition3  ring in    +5259.5        +94.4
-u_partition0  ring out   +9204.4        +91.4
-u_partition1  ring out   +9265.0        +25.8
-u_partition2  ring out   +9185.4        +94.4
-u_partition3  ring out   +5583.9        +115.3
-============  =========  =============  ============
+============  =========  ===========  ==========
+copy          group      setup at SS  hold at FF
+============  =========  ===========  ==========
+u_partition0  north in   +44.3        +1.2
+u_partition1  north in   +49.8        +2.0
+u_partition2  north in   +54.1        +8.8
+u_partition3  north in   +43.8        +6.6
+u_partition0  north out  +543.2       +45.2
+u_partition1  north out  +544.7       +37.7
+u_partition2  north out  +536.0       +26.5
+u_partition3  north out  +548.0       +25.6
+u_partition0  south out  +382.9       +65.7
+u_partition1  south out  +385.5       +58.2
+u_partition2  south out  +375.7       +47.5
+u_partition3  south out  +389.2       +47.1
+u_partition0  spill in   +182.9       +108.8
+u_partition1  spill in   +567.2       +30.3
+u_partition2  spill in   +566.3       +54.8
+u_partition3  spill in   +270.8       +125.4
+u_partition0  spill out  +173.5       +29.7
+u_partition1  spill out  +508.1       -10.2
+u_partition2  spill out  +502.6       -12.1
+u_partition3  spill out  +142.2       +42.6
+u_partition0  ring in    +5329.4      +40.5
+u_partition1  ring in    +5540.2      +53.1
+u_partition2  ring in    +5376.1      +43.3
+u_partition3  ring in    +5292.6      +45.2
+u_partition0  ring out   +9226.7      +81.9
+u_partition1  ring out   +9116.9      +27.8
+u_partition2  ring out   +9262.4      +45.2
+u_partition3  ring out   +5547.3      +150.7
+============  =========  ===========  ==========
 
-* Every group of every copy meets setup at SS, the far copies' spill inputs by 286.4 and 297.9 ps (run tir with
-  run rcf missed them by 54.6 and 54.5 ps, where run rcf's spill sequencer entries were clocked late).
-* The spill outputs of ``u_partition2`` miss hold by 0.4 ps at FF, and in shift mode the north inputs of
-  ``u_partition3`` by 7.4 ps at FF. Both lie on the top's side of the port, where the routed ECO's hold repair
-  runs. Every other group meets setup and hold in every copy, in both modes.
+* Every group of every copy meets setup at SS; the far copies' spill outputs have the least margin (+173.5 and
+  +142.2 ps), and their spill inputs +182.9 and +270.8 ps.
+* The spill outputs of the inner copies miss hold at FF, ``u_partition1`` by 10.2 ps and ``u_partition2`` by 12.1
+  ps (and ``u_partition1`` by 11.5 ps at SS), on ``spill_request_warp[1]`` into the spine's port registers. In
+  shift mode at FF the north inputs of every copy miss too, by 0.9 to 8.5 ps. The partition's Liberty view reads
+  both groups more optimistic than flat timing at FF hold (by 24.6 and 36.7 ps on those spill outputs, and 13.1
+  to 16.9 ps on the north inputs), so the top's routed ECO, which repairs hold on the views, left them. They lie on
+  the top's side of the port; the budget set does not change for them.
 
-The run before it (top run tir on run rcf's views, with run rcf's partition) read -54.6 and -54.5 ps of setup at SS
+The run before it (top run trg on run rcg's views, with run rcg's partition, the top before its routed ECO) met
+setup in every group and missed hold only on the spill outputs of ``u_partition2`` (-0.4 ps at FF) and, in shift
+mode, the north inputs of ``u_partition3`` (-7.4 ps at FF).
+
+Before that, top run tir on run rcf's views, with run rcf's partition, read -54.6 and -54.5 ps of setup at SS
 on the far copies' spill inputs and -3.1 ps of hold at FF on the spill outputs of ``u_partition1``; every other
 group met.

@@ -64,6 +64,9 @@ tsc     cedaredge_rf  GRT        -27.8 (CTS)   n/a     n/a      868       n/a   
 tfa     cedaredge_rf  floorplan  stopped       n/a     n/a      n/a       n/a     790.128 x 205.470 um die   a65e4ce
 tfb     cedaredge_rf  placement  stopped       n/a     n/a      n/a       n/a     790.128 x 205.470 um die   5839a17
 tfc     cedaredge_rf  placement  n/a           n/a     n/a      n/a       n/a     790.128 x 205.470 um die   366c907
+tfc     cedaredge_rf  GRT        +10.5         0       +6.2     777       n/a     790.128 x 205.470 um die   366c907
+tfc     cedaredge_rf  route      n/a           n/a     n/a      777       30,087  790.128 x 205.470 um die   366c907
+tfc     cedaredge_rf  final      +32.4         0       -10.4    777       17      790.128 x 205.470 um die   366c907
 ======  ============  =========  ============  ======  =======  ========  ======  =========================  =======
 
 The trial rows ran on the RTL of commit 29d4d90 with the flow scripts as they stood before commit
@@ -132,8 +135,11 @@ Run rcs was the first start of run rch, with the clock-net split alone (commit d
 detailed route once a probe of its global route showed two SRAM clock pins on an upper-level copy and on a leaf
 36.9 um away. Runs tfa, tfb and tfc are the three starts of ``make top-final`` on run rch's views: tfa stopped at
 the floorplan generator (no placed views), tfb in detailed placement (DPL-0036), and tfc, from synthesis at
-366c907, had passed detailed placement when these records were written (``top_route.rst``, section Top on run
-rch's views: three starts).
+366c907, ran to GDS (``top_route.rst``, section Top on run rch's views: three starts). Its build was finished by
+``make signoff`` at a6cace0, which judged runs rch and tfc with ``--record`` (``top_route.rst``, section Run tfc
+and the recorded sign-off). Run tfc's GRT row is a probe script's reading of the global route with scan enable held
+at 0, as in sign-off's functional mode; its route row is the first detailed route, one pass (the stage's cap), and
+its final row is sign-off's, after the routed ECO's eight-pass route.
 
 Records
 -------
@@ -190,6 +196,8 @@ Pictures
 * ``rf_partition_rcf.png``: the partition of run rcf after its routed ECO (commit 8842f2b), with no rows in the
   bank channels; it is not the adopted layout.
 * ``rf_partition_final.png``: the partition of run rbge after its routed ECO (commit c7ef7b7).
+* ``cedaredge_rf_tfc.png``: the top of run tfc after its routed ECO, on run rch's partition (built at 366c907,
+  finished by ``make signoff`` at a6cace0).
 * ``cedaredge_rf_trg.png``: the top of run trg after its detailed route, on run rcg's partition (commit a08a479).
 * ``cedaredge_rf_tir.png``: the top of run tir after its detailed route, on run rcf's partition.
 * ``cedaredge_rf_final.png``: the top of run tfin after its detailed route (two passes), partitions in red as

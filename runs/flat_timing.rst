@@ -163,3 +163,31 @@ shift    FF      +900.1      0           -32.6       -0.48 ns
   ``u_spill_engine.memory_turn`` in shift mode. Among the port groups only the spill outputs of ``u_partition2``
   (-0.4 ps at FF) and, in shift mode, the north inputs of ``u_partition3`` (-7.4 ps at FF) miss
   (``doc/port_budgets.rst``, section Latest flat run).
+
+Top run tfc with partition run rch (make signoff)
+-------------------------------------------------
+
+``make signoff`` at a6cace0 ran ``scripts/flat_timing.py --jobs 4`` on the parasitics of both levels' recorded
+sign-off runs (top run tfc after its routed ECO, partition run rch): 16 passed, 8 failed.
+
+=======  ======  ==========  ==========  ==========  ===========
+mode     corner  setup WNS   setup TNS   hold WNS    hold TNS
+=======  ======  ==========  ==========  ==========  ===========
+func     SS      +33.7       0           -11.5       -0.01 ns
+func     FF      +271.6      0           -12.1       -0.04 ns
+shift    SS      +680.7      0           -11.5       -0.01 ns
+shift    FF      +921.1      0           -12.1       -1.18 ns
+=======  ======  ==========  ==========  ==========  ===========
+
+* Setup meets in every mode at both corners across both levels.
+* Hold misses by up to 12.1 ps. In functional mode the worst paths are the inner copies' spill request outputs
+  into the spine's port registers (``u_partition2`` ``spill_request_warp[1]`` into
+  ``g_spill_port[2].u_registers.request_warp[1]``, -12.1 ps at FF; ``u_partition1``'s, -10.2 ps at FF and -11.5
+  ps at SS) and the top's own spill cache write data (-10.4 ps at FF, as in the top's sign-off). In shift mode at
+  FF the north inputs of every copy miss too (``subcore0_writeback_data[445]`` into ``u_partition0``, -8.5 ps),
+  which gives the larger TNS.
+* Those port paths met at the top's sign-off, which times each copy by its Liberty view: the view reads the inner
+  copies' spill outputs 24.6 and 36.7 ps more optimistic at FF hold than flat timing, and the north inputs 13.1
+  to 16.9 ps (``scripts/view_accuracy.py`` on the same pair; integration notes, section Hand-off views). The
+  routed ECO repairs hold on the views, so it left them.
+* Each copy's port slacks are in the port budget record, section Latest flat run.

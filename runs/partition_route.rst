@@ -580,8 +580,26 @@ slew violations and inserted 264 buffers; 105 pins were over before it and 42 af
 34 of them on nets that it created. The same warning stands in the top's routed ECO (run tfc: 1,062 slew violations before
 it, 556 buffers in 811 nets).
 
-The fix, not yet run: estimate the new nets' wires during the repair, for example by repairing the design rules
-on global-route parasitics after ``global_route -start_incremental`` (which routes each changed net again as the
-repair goes), and then reading the extraction again for the timing repair, or by a second design-rule repair on
-the extraction after the ECO's route. Either changes the partition's final stage, which then needs its whole
-route and sign-off again (about four hours).
+A probe script then ran the repair alone on run rch's database as routed before the ECO (``5_2_route_routed.odb``,
+2 threads, in a build folder of its own), with a new extraction and then global-route parasitics after
+``global_route -start_incremental``:
+
+===========================================================  ==============
+parasitics the count is taken on                             pins over the
+                                                             slew limit
+===========================================================  ==============
+extraction of the routed database, before any repair         105
+global-route estimate, same netlist                          64
+global-route estimate, after ``repair_design`` on it         0
+(212 new buffers, BUFx6f to BUFx16f, whose nets carry
+their incremental route's wire: 9.8 to 29.4 fF)
+extraction read again on the repaired netlist                20
+===========================================================  ==============
+
+On the global-route estimate the repair sees each new net's wire and sizes its buffers for it, where on the
+extraction alone it chose BUFx2 for 60 to 100 um. The estimate reads fewer misses than the extraction (64 against
+105), so neither source alone serves. The fix, not yet run: repair the design rules first on the extraction, as
+now, then take global-route parasitics (``estimate_parasitics -global_routing`` within the incremental route) and
+repair them again, so that the nets that the first repair created are sized on their wires. It changes the
+partition's final stage, which then needs its routed ECO, its views, the top and both sign-offs again (about seven
+hours), so it is left to the next build.

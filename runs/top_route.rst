@@ -378,4 +378,76 @@ Top on run rch's views: three starts
   detailed placer's default reach of 27 um. Placement blockages over the closed rows (5839a17) left it at the same
   place, so they were reverted; the top's detailed placement may now move a cell 60 um (366c907).
 
-The third start, from synthesis at 366c907, was still running when these records were written.
+The third start, from synthesis at 366c907, is run tfc (next section).
+
+Run tfc and the recorded sign-off
+---------------------------------
+
+Run tfc is the third start of ``make top-final`` at 366c907 on run rch's final views (12 threads). It had
+passed its clock-tree stage when one session ended; ``make signoff`` at a6cace0 then resumed it from that
+database (global route, detailed route, the routed ECO, finish), judged the partition beside it and the top
+after it, both with ``--record``, and ran the project's own checks. It is the first run of ``make signoff`` as
+one command.
+
+* Clock tree: the first split took 101 clock nets with 173 driver copies, and the second, after the partition
+  pins got their drivers, none. The tree stage inserted 98 hold buffers (run trg: over 2,600).
+* Global route: 777 of overflow, 676 of it on M6 (the far copies' spill buses over the inner copies) and 84 on
+  M4. A probe script on the global route, with ``scan_en`` held at 0 as in sign-off's functional mode, read setup
+  +10.5 ps at SS (``mem_request_ready`` into the L1 port's data clock gate) and hold +6.2 ps at FF (``ring_in``
+  into ``u_partition0``). One of 6,348 clock pins was over 60 ps at SS (a clone of the spill cache's write
+  clock gate, 79.2 ps), and the four spill cache SRAMs clocked at 770 to 816 ps with 34 to 38 ps of slew, against
+  a register mean of 787 ps (run trg: 601 ps against 909).
+* First detailed route: one pass, the stage's cap, 30,087 violations.
+* Routed ECO, on its extraction with the flow's SDC (scan enable free): 1,062 slew violations before it; the
+  design-rule repair resized 449 cells and inserted 556 buffers in 811 nets, the setup repair resized 15 and
+  cloned 13, and the hold repair inserted 631 buffers (1,200 new cells, 9,248 touched nets). Every net was
+  routed again in eight passes: 36,021, 2,709, 1,991, 151, 25, 19, 17 and 17 violations.
+
+Sign-off on the final GDS (run tfc) against run trg, which went to GDS from a two-pass route without its ECO:
+
+==========================================  ======================  ======================
+figure                                      run trg                 run tfc
+==========================================  ======================  ======================
+verdict                                     not recorded            SIGNOFF OPEN
+setup at SS                                 -8.7 ps, 1 endpoint     +32.4 ps
+hold at SS, TT, FF                          -44.3, -13.5, -22.0 ps  +9.0, +0.3, -10.4 ps
+                                                                    (3 of 16,694 at FF)
+clock slew at TT                            184 ps, 3 pins over     39.1 ps, none over
+port skew at SS, TT, FF                     82.3, 63.4 ps           94.7, 75.3, 65.5 ps
+                                                                    (1 of 564 over)
+slew over 0.32 ns at SS, TT, FF             600, 262, 296           536, 300, 296
+routing violations (router, sign-off)       1,930, 1,646            17, 17
+DRC                                         not run                 6 rules, 349 markers
+                                                                    on 336 of 1,680
+                                                                    windows
+LVS shorts                                  85                      3
+IR drop VDD, VSS at the partitions          2.00%, 2.33%            2.01%, 2.34%
+power at TT                                 227.8 mW                229.2 mW
+placed cells of the top                     36,286                  38,060
+==========================================  ======================  ======================
+
+* Route. The router's count and sign-off's agree (17 and 17), so the routed ECO's database keeps the router's
+  patches. The 17 lie at three places in the spine's south and north strips: x 351.7 um and x 438.2 um at y 3.8
+  to 6.0 um (M3 spacing and M4 shorts to VSS, an M2 short, an M6 spacing), and x 454.3 to 454.6 um at y 200.9 to
+  201.9 um (M2 end-of-line keep-outs and spacing, an M2 short). They give the 3 LVS shorts, one of them joining
+  VDD and VSS with spill fill nets of ``g_spill_port[0]`` and ``[1]``. The DRC markers lie at those places and in
+  the merged partitions' GDS of run rch.
+* Hold at FF misses on 3 endpoints in both modes by 17.4 ps in all: the spill cache write register
+  ``write_data[252]`` into ``g_pair[1].u_high`` (``wd_in[124]``, -10.4 ps, against the SRAM's 50 ps hold time),
+  the depth counter (-5.9 ps) and the evict queue (-1.1 ps). The routed ECO's hold repair had ended at +10.0 ps
+  on its own extraction, before it routed every net again.
+* The port skew is one register, ``u_l1_port.response_data[198]``, at 654.5 ps against a mean of 749.1 ps at SS.
+* The slew misses are the far copies' spill buses (worst ``g_spill_port[3].u_registers.drain_data[0]``, 1.287 ns
+  at SS) and nets that the routed ECO's repair created and timed as wires of no length (the partition route
+  record, section Slew misses after the routed ECO). One pin is over its capacitance limit (``wire23095``, 92.6 fF
+  against 92.16 fF).
+
+The project's own checks in the same ``make signoff``: flat timing fails on hold (16 of 24 items pass; the flat
+timing record, section Top run tfc with partition run rch), scan shift passes 29 of 29 on the partition and 22 of
+22 on the top, the four-state run 61 of 61, both floorplan checks pass, and the levels check passes 5 of 5 (IR
+0.271% + 2.01% = 2.28% on VDD and 0.255% + 2.34% = 2.59% on VSS, 36 SRAMs, SLVT 9.5% and 4.4%). ``make signoff``
+therefore exits with an error, on flat timing. ``make handoff`` then wrote the 18 hand-off files from runs rch
+and tfc in 3.2 minutes.
+
+.. image:: cedaredge_rf_tfc.png
+   :width: 90%

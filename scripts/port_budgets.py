@@ -14,8 +14,8 @@ class RecordError(Exception):
     pass
 
 
-def read_slacks(path, mode):
-    """Setup slack in ns by (corner, owner, group, direction) from a port_slacks.csv of flat_timing.py."""
+def read_slacks(path, mode, column="setup_ns"):
+    """Slack in ns by (corner, owner, group, direction) from a port_slacks.csv of flat_timing.py."""
     path = Path(path)
     if not path.exists():
         raise RecordError(f"no port slack table {path}")
@@ -24,9 +24,9 @@ def read_slacks(path, mode):
         for row in csv.DictReader(stream):
             if row["mode"] != mode:
                 continue
-            if row["setup_ns"] == "":
+            if row[column] == "":
                 continue
-            slacks[(row["corner"], row["instance"], row["group"], row["direction"])] = float(row["setup_ns"])
+            slacks[(row["corner"], row["instance"], row["group"], row["direction"])] = float(row[column])
     if not slacks:
         raise RecordError(f"no {mode} rows in {path}")
     return slacks
@@ -102,11 +102,39 @@ def table(args):
     print("\n".join(lines))
 
 
+# Each copy's worst setup slack at the slow corner and hold slack at the fast corner by port group,
+# from one flat run, as an RST table.
+def copies(args):
+    setup = read_slacks(args.flat, args.mode)
+    hold = read_slacks(args.flat, args.mode, "hold_ns")
+    instances = sorted({key[1] for key in setup if key[1] != args.partition})
+    if not instances:
+        raise RecordError(f"no copies in {args.flat}")
+    header = ["copy", "group", f"setup at {args.corner}", f"hold at {args.hold_corner}"]
+    rows = []
+    for group, direction in GROUPS:
+        label = f"{group} {'in' if direction == 'input' else 'out'}"
+        for instance in instances:
+            cells = [instance, label]
+            for slacks, corner in ((setup, args.corner), (hold, args.hold_corner)):
+                key = (corner, instance, group, direction)
+                if key not in slacks:
+                    raise RecordError(f"no slack for {instance} {group} {direction} at {corner}")
+                cells.append(f"{slacks[key] * 1000:+.1f}")
+            rows.append(cells)
+    widths = [max(len(header[i]), *(len(row[i]) for row in rows)) for i in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(h.ljust(w) for h, w in zip(header, widths)), rule]
+    lines += ["  ".join(c.ljust(w) for c, w in zip(row, widths)).rstrip() for row in rows]
+    lines.append(rule)
+    print("\n".join(lines))
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("action", choices=["propose", "table"])
-    parser.add_argument("--budgets", required=True, help="group/direction=ns,... in force for the runs below")
-    parser.add_argument("--alone", required=True, help="port_slacks.csv of the partition timed alone")
+    parser.add_argument("action", choices=["propose", "table", "copies"])
+    parser.add_argument("--budgets", help="group/direction=ns,... in force for the runs below")
+    parser.add_argument("--alone", help="port_slacks.csv of the partition timed alone")
     parser.add_argument("--flat", required=True, help="port_slacks.csv of the flat run")
     parser.add_argument("--budgets-after")
     parser.add_argument("--alone-after")
@@ -114,11 +142,16 @@ def main():
     parser.add_argument("--partition", default="rf_partition")
     parser.add_argument("--mode", default="func")
     parser.add_argument("--corner", default="SS")
+    parser.add_argument("--hold-corner", default="FF")
     parser.add_argument("--guard", type=float, default=0.020, help="ns left to the top above its measured delay")
     parser.add_argument("--step", type=float, default=0.010)
     args = parser.parse_args()
     try:
-        if args.action == "propose":
+        if args.action == "copies":
+            copies(args)
+        elif not (args.budgets and args.alone):
+            raise RecordError(f"{args.action} needs --budgets and --alone")
+        elif args.action == "propose":
             propose(args)
         else:
             if not (args.budgets_after and args.alone_after and args.flat_after):
