@@ -167,7 +167,7 @@ chain                           path                                            
 In the scan shift simulation of the final netlists of runs rbge and tfin, 64 bits left each chain after as many
 cycles as it has flops, so a full load takes 6,332 shift cycles; on run rcg's partition all 9 chains passed the
 same way (29 of 29 items, ``scripts/scan_shift_sim.py``), and so did the top built on it (run trg, 22 of 22). In
-``make signoff`` at a6cace0 run rch's partition passed 29 of 29 again. The simulation held both resets high, and a
+``make signoff`` at a6cace0 run rch's partition passed 29 of 29 again, and the top of run tfc 22 of 22. The simulation held both resets high, and a
 shift with a reset asserted was not simulated.
 
 Port timing
