@@ -73,6 +73,16 @@ def propose(args):
               f"{instance + ' ' + corner:>22}{proposal:>10.3f}")
 
 
+# An RST simple table of the header and rows, each column as wide as its widest cell.
+def rst_table(header, rows):
+    widths = [max(len(header[i]), *(len(row[i]) for row in rows)) for i in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(h.ljust(w) for h, w in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(c.ljust(w) for c, w in zip(row, widths)).rstrip() for row in rows]
+    lines.append(rule)
+    return "\n".join(lines)
+
+
 def table(args):
     before = read_budgets(args.budgets)
     after = read_budgets(args.budgets_after)
@@ -94,12 +104,7 @@ def table(args):
                           f"{alone[key] * 1000:+.1f}" if key in alone else "none",
                           f"{flat[flat_key] * 1000:+.1f}" if flat_key in flat else "none"]
             rows.append(cells)
-    widths = [max(len(header[i]), *(len(row[i]) for row in rows)) for i in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(h.ljust(w) for h, w in zip(header, widths)), rule]
-    lines += ["  ".join(c.ljust(w) for c, w in zip(row, widths)) for row in rows]
-    lines.append(rule)
-    print("\n".join(lines))
+    print(rst_table(header, rows))
 
 
 # Each copy's worst setup slack at the slow corner and hold slack at the fast corner by port group,
@@ -122,12 +127,7 @@ def copies(args):
                     raise RecordError(f"no slack for {instance} {group} {direction} at {corner}")
                 cells.append(f"{slacks[key] * 1000:+.1f}")
             rows.append(cells)
-    widths = [max(len(header[i]), *(len(row[i]) for row in rows)) for i in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(h.ljust(w) for h, w in zip(header, widths)), rule]
-    lines += ["  ".join(c.ljust(w) for c, w in zip(row, widths)).rstrip() for row in rows]
-    lines.append(rule)
-    print("\n".join(lines))
+    print(rst_table(header, rows))
 
 
 def main():
