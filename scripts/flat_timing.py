@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 import argparse
+import gzip
 import os
 import re
 import shutil
 import subprocess
 import sys
+import threading
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
@@ -41,6 +43,128 @@ def liberty(corner):
     return files
 
 
+# ICG CLOCK ARCS
+# The kit's ICG cells put the condition below on the falling arc from CLK to GCLK. With SE held at 1
+# by case analysis (scan shift), sta then passes no rising clock edge through the gate, and every
+# register behind it goes untimed. Timing is therefore run on copies of the kit's files without
+# that one condition, and a kit whose ICG cells no longer carry it stops the run.
+ICG_CLOCK_CONDITION = "(ENA) + (!ENA * SE)"
+GROUP_HEADER = re.compile(r"^\s*(\w+)\s*\(([^)]*)\)\s*\{")
+SIMPLE_ATTRIBUTE = re.compile(r"^\s*(\w+)\s*:\s*(.*?)\s*;\s*$")
+
+
+class Group:
+    def __init__(self, kind, name):
+        self.kind = kind
+        self.name = name
+        self.attributes = []    # (name, value without quotes, line index)
+        self.children = []
+
+    def values(self, attribute):
+        return [value for name, value, _ in self.attributes if name == attribute]
+
+
+def liberty_groups(lines, source):
+    root = Group("file", "")
+    stack = [root]
+    quoted = False
+    for index, line in enumerate(lines):
+        parts = line.split('"')
+        outside = parts[1::2] if quoted else parts[0::2]
+        opened = sum(part.count("{") for part in outside)
+        closed = sum(part.count("}") for part in outside)
+        header = None if quoted else GROUP_HEADER.match(line)
+        attribute = None if quoted else SIMPLE_ATTRIBUTE.match(line)
+        if line.count('"') % 2:
+            quoted = not quoted
+        if header:
+            group = Group(header.group(1), header.group(2).strip().strip('"'))
+            stack[-1].children.append(group)
+            stack.append(group)
+            opened -= 1
+        elif attribute and not opened and not closed:
+            stack[-1].attributes.append((attribute.group(1), attribute.group(2).strip('"'), index))
+        for _ in range(opened):
+            group = Group("", "")
+            stack[-1].children.append(group)
+            stack.append(group)
+        for _ in range(closed):
+            if len(stack) == 1:
+                raise CheckError(f"{source}: unbalanced braces at line {index + 1}")
+            stack.pop()
+    if len(stack) != 1 or quoted:
+        raise CheckError(f"{source}: unterminated group or string at the end of the file")
+    return root
+
+
+# Returns the line indices to drop and the ICG cells that they belong to.
+def icg_clock_conditions(root, source):
+    drops = []
+    cells = []
+    for library in root.children:
+        for cell in (group for group in library.children if group.kind == "cell"):
+            if not cell.values("clock_gating_integrated_cell"):
+                continue
+            pins = [group for group in cell.children if group.kind == "pin"]
+            clock_pins = {pin.name for pin in pins if "true" in pin.values("clock_gate_clock_pin")}
+            output_pins = [pin for pin in pins if "true" in pin.values("clock_gate_out_pin")]
+            found = [line for pin in output_pins
+                     for arc in pin.children if arc.kind == "timing" and set(arc.values("related_pin")) & clock_pins
+                     for name, value, line in arc.attributes if name == "when" and value == ICG_CLOCK_CONDITION]
+            if not clock_pins or not output_pins or len(found) != 1:
+                raise CheckError(f"{source}: ICG cell {cell.name} has {len(found)} clock arcs with "
+                                 f"when \"{ICG_CLOCK_CONDITION}\", expected exactly 1")
+            drops += found
+            cells.append(cell.name)
+    return drops, cells
+
+
+# Writes the copy of one Liberty file and returns the cells changed, or None for a file without ICG cells.
+def copy_without_icg_condition(source, target):
+    opener = gzip.open if source.suffix == ".gz" else open
+    with opener(source, "rt") as stream:
+        text = stream.read()
+    if "clock_gating_integrated_cell" not in text:
+        return None
+    lines = text.splitlines(keepends=True)
+    drops, cells = icg_clock_conditions(liberty_groups(lines, source.name), source.name)
+    for index in drops:
+        if SIMPLE_ATTRIBUTE.match(lines[index]).group(1) != "when":
+            raise CheckError(f"{source.name}: line {index + 1} is not the condition of a clock arc")
+        lines[index] = ""
+    target.write_text("".join(lines))
+    return cells
+
+
+# The corner's Liberty list with every file that holds ICG cells replaced by its copy in the
+# run's folder. Sessions of one corner share the copies.
+copies = {}
+copies_lock = threading.Lock()
+
+
+def timing_liberty(corner, folder):
+    key = (corner, str(folder))
+    with copies_lock:
+        if key not in copies:
+            folder.mkdir(parents=True, exist_ok=True)
+            files = []
+            changes = []
+            for path in liberty(corner):
+                target = folder / (path.name[:-3] if path.suffix == ".gz" else path.name)
+                cells = copy_without_icg_condition(path, target)
+                files.append(path if cells is None else target)
+                if cells is not None:
+                    changes.append((path, target, cells))
+            if not changes:
+                raise CheckError(f"no ICG cell in the Liberty files of corner {corner}")
+            with open(folder / f"icg_clock_arcs_{corner}.log", "w") as stream:
+                for path, target, cells in changes:
+                    stream.write(f"{path} -> {target}: when \"{ICG_CLOCK_CONDITION}\" removed from the clock arc "
+                                 f"of {len(cells)} ICG cells: {' '.join(cells)}\n")
+            copies[key] = (files, changes)
+        return copies[key]
+
+
 def pairs(entries, what):
     found = {}
     for entry in entries or []:
@@ -66,7 +190,7 @@ def session(mode, sdcs, corner, args, work, extra_liberty=()):
     log = work / f"{name}.log"
     environment = dict(os.environ)
     environment.update({
-        "FLAT_LIBERTY": " ".join(str(p) for p in liberty(corner) + list(extra_liberty)),
+        "FLAT_LIBERTY": " ".join(str(p) for p in timing_liberty(corner, work / "liberty")[0] + list(extra_liberty)),
         "FLAT_NETLISTS": " ".join(str(p) for p in args.netlists),
         "FLAT_TOP": args.top,
         "FLAT_TOP_SPEF": str(args.top_spef[corner]) if args.top_spef.get(corner) else "",
@@ -86,6 +210,84 @@ def session(mode, sdcs, corner, args, work, extra_liberty=()):
             return [(False, f"{name}: sta timed out after {args.timeout} s (log {log})")], []
     return judge(name, log.read_text(errors="replace"), result.returncode, log, args.instances or [args.top],
                  (mode, corner))
+
+
+def listed(names):
+    return f" ({' '.join(names[:5])}{' ...' if len(names) > 5 else ''})" if names else ""
+
+
+# Register clock pins without both clock edges, check_setup's unclocked pins and unconstrained
+# endpoints, and endpoints without a setup check. A missing section, a count that disagrees with its
+# list, or a line that fits no pattern fails.
+SETUP_HEADER = re.compile(r"Warning: There (?:is|are) (\d+) (unclocked register/latch pins?|unconstrained endpoints?)\.")
+
+
+def clock_items(name, text, log):
+    results = []
+
+    section = re.search(r"^FLAT-CLOCKS-BEGIN$(.*?)^FLAT-CLOCKS-END (\d+) (\d+)$", text, re.M | re.S)
+    if not section:
+        results.append((False, f"{name}: the register clock section is missing from {log}"))
+    else:
+        pins = []
+        for line in section.group(1).strip("\n").splitlines():
+            match = re.fullmatch(r"FLAT-UNCLOCKED (\S+) (\S+) (\S+)", line)
+            if not match:
+                results.append((False, f"{name}: unparsed line in the register clock section: {line.strip()}"))
+                continue
+            pins.append(match.group(1))
+        total, count = int(section.group(2)), int(section.group(3))
+        if total == 0:
+            results.append((False, f"{name}: no register clock pin found"))
+        elif count != len(pins):
+            results.append((False, f"{name}: {count} register clock pins without a clock but {len(pins)} listed"))
+        else:
+            results.append((count == 0, f"{name}: {count} of {total} register clock pins without both edges of a "
+                                        f"clock{listed(pins)}"))
+
+    section = re.search(r"^FLAT-CHECK-SETUP-BEGIN$(.*?)^FLAT-CHECK-SETUP-END$", text, re.M | re.S)
+    if not section:
+        results.append((False, f"{name}: the check_setup section is missing from {log}"))
+    else:
+        found = {}
+        kind = None
+        for line in section.group(1).strip("\n").splitlines():
+            header = SETUP_HEADER.fullmatch(line.strip())
+            if header:
+                kind = "unclocked" if header.group(2).startswith("unclocked") else "unconstrained"
+                found[kind] = (int(header.group(1)), [])
+            elif kind and re.fullmatch(r"  \S+", line):
+                found[kind][1].append(line.strip())
+            elif line.strip():
+                results.append((False, f"{name}: unparsed line in the check_setup section: {line.strip()}"))
+        for kind, (count, names) in found.items():
+            if count != len(names):
+                results.append((False, f"{name}: check_setup counts {count} {kind} pins but lists {len(names)}"))
+        unclocked = found.get("unclocked", (0, []))[1]
+        unconstrained = found.get("unconstrained", (0, []))[1]
+        results.append((not unclocked and not unconstrained,
+                        f"{name}: check_setup lists {len(unclocked)} unclocked register pins{listed(unclocked)} and "
+                        f"{len(unconstrained)} unconstrained endpoints{listed(unconstrained)}"))
+
+    section = re.search(r"^FLAT-ENDPOINTS-BEGIN$(.*?)^FLAT-ENDPOINTS-END (\d+) (\d+) (\d+)$", text, re.M | re.S)
+    if not section:
+        results.append((False, f"{name}: the unconstrained endpoint section is missing from {log}"))
+    else:
+        pins = []
+        for line in section.group(1).strip("\n").splitlines():
+            match = re.fullmatch(r"FLAT-UNCONSTRAINED (\S+)", line)
+            if not match:
+                results.append((False, f"{name}: unparsed line in the unconstrained endpoint section: {line.strip()}"))
+                continue
+            pins.append(match.group(1))
+        count, clock_ends, unloaded_ends = (int(section.group(n)) for n in (2, 3, 4))
+        if count != len(pins):
+            results.append((False, f"{name}: {count} endpoints without a setup check but {len(pins)} listed"))
+        else:
+            results.append((count == 0, f"{name}: {count} endpoints reached without a setup check{listed(pins)}, "
+                                        f"not counting {clock_ends} register clock pins and {unloaded_ends} "
+                                        f"unloaded cell outputs"))
+    return results
 
 
 # Returns the checked items and the port slack rows of the session.
@@ -121,6 +323,8 @@ def judge(name, text, status, log, instances, session_key):
                         f"{name}: {loaded.group(1)} unannotated drivers with a load ({counts[0][0]} in all) and "
                         f"{counts[1][0]} partially annotated, {len(spef_warnings)} SPEF warnings"
                         + (f", first: {spef_warnings[0].strip()}" if spef_warnings else "")))
+
+    results += clock_items(name, text, log)
 
     values = {}
     for key, value in re.findall(r"^FLAT-RESULT (\S+) (\S+)$", text, re.M):
@@ -214,6 +418,15 @@ def main():
         for corner in args.corners:
             print(f"{corner}: {args.top_spef[corner]}" + (f", {args.partition_spef[corner]} under "
                                                            f"{' '.join(args.instances)}" if args.instances else ""))
+
+        # LIBERTY
+        for corner in args.corners:
+            _, changes = timing_liberty(corner, work / "liberty")
+            for source, target, cells in changes:
+                print(f"{corner}: {target} is {source.name} without the ICG clock arc condition in "
+                      f"{len(cells)} cells: {' '.join(cells)}")
+            results.append((True, f"{corner}: ICG clock arc condition removed from "
+                                  f"{sum(len(cells) for _, _, cells in changes)} cells in {len(changes)} Liberty copies"))
 
         # SESSIONS
         with ThreadPoolExecutor(max_workers=max(1, min(args.jobs, 4))) as pool:

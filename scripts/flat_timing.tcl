@@ -106,6 +106,54 @@ foreach owner $port_owners {
   }
 }
 
+# REGISTER CLOCKS
+# A register or macro counts as clocked only when both edges of a clock reach its clock pin. A gate
+# that passes one edge alone leaves a clock name on the pin but no active edge, and check_setup
+# does not report such a pin.
+puts "FLAT-CLOCKS-BEGIN"
+set clock_pins [all_registers -clock_pins]
+set unclocked 0
+foreach pin $clock_pins {
+  set rise [get_property $pin arrival_max_rise]
+  set fall [get_property $pin arrival_max_fall]
+  if {[llength [get_property $pin clocks]] && ![string match *INF $rise] && ![string match *INF $fall]} continue
+  puts "FLAT-UNCLOCKED [get_full_name $pin] $rise $fall"
+  incr unclocked
+}
+puts "FLAT-CLOCKS-END [llength $clock_pins] $unclocked"
+
+# CHECK SETUP
+puts "FLAT-CHECK-SETUP-BEGIN"
+sta::redirect_string_begin
+check_setup -verbose -no_clock -unconstrained_endpoints
+puts -nonewline [sta::redirect_string_end]
+puts "FLAT-CHECK-SETUP-END"
+
+# UNCONSTRAINED ENDPOINTS
+# Every endpoint that an arrival reaches without a setup check. A register clock pin ends the clock
+# tree and is held to both edges above, and a cell output without a load ends no path, so neither
+# is counted here. Only paths of infinite slack are kept, and the limit lies above the pin count.
+puts "FLAT-ENDPOINTS-BEGIN"
+set path_limit [expr {[sta::network_leaf_pin_count] + 1}]
+set ends [find_timing_paths -path_delay max -unconstrained -slack_min 1e20 -group_path_count $path_limit \
+            -endpoint_path_count 1]
+set unconstrained 0
+set clock_ends 0
+set unloaded_ends 0
+foreach end $ends {
+  if {![$end is_unconstrained]} continue
+  set pin [$end pin]
+  if {[get_property $pin is_register_clock]} {
+    incr clock_ends
+  } elseif {![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
+    incr unloaded_ends
+  } else {
+    puts "FLAT-UNCONSTRAINED [get_full_name $pin]"
+    incr unconstrained
+  }
+}
+puts "FLAT-ENDPOINTS-END $unconstrained $clock_ends $unloaded_ends"
+
 # SLACK
 puts "FLAT-RESULT setup_wns [worst_slack -max]"
 puts "FLAT-RESULT setup_tns [total_negative_slack -max]"

@@ -5,7 +5,9 @@ root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 cd "$root"
 cases=tests/cases/checks
 flow_cases=tests/cases/flow
-work=build/checks/selftest
+work=${SELFTEST_WORK:-build/checks/selftest}
+# An argument runs only the cases whose names start with it (flat_tiny, for example).
+only=${1:-}
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 passed=0
 failed=0
@@ -17,6 +19,7 @@ patterns=()
 expect_failure() {
   local name=$1
   shift
+  [[ -n $only && $name != "$only"* ]] && return
   local log=$work/$name.log
   timeout 3600 "$@" > "$log" 2>&1
   local status=$?
@@ -66,6 +69,44 @@ expect_failure flat_tiny_missing_net "${flat_tiny[@]}" \
   --partition-spef SS=$cases/flat_tiny_partition_no_inverted.spef FF=$cases/flat_tiny_partition_no_inverted.spef \
   --work $work/flat_timing_missing_net
 
+# Four copies of a partition whose second flop sits behind a clock gate, timed in both modes. Every
+# session must find the flop at the top that the constraints leave without a clock, and that flop
+# alone, so the gated flops count as clocked in scan shift too. The buffer with an open output is
+# the one endpoint left out.
+flat_gated=(python3 scripts/flat_timing.py --top tiny_gated_top --jobs 4
+            --top-netlist $cases/flat_tiny_gated_top.v --partition-netlist $cases/flat_tiny_gated_partition.v
+            --port-group data=data_*
+            --top-spef SS=$cases/flat_tiny_gated_top.spef FF=$cases/flat_tiny_gated_top.spef
+            --partition-spef SS=$cases/flat_tiny_gated_partition.spef FF=$cases/flat_tiny_gated_partition.spef
+            --mode func=$cases/flat_tiny_gated_func.sdc shift=$cases/flat_tiny_gated_shift.sdc)
+
+patterns=("pass  SS: ICG clock arc condition removed from 30 cells in 3 Liberty copies"
+          "pass  FF: ICG clock arc condition removed from 30 cells in 3 Liberty copies")
+for session in func_SS func_FF shift_SS shift_FF; do
+  patterns+=("FAIL  $session: 1 of 9 register clock pins without both edges of a clock (stray_flop/CLK)"
+             "FAIL  $session: check_setup lists 1 unclocked register pins (stray_flop/CLK) and 2 unconstrained endpoints (stray_out stray_flop/D)"
+             "FAIL  $session: 2 endpoints reached without a setup check (stray_flop/D stray_out), not counting 0 register clock pins and 1 unloaded cell outputs"
+             "pass  $session: setup WNS" "pass  $session: worst hold")
+done
+expect_failure flat_tiny_gated_unclocked "${flat_gated[@]}" --work $work/flat_timing_gated
+
+# A kit whose ICG cells no longer carry the condition on their clock arc stops the run. The kit is
+# linked file by file, and its sequential files are written anew so that the kit itself is untouched.
+kit=$work/kit_without_icg_condition
+rm -rf "$kit"
+mkdir -p "$kit/platforms/asap7/lib/NLDM"
+for file in "$platform"/lib/NLDM/*; do
+  case $file in
+    */asap7sc7p5t_SEQ_*.lib)
+      sed '/^ *when : "(ENA) + (!ENA \* SE)";$/d' "$file" > "$kit/platforms/asap7/lib/NLDM/${file##*/}" ;;
+    *)
+      ln -s "$file" "$kit/platforms/asap7/lib/NLDM/${file##*/}" ;;
+  esac
+done
+patterns=('FAIL  asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib: ICG cell ICGx1_ASAP7_75t_R has 0 clock arcs with when "(ENA) + (!ENA * SE)", expected exactly 1'
+          "flat_timing: 0 passed, 1 failed")
+expect_failure flat_tiny_kit_changed env FLOW_HOME="$kit" "${flat_gated[@]}" --work $work/flat_timing_kit_changed
+
 # BOTH LEVELS
 patterns=("FAIL  IR drop on VDD: partition 0.95% + top 2.3% = 3.25%" "pass  IR drop on VSS"
           "FAIL  macros: 4 partitions" "35 SRAMs (expected 36)"
@@ -104,6 +145,11 @@ expect_failure abstract_obstruction_short "${abstract[@]}" --lef $handoff_cases/
 # PARTITION FLOW AND FLOORPLAN
 # scripts/test_flow_checks.sh runs those checks on their bad inputs and on the placed partition.
 # Only its bad inputs count here; a miss on the placed partition is shown as a note.
+if [[ -n $only ]]; then
+  echo "selftest_checks: $passed passed, $failed failed (cases $only* only)"
+  [[ $failed -eq 0 && $passed -gt 0 ]]
+  exit
+fi
 log=$work/test_flow_checks.log
 timeout 7200 scripts/test_flow_checks.sh > "$log" 2>&1
 bad_inputs=0

@@ -63,5 +63,87 @@ def macro_databases():
     write_def("levels_top_missing_sram.def", "cedaredge_rf", (773280, 182790), top)
 
 
+# FLAT TIMING WITH CLOCK GATES
+# A partition whose second flop takes its clock through an ICG on scan_en, placed four times, one flop
+# at the top on a clock port that the constraints never define, and a buffer whose output is left open.
+GATED_PARTITION = ("tiny_gated_partition",
+                   [("clock", "I"), ("scan_en", "I"), ("data_in", "I"), ("data_out", "O")],
+                   [("first", "DFFHQNx1_ASAP7_75t_R", [("CLK", "I", "clock"), ("D", "I", "data_in"),
+                                                       ("QN", "O", "first_q")]),
+                    ("clock_gate", "ICGx1_ASAP7_75t_R", [("CLK", "I", "clock"), ("ENA", "I", "first_q"),
+                                                         ("SE", "I", "scan_en"), ("GCLK", "O", "gated_clock")]),
+                    ("inverter", "INVx1_ASAP7_75t_R", [("A", "I", "first_q"), ("Y", "O", "inverted")]),
+                    ("second", "DFFHQNx1_ASAP7_75t_R", [("CLK", "I", "gated_clock"), ("D", "I", "inverted"),
+                                                        ("QN", "O", "second_q")]),
+                    ("output_buffer", "BUFx2_ASAP7_75t_R", [("A", "I", "second_q"), ("Y", "O", "data_out")])])
+
+
+def gated_top():
+    ports = [("clock", "I"), ("scan_en", "I"), ("data_in", "I"), ("data_out", "O"), ("stray_clock", "I"),
+             ("stray_out", "O")]
+    chain = ["data_in", "link0", "link1", "link2", "data_out"]
+    instances = []
+    for copy in range(4):
+        pins = [("clock", "I", "clock"), ("scan_en", "I", "scan_en"), ("data_in", "I", chain[copy]),
+                ("data_out", "O", chain[copy + 1])]
+        instances.append((f"u_partition{copy}", GATED_PARTITION[0], pins))
+    instances += [("stray_flop", "DFFHQNx1_ASAP7_75t_R", [("CLK", "I", "stray_clock"), ("D", "I", "link1"),
+                                                           ("QN", "O", "stray_q")]),
+                  ("stray_buffer", "BUFx2_ASAP7_75t_R", [("A", "I", "stray_q"), ("Y", "O", "stray_out")]),
+                  ("open_buffer", "BUFx2_ASAP7_75t_R", [("A", "I", "link2"), ("Y", "O", None)])]
+    return ("tiny_gated_top", ports, instances)
+
+
+def write_verilog(name, module):
+    design, ports, instances = module
+    port_names = [port for port, _ in ports]
+    wires = sorted({net for _, _, pins in instances for _, _, net in pins if net} - set(port_names))
+    lines = [f"// {NOTE}", f"module {design} ({', '.join(port_names)});"]
+    lines += [f"  {'input' if direction == 'I' else 'output'} {port};" for port, direction in ports]
+    lines += [""] + [f"  wire {wire};" for wire in wires] + [""]
+    for instance, cell, pins in instances:
+        connections = ", ".join(f".{pin}({net or ''})" for pin, _, net in pins)
+        lines.append(f"  {cell} {instance} ({connections});")
+    lines.append("endmodule")
+    (HERE / name).write_text("\n".join(lines) + "\n")
+
+
+# Every net gets 0.3 fF on each of its nodes and 0.05 kohm from its driver to each load.
+def write_spef(name, module):
+    design, ports, instances = module
+    lines = ['*SPEF "ieee 1481-1999"', f'*DESIGN "{design}"', '*DATE "0"', '*VENDOR "none"',
+             '*PROGRAM "tests/cases/checks/make_cases.py"', '*VERSION "1.0"',
+             '*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE"', "*DIVIDER /", "*DELIMITER :", "*BUS_DELIMITER []",
+             "*T_UNIT 1 PS", "*C_UNIT 1 FF", "*R_UNIT 1 KOHM", "*L_UNIT 1 HENRY", f"// {NOTE}", "", "*PORTS"]
+    lines += [f"{port} {direction}" for port, direction in ports]
+    nets = {}
+    for port, direction in ports:
+        nets.setdefault(port, []).append((port, "P", "O" if direction == "I" else "I"))
+    for instance, _, pins in instances:
+        for pin, direction, net in pins:
+            if net:
+                nets.setdefault(net, []).append((f"{instance}:{pin}", "I", direction))
+    for net, nodes in nets.items():
+        nodes.sort(key=lambda node: node[2] != "O")
+        lines += ["", f"*D_NET {net} {0.3 * len(nodes):.1f}", "*CONN"]
+        for node, kind, direction in nodes:
+            port_direction = {"O": "I", "I": "O"}[direction]
+            lines.append(f"*P {node} {port_direction}" if kind == "P" else f"*I {node} {direction}")
+        lines.append("*CAP")
+        lines += [f"{index} {node} 0.3" for index, (node, _, _) in enumerate(nodes, 1)]
+        lines.append("*RES")
+        lines += [f"{index} {nodes[0][0]} {node} 0.05" for index, (node, _, _) in enumerate(nodes[1:], 1)]
+        lines.append("*END")
+    (HERE / name).write_text("\n".join(lines) + "\n")
+
+
+def gated_flat_case():
+    write_verilog("flat_tiny_gated_partition.v", GATED_PARTITION)
+    write_spef("flat_tiny_gated_partition.spef", GATED_PARTITION)
+    write_verilog("flat_tiny_gated_top.v", gated_top())
+    write_spef("flat_tiny_gated_top.spef", gated_top())
+
+
 scan_netlist()
 macro_databases()
+gated_flat_case()
