@@ -12,7 +12,7 @@ PARTITION_ENV := $(FLOW_ENV) NUM_CORES=12
 TOP_ENV := $(FLOW_ENV) NUM_CORES=12
 PARTITION_RESULTS := build/flow/results/asap7/rf_partition/base
 TOP_RESULTS := build/flow/results/asap7/cedaredge_rf/base
-PARTITION_INPUTS := rtl flow/rf_partition flow/scripts flow/run_flow.sh
+PARTITION_INPUTS := rtl/common rtl/partition flow/rf_partition flow/scripts flow/run_flow.sh
 TOP_INPUTS := rtl flow/cedaredge_rf flow/scripts flow/run_flow.sh
 VIEW_INPUTS := flow/rf_partition/write_views.sh flow/rf_partition/views.tcl flow/rf_partition/views.sdc \
                flow/rf_partition/func.sdc flow/rf_partition/config.mk
