@@ -40,12 +40,12 @@
       "+test=conflicts +seed=2",
       "+test=calls +seed=3",
       "+test=spill +seed=4",
-      "+test=cache +seed=5 +l1_ready_percent=40 +l1_response_percent=40 +l1_latency_min=20 +l1_latency_max=60",
+      "+test=cache,evict_rebase +seed=5 +l1_ready_percent=40 +l1_response_percent=40 +l1_latency_min=20 +l1_latency_max=60",
       "+test=backpressure +seed=6 +l1_ready_percent=25 +l1_response_percent=30 +l1_latency_min=4 +l1_latency_max=80",
       "+test=drains +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=forced +seed=8",
       "+test=ring +seed=9 +ring_phase_ns=3.4",
-      "+test=reset_core +seed=10 +verilator+rand+reset+2 +verilator+seed+10 +ring_phase_ns=7.77",
+      "+test=reset_core,reset_ready +seed=10 +verilator+rand+reset+2 +verilator+seed+10 +ring_phase_ns=7.77",
       "+test=reset_ring +seed=11 +ring_phase_ns=5.9",
       "+test=reset_both +seed=12 +verilator+rand+reset+2 +verilator+seed+12 +ring_phase_ns=2.2"
     ]

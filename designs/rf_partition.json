@@ -53,7 +53,7 @@
       "+test=drains +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=forced +seed=8",
       "+test=ring +seed=9 +ring_phase_ns=3.4",
-      "+test=reset_core +seed=10 +verilator+rand+reset+2 +verilator+seed+10 +ring_phase_ns=7.77",
+      "+test=reset_core,reset_ready +seed=10 +verilator+rand+reset+2 +verilator+seed+10 +ring_phase_ns=7.77",
       "+test=reset_ring +seed=11 +ring_phase_ns=5.9",
       "+test=reset_both +seed=12 +verilator+rand+reset+2 +verilator+seed+12 +ring_phase_ns=2.2"
     ]

@@ -21,9 +21,16 @@ clock          period    notes
 ``ring_clk``   10 ns     the ring ports and ``ring_rst_n``, asynchronous to ``core_clk``
 =============  ========  ==========================================================================
 
-The two clocks need no phase or frequency relation. Both must run whenever either reset is asserted, because
-every flop has a synchronous reset and each reset is passed to the other clock's side of the ring crossing. In
-scan shift both clocks run at 10 ns.
+The two clocks need no phase relation, but a ring node answers an access in the packet that asked only when the
+``ring_clk`` period is at least four ``core_clk`` periods plus 2.5 ns. With ``ring_clk`` at 10 ns, ``core_clk``
+may therefore be at most 1.875 ns. With ``core_clk`` at 1.25 ns the node would allow a ``ring_clk`` of 7.5 ns,
+but the ring ports are timed at 10 ns, so ``ring_clk`` may run at 10 ns or slower and never faster. With a slower
+``core_clk`` each access is still performed on the core side, but its packet returns without done, and so does
+every resend. No ring access then completes, and each resend of a write performs it again.
+
+Both clocks must run whenever either reset is asserted, because every flop has a synchronous reset and each reset
+is passed to the other clock's side of the ring crossing. ``ring_clk`` may stop while no packet is on the ring and
+neither reset is asserted. In scan shift both clocks run at 10 ns.
 
 Clock entry and insertion delay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -57,9 +64,13 @@ reset              timing at the port                         minimum length
 * The two resets may be asserted alone or together, in any order. What each does alone is stated in the
   Cedaredge-RF interface, section Resets, and the derivation of both lengths in the Cedaredge-RF plan, section
   Minimum reset lengths.
+* The lengths are derived for ``core_clk`` at 1.25 ns and ``ring_clk`` at 10 ns. Counted in ``ring_clk`` periods
+  they hold for any clocks that meet the relation in section Clocks, so a slower ``ring_clk`` needs a longer core
+  reset.
 * While a core reset is in effect, and for two or three ``core_clk`` cycles after ``core_rst_n`` rises, every
-  ``core_clk`` valid and ready output of the block is low. A ready output goes low in the third or fourth
-  ``core_clk`` cycle after ``core_rst_n`` falls.
+  ``core_clk`` valid and ready output of the block is low. Each ready output is a flop gated by the synchronized
+  reset, so it goes low in the second or third ``core_clk`` cycle after ``core_rst_n`` falls, and a valid output
+  one cycle later.
 * A core reset clears ``SPILL_BASE``. The ring master must write it after every core reset, before the first call
   that can overrun a warp's region.
 * A ring packet that reaches a node from the fall of ``core_rst_n`` until up to three ``ring_clk`` cycles after
@@ -81,7 +92,11 @@ The L1 side of ``mem_`` must follow these rules:
 Requests are 32-byte beats at 32-byte aligned byte addresses. The spill area starts at ``SPILL_BASE`` (1 KB
 aligned) and takes 8 MB, 1 KB for each of 256 frames of each of the 32 warps. It must not wrap past the top of
 the 32-bit address space, and no other agent may write it. Each eviction and each refill reads ``SPILL_BASE``
-when it starts, so it must not be changed while any frame is spilled.
+when it starts. Before the ring master moves ``SPILL_BASE``, it must wait, while no call or return is presented,
+until every ``DEPTH``, ``SLOT_VALID`` and the ``STATUS`` of every partition read 0. No write to the spill area is
+then outstanding. This also holds after a refill that took its frame from the cache during the frame's eviction,
+because the eviction then loads no further write, and the return completes only after a write already at the
+port has been taken.
 
 Eviction writes and the reads of refills that miss the cache take turns on the port. The block lowers
 ``mem_response_ready`` when its refill beat queue is nearly full.
@@ -92,8 +107,8 @@ Dispatcher
 Each sub-core's dispatcher must keep these rules. The first three are those of the Cedaredge-RF interface,
 section Calls and returns, which the testbench asserts.
 
-1. Present a call or return of warp ``w`` only after every dispatch and write-back of ``w`` that it depends on
-   has been transferred.
+1. Present a call or return of warp ``w`` only after every dispatch and write-back of ``w`` has been transferred.
+   A request of ``w`` transferred after the call is translated with the callee's window.
 2. From presenting a call or return of ``w`` until its ``call_ready``, transfer no dispatch or write-back of
    ``w``. Other warps are free.
 3. Use only registers below the current frame's size.
@@ -103,7 +118,8 @@ section Calls and returns, which the testbench asserts.
 
 The operand outputs have no ready. The consumer must reserve room for both operands of a request before it sends
 it. Each operand carries the request's tag, and the two operands of one request can come in different cycles.
-``call_error`` with ``call_ready`` means that the call or return completed without any change.
+``call_error`` with ``call_ready`` means that no callee frame was made and no base changed. Frames that a call
+drained before its refusal stay in the spill area.
 
 Calls and returns
 ~~~~~~~~~~~~~~~~~
@@ -114,7 +130,9 @@ that sub-core until it completes. Dispatches and write-backs of the other warps 
 issue-rate target excludes spills, and this limitation is intended.
 
 Refill beats reach a partition at most one every second cycle, so a return whose 16-register caller is refilled
-from the spill cache takes at least 64 cycles, and one refilled from the L1 longer.
+from the spill cache takes at least 64 cycles, and one refilled from the L1 longer. A return whose caller is
+taken from the cache during the frame's eviction also waits until the L1 has taken the eviction's writes already
+at the port, however long the L1 holds ``mem_request_ready`` low.
 
 Ring master
 -----------
@@ -130,7 +148,7 @@ cycles later.
   takes one again six cycles after it, so back-to-back packets to one node leave the second one refused.
 * A refused write may still have taken effect. Every register gives the same result when a write is repeated,
   but a repeated clear of ``CALL_ERRORS`` or ``FORCED_GRANTS`` also clears what was counted between the two
-  writes.
+  writes, and a repeated write of 1 to ``SPILL_STATUS`` also clears a refusal that set its bit between them.
 * A read returns its data in the same packet, with done set.
 
 The registers are listed in the Cedaredge-RF interface, section Registers.

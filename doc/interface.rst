@@ -8,7 +8,8 @@ Conventions
 
 * Every port is synchronous to ``core_clk`` unless its table says ``ring_clk``. ``core_rst_n`` is asynchronous at the ports and is synchronized inside each level.
 * A cycle is one period of its clock. A transfer on a valid/ready pair happens at the rising edge at which both are high. Cycle numbers count from the cycle in which a request is transferred, which is cycle 0.
-* An input is sampled only at rising edges. Payload inputs must be stable while their valid is high and not yet taken.
+* An input is sampled only at rising edges. Payload inputs must be stable while their valid is high and not yet taken. ``dispatch_valid`` and ``writeback_valid`` may fall before their transfer, which withdraws the offer.
+* An output valid that has a ready (``mem_request_valid``, and ``spill_request_valid`` of the partition) stays high with its payload unchanged until it is taken, unless a core reset clears it.
 * Payload outputs hold their last value while their valid is low. Before the first transfer after a reset their value is undefined. The ring is the exception, because it passes its fields through.
 * ``BANKS`` is 4, so a warp's region has ``R = 8 * BANKS = 32`` rows. Numbers below are for ``BANKS = 4``.
 
@@ -22,7 +23,7 @@ North edge, from the dispatcher
 port                            dir    width  meaning
 ==============================  =====  =====  ===========================================================
 ``dispatch_valid``              in     1      an instruction's operand request
-``dispatch_ready``              out    1      request taken at this edge; driven by a flop
+``dispatch_ready``              out    1      request taken at this edge; a flop gated by the reset
 ``dispatch_warp``               in     3      warp 0 to 7
 ``dispatch_tag``                in     6      returned with each operand of the request
 ``dispatch_read0_enable``       in     1      operand 0 is wanted
@@ -30,7 +31,7 @@ port                            dir    width  meaning
 ``dispatch_read1_enable``       in     1      operand 1 is wanted
 ``dispatch_read1_register``     in     4      register of operand 1
 ``writeback_valid``             in     1      a result to write
-``writeback_ready``             out    1      write-back taken at this edge; driven by a flop
+``writeback_ready``             out    1      write-back taken at this edge; a flop gated by the reset
 ``writeback_warp``              in     3      warp
 ``writeback_register``          in     4      register
 ``writeback_data``              in     512    the 16 lanes of 32 bits, lane 0 in bits 31:0
@@ -76,12 +77,12 @@ port                            dir    width  meaning
 ``spill_drain_index``           out    5      beat index: register ``index >> 1``, half ``index & 1``
 ``spill_drain_data``            out    256    half 0 is bits 255:0 of the register, half 1 bits 511:256
 ``spill_fill_valid``            in     1      a refill beat
-``spill_fill_ready``            out    1      beat taken at this edge; driven by a flop
+``spill_fill_ready``            out    1      beat taken at this edge; a flop gated by the reset
 ``spill_fill_index``            in     5      beat index, as for a drain
 ``spill_fill_data``             in     256    beat data
 ==============================  =====  =====  ===========================================================
 
-Every ``spill_`` output is driven by a flop at both levels. At the top every ``spill_`` input goes straight into a flop. In the partition, ``spill_request_ready`` and ``spill_fill_valid`` pass one gate and a mux before their flops.
+Every ``spill_`` output is driven by a flop at both levels, except that the ready outputs (``spill_fill_ready`` of the partition, ``spill_request_ready`` of the top) pass one gate with the level's synchronized reset. At the top every ``spill_`` input goes straight into a flop. In the partition, ``spill_request_ready`` and ``spill_fill_valid`` pass one gate and a mux before their flops.
 
 Ring, clocks, resets and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -192,7 +193,9 @@ case                                                       outcome
 read and write-back of one register, same cycle            The write goes first. The read returns the new value, one cycle later (cycle 5).
 two reads of different registers on one bank               Operand 0 in cycle 4, operand 1 in cycle 5, each with the request's tag.
 two reads of one register                                  One bank read. Both operands in cycle 4, with equal data.
-write-back on the bank of a read of the same cycle         The write goes first, and the read comes one cycle later.
+write-back on the bank of a read of the same cycle         The write goes first, and the read comes one cycle later. A request of the
+                                                           same cycle on a bank that no earlier request of that cycle wants is not
+                                                           delayed (read 1 on a free bank comes in cycle 4 while read 0 waits).
 held read against a later write-back of its register       The read returns the old value. Nothing transferred later overtakes it.
 later requests behind a held one                           Held until the older requests are served, so their operands come later too.
 spill beat against operands                                Operands first. A beat that waits 16 cycles is forced: north inputs are
@@ -204,18 +207,18 @@ call or return while a drain or refill of the partition    Waits. One call or re
 is open                                                    engine serves one drain and one refill at a time over all partitions.
 =========================================================  ================================================================================
 
-Without bank conflicts an operand comes at most 6 cycles after its dispatch, also while spills run, and a partition takes a dispatch in every cycle in which it is offered. ``dispatch_ready`` and ``writeback_ready`` are equal and fall only when requests wait: in the cycle after a conflict or a forced beat, or in reset.
+Without bank conflicts an operand comes at most 6 cycles after its dispatch, also while spills run, and a partition takes a dispatch in every cycle in which it is offered, except in the cycle after a forced beat. ``dispatch_ready`` and ``writeback_ready`` are equal and fall only in reset or when a request waits behind a held one. A request transferred in cycle n is arbitrated in cycle n + 1 at the earliest, so a conflict among the requests of cycle n can hold both low from cycle n + 2, and only while a later request waits behind them. After a forced beat they can be low in the following cycle.
 
 Spill engine and L1 port
 ------------------------
 
 The spill engine keeps a spill depth ``depth[p][w]`` for each warp of each partition, 0 after a core reset. A frame spilled at depth ``d`` has the L1 address ``SPILL_BASE + ((p * 8 + w) * 256 + d) * 1024``, and beat ``i`` is at ``+ 32 * i``, all modulo 2^32.
 
-* A drain of warp ``w`` is refused when ``depth[p][w]`` is 256, which sets ``SPILL_STATUS.overflow``. The refusal does not wait for a free slot. Otherwise it is written at depth ``d = depth[p][w]``, and the depth becomes ``d + 1``. Valid depths are 0 to 255.
+* A drain of warp ``w`` is refused when ``depth[p][w]`` is 256, which sets ``SPILL_STATUS.overflow``. With no other drain in service, the refusal does not wait for a free slot. Otherwise it is written at depth ``d = depth[p][w]``, and the depth becomes ``d + 1``. Valid depths are 0 to 255.
 * A refill is refused when the depth is 0, which sets ``SPILL_STATUS.underflow``. Otherwise the frame at depth ``d - 1`` is sent, and the depth becomes ``d - 1``.
-* One drain and one refill are served at a time over all partitions, each round robin over the partitions that ask.
+* One drain and one refill are served at a time over all partitions, each round robin over the partitions that ask. A drain request, refused or not, waits while another partition's drain is in service, also while that drain waits for a slot. A refill request waits behind a refill in service in the same way.
 
-The spill cache holds 16 frames, tagged with partition, warp, depth and size. A drain is opened only when a slot is free. With no slot free, the engine first evicts the oldest frame in the cache: it writes the frame's ``2s`` beats to the L1 in index order, and the slot is free once that is done and no refill still reads it. A refill whose frame is in the cache is sent from the cache, and that slot leaves the lookup at once. A refill whose frame is not in the cache reads its ``2c`` beats from the L1 in index order and forwards them.
+The spill cache holds 16 frames, tagged with partition, warp, depth and size. A drain is opened only when a slot is free, and takes the lowest slot that holds no frame and is not being read. With no slot free, the engine first evicts the oldest frame in the cache: it writes the frame's ``2s`` beats to the L1 in index order, and the slot is free once that is done and no refill still reads it. Evictions are made one at a time, the frame drained first going first. A refill whose frame is in the cache is sent from the cache, and that slot leaves the lookup at once. A refill whose frame is not in the cache reads its ``2c`` beats from the L1 in index order and forwards them.
 
 The L1 answers reads in order, and a read after a write to the same address returns the written data. The L1's side of ``mem_`` is reset by ``core_rst_n`` together with the design, so no response is outstanding after a core reset. The L1 may hold ``mem_request_ready`` and ``mem_response_valid`` low for any time.
 
@@ -225,8 +228,13 @@ Outcomes in the spill engine:
 case                                                       outcome
 =========================================================  ================================================================================
 drains from several partitions at once                     One is open at a time. The others wait without ``spill_request_ready``.
-refill hits a slot under eviction                          The refill reads the slot. The eviction goes on, and the slot is reused only
-                                                           when both are done.
+refill hits a slot under eviction                          The refill takes the frame from the cache. The eviction loads no further
+                                                           write into the L1 port and ends once a write already at the port has been
+                                                           taken. The refill's last beat waits until the eviction has ended, so the
+                                                           return completes after the frame's last write to the spill area. The slot
+                                                           is reused only when both are done.
+refill that meets the last eviction write of its frame     Sent from the cache or read from the L1, with the same data. The choice
+                                                           is free.
 drain with the cache full and a slow L1                    Waits until an eviction has freed a slot.
 refill while an eviction of another frame writes the L1    Both go on. The refill reads the L1 only for frames that are not in the cache,
                                                            so its reads never pass a write of the same frame.
@@ -237,9 +245,11 @@ Ring
 
 The ring runs on ``ring_clk``. Its nodes are, in order from ``ring_in`` at the top's west edge: partition 0, partition 1, the top, partition 2, partition 3, then ``ring_out`` at the east edge. Each node delays every field by exactly 4 ``ring_clk`` cycles, so a packet at the top's ``ring_in`` in cycle 0 is at ``ring_out`` in cycle 20.
 
+A node answers in its own packet only when the ``ring_clk`` period is at least four ``core_clk`` periods plus 2.5 ns. With ``ring_clk`` at 10 ns, ``core_clk`` must therefore be 1.875 ns or faster. At a ``core_clk`` of 1.25 ns the node would allow a ``ring_clk`` of 7.5 ns, but the ring ports are timed at 10 ns, so ``ring_clk`` may run at 10 ns or slower. With a slower ``core_clk`` every access is still performed, but its packet can leave without ``done``, and so can each resend of it.
+
 * In each valid packet a node lowers ``hop`` by one (modulo 8).
 * A node acts on a valid packet that arrives with ``hop`` equal to 0. A write stores ``data`` in the register, and a read replaces ``data`` with the register's value. In both cases the node sets ``done``.
-* A node refuses a packet that arrives while its crossing is still busy with an earlier one, or from the fall of ``core_rst_n`` until up to 3 ``ring_clk`` cycles after its rise. A write refused so is never performed. The packet then leaves with ``data`` and ``done`` as they came. The ring master resends it. A write whose packet left without ``done`` may still have taken effect, so every ring register gives the same result when a write is repeated.
+* A node refuses a packet that arrives while its crossing is still busy with an earlier one, or from the fall of ``core_rst_n`` until up to 3 ``ring_clk`` cycles after its rise. A write refused so is never performed. The packet then leaves with ``data`` and ``done`` as they came. The ring master resends it. A write whose packet left without ``done`` may still have taken effect. A repeated write gives the same result in every ring register except ``CALL_ERRORS`` and ``FORCED_GRANTS``, where it also clears what was counted between the two writes, and ``SPILL_STATUS``, where a repeated write of 1 also clears a refusal that set its bit between them.
 * A node that acts on a packet arriving in ring cycle ``n`` refuses those arriving in cycles ``n + 1`` to ``n + 5`` and takes one arriving in cycle ``n + 6`` or later, so back-to-back packets to one node leave the second one refused.
 * A packet sent with ``hop`` 5 to 7 reaches no node and leaves ``ring_out`` without ``done``. The ring master sends none.
 * Fields of a packet with ``valid`` low pass through unchanged.
@@ -247,7 +257,7 @@ The ring runs on ``ring_clk``. Its nodes are, in order from ``ring_in`` at the t
 Registers
 ~~~~~~~~~
 
-Reads of an unmapped address return 0, and writes to it or to a read-only register are ignored, with ``done`` set in both cases.
+Reads of an unmapped address return 0, and writes to it or to a read-only register are ignored, with ``done`` set in both cases. Bits above a register's field read 0.
 
 Top (hop 2):
 
@@ -256,7 +266,7 @@ address    name              bits  access   meaning
 =========  ================  ====  =======  =================================================================
 0x00       ``SPILL_BASE``    31:0  rw       L1 base of the spill area; bits 9:0 read 0; 0 after core reset
 0x01       ``SPILL_STATUS``  1:0   rw1c     bit 0 ``overflow``: a drain was refused; bit 1 ``underflow``: a refill was refused; a refusal in the cycle of a clearing write leaves its bit set
-0x02       ``SLOT_VALID``    15:0  ro       set by a drain's last beat, cleared when a refill takes the frame or its eviction ends
+0x02       ``SLOT_VALID``    15:0  ro       bit ``s`` for cache slot ``s``, set by a drain's last beat, cleared when a refill takes the frame or its eviction ends
 0x20-0x3F  ``DEPTH``         8:0   ro       ``depth[p][w]`` at address ``0x20 + p * 8 + w``
 =========  ================  ====  =======  =================================================================
 
@@ -288,8 +298,8 @@ reset                  minimum length                     what it does
                                                           still be performed. The ``core_clk`` side and every register keep running.
 =====================  =================================  ==========================================================================
 
-* The lengths let the far side of each crossing see the reset through its two-flop synchronizer: 40 ns covers the ``ring_clk`` side's sampling of a core reset (at most 34 ns) with margin, so a ring transfer in flight is withdrawn before the core side leaves reset and no old write is done after it.
-* While a level is in core reset, and until its reset synchronizer releases it 2 to 3 ``core_clk`` cycles after ``core_rst_n`` rises, ``dispatch_ready``, ``writeback_ready``, ``call_ready``, ``operand*_valid``, ``spill_request_valid``, ``spill_drain_valid``, ``spill_fill_ready``, ``mem_request_valid`` and ``mem_response_ready`` are low. They go low no later than 4 ``core_clk`` cycles after ``core_rst_n`` falls.
+* The lengths let the far side of each crossing see the reset through its two-flop synchronizer: 40 ns covers the ``ring_clk`` side's sampling of a core reset (at most 34 ns) with margin, so a ring transfer in flight is withdrawn before the core side leaves reset and no old write is done after it. The figures take ``core_clk`` at 1.25 ns and ``ring_clk`` at 10 ns. Counted in ``ring_clk`` periods, both lengths hold for any periods that meet the relation in section Ring, so a slower ``ring_clk`` needs a longer core reset.
+* While a level is in core reset, and until its reset synchronizer releases it 2 to 3 ``core_clk`` cycles after ``core_rst_n`` rises, ``dispatch_ready``, ``writeback_ready``, ``call_ready``, ``operand*_valid``, ``spill_request_valid``, ``spill_drain_valid``, ``spill_fill_ready``, ``mem_request_valid`` and ``mem_response_ready`` are low. Each ready output is its flop gated by the level's synchronized reset, so no port takes a transfer at an edge at which the logic behind it is in reset. The ready outputs go low no later than 3 ``core_clk`` cycles after ``core_rst_n`` falls, and the valid outputs no later than 4.
 * The first request offered after a reset waits until the port's ready rises, and is then served normally.
 * ``ring_out_valid`` is low from the first ``ring_clk`` edge that samples ``ring_rst_n`` low until the reset ends. A packet at ``ring_in`` in the first cycle after ``ring_rst_n`` rises is passed on, and acted on when its node's crossing is idle, which it is after a reset of minimum length.
 * Both resets may be asserted together in any order.

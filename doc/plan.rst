@@ -44,8 +44,8 @@ ring node                              ring   four ring stages, the crossing int
 =====================================  =====  ==================================================================
 
 The ``call_`` inputs have no skid buffer. A call is captured from the pins while ``call_valid`` is high, and
-``call_ready`` is a registered one-cycle pulse given when the window state is final. A skid buffer would give
-ready before the partition knows whether a drain or refill is needed.
+``call_ready`` is a one-cycle pulse from a flop gated by the reset, given when the window state is final. A skid
+buffer would give ready before the partition knows whether a drain or refill is needed.
 
 Register mapping
 ~~~~~~~~~~~~~~~~
@@ -71,7 +71,7 @@ Pipeline
 =====  ====  ===========================================================================================
 stage  edge  work
 =====  ====  ===========================================================================================
-I      1     skid buffer heads, with ``dispatch_ready`` and ``writeback_ready`` from flops
+I      1     skid buffer heads, ``dispatch_ready`` and ``writeback_ready`` from flops gated by the reset
 T      2     translate and arbitrate the head group, bank command registers, write data and write select
 B      3     write-data mux and command registers drive the SRAM pins, the SRAMs capture
 O      4     SRAM read (218 ps, 10% derate), four-bank mux onto two ports, operand registers
@@ -118,6 +118,10 @@ earlier dispatch (counterexample 4 in Protocol models). T arbitrates straight fr
 * When an eligible beat has had no grant for 16 cycles, the 17th cycle is forced. The beat takes its bank
   ahead of everything, write-back included, and the whole group waits that cycle. Forced grants therefore come
   at least 17 cycles apart.
+* The forced beat is the one case in which a spill beat takes a bank cycle that operands want, against the
+  specification's rule that spill beats use only the bank cycles that operands leave free. Without it, operands
+  that keep the bank of a drain's last beats busy hold the drain open without end, and holding them until the
+  beat finds a free bank breaks the six-cycle operand limit (Cedaredge-RF design review, first review, finding 7).
 
 Operand outputs have no ready, because the consumer reserves room before it sends the request. The pipeline
 after T never stalls, and the SRAM outputs need not be held. The outcomes where requests meet are listed in the
@@ -146,7 +150,8 @@ interface, sections Calls and returns and Spill beats. The design's reasons are 
 * A beat carries its index, because free banks decide the order of a drain. Each bank offers one beat (its
   lowest pending drain index, or its lowest refill buffer entry), and T grants at most one beat per cycle.
   Refill beats go from the pins straight into the lowest free of four buffer entries, and ``spill_fill_ready``
-  (a flop) stays high only where a beat taken at the next edge still finds a free entry and is still expected.
+  (a flop gated by the reset) stays high only where a beat taken at the next edge still finds a free entry and
+  is still expected.
 
 ``call_ready`` comes only after the last drain beat or refill write, so the callee's first write-back cannot
 overwrite a frame that is still being drained:
@@ -194,7 +199,7 @@ the partition is then masked for two cycles, until the spine sees its valid fall
 depth of each of the 32 warps, which gives the L1 address of a frame as stated in the Cedaredge-RF interface,
 section Spill engine and L1 port. Each warp owns 256 frames of 1 KB, so valid depths are 0 to 255. A drain is
 refused when the counter is 256, because a frame at depth 256 would land on the next warp's frame at depth 0.
-The refusal is given at once, without waiting for a slot.
+With no other drain in service, the refusal is given at once, without waiting for a slot.
 
 The cache holds 16 slots of 32 beats. Slot ``s`` lives in pair ``s[0]`` at rows ``(s >> 1) * 32`` to
 ``(s >> 1) * 32 + 31``, one row per beat, with the low 128 bits of a beat in one SRAM of the pair and the high
@@ -205,6 +210,10 @@ The cache holds 16 slots of 32 beats. Slot ``s`` lives in pair ``s[0]`` at rows 
 * An eviction starts only when a drain waits and no slot is free. It holds the oldest valid frame's slot busy
   and copies its beats in index order to the L1. Once the L1 has taken the last write, the frame leaves the
   lookup. If a refill still holds that slot, the next-oldest frame is evicted too.
+* A refill that hits the frame under eviction takes it from the cache, and the eviction loads no further write.
+  Its remaining reads are discarded, and it ends once a write already at the port has been taken. The refill's
+  last beat waits for that end, so a return that shows nothing spilled leaves no write to the spill area behind
+  it, and the ring master can then move ``SPILL_BASE``.
 * A refill looks up partition, warp and depth. On a hit the slot leaves the lookup at once and stays busy until
   its last cache read is issued. It sends the ``2c`` beats of the size asked for, and only evictions use the
   stored size.
@@ -239,8 +248,9 @@ to ``ring_out`` at the east edge. One ``ring_node`` serves each level.
 * A node lowers the hop count of each valid packet by one and acts on a packet that arrives with hop 0. The
   four partitions then need no strap pins. P0, P1, the top, P2 and P3 answer to hops 0 to 4.
 * The done bit is set only by the node that acted. A packet that finds the node's crossing busy, or its core
-  side in reset, leaves with data and done as they came, and the ring master resends it. Every ring register
-  gives the same result when a write is repeated.
+  side in reset, leaves with data and done as they came, and the ring master resends it. A repeated write gives
+  the same result in every ring register except ``CALL_ERRORS``, ``FORCED_GRANTS`` and ``SPILL_STATUS``, as
+  stated in the Cedaredge-RF interface, section Ring.
 * A write clears ``CALL_ERRORS`` or ``FORCED_GRANTS``, and an event in the same cycle is still counted.
   ``FORCED_GRANTS`` counts forced cycles. A refusal in the cycle of a clearing write of ``SPILL_STATUS`` stays
   set. ``STATUS`` bit 0 is set from the start of service through the ``call_ready`` cycle.
@@ -264,6 +274,15 @@ packet is taken, and the read data and done bit are loaded into the fourth stage
 request then falls, and the ring side sees the acknowledge low two ring edges later. Counted from the ring cycle
 in which a packet reaches its node (cycle 0), the node takes a packet again from cycle 6.
 
+The table fixes the relation between the clocks. The acknowledge must reach the ring side by the ring edge one
+period after the packet was taken, and it takes two crossing bounds (2.5 ns) and four ``core_clk`` periods (two
+for the request synchronizer, one each for the access and acknowledge registers). The ``ring_clk`` period must
+therefore be at least four ``core_clk`` periods plus 2.5 ns. With ``ring_clk`` at 10 ns, ``core_clk`` may be at
+most (10 - 2.5) / 4 = 1.875 ns. With ``core_clk`` at 1.25 ns the node itself would work down to a ``ring_clk`` of
+7.5 ns, but the ring ports are timed at 10 ns, so ``ring_clk`` may be slower than that and never faster. A slower
+``core_clk`` still performs each access, but its acknowledge misses the packet, which leaves without done. A
+resend meets the same, so no ring access completes and each resend of a write performs it again.
+
 Clocks and resets
 -----------------
 
@@ -271,7 +290,8 @@ Clocking
 ~~~~~~~~
 
 * ``core_clk`` has a period of 1.25 ns and ``ring_clk`` of 10 ns. They are asynchronous to each other and
-  enter each partition on pins and the top on ports.
+  enter each partition on pins and the top on ports. The ring node needs only the relation of their periods
+  derived in Ring.
 * The SDC declares no clock groups, because groups would remove the bound on the crossing paths.
 * Every path between the two clocks gets ``set_max_delay -ignore_clock_latency`` of 1.25 ns, one ``core_clk``
   period, and ``set_false_path -hold``. The derivations in Ring and in Minimum reset lengths use that bound. The
@@ -302,8 +322,10 @@ Resets
 Every flop has a synchronous reset or none, because the ASAP7 scan flops have no asynchronous reset. Each level
 synchronizes ``core_rst_n`` into ``core_clk`` with ``reset_synchronizer``. ``ring_rst_n`` acts directly on the
 ring pipeline, so a packet in the first cycle after it ends is taken, and it is synchronized only into
-``core_clk``. Each reset also reaches the other domain's side of the crossing. Ports keep their valid and ready
-low while the logic behind them is in reset.
+``core_clk``. Each reset also reaches the other domain's side of the crossing. Each ready output is its flop
+gated by the level's synchronized reset, so no port takes a transfer at an edge at which the logic behind it is
+in reset. A valid output can still be high at the first such edge, and its transfer then carries a result made
+before the reset. From the next edge until the release, valid and ready outputs are low.
 
 What each reset does alone is stated in the Cedaredge-RF interface, section Resets. The reasons are these:
 
@@ -325,7 +347,7 @@ Minimum reset lengths
 
 A reset of minimum length must leave both sides of every crossing in their reset state before either side leaves
 reset. Synchronizer latencies are taken as two periods of the receiving clock, since a sample lost to
-metastability can only be the first one.
+metastability can only be the first one. The tables take ``core_clk`` at 1.25 ns and ``ring_clk`` at 10 ns.
 
 For ``core_rst_n`` the ring side has to withdraw its request, and the core side must find that request low when
 it leaves reset. Time is counted from the fall of ``core_rst_n`` at the synchronizer.
@@ -364,8 +386,16 @@ holds for two ``ring_clk`` cycles, and at its last edge both sides are in their 
 core side leaves its ring reset within 3.75 ns of the first free ring edge. The first request after the reset is
 a level that waits for it, and is still answered within the node's four cycles.
 
-A flop-driven output such as ``dispatch_ready`` goes low in the third or the fourth ``core_clk`` cycle after
-``core_rst_n`` falls, the fourth when the synchronizer's first sample misses the edge.
+Counted in ``ring_clk`` periods, both lengths also hold at other clock periods that meet the relation derived in
+Ring. The core reset needs a ``ring_clk`` period of at least one ``core_clk`` period plus 2.5 ns, and the ring
+reset one of at least three ``core_clk`` periods plus 2.5 ns. At a slower ``ring_clk`` the core reset therefore
+lasts longer in time.
+
+Each ready output (``dispatch_ready``, ``writeback_ready``, ``call_ready``, ``spill_fill_ready``, the top's
+``spill_request_ready`` and ``mem_response_ready``) is its flop ANDed with the level's synchronized reset, the
+second stage of ``reset_synchronizer``. It is therefore low at every edge at which the logic behind it is in
+reset, and goes low in the second or the third ``core_clk`` cycle after ``core_rst_n`` falls, the third when the
+synchronizer's first sample misses the edge. A valid output, which is a flop, goes low one cycle later.
 
 Scan and clock gating
 ---------------------
@@ -644,7 +674,10 @@ Verification
 The specification and a Python reference model come before the RTL. The top-level testbench is self-checking,
 covers every partition instance and is written from this plan and the Cedaredge-RF interface. Its twelve runs
 (``test=`` workload, conflicts, calls, spill, cache, backpressure, drains, forced, ring, reset_core, reset_ring,
-reset_both) pass under ``signoff run --only lock,design,bench`` at both levels. The workload run measures
+reset_both) pass under ``signoff run --only lock,design,bench`` at both levels. A run can hold a list of tests,
+each started from its own reset, so that the reset_core run also holds reset_ready (no ready output high at an
+edge at which the logic behind it is in reset) and the top's cache run also holds evict_rebase (no L1 write into
+a spill area that ``SPILL_BASE`` no longer names). The workload run measures
 ``FIGURE warp_instructions_per_kcycle``, the least over the four partitions in a window free of conflicts and
 spills, and gives the activity for power. The Cedaredge-RF design review lists the run that covers each finding.
 
@@ -664,7 +697,7 @@ is checked with one marked value, since no control decision depends on it.
 * ``spill_protocol`` holds the messages between the partitions, the engine, the cache slots and the L1, and a
   message that the receiver's state does not expect is an error. It checks slot ownership and busy counts, one
   live copy of each frame, refill data, L1 reads only after the eviction's writes, refusals only at the depth
-  limits, deadlock and a return to idle. The choices made by policy and the L1 delays are left free, and one
+  limits, no eviction write once nothing is spilled, deadlock and a return to idle. The choices made by policy and the L1 delays are left free, and one
   core reset can occur in any state.
 * ``window_pipeline`` is the partition cycle by cycle, from the skid entries and T to the refill buffer and the
   call machine. It checks that every read returns the last write-back of its register transferred at or before
@@ -695,18 +728,22 @@ one of them for compiling:
 =============================  ===========  ===========  ========  ==================================
 run                            states       rules fired  time      result
 =============================  ===========  ===========  ========  ==================================
-spill protocol                 87,878       307,247      2 s       pass
+spill protocol                 38,990       131,059      1 s       pass
 window pipeline, 1 bank        1,232,595    3,205,764    165 s     pass
-window pipeline, 2 banks       380,162      1,569,130    58 s      pass
+window pipeline, 2 banks       380,162      1,569,130    60 s      pass
 old slot rule, refill frees    2,800        7,250        < 1 s     counterexample 1, 16 steps
 old slot rule, eviction frees  2,260        5,647        < 1 s     counterexample 2, 14 steps
+old eviction rule              29,117       88,207       1 s       counterexample 5, 31 steps
 old hold rule                  50,662       106,455      2 s       counterexample 3, 6 cycles
 skid heads taken one by one    54,552       108,361      2 s       counterexample 4, 6 cycles
 =============================  ===========  ===========  ========  ==================================
 
 Every check was seen to fail once on a seeded fault, except the port check of the window pipeline, which holds
 by construction under the strict hold. Each old rule is a constant in its model (``SLOT_RULE``, ``HOLD_RULE``,
-``SKID_RULE``).
+``SKID_RULE``, ``EVICTION_RULE``). The eviction rule applies with the current slot rule only, because the old
+slot rules keep no busy count. The model has no cycles, so the discarded cache reads of a dropped eviction and a
+lookup in the cycle in which an eviction starts are left to the bench. A copy of the current rule without the
+held last refill beat also stops on the new property.
 
 ===  ======================================================  =====================================================
 no.  trace of the old rule                                   bench test
@@ -722,6 +759,10 @@ no.  trace of the old rule                                   bench test
 4    With T held by a split of warp 1, warp 0 dispatches a   ``test=conflicts``: a split of warp 1 holds T, a read
      read of r0 and then writes back r0 alone. T takes       of warp 0 follows, then a lone write-back of its
      both heads and the read returns the new value.          register; the read must return the old value
+5    A refill takes a frame under eviction before the L1     ``test=evict_rebase``: L1 held from the eviction's first
+     has taken a write. The eviction goes on after the       write, refill of that frame, all returns, then
+     return, and writes the spill area while every depth     ``SPILL_BASE`` moved once every register reads 0; no
+     is 0 and no slot is valid.                              L1 request may address the old area
 ===  ======================================================  =====================================================
 
 The test of counterexample 4 failed in every partition on a copy of the RTL with one skid buffer per port and T

@@ -71,3 +71,47 @@ specifies, so they are listed and not answered:
 * At the top: the forced-grant counter's bit 3 inverted (still forces after 16 cycles), a write-back
   head bit stuck, partition 3's ring-reset synchronizer stuck at 0, and bit 5 of the refill beat
   count, which never passes 32.
+
+Ready outputs in reset and the eviction of a taken frame
+--------------------------------------------------------
+
+Two port defects were mended in the RTL: each ready output is now its flop gated by the level's synchronized
+reset, and an eviction whose frame a refill takes loads no further write, with the refill's last beat held until
+the eviction ends. Two tests were added, and a bench run now takes a list of tests, each started from its own
+reset, so that both levels keep twelve runs (the design check allows no more):
+
+* ``reset_ready`` runs in the ``reset_core`` run of both levels. ``core_rst_n`` falls at six phases of the
+  ``core_clk`` period, a dispatch is offered in the cycle that ends at the third edge, and every
+  ``dispatch_ready``, ``writeback_ready``, ``call_ready`` and ``mem_response_ready`` must be low from that edge
+  until the release. Two more trials place a ``call_ready`` on the second and third edge.
+* ``evict_rebase`` runs in the top's ``cache`` run. With the L1 holding a waiting eviction write, a refill takes
+  the frame under eviction, every warp returns, and the ring master moves ``SPILL_BASE`` once ``DEPTH``,
+  ``SLOT_VALID`` and every ``STATUS`` read 0. No L1 request may then address the old area, and
+  ``mem_request_valid`` must be low when the registers first read 0.
+
+On the RTL before the mend (b079003) the bench check fails on exactly the two runs that hold the new tests::
+
+    BENCH FAIL: 46 errors in test reset_ready   (first: partition 0 ready high at edge 3 of a core reset)
+    return refilling partition 1 warp 0 depth 0 completed while its beat 0 waited at the L1 port
+    the spill registers read 0 with an L1 write request to 10200000 waiting
+
+The ``cache`` test's step for a refill that hits a slot under eviction now releases the L1 after 300 cycles
+before it waits for the return, since the return waits for the write at the port, so ``cache`` fails on the old RTL
+too. Each new test also failed with one mended file reverted at a time. Results on the mended RTL, from
+``signoff run --only lock,design,bench,coverage,mutants -j 4`` on a copy of the working tree:
+
+==========================  ================================================  ================================================
+check                       rf_partition                                      cedaredge_rf
+==========================  ================================================  ================================================
+bench                       16 of 16 items, twelve runs, 11.8 s of runs       16 of 16 items, twelve runs, 11.8 s of runs
+coverage                    lines 514 of 514, branches 189 of 190 (99.5%)     lines 889 of 889, branches 352 of 353 (99.7%)
+mutants                     26 of 30 (86.7%), control 19 of 20                26 of 30 (86.7%), control 20 of 20
+==========================  ================================================  ================================================
+
+The draw follows the RTL, so the survivors changed. At the top they are the forced-grant counter's bit 3, a
+write-back head bit, a ring synchronizer's second stage stuck at 0 and bit 5 of the refill beat count, as listed
+above. In the partition they are ``spill_port.sv`` lines 68 and 120, ``synchronizer.sv`` line 15 and
+``ring_crossing.sv`` line 75, as above, and ``window_state.sv`` line 320 (bit 29 of a warp's row map), which is
+new. The masks on the spill port between the levels (``spill_fill_ready`` of the partition, and
+``spill_request_ready`` and ``spill_request_error`` of the top) lie inside the block, out of the top-level bench's
+sight, so neither test fails with only those two files reverted.

@@ -33,6 +33,7 @@ module cedaredge_rf_tb;
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
 
   // SETTINGS
+  string  test_names [$];      // run one after another, each from its own reset
   string  test_name;
   real    core_period;
   real    ring_phase;
@@ -40,6 +41,18 @@ module cedaredge_rf_tb;
   logic   trace;
   longint watchdog_cycles;
   int     length_scale;
+  int     l1_ready_setting;
+  int     l1_response_setting;
+  int     l1_latency_minimum_setting;
+  int     l1_latency_maximum_setting;
+
+  // TEST BOOKKEEPING
+  longint test_started;
+  int     test_error_base;      // all errors of the bench, l1 and ring when the test began
+  int     test_message_base;
+  bit     test_open;
+  int     tests_done;
+  string  failed_tests [$];
 
   // CLOCKS AND RESETS
   logic   core_clk;
@@ -191,7 +204,11 @@ module cedaredge_rf_tb;
 
   function automatic void fail(string message);
     error_count++;
-    if (error_count <= 30) $display("BENCH FAIL cycle %0d: %s", core_cycle, message);
+    if (error_count - test_message_base <= 30) $display("BENCH FAIL cycle %0d: %s", core_cycle, message);
+  endfunction
+
+  function automatic int errors_so_far();
+    return error_count + l1.error_count + ring.error_count;
   endfunction
 
   function automatic int unsigned random32();
@@ -237,6 +254,7 @@ module cedaredge_rf_tb;
   longint      instance_refill_end [int];
   int          instance_evicted_beats [int];
   bit          instance_eviction_started [int];
+  bit          instance_eviction_dropped [int];   // its refill took the frame before the last write
   register_t   instance_data [int];     // by instance * 16 + register
   bit          instance_known [int];
   int          latest_instance [int];   // by frame index
@@ -324,6 +342,14 @@ module cedaredge_rf_tb;
   logic        mem_last_write;
   logic [31:0] mem_last_address;
   logic [255:0] mem_last_data;
+
+  // DIRECTED WATCHES
+  bit          reset_ready_watch;
+  longint      reset_ready_edges;        // reset edges judged by the watch
+  bit          reset_dispatch_offered;
+  bit          old_area_watch;
+  logic [31:0] old_area_base;
+  logic [31:0] old_area_last;            // last request reported, so a waiting one is reported once
 
   // INITIAL STATE
   function automatic void reset_model();
@@ -463,6 +489,7 @@ module cedaredge_rf_tb;
     instance_refill_end[id] = NEVER;
     instance_evicted_beats[id] = 0;
     instance_eviction_started[id] = 0;
+    instance_eviction_dropped[id] = 0;
     l1_reads_of_instance[id] = 0;
     for (int r = 0; r < size; r++) begin
       int row;
@@ -583,7 +610,7 @@ module cedaredge_rf_tb;
       bit evicted;
       bit eviction_running;
       id = cache_order[index];
-      evicted = instance_evicted_beats[id] >= 2 * instance_size[id];
+      evicted = instance_evicted_beats[id] >= 2 * instance_size[id] || instance_eviction_dropped[id];
       eviction_running = instance_eviction_started[id] && !evicted;
       if (evicted && (instance_refill_begin[id] == NEVER || instance_refill_end[id] != NEVER)) continue;
       if (instance_refill_end[id] != NEVER && !eviction_running) continue;
@@ -629,6 +656,7 @@ module cedaredge_rf_tb;
           row_known[p][w][row] = instance_known[id * 16 + r];
         end
         instance_refill_end[id] = core_cycle;
+        close_eviction(id);
       end
       if (logical_frames[p][w].size() > 0) void'(logical_frames[p][w].pop_back());
     end
@@ -666,6 +694,29 @@ module cedaredge_rf_tb;
   // RESET CHECKS
   function automatic bit reset_check_active();
     return core_low_edges >= 5 || (core_high_edges >= 1 && core_high_edges <= 2);
+  endfunction
+
+  // The second synchronizer stage is set at the edge after the first low sample, and from the next edge on
+  // the reset clears the buffers behind every ready, so a transfer at that edge or later would be lost.
+  function automatic void sample_reset_ready();
+    if (!reset_ready_watch || core_rst_n || core_low_edges < 3) return;
+    reset_ready_edges++;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (dispatch_ready[p] !== 1'b0 || writeback_ready[p] !== 1'b0 || call_ready[p] !== 1'b0) begin
+        fail($sformatf("partition %0d ready high at edge %0d of a core reset (dispatch %b writeback %b call %b)", p,
+                       core_low_edges, dispatch_ready[p], writeback_ready[p], call_ready[p]));
+      end
+    end
+    if (mem_response_ready !== 1'b0) begin
+      fail($sformatf("mem_response_ready high at edge %0d of a core reset", core_low_edges));
+    end
+    if (core_low_edges == 3 && dispatch_valid[0] === 1'b1) begin
+      reset_dispatch_offered = 1;
+      if (dispatch_ready[0] === 1'b1) begin
+        fail($sformatf("partition 0 took the dispatch of warp %0d tag %0d at edge 3 of a core reset, which clears it",
+                       dispatch_warp[0], dispatch_tag[0]));
+      end
+    end
   endfunction
 
   // PARTITION MONITOR
@@ -958,7 +1009,7 @@ module cedaredge_rf_tb;
       bit evicted;
       bit refill_running;
       other = cache_order[index];
-      evicted = instance_evicted_beats[other] >= 2 * instance_size[other];
+      evicted = instance_evicted_beats[other] >= 2 * instance_size[other] || instance_eviction_dropped[other];
       refill_running = instance_refill_begin[other] != NEVER &&
                        (instance_refill_end[other] == NEVER || instance_refill_end[other] >= core_cycle - 2);
       if (instance_drain_begin[other] <= core_cycle &&
@@ -983,12 +1034,46 @@ module cedaredge_rf_tb;
     evictions_seen++;
   endfunction
 
+  // A return that takes its frame from the cache during the frame's eviction completes only after the
+  // eviction write waiting at the port has been taken, and the eviction writes nothing after it.
+  function automatic void close_eviction(int id);
+    int frame;
+    int beat;
+    if (instance_evicted_beats[id] >= 2 * instance_size[id]) return;
+    if (mem_request_valid === 1'b1 && mem_request_write === 1'b1 && decode_spill(mem_request_address, frame, beat) &&
+        frame == instance_frame[id]) begin
+      fail($sformatf("return refilling %s completed while its beat %0d waited at the L1 port", frame_name(frame),
+                     beat));
+    end
+    instance_eviction_dropped[id] = 1;
+    if (eviction_instance == id) begin
+      eviction_instance = -1;
+      prune_cache_order();
+    end
+  endfunction
+
   function automatic void check_l1_write(logic [31:0] address, beat_t data);
     int frame;
     int beat;
+    int id;
     if (!decode_spill(address, frame, beat)) begin
       fail($sformatf("L1 write to %h, outside the spill area at %h", address, model_spill_base));
       return;
+    end
+    id = latest_instance.exists(frame) ? latest_instance[frame] : -1;
+    if (id >= 0 && instance_eviction_dropped[id]) begin
+      fail($sformatf("L1 write of %s beat %0d after its return took the frame from the cache", frame_name(frame),
+                     beat));
+      return;
+    end
+
+    // A refill that hits the frame under eviction ends that eviction early, so the next one can start
+    // before the return completes.
+    if (eviction_instance >= 0 && beat == 0 && frame != instance_frame[eviction_instance] &&
+        instance_refill_begin[eviction_instance] != NEVER) begin
+      instance_eviction_dropped[eviction_instance] = 1;
+      eviction_instance = -1;
+      prune_cache_order();
     end
     if (eviction_instance < 0) begin
       if (beat != 0) begin
@@ -1059,6 +1144,16 @@ module cedaredge_rf_tb;
     if (refill_read_next_beat == 2 * instance_size[refill_read_instance]) refill_read_instance = -1;
   endfunction
 
+  // No request may reach the spill area that SPILL_BASE named before it was moved
+  function automatic void sample_old_area();
+    if (!old_area_watch || !core_rst_n || mem_request_valid !== 1'b1) return;
+    if (mem_request_address - old_area_base < 32'h0080_0000 && mem_request_address != old_area_last) begin
+      fail($sformatf("L1 %s request to %h, in the spill area at %h that SPILL_BASE no longer names",
+                     mem_request_write ? "write" : "read", mem_request_address, old_area_base));
+      old_area_last = mem_request_address;
+    end
+  endfunction
+
   function automatic void sample_memory();
     if (reset_check_active()) begin
       if (mem_request_valid !== 1'b0 || mem_response_ready !== 1'b0) begin
@@ -1113,6 +1208,8 @@ module cedaredge_rf_tb;
     end
     for (int p = 0; p < PARTITIONS; p++) sample_partition(p);
     sample_memory();
+    sample_reset_ready();
+    sample_old_area();
   end
 
   // TRAFFIC GENERATION
@@ -2371,7 +2468,7 @@ module cedaredge_rf_tb;
     static task automatic test_cache();
       int oldest;
       int waited;
-      bit error;
+      int returns_before;
       start_run(0);
       program_spill_base(32'h8000_0000);
 
@@ -2411,14 +2508,27 @@ module cedaredge_rf_tb;
       if (!instance_eviction_started[oldest]) fail("the drain with a full cache did not evict the oldest frame");
       ring_check(partition_hop(1), STATUS_ADDRESS, 32'h1, 32'h7);
 
-      // The refill hits the slot under eviction and completes with the L1 still holding
-      call_blocking(0, 1, 1, 16, error, 3000);
+      // The refill hits the slot under eviction. Its return must wait for the eviction write held at the
+      // port, so the L1 lets that write go after the refill has had time to send its beats.
+      returns_before = calls_done[0];
+      fork
+        begin
+          bit refill_error;
+          call_blocking(0, 1, 1, 16, refill_error, 3000);
+        end
+      join_none
+      tick(300);
+      l1_hold_requests = 0;
+      waited = 0;
+      while (calls_done[0] == returns_before && waited < 3000) begin
+        tick();
+        waited++;
+      end
       if (instance_evicted_beats[oldest] >= 2 * instance_size[oldest]) begin
         fail("bench: the eviction finished before the refill, the case was not formed");
       end
       check_frame(0, 1);
       if (l1_reads_of_instance[oldest] != 0) fail("the refill of a frame in the cache read the L1");
-      l1_hold_requests = 0;
       wait_calls(1);
       wait fork;
       settle_all();
@@ -3156,6 +3266,233 @@ module cedaredge_rf_tb;
       check_all_frames();
     endtask
 
+    // READY IN CORE RESET
+    // The driver lowers every valid up to the fourth reset edge, so the offer follows its falling edge.
+    static task automatic offer_dispatch_in_reset();
+      while (core_low_edges < 2) begin
+        @(posedge core_clk);
+        #(quarter);
+      end
+      #(2.0 * quarter);
+      dispatch_warp[0] = 0;
+      dispatch_tag[0] = 6'd7;
+      dispatch_read0_enable[0] = 1;
+      dispatch_read0_register[0] = 0;
+      dispatch_read1_enable[0] = 0;
+      dispatch_read1_register[0] = 0;
+      dispatch_valid[0] = 1;
+    endtask
+
+    static task automatic test_reset_ready();
+      int phases;
+      start_run(0);
+      reset_ready_watch = 1;
+      phases = 6;
+      for (int trial = 0; trial < phases; trial++) begin
+        longint edges_before;
+
+        // A frame written back and read until every operand has come
+        call(0, 0, 4);
+        fill_and_wait(0, 0);
+        check_frame(0, 0);
+
+        // core_rst_n falls at a later point of the core_clk period in each trial
+        @(posedge core_clk);
+        #(core_period * (real'(trial) + 0.5) / real'(phases));
+        reset_dispatch_offered = 0;
+        edges_before = reset_ready_edges;
+        fork
+          offer_dispatch_in_reset();
+        join_none
+        core_reset(40.0, 0);
+        wait fork;
+        if (!reset_dispatch_offered) fail("bench: no dispatch was offered at edge 3 of the core reset");
+        if (reset_ready_edges - edges_before < 24) begin
+          fail($sformatf("bench: ready outputs judged at %0d edges of a core reset", reset_ready_edges - edges_before));
+        end
+      end
+
+      // A call of partition 1 completes at edge 2, then at edge 3, of a core reset. Its latency is taken from
+      // a call of another warp just before, in the same state after a reset.
+      for (int ready_edge = 2; ready_edge <= 3; ready_edge++) begin
+        longint latency;
+        longint fall_cycle;
+        call(1, 1, 4);
+        latency = core_cycle - call_presented[1];
+        fork
+          call(1, 2, 4);
+        join_none
+        tick();
+        fall_cycle = call_presented[1] + latency - ready_edge;
+        while (core_cycle < fall_cycle) tick();
+        if (core_cycle != fall_cycle || latency > 8) begin
+          fail($sformatf("bench: call latency %0d, core_rst_n falls after edge %0d instead of %0d", latency,
+                         core_cycle, fall_cycle));
+        end
+        core_reset(40.0, 0);
+        wait fork;
+      end
+      reset_ready_watch = 0;
+
+      // Every partition calls, writes and reads after the last reset
+      for (int p = 0; p < PARTITIONS; p++) begin
+        fork
+          automatic int partition = p;
+          begin
+            call(partition, 0, 4);
+            fill_and_wait(partition, 0);
+            check_frame(partition, 0);
+          end
+        join_none
+      end
+      wait fork;
+      quiesce();
+    endtask
+
+    // EVICTION AND A MOVED SPILL AREA
+    static function automatic bit write_waiting(logic [31:0] address);
+      return mem_request_valid === 1'b1 && mem_request_write === 1'b1 && mem_request_address === address;
+    endfunction
+
+    static task automatic three_calls(input int p, input int w);
+      for (int level = 0; level < 3; level++) begin
+        call(p, w, 16);
+        fill_and_wait(p, w);
+      end
+    endtask
+
+    // Every STATUS and SLOT_VALID first, then every DEPTH once those read 0
+    static task automatic spill_registers_clear(output bit clear);
+      int ids [$];
+      clear = 1;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        int id;
+        ring.post(1'b0, partition_hop(p), STATUS_ADDRESS, 32'h0, 64, id);
+        ids.push_back(id);
+      end
+      begin
+        int id;
+        ring.post(1'b0, TOP_HOP, SLOT_VALID_ADDRESS, 32'h0, 64, id);
+        ids.push_back(id);
+      end
+      for (int round = 0; round < 2 && clear; round++) begin
+        foreach (ids[index]) begin
+          logic done;
+          logic [31:0] data;
+          int attempts;
+          ring.wait_result(ids[index], done, data, attempts);
+          if (!done) fail("spill register read over the ring never done");
+          if (!done || data != 0) clear = 0;
+        end
+        ids.delete();
+        if (clear && round == 0) begin
+          for (int index = 0; index < PARTITIONS * WARPS; index++) begin
+            int id;
+            ring.post(1'b0, TOP_HOP, DEPTH_ADDRESS + 8'(index), 32'h0, 64, id);
+            ids.push_back(id);
+          end
+        end
+      end
+    endtask
+
+    static task automatic test_evict_rebase();
+      localparam int RELEASE_BOUND = 3000;   // cycles for every return that does not need the L1
+      logic [31:0] first_base;
+      logic [31:0] next_base;
+      logic [31:0] first_write;
+      logic [31:0] slots;
+      logic [31:0] depth;
+      int waited;
+      int writes_before;
+      longint started;
+      bit clear;
+      start_run(0);
+      first_base = 32'h1000_0000;
+      next_base = first_base ^ 32'h8000_0000;
+      program_spill_base(first_base);
+
+      // The victim, partition 1 warp 0 depth 0, is the oldest frame in the cache
+      three_calls(1, 0);
+
+      // Fifteen more frames fill the cache
+      fork
+        for (int w = 0; w < 8; w++) three_calls(2, w);
+        for (int w = 0; w < 7; w++) three_calls(3, w);
+      join
+      ring_read(TOP_HOP, SLOT_VALID_ADDRESS, slots);
+      if (slots[15:0] != 16'hffff) fail($sformatf("bench: SLOT_VALID %h, the cache is not full", slots));
+
+      // With the L1 holding, a drain of partition 0 evicts the victim, whose first write waits at the port
+      l1_hold_requests = 1;
+      writes_before = l1.writes_taken;
+      fork
+        begin
+          three_calls(0, 0);
+          unwind_warp(0, 0);
+        end
+      join_none
+      first_write = spill_address(first_base, 1, 0, 0, 0);
+      waited = 0;
+      while (!write_waiting(first_write) && waited < 2000) begin
+        tick();
+        waited++;
+      end
+      if (!write_waiting(first_write)) begin
+        fail("the drain into a full cache did not put the first write of the oldest frame at the L1 port");
+      end
+
+      // The victim's refill takes its slot while the eviction's first write still waits
+      fork
+        unwind_warp(1, 0);
+      join_none
+      waited = 0;
+      do begin
+        ring_read(TOP_HOP, SLOT_VALID_ADDRESS, slots);
+        waited++;
+      end while (slots[15:0] == 16'hffff && waited < 20);
+      ring_read(TOP_HOP, DEPTH_ADDRESS + 8'(1 * WARPS + 0), depth);
+      if (count_ones(slots & 32'hffff) != 15 || depth != 0 || !write_waiting(first_write) ||
+          l1.writes_taken != writes_before) begin
+        fail($sformatf("the refill did not take the frame under eviction (SLOT_VALID %h, depth %0d, write waiting %0d)",
+                       slots, depth, write_waiting(first_write)));
+      end
+
+      // Partition 2 warp 0 frees a slot for the waiting drain first, then every warp unwinds
+      fork
+        for (int w = 0; w < 8; w++) unwind_warp(2, w);
+        for (int w = 0; w < 7; w++) unwind_warp(3, w);
+      join_none
+
+      // The ring master waits for every spill register to read 0. The L1 holds until then, or until every
+      // return that does not need it has had time to complete.
+      started = core_cycle;
+      clear = 0;
+      while (!clear && core_cycle - started < 4 * RELEASE_BOUND) begin
+        spill_registers_clear(clear);
+        if (!clear && l1_hold_requests && core_cycle - started >= RELEASE_BOUND) begin
+          $display("BENCH L1 requests released %0d cycles after the returns, before the spill registers read 0",
+                   core_cycle - started);
+          l1_hold_requests = 0;
+        end
+      end
+      if (!clear) fail("the spill registers never read 0 after every warp unwound");
+      if (mem_request_valid !== 1'b0) begin
+        fail($sformatf("the spill registers read 0 with an L1 %s request to %h waiting",
+                       mem_request_write ? "write" : "read", mem_request_address));
+      end
+
+      // SPILL_BASE moves, and only then does the L1 take requests again
+      old_area_base = first_base;
+      old_area_watch = 1;
+      ring_write(TOP_HOP, SPILL_BASE_ADDRESS, next_base);
+      model_spill_base = next_base;
+      l1_hold_requests = 0;
+      wait fork;
+      tick(200);
+      ring_check(TOP_HOP, SPILL_BASE_ADDRESS, next_base, 32'hffff_ffff);
+      quiesce();
+    endtask
+
     static task automatic run_test();
       case (test_name)
         "workload":     test_workload();
@@ -3170,28 +3507,90 @@ module cedaredge_rf_tb;
         "reset_core":   test_reset_core();
         "reset_ring":   test_reset_ring();
         "reset_both":   test_reset_both();
+        "reset_ready":  test_reset_ready();
+        "evict_rebase": test_evict_rebase();
         default:        fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
 
     // RUN
+    // Each test starts from the bench's own settings and random seed, as if it ran alone. Its first step
+    // resets both clock domains, which also clears the window model and the queues of the driver.
+    static function automatic void begin_test(string name);
+      test_name = name;
+      test_started = core_cycle;
+      test_error_base = errors_so_far();
+      test_message_base = error_count;
+      test_open = 1;
+      random_state = seed * 64'h2545_f491_4f6c_dd1d + 64'h0123_4567_89ab_cdef;
+      if (random_state == 0) random_state = 1;
+      default_generators();
+      l1_request_ready_percent = l1_ready_setting;
+      l1_response_valid_percent = l1_response_setting;
+      l1_latency_minimum = l1_latency_minimum_setting;
+      l1_latency_maximum = l1_latency_maximum_setting;
+      l1_hold_requests = 0;
+      l1_hold_responses = 0;
+      reset_ready_watch = 0;
+      reset_dispatch_offered = 0;
+      old_area_watch = 0;
+      old_area_base = 0;
+      old_area_last = 32'hffff_ffff;
+      for (int p = 0; p < PARTITIONS; p++) call_error_reported[p] = 0;
+      $display("BENCH test %s seed %0d core period %0.3f ns ring phase %0.3f ns", test_name, seed, core_period,
+               ring_phase);
+    endfunction
+
+    static function automatic void end_test();
+      int errors;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        for (int port = 0; port < 2; port++) begin
+          if (operand_queue[p][port].size() > 0) begin
+            fail($sformatf("partition %0d operand%0d: %0d operands still owed at the end of test %s", p, port,
+                           operand_queue[p][port].size(), test_name));
+          end
+        end
+      end
+      errors = errors_so_far() - test_error_base;
+      if (errors == 0) begin
+        $display("BENCH test %s passed in %0d cycles", test_name, core_cycle - test_started);
+      end else begin
+        $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+        failed_tests.push_back(test_name);
+      end
+      test_open = 0;
+      tests_done++;
+    endfunction
+
+    static task automatic run_tests();
+      foreach (test_names[index]) begin
+        begin_test(test_names[index]);
+        run_test();
+
+        // Ring packets still in flight would meet the next test's ring reset
+        if (index + 1 < test_names.size()) wait_ring_idle();
+        end_test();
+      end
+    endtask
+
     static task automatic watchdog();
-      repeat (watchdog_cycles) @(posedge core_clk);
-      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
-      finish_bench();
+      forever begin
+        @(posedge core_clk);
+        if (test_open && core_cycle - test_started >= watchdog_cycles) begin
+          fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+          finish_bench();
+        end
+      end
     endtask
 
     static task automatic finish_bench();
       int total;
-      for (int p = 0; p < PARTITIONS; p++) begin
-        for (int port = 0; port < 2; port++) begin
-          if (operand_queue[p][port].size() > 0) begin
-            fail($sformatf("partition %0d operand%0d: %0d operands still owed at the end", p, port,
-                           operand_queue[p][port].size()));
-          end
-        end
+      string names;
+      if (test_open) end_test();
+      for (int index = tests_done; index < test_names.size(); index++) begin
+        $display("BENCH test %s not run", test_names[index]);
       end
-      total = error_count + l1.error_count + ring.error_count;
+      total = errors_so_far();
       $display("STATS cycles %0d dispatches %0d/%0d/%0d/%0d writebacks %0d/%0d/%0d/%0d", core_cycle, dispatch_count[0],
                dispatch_count[1], dispatch_count[2], dispatch_count[3], writeback_count[0], writeback_count[1],
                writeback_count[2], writeback_count[3]);
@@ -3203,10 +3602,11 @@ module cedaredge_rf_tb;
                l1_refills_seen, l1.reads_taken, l1.writes_taken, l1.responses_dropped);
       $display("STATS ring packets %0d refusals %0d", ring.packets_sent, ring.refusals);
       $display("FIGURE cycles %0d", core_cycle);
+      foreach (failed_tests[index]) names = (index == 0) ? failed_tests[index] : {names, ", ", failed_tests[index]};
       if (total == 0) begin
         $display("BENCH PASS");
       end else begin
-        $display("BENCH FAIL: %0d errors in test %s", total, test_name);
+        $display("BENCH FAIL: %0d errors in %0d of %0d tests (%s)", total, failed_tests.size(), test_names.size(), names);
       end
       $finish;
     endtask
@@ -3214,21 +3614,36 @@ module cedaredge_rf_tb;
   endclass
 
   initial begin
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    string test_list;
+    int name_start;
+    if (!$value$plusargs("test=%s", test_list)) test_list = "workload";
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.25;
     if (!$value$plusargs("ring_phase_ns=%f", ring_phase)) ring_phase = 0.3;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("watchdog_cycles=%d", watchdog_cycles)) watchdog_cycles = 120000;
     if (!$value$plusargs("scale=%d", length_scale)) length_scale = 1;
     trace = $test$plusargs("trace");
-    if (!$value$plusargs("l1_ready_percent=%d", l1_request_ready_percent)) l1_request_ready_percent = 90;
-    if (!$value$plusargs("l1_response_percent=%d", l1_response_valid_percent)) l1_response_valid_percent = 90;
-    if (!$value$plusargs("l1_latency_min=%d", l1_latency_minimum)) l1_latency_minimum = 2;
-    if (!$value$plusargs("l1_latency_max=%d", l1_latency_maximum)) l1_latency_maximum = 10;
+    if (!$value$plusargs("l1_ready_percent=%d", l1_ready_setting)) l1_ready_setting = 90;
+    if (!$value$plusargs("l1_response_percent=%d", l1_response_setting)) l1_response_setting = 90;
+    if (!$value$plusargs("l1_latency_min=%d", l1_latency_minimum_setting)) l1_latency_minimum_setting = 2;
+    if (!$value$plusargs("l1_latency_max=%d", l1_latency_maximum_setting)) l1_latency_maximum_setting = 10;
     quarter = core_period / 4.0;
-    random_state = seed * 64'h2545_f491_4f6c_dd1d + 64'h0123_4567_89ab_cdef;
-    if (random_state == 0) random_state = 1;
+
+    // Test list, separated by commas
+    name_start = 0;
+    for (int index = 0; index <= test_list.len(); index++) begin
+      if (index == test_list.len() || test_list[index] == ",") begin
+        test_names.push_back(test_list.substr(name_start, index - 1));
+        name_start = index + 1;
+      end
+    end
+
     error_count = 0;
+    test_error_base = 0;
+    test_message_base = 0;
+    test_started = 0;
+    test_open = 0;
+    tests_done = 0;
     core_cycle = 0;
     core_low_edges = 0;
     core_high_edges = 0;
@@ -3248,8 +3663,10 @@ module cedaredge_rf_tb;
     latency_count = '{0, 0, 0};
     l1_hold_requests = 0;
     l1_hold_responses = 0;
+    reset_ready_watch = 0;
+    reset_ready_edges = 0;
+    old_area_watch = 0;
     for (int p = 0; p < PARTITIONS; p++) begin
-      call_error_reported[p] = 0;
       dispatch_count[p] = 0;
       writeback_count[p] = 0;
       writeback_last_cycle[p] = -1;
@@ -3275,8 +3692,6 @@ module cedaredge_rf_tb;
     ring_clk = 0;
     core_rst_n = 0;
     reset_model();
-    default_generators();
-    $display("BENCH test %s seed %0d core period %0.3f ns ring phase %0.3f ns", test_name, seed, core_period, ring_phase);
     fork
       forever #(core_period / 2.0) core_clk = ~core_clk;
       begin
@@ -3293,7 +3708,7 @@ module cedaredge_rf_tb;
     // The test runs in a process of its own, so that its wait fork does not wait for the clocks.
     fork
       begin
-        test_steps::run_test();
+        test_steps::run_tests();
         test_steps::finish_bench();
       end
     join

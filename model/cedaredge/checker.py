@@ -117,7 +117,11 @@ class FrameRecord:
         self.pending = []
         self.evict_next = 0
         self.evict_start = None
+        self.evict_base = None
+        self.evict_last = None
         self.evict_end = None
+        self.stopped = None         # why an eviction that a refill took writes no further beat
+        self.stop_cycle = None
         self.refill = None
         self.gone = False
 
@@ -361,6 +365,7 @@ class Checker:
         self.frame_next = 0
         self.resident = []
         self.released = []
+        self.eviction = None
         self.epoch = 0
         self.memory = {}
         self.reads = []
@@ -419,6 +424,7 @@ class Checker:
         self.frames_by_key = {}
         self.resident = []
         self.released = []
+        self.eviction = None
         self.memory = {}
 
     def flush(self):
@@ -583,18 +589,17 @@ class Checker:
             self.on_l1_read(event, decoded)
 
     def on_l1_write(self, event, decoded):
-        for _, (partition, warp, depth, index) in decoded:
+        for base, (partition, warp, depth, index) in decoded:
             frames = self.frames_by_key.get((partition, warp, depth), [])
             evicting = [frame for frame in frames if frame.evict_start is not None and frame.evict_end is None]
+            waiting = [frame for frame in frames if frame.evict_start is None and not frame.gone]
             if evicting:
                 frame = evicting[-1]
                 if index != frame.evict_next:
                     raise Failure(event, f"eviction of {frame} wrote beat {index}, expected beat {frame.evict_next}")
-            elif index == 0:
-                waiting = [frame for frame in frames if frame.evict_start is None and not frame.gone]
-                if not waiting:
-                    continue
+            elif index == 0 and waiting:
                 frame = waiting[-1]
+                frame.evict_base = base
                 self.start_eviction(event, frame)
             else:
                 continue
@@ -606,6 +611,7 @@ class Checker:
                 self.compare_beat(event, frame, index, event.data)
             self.memory[event.address] = event.data
             frame.evict_next += 1
+            frame.evict_last = event.cycle
             if frame.evict_next == 2 * frame.size:
                 frame.evict_end = event.cycle
                 self.release(frame, event.cycle)
@@ -614,11 +620,50 @@ class Checker:
             self.memory[event.address] = event.data
             self.unverified += 1
             return
+        self.find_late_write(event)
         raise Failure(event, f"L1 write at {event.address:x} matches no frame in the spill cache")
+
+    def find_late_write(self, event):
+        # The write can go to a spill area that SPILL_BASE no longer names, so every base is tried.
+        history = self.ahead.history("spill_base")
+        bases = {history.initial}.union(*(change.values for change in history.changes))
+        for base in sorted(bases):
+            fields = decode_spill_address(base, event.address)
+            if fields is None:
+                continue
+            partition, warp, depth, index = fields
+            for frame in reversed(self.frames_by_key.get((partition, warp, depth), [])):
+                if index != frame.evict_next or frame.evict_base not in (None, base):
+                    continue
+                if frame.stopped is not None:
+                    reason = frame.stopped
+                elif frame.evict_end is None and frame.refill is not None and frame.refill.cycle <= event.cycle:
+                    reason = f"after the return that refilled it completed at cycle {frame.refill.cycle}"
+                else:
+                    continue
+                raise Failure(event, f"eviction of {frame} wrote beat {index} {reason}")
+
+    def stop_eviction(self, frame, cycle, reason):
+        frame.evict_end = frame.evict_last
+        frame.stopped = reason
+        frame.stop_cycle = cycle
+        if self.eviction is frame:
+            self.eviction = None
 
     def start_eviction(self, event, frame):
         frame.evict_start = event.cycle
         aborting = any(self.in_abort(partition, event.cycle) for partition in range(PARTITIONS))
+
+        # evictions run one at a time, and only a refill that takes its frame ends one early
+        current = self.eviction
+        if current is not None and current.evict_end is None:
+            refill = current.refill
+            if not aborting and (refill is None or refill.window_start >= event.cycle):
+                raise Failure(event, f"eviction of {frame} while the eviction of {current} has written "
+                              f"{current.evict_next} of {2 * current.size} beats")
+            self.stop_eviction(current, event.cycle, f"after the eviction of {frame} began at cycle {event.cycle}")
+        self.eviction = frame
+
         # a slot can stay busy for a few cycles after its frame has left
         occupied = len(self.resident) + sum(1 for cycle in self.released[-CACHE_SLOTS:]
                                             if cycle >= event.cycle - SLOT_RELEASE)
@@ -645,6 +690,9 @@ class Checker:
             frame = record.refill_frame
             if (frame.warp, frame.depth) != (warp, depth):
                 continue
+            if frame.stopped is not None:
+                raise Failure(event, f"refill reads {frame} from the L1, but its eviction ended after "
+                              f"{frame.evict_next} of {2 * frame.size} beats, so the refill took it from the cache")
             if frame.evict_end is None or frame.evict_end >= event.cycle:
                 raise Failure(event, f"refill reads {frame} from the L1 before its eviction has finished")
             if index != record.refill_reads:
@@ -678,9 +726,15 @@ class Checker:
             if record.refill_reads != 2 * record.size:
                 raise Failure(event, f"refill of {frame} read {record.refill_reads} of "
                               f"{2 * record.size} beats from the L1")
-        elif frame.evict_end is not None and frame.evict_end <= record.window_start:
+        elif frame.stopped is None and frame.evict_end is not None and frame.evict_end <= record.window_start:
             raise Failure(event, f"refill of {frame}, evicted at cycle {frame.evict_end}, read nothing from the L1")
-        if frame.evict_start is None:
+
+        # A refill that took its frame during the eviction completes only after the eviction's last write, so
+        # the eviction has ended here, and any later write of the frame fails.
+        if frame.evict_start is not None and frame.evict_end is None:
+            self.stop_eviction(frame, event.cycle,
+                               f"after the return that refilled it completed at cycle {event.cycle}")
+        if frame.evict_start is None or frame.stopped is not None:
             self.release(frame, event.cycle)
         else:
             frame.gone = True
@@ -745,8 +799,11 @@ class Checker:
         for frame in self.frames_by_key_values():
             if frame.drain_low >= high:
                 continue
-            gone_before = (frame.evict_end is not None and frame.evict_end + SLOT_RELEASE < low) or \
-                (frame.refill is not None and frame.refill.cycle < low)
+            if frame.stopped is not None:
+                gone_before = frame.stop_cycle < low
+            else:
+                gone_before = frame.evict_end is not None and frame.evict_end + SLOT_RELEASE < low
+            gone_before = gone_before or (frame.refill is not None and frame.refill.cycle < low)
             if not gone_before:
                 most += 1
             touched = (frame.evict_start is not None and frame.evict_start <= high) or \

@@ -82,13 +82,14 @@ class DrainHandle:
 
 
 class RefillHandle:
-    def __init__(self, partition, warp, depth, size, beats, slot):
+    def __init__(self, partition, warp, depth, size, beats, slot, eviction=None):
         self.partition = partition
         self.warp = warp
         self.depth = depth
         self.size = size
         self.beats = beats
         self.slot = slot
+        self.eviction = eviction
 
 
 class Eviction:
@@ -98,22 +99,46 @@ class Eviction:
         self.tag = engine.slots[slot].tag
         self.size = engine.slots[slot].size
         self.beats = list(engine.slots[slot].beats)
-        self.next = 0
+        self.loaded = 0         # beats read from the slot for the L1 port
+        self.next = 0           # beats written to the L1
+        self.taken = False
+        self.ended = False
 
     def done(self):
-        return self.next == 2 * self.size
+        return self.ended
+
+    def load(self):
+        if self.taken or self.loaded == 2 * self.size:
+            raise ValueError(f"eviction of {self.tag} has no beat left to load")
+        self.loaded += 1
 
     def step(self):
+        if self.ended:
+            raise ValueError(f"eviction of {self.tag} has ended")
+        if self.next == self.loaded:
+            self.load()
         partition, warp, depth = self.tag
         address = spill_address(self.engine.spill_base, partition, warp, depth, self.next)
         self.engine.l1.write(address, self.beats[self.next])
         self.next += 1
-        if self.done():
-            slot = self.engine.slots[self.slot]
-            slot.busy -= 1
-            slot.evicting = False
-            if slot.tag == self.tag:
-                slot.valid = False
+        self.end_when_written()
+
+    def take(self):
+        """A refill took the frame, so only the beats already loaded for the port are still written."""
+        self.taken = True
+        self.end_when_written()
+
+    def end_when_written(self):
+        last = self.loaded if self.taken else 2 * self.size
+        if self.ended or self.next < last:
+            return
+        self.ended = True
+        self.engine.active.pop(self.slot, None)
+        slot = self.engine.slots[self.slot]
+        slot.busy -= 1
+        slot.evicting = False
+        if slot.tag == self.tag:
+            slot.valid = False
 
     def run(self):
         while not self.done():
@@ -135,6 +160,7 @@ class SpillEngine:
         self.slots = [Slot() for _ in range(CACHE_SLOTS)]
         self.age = 0
         self.evictions = []
+        self.active = {}
         self.sizes = {}
 
     def slot_valid(self):
@@ -169,6 +195,7 @@ class SpillEngine:
         slot.evicting = True
         eviction = Eviction(self, index)
         self.evictions.append(eviction.tag)
+        self.active[index] = eviction
         return eviction
 
     # drains
@@ -233,17 +260,24 @@ class SpillEngine:
                 f"was spilled with {spilled}")
         self.depth[partition][warp] = depth
         index = self.lookup(partition, warp, depth)
+        eviction = None
         if index is not None:
             slot = self.slots[index]
             slot.valid = False
             slot.busy += 1
             beats = slot.beats[:2 * size]
+            eviction = self.active.get(index)
+            if eviction is not None:
+                eviction.take()
         else:
             beats = [self.l1.read(spill_address(self.spill_base, partition, warp, depth, beat))
                      for beat in range(2 * size)]
-        return RefillHandle(partition, warp, depth, size, beats, index)
+        return RefillHandle(partition, warp, depth, size, beats, index, eviction)
 
     def close_refill(self, handle):
+        # a frame taken during its eviction returns only after the eviction's last write
+        if handle.eviction is not None:
+            handle.eviction.run()
         if handle.slot is not None:
             self.slots[handle.slot].busy -= 1
 

@@ -9,7 +9,7 @@ TIME_LIMIT := 300
 
 # Each run names its model and the constant that it changes
 PASS_RUNS := spill_protocol window_pipeline window_pipeline_banks2
-FAIL_RUNS := slot_rule_refill slot_rule_eviction hold_rule skid_rule
+FAIL_RUNS := slot_rule_refill slot_rule_eviction eviction_rule hold_rule skid_rule
 
 spill_protocol.model := spill_protocol
 spill_protocol.const := none
@@ -27,6 +27,10 @@ slot_rule_refill.expect := drain takes a cache slot that a reader holds
 slot_rule_eviction.model := spill_protocol
 slot_rule_eviction.const := SLOT_RULE: 2
 slot_rule_eviction.expect := invariant "one live copy of a frame in the lookup" failed
+
+eviction_rule.model := spill_protocol
+eviction_rule.const := EVICTION_RULE: 1
+eviction_rule.expect := invariant "no eviction write once nothing is spilled" failed
 
 hold_rule.model := window_pipeline
 hold_rule.const := HOLD_RULE: 1

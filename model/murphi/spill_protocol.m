@@ -11,6 +11,10 @@ const
   -- 2: old rule, a slot is freed at the end of an eviction only
   SLOT_RULE: 0;
 
+  -- 0: a refill that takes the frame under eviction stops the eviction's writes
+  -- 1: old rule, the eviction goes on after a refill takes its frame
+  EVICTION_RULE: 0;
+
 type
   partition_t: scalarset(PARTITIONS);
   warp_t: scalarset(WARPS);
@@ -66,6 +70,7 @@ type
     slot: slot_t;
     read: beat_count_t;
     written: beat_count_t;
+    dropped: boolean; -- a refill took the frame, so no further write is loaded
   end;
 
   fill_state_t: record
@@ -129,7 +134,7 @@ function readers(s: slot_t): busy_t;
 var count: busy_t;
 begin
   count := 0;
-  if eviction.active & eviction.slot = s & eviction.read < BEATS then count := count + 1; end;
+  if eviction.active & !eviction.dropped & eviction.slot = s & eviction.read < BEATS then count := count + 1; end;
   if fill.open & fill.hit & fill.slot = s & fill.issued < BEATS then count := count + 1; end;
   return count;
 end;
@@ -232,6 +237,7 @@ begin
   undefine eviction.slot;
   undefine eviction.read;
   undefine eviction.written;
+  undefine eviction.dropped;
   fill.open := false;
   undefine fill.tag;
   undefine fill.hit;
@@ -250,6 +256,20 @@ begin
   undefine responses;
   response_count := 0;
   undefine l1;
+end;
+
+procedure end_eviction();
+var s: slot_t;
+begin
+  s := eviction.slot;
+  slot[s].valid := false;
+  if SLOT_RULE = 0 then slot[s].busy := slot[s].busy - 1; end;
+  eviction.active := false;
+  undefine eviction.slot;
+  undefine eviction.read;
+  undefine eviction.written;
+  undefine eviction.dropped;
+  tidy_slot(s);
 end;
 
 -- The top takes every drain beat in the cycle it arrives
@@ -365,12 +385,13 @@ ruleset s: slot_t do
     eviction.slot := s;
     eviction.read := 0;
     eviction.written := 0;
+    eviction.dropped := false;
     if SLOT_RULE = 0 then slot[s].busy := slot[s].busy + 1; end;
   end;
 end;
 
 rule "eviction reads a beat"
-  eviction.active & eviction.read < BEATS & !mem_request.valid
+  eviction.active & !eviction.dropped & eviction.read < BEATS & !mem_request.valid
 ==>
 var s: slot_t;
 begin
@@ -381,6 +402,18 @@ begin
   mem_request.index := eviction.read;
   mem_request.data := slot[s].data[eviction.read];
   eviction.read := eviction.read + 1;
+end;
+
+-- A write already at the port is still taken, and only then does the eviction end
+rule "eviction ends after a refill took its frame"
+  eviction.active & eviction.dropped & !(mem_request.valid & mem_request.write)
+==>
+begin
+  cover "eviction dropped by a refill" true;
+  if fill.open & fill_beat.valid & fill.sent + 1 = BEATS then
+    cover "last refill beat held until the eviction ends" true;
+  end;
+  end_eviction();
 end;
 
 ruleset p: partition_t do
@@ -419,6 +452,9 @@ ruleset p: partition_t do
       end;
       if fill.hit & eviction.active & eviction.slot = fill.slot then
         cover "refill hits a slot under eviction" true;
+        -- Only the busy count holds the slot for the refill once the eviction ends, so the old
+        -- slot rules keep the old eviction rule.
+        if EVICTION_RULE = 0 & SLOT_RULE = 0 then eviction.dropped := true; end;
       end;
       if !fill.hit & eviction.active then
         cover "refill misses while an eviction writes the L1" true;
@@ -492,6 +528,7 @@ end;
 ruleset p: partition_t do
   rule "refill beat taken"
     fill_beat.valid & fill.open & fill.tag.partition = p
+    & !(fill.sent + 1 = BEATS & eviction.active & eviction.dropped)
   ==>
   var i: beat_t;
   begin
@@ -525,7 +562,6 @@ rule "L1 takes a request"
 ==>
 var t: tag_t;
     i: beat_t;
-    s: slot_t;
 begin
   t := mem_request.tag;
   i := mem_request.index;
@@ -537,16 +573,10 @@ begin
     else
       undefine l1[t.partition][t.warp][t.level][i];
     end;
+    if eviction.dropped then cover "write at the port taken after its frame left the cache" true; end;
     eviction.written := eviction.written + 1;
     if eviction.written = BEATS then
-      s := eviction.slot;
-      slot[s].valid := false;
-      if SLOT_RULE = 0 then slot[s].busy := slot[s].busy - 1; end;
-      eviction.active := false;
-      undefine eviction.slot;
-      undefine eviction.read;
-      undefine eviction.written;
-      tidy_slot(s);
+      end_eviction();
     end;
   else
     assert !isundefined(l1[t.partition][t.warp][t.level][i]) "refill reads the L1 ahead of the frame's eviction write";
@@ -589,6 +619,15 @@ invariant "at most one spill operation per partition"
   forall p: partition_t do
     (drain.open & drain.tag.partition = p) -> !(fill.open & fill.tag.partition = p)
   end;
+
+-- The ring master may move SPILL_BASE in such a state, so the old area must see no later write
+invariant "no eviction write once nothing is spilled"
+  (!drain.open & !fill.open
+   & forall s: slot_t do !slot[s].valid end
+   & forall p: partition_t do
+       partition[p].phase = IDLE & forall w: warp_t do depth[p][w] = 0 end
+     end)
+  -> (!eviction.active & !(mem_request.valid & mem_request.write));
 
 liveness "every partition and the engine fall idle"
   !drain.open & !eviction.active & !fill.open & !mem_request.valid & response_count = 0

@@ -1,4 +1,4 @@
-// Two-entry skid buffer whose input ready is driven by a flop.
+// Two-entry skid buffer whose input ready is a flop gated by the reset.
 module skid_buffer #(
   parameter int WIDTH = 8
 ) (
@@ -24,8 +24,12 @@ module skid_buffer #(
   logic spare_valid_next;
   logic head_load;
   logic spare_load;
+  logic ready;
 
   // HANDSHAKE
+  // The flop is cleared by the same reset as the entries, so it is masked in the first cycle of the
+  // reset, when a transfer would reach entries that the next edge clears.
+  assign in_ready = ready & ~reset;
   assign push = in_valid & in_ready;
   assign pop = out_valid & out_ready;
   assign head_free = pop | ~out_valid;
@@ -41,11 +45,11 @@ module skid_buffer #(
     if (reset) begin
       out_valid <= 1'b0;
       spare_valid <= 1'b0;
-      in_ready <= 1'b0;
+      ready <= 1'b0;
     end else begin
       out_valid <= head_valid_next;
       spare_valid <= spare_valid_next;
-      in_ready <= ~spare_valid_next;
+      ready <= ~spare_valid_next;
     end
   end
 

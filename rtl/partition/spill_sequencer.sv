@@ -80,6 +80,7 @@ module spill_sequencer #(
   logic                             ready_if_taken;
   logic                             ready_if_idle;
   logic                             fill_ready_next;
+  logic                             fill_ready;
 
   // DRAIN BEATS
   // Beat i carries half i[0] of frame register i[4:1], which sits in row top - 1 - i[4:1].
@@ -161,7 +162,7 @@ module spill_sequencer #(
 
     clock_gate u_entry_gate (
       .clock       (clock),
-      .enable      (spill_fill_ready & write_slot[e]),
+      .enable      (fill_ready & write_slot[e]),
       .reset       (reset),
       .test_enable (test_enable),
       .gated_clock (entry_clock[e])
@@ -235,6 +236,7 @@ module spill_sequencer #(
 
   assign accepted = granted + 6'(entry_count);
   assign refill_done = refill_active & (granted == expected) & ~fill_write_in_flight;
+  assign spill_fill_ready = fill_ready & ~reset;  // no beat is taken in the first cycle of a reset
   assign fill_taken = spill_fill_valid & spill_fill_ready;
   assign ready_if_taken = ((entry_count + 1'b1) < COUNT_BITS'(DEPTH)) & ((accepted + 1'b1) < expected);
   assign ready_if_idle = (entry_count < COUNT_BITS'(DEPTH)) & (accepted < expected);
@@ -243,13 +245,13 @@ module spill_sequencer #(
   always_ff @(posedge clock) begin
     if (reset) begin
       refill_active <= 1'b0;
-      spill_fill_ready <= 1'b0;
+      fill_ready <= 1'b0;
       entry_valid <= '0;
       granted <= 6'd0;
       expected <= 6'd0;
       fill_top <= '0;
     end else begin
-      spill_fill_ready <= fill_ready_next;
+      fill_ready <= fill_ready_next;
       entry_valid <= (entry_valid & ~entry_pop) | entry_fill;
       if (refill_open) begin
         refill_active <= 1'b1;

@@ -62,6 +62,8 @@ module window_state #(
 
   call_state_t          state;
   logic                 call_valid_q;
+  logic                 call_done;
+  logic                 call_refused;
   logic [2:0]           warp;
   logic                 is_return;
   logic [4:0]           size;
@@ -96,7 +98,7 @@ module window_state #(
   logic [7:0]           warp_clock;
 
   // CALL CAPTURE
-  // The capture is cleared after call_ready, because the pins still hold the completed call in that cycle.
+  // The capture is cleared after call_done, because the pins still hold the completed call in that cycle.
   always_ff @(posedge clock) begin
     if (reset) begin
       call_valid_q <= 1'b0;
@@ -104,7 +106,7 @@ module window_state #(
       is_return <= 1'b0;
       size <= 5'd0;
     end else begin
-      call_valid_q <= call_valid & ~call_ready;
+      call_valid_q <= call_valid & ~call_done;
       warp <= call_warp;
       is_return <= call_return;
       size <= call_size;
@@ -149,16 +151,20 @@ module window_state #(
   assign fits = map_empty | ({1'b0, oldest_offset} >= (ROW_BITS + 1)'(size));
 
   // CALL MACHINE
+  // A call that completes in the first cycle of a reset is not reported, since the reset undoes it.
+  assign call_ready = call_done & ~reset;
+  assign call_error = call_refused & ~reset;
+
   always_ff @(posedge clock) begin
     if (reset) begin
       state <= IDLE;
-      call_ready <= 1'b0;
-      call_error <= 1'b0;
+      call_done <= 1'b0;
+      call_refused <= 1'b0;
       finish_error <= 1'b0;
       finish_refill <= 1'b0;
     end else begin
-      call_ready <= 1'b0;
-      call_error <= 1'b0;
+      call_done <= 1'b0;
+      call_refused <= 1'b0;
       case (state)
         IDLE: begin
           finish_error <= 1'b0;
@@ -229,8 +235,8 @@ module window_state #(
           end
         end
         FINISH: begin
-          call_ready <= 1'b1;
-          call_error <= finish_error;
+          call_done <= 1'b1;
+          call_refused <= finish_error;
           state <= COMPLETE;
         end
         default: begin

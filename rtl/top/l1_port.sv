@@ -30,6 +30,7 @@ module l1_port (
   logic request_clock;
   logic data_clock;
   logic response_clock;
+  logic response_ready;
 
   // REQUEST
   assign can_load = ~mem_request_valid | mem_request_ready;
@@ -78,12 +79,15 @@ module l1_port (
   end
 
   // RESPONSE
+  // Ready is masked in the first cycle of the reset, since a response taken then would be lost.
+  assign mem_response_ready = response_ready & ~reset;
+
   always_ff @(posedge clock) begin
     if (reset) begin
-      mem_response_ready <= 1'b0;
+      response_ready <= 1'b0;
       response_valid <= 1'b0;
     end else begin
-      mem_response_ready <= response_ready_next;
+      response_ready <= response_ready_next;
       response_valid <= mem_response_valid & mem_response_ready;
     end
   end

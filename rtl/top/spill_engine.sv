@@ -420,10 +420,36 @@ module spill_engine (
   logic [5:0]  evict_transfers;
   logic        evict_read_issue;
   logic        evict_memory_issue;
+  logic [1:0]  evict_in_flight;
+  logic [2:0]  evict_count;
+  logic        evict_taken;
+  logic        evict_dropped;        // a refill took the frame
+  logic        evict_flush;
+  logic        evict_finished;
 
   assign evict_start = (evict_state == EVICT_IDLE) & evict_wanted & any_valid;
   assign evict_beats = {evict_size, 1'b0};
-  assign evict_end = (evict_state == EVICT_RUN) & (evict_transfers == evict_beats);
+
+  // A refill that hits the frame under eviction takes it from the cache. From the next cycle the eviction
+  // loads no further write, so that nothing reaches the spill area once the frame has left it, and it ends
+  // when its reads are discarded and the writes already loaded into the port have been taken.
+  assign evict_taken = refill_lookup
+                       & lookup_hit
+                       & ((evict_state == EVICT_IDLE) ? (evict_start & (lookup_slot == oldest_slot))
+                                                      : (lookup_slot == evict_slot));
+  assign evict_flush = evict_dropped & (evict_count != 3'd0);
+  assign evict_finished = evict_dropped
+                          ? ((evict_in_flight == 2'd0) & (evict_count == 3'd0) & (evict_loaded == evict_transfers))
+                          : (evict_transfers == evict_beats);
+  assign evict_end = (evict_state == EVICT_RUN) & evict_finished;
+
+  always_ff @(posedge clock) begin
+    if (reset | evict_end) begin
+      evict_dropped <= 1'b0;
+    end else if (evict_taken) begin
+      evict_dropped <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -494,9 +520,7 @@ module spill_engine (
   logic [1:0]   stage_a_fill;
   logic [1:0]   stage_b_evict;
   logic [1:0]   stage_b_fill;
-  logic [1:0]   evict_in_flight;
   logic [1:0]   refill_in_flight;
-  logic [2:0]   evict_count;
   logic [2:0]   refill_count;
   logic         evict_read_want;
   logic         refill_read_want;
@@ -512,6 +536,7 @@ module spill_engine (
   assign refill_in_flight = 2'(|stage_a_fill) + 2'(|stage_b_fill);
 
   assign evict_read_want = (evict_state == EVICT_RUN)
+                           & ~evict_dropped
                            & (evict_reads != evict_beats)
                            & ((evict_count + 3'(evict_in_flight)) < 3'd4);
   assign refill_read_want = (refill_state == REFILL_RUN)
@@ -583,7 +608,7 @@ module spill_engine (
     .test_enable (test_enable),
     .push        (evict_push),
     .push_data   (evict_push_data),
-    .pop         (evict_memory_issue),
+    .pop         (evict_memory_issue | evict_flush),
     .peek_next   (1'b0),
     .read_data   (evict_head),
     .count       (evict_count)
@@ -608,7 +633,7 @@ module spill_engine (
   logic evict_chosen;
   logic memory_turn;                  // 1: the refill goes first on a tie
 
-  assign evict_source = (evict_state == EVICT_RUN) & (evict_count != 3'd0);
+  assign evict_source = (evict_state == EVICT_RUN) & ~evict_dropped & (evict_count != 3'd0);
   assign refill_source = (refill_state == REFILL_RUN) & ~refill_hit & (refill_reads != refill_beats);
   assign evict_chosen = evict_source & (~refill_source | ~memory_turn);
   assign evict_memory_issue = request_can_load & evict_chosen;
@@ -656,11 +681,14 @@ module spill_engine (
   assign sender_taken_after = refill_taken + 6'(sender_taken);
   assign sender_more = sender_taken_after != refill_beats;
   assign sender_has_beat = sender_taken ? (refill_count >= 3'd2) : (refill_count != 3'd0);
+  // The last beat of a refill that took a frame under eviction waits until the eviction has ended, so
+  // the return completes only after its last write to the spill area.
   assign sender_new = (refill_state == REFILL_RUN)
                       & ~sender_offered
                       & ~sender_retry
                       & sender_more
-                      & sender_has_beat;
+                      & sender_has_beat
+                      & ~(evict_dropped & (sender_taken_after == refill_beats - 6'd1));
   assign fill_index_next = refill_taken[4:0] + 5'(sender_waiting);
 
   always_ff @(posedge clock) begin

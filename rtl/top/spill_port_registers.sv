@@ -39,17 +39,23 @@ module spill_port_registers (
 
   logic drain_clock;
   logic fill_clock;
+  logic request_ready;
+  logic request_error;
 
   // REQUEST
+  // The answer is masked in the first cycle of the reset, which clears the engine that gave it.
+  assign spill_request_ready = request_ready & ~reset;
+  assign spill_request_error = request_error & ~reset;
+
   always_ff @(posedge clock) begin
     if (reset) begin
       request_valid <= 1'b0;
-      spill_request_ready <= 1'b0;
-      spill_request_error <= 1'b0;
+      request_ready <= 1'b0;
+      request_error <= 1'b0;
     end else begin
       request_valid <= spill_request_valid;
-      spill_request_ready <= respond;
-      spill_request_error <= respond & respond_error;
+      request_ready <= respond;
+      request_error <= respond & respond_error;
     end
   end
 

@@ -319,50 +319,148 @@ def test_random_traffic_passes(tmp_path, seed):
 
 # REFILL DURING EVICTION (design review, finding 5)
 
-def refill_during_eviction(read_from_l1=False):
+def refill_during_eviction(rule="mended", last_write=30, next_start=40, read_at=None):
+    """Frame (0, 0, 0) is evicted on a slow L1 while its return takes it from the cache.
+
+    Under the mended rule the eviction writes beat 10, which was at the L1 port when the refill took the frame,
+    and stops. The return completes at start + 60. The next-oldest frame (1, 0, 0) is evicted from
+    next_start on. Under the old rule the eviction writes every beat, most of them after the return.
+    """
     writer = TraceWriter()
     writer.reset()
     writer.call(0, 0, 16)
     fill(writer, 0, 0, 0, 16)
     writer.call(0, 0, 16)
     fill(writer, 0, 0, 1, 16)
-    frame = writer.call(0, 0, 16).drains[0]
+    writer.call(0, 0, 16)
     for number in range(15):
         partition, warp = 1 + number // 8, number % 8
         for _ in range(3):
             writer.call(partition, warp, 16)
     writer.call(3, 0, 16)
     writer.call(3, 0, 16)
+    engine = writer.model.engine
     start = writer.cycle + 10
 
-    # partition 3 drains while frame (0, 0, 0) is evicted slowly
-    base = spill_address(0, 0, 0, 0)
+    # partition 3 waits for a slot while frame (0, 0, 0) is evicted
+    eviction = engine.begin_eviction()
+    assert eviction.tag == (0, 0, 0)
     for index in range(10):
-        writer.emit(start + 2 * index, f"MEMREQ 1 {base + 32 * index:x} {frame.beats[index]:x}")
+        eviction.step()
+        writer.emit(start + 2 * index, f"MEMREQ 1 {spill_address(0, 0, 0, 0, index):x} {eviction.beats[index]:x}")
     writer.model.ret(0, 0, 16)
     writer.emit(start + 12, "CALL 0 0 1 16 0")
+    eviction.load()
     writer.model.ret(0, 0, 16)
-    if read_from_l1:
-        writer.emit(start + 30, f"MEMREQ 0 {base:x} 0")
+    assert eviction.done() and eviction.next == 11
+    writer.emit(start + last_write, f"MEMREQ 1 {spill_address(0, 0, 0, 0, 10):x} {eviction.beats[10]:x}")
+    if read_at is not None:
+        writer.emit(start + read_at, f"MEMREQ 0 {spill_address(0, 0, 0, 0):x} 0")
     writer.emit(start + 60, "CALL 0 0 1 16 0")
-    for index in range(10, 32):
-        writer.emit(start + 70 + 2 * index, f"MEMREQ 1 {base + 32 * index:x} {frame.beats[index]:x}")
-    writer.model.call(3, 0, 16)
-    writer.emit(start + 200, "CALL 3 0 0 16 0")
-    writer.cycle = start + 61
-    read_all(writer, 0, 0, 16)
-    writer.cycle = start + 201
+    if rule == "old":
+        for index in range(11, 32):
+            writer.emit(start + 70 + 2 * index, f"MEMREQ 1 {spill_address(0, 0, 0, 0, index):x} "
+                        f"{eviction.beats[index]:x}")
+        next_start = 140
+
+    # the refill still holds the slot, so the next-oldest frame goes too
+    first = len(engine.l1.log)
+    engine.begin_eviction().run()
+    for number, (_, address, data) in enumerate(engine.l1.log[first:]):
+        assert address == spill_address(0, 1, 0, 0, number)
+        writer.emit(start + next_start + 2 * number, f"MEMREQ 1 {address:x} {0 if data is None else data:x}")
+
+    # the caller's registers, then frame (0, 0, 0) drained again and pushed out to the L1
+    writer.cycle = start + 220
+    tag = read_all(writer, 0, 0, 16)
+    writer.call(3, 0, 16)
+    writer.call(0, 0, 16)
+    fill(writer, 0, 0, 2, 16)
+    assert writer.call(0, 0, 16).drains[0].depth == 0
+    for _ in range(18):
+        writer.call(3, 1, 16)
+    assert engine.evictions[-1] == (0, 0, 0)
+
+    # and read back from the L1
+    writer.ret(0, 0, 16)
+    assert writer.ret(0, 0, 16).refill.depth == 0
+    read_all(writer, 0, 0, 16, tag)
     writer.ring(2, 0x02)
-    return writer
+    return writer, start
 
 
 def test_refill_hit_during_eviction_passes(tmp_path):
-    code, output = check_text(tmp_path, refill_during_eviction().text())
+    writer, start = refill_during_eviction()
+    text = writer.text()
+    code, output = check_text(tmp_path, text)
+    assert code == 0, output
+    assert f"TRACE {start + 30} MEMREQ 1 {spill_address(0, 0, 0, 0, 10):x} " in text
+    beat_11 = [line for line in text.splitlines() if f" MEMREQ 1 {spill_address(0, 0, 0, 0, 11):x} " in line]
+    assert len(beat_11) == 1 and int(beat_11[0].split()[1]) > start + 220
+    assert f" MEMREQ 0 {spill_address(0, 0, 0, 0, 31):x} " in text
+
+
+def test_refill_hit_ends_the_eviction_at_the_return(tmp_path):
+    writer, _ = refill_during_eviction(last_write=58, next_start=70)
+    code, output = check_text(tmp_path, writer.text())
     assert code == 0, output
 
 
+def test_eviction_going_on_after_the_return_fails(tmp_path):
+    writer, start = refill_during_eviction(rule="old")
+    code, output = check_text(tmp_path, writer.text())
+    assert code != 0
+    assert (f"eviction of frame (partition 0, warp 0, depth 0) wrote beat 11 after the return that refilled it "
+            f"completed at cycle {start + 60}") in output
+
+
+def test_first_eviction_write_after_the_return_fails(tmp_path):
+    # every write of the taken eviction held at the port until after the return
+    writer, start = refill_during_eviction()
+    frame = {f"{spill_address(0, 0, 0, 0, index):x}" for index in range(32)}
+    lines = writer.text().splitlines()
+    taken = [line for line in lines if " MEMREQ 1 " in line and line.split()[4] in frame
+             and int(line.split()[1]) < start + 220]
+    lines = [line for line in lines if line not in taken]
+    lines.append(f"TRACE {start + 65} {taken[0].split(' ', 2)[2]}")
+    code, output = check_text(tmp_path, "\n".join(by_cycle(lines)) + "\n")
+    assert code != 0
+    assert f"wrote beat 0 after the return that refilled it completed at cycle {start + 60}" in output
+
+
+def test_eviction_write_in_the_cycle_of_the_return_fails(tmp_path):
+    writer, start = refill_during_eviction(last_write=60, next_start=70)
+    code, output = check_text(tmp_path, writer.text())
+    assert code != 0
+    assert f"wrote beat 10 after the return that refilled it completed at cycle {start + 60}" in output
+
+
+def test_taken_eviction_writing_after_the_next_one_began_fails(tmp_path):
+    writer, start = refill_during_eviction(last_write=45)
+    code, output = check_text(tmp_path, writer.text())
+    assert code != 0
+    assert (f"wrote beat 10 after the eviction of frame (partition 1, warp 0, depth 0) began at cycle "
+            f"{start + 40}") in output
+
+
+def test_eviction_ended_early_without_a_refill_fails(tmp_path):
+    writer, start = refill_during_eviction()
+    bad = replace_line(writer.text(), rf"TRACE {start + 60} CALL 0 0 1 16 0", lambda line: "")
+    code, output = check_text(tmp_path, bad)
+    assert code != 0
+    assert ("eviction of frame (partition 1, warp 0, depth 0) while the eviction of frame (partition 0, warp 0, "
+            "depth 0) has written 11 of 32 beats") in output
+
+
+def test_refill_read_of_a_taken_frame_fails(tmp_path):
+    writer, _ = refill_during_eviction(read_at=50)
+    code, output = check_text(tmp_path, writer.text())
+    assert code != 0 and "its eviction ended after 11 of 32 beats" in output
+
+
 def test_refill_read_before_eviction_ends_fails(tmp_path):
-    code, output = check_text(tmp_path, refill_during_eviction(read_from_l1=True).text())
+    writer, _ = refill_during_eviction(read_at=35)
+    code, output = check_text(tmp_path, writer.text())
     assert code != 0 and "before its eviction has finished" in output
 
 

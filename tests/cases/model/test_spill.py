@@ -156,20 +156,49 @@ def test_refill_hit_during_eviction_holds_the_slot():
     eviction = engine.begin_eviction()
     assert eviction.tag == (0, 0, 0)
     eviction.step()
+    eviction.load()
     refill = engine.open_refill(0, 0, 4)
     assert refill.slot == eviction.slot and engine.lookup(0, 0, 0) is None
     assert engine.slots[eviction.slot].busy == 2
 
+    # the taken eviction writes only the beat at the port
+    eviction.run()
+    assert eviction.done() and engine.slots[eviction.slot].busy == 1
+    assert writes(engine) == [(spill_address(0, 0, 0, 0, index), index) for index in range(2)]
+
     depth = drain(engine, 3, 0, 4, 50)
     assert depth == 0
+    assert engine.evictions == [(0, 0, 0), (0, 1, 0)]
+    assert engine.lookup(3, 0, 0) not in (None, eviction.slot)
     assert engine.slots[eviction.slot].beats == frame_beats(0, 4) + [None] * 24
-    assert engine.lookup(3, 0, 0) != eviction.slot
 
-    eviction.run()
     assert not engine.slots[eviction.slot].free()
     engine.close_refill(refill)
     assert engine.slots[eviction.slot].free()
     assert refill.beats == frame_beats(0, 4)
+
+
+@pytest.mark.parametrize("at_port", [0, 1, 2])
+def test_refill_hit_ends_the_eviction_before_the_return(at_port):
+    engine = SpillEngine()
+    engine.spill_base = SPILL_BASE
+    for tag in range(16):
+        drain(engine, tag // 8, tag % 8, 4, tag)
+    eviction = engine.begin_eviction()
+    for _ in range(3):
+        eviction.step()
+    for _ in range(at_port):
+        eviction.load()
+    refill = engine.open_refill(0, 0, 4)
+    assert eviction.done() == (at_port == 0)
+    with pytest.raises(ValueError):
+        eviction.load()
+
+    # the return closes only after the writes that were at the port
+    engine.close_refill(refill)
+    assert eviction.done() and engine.slots[eviction.slot].free()
+    assert writes(engine) == [(spill_address(SPILL_BASE, 0, 0, 0, index), index) for index in range(3 + at_port)]
+    assert engine.slot_valid() == 0xFFFE
 
 
 def test_drain_waits_when_every_slot_is_busy():
