@@ -772,7 +772,8 @@ The models also fixed points that the documents left open, and the RTL takes the
 hold and the grouping by transfer cycle, nothing taken from I in a forced cycle, a refilling return that writes
 the window only at completion, and the slot rules, with an immediate refusal at the depth limit.
 
-The RTL is frozen at commit abcc094, the last commit that changed ``rtl/``. No flow run since then has called
-for an RTL change: the misses of the first layouts lie in the floorplan, the clock trees and the routing. A later
-RTL change needs a reason from a report, a review or a failing test. Coverage (``signoff run --only coverage``,
-90% of lines and branches at each level) runs in CI from the freeze.
+The RTL was frozen at commit abcc094 and changed once since, at fb8fab2, for two defects at the ports that
+failing tests show (``reset_ready`` and ``evict_rebase``): the ready outputs in the first cycle of a core reset,
+and an eviction whose frame a refill takes. The misses of the layouts lie in the floorplan, the clock trees and the
+routing. A later RTL change needs a reason from a report, a review or a failing test. Coverage (``signoff run
+--only coverage``, 90% of lines and branches at each level) runs in CI from the freeze.

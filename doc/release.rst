@@ -4,8 +4,9 @@ Cedaredge-RF release 1.0
 Release 1.0 of Cedaredge-RF is the layout that ``make signoff`` built and judged as one command at commit
 a6cace0: the partition ``rf_partition`` of run rch (its flow at commit 34013e3) and the top ``cedaredge_rf`` of
 run tfc (its flow at commit 366c907, on run rch's views, its global route onward run by that ``make signoff``).
-The RTL is that of commit abcc094. The commits after a6cace0 add records, documents and a table generator
-(``scripts/port_budgets.py copies``), and change no input of the build or of its checks. **It is not signed off**: both levels end SIGNOFF OPEN.
+The RTL is that of commit abcc094. **It is not signed off**: both levels end SIGNOFF OPEN. The RTL changed
+after the release, at fb8fab2, for two defects at the ports (the ready outputs in the first cycle of a core reset,
+and an eviction whose frame a refill takes), so release 1.0's layout does not hold that mend.
 
 What it holds
 -------------

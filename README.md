@@ -23,8 +23,14 @@ row holds the low halves of its two banks and the east pair the high halves.*
 **Release 1.0, not signed off.** Release 1.0 is the layout that `make signoff` built and judged as one command at
 commit a6cace0: partition run rch (built at 34013e3) and top run tfc on its views (built at 366c907), both judged
 with `--record` (runs/signoff.csv). Both levels end **SIGNOFF OPEN**: every check that fails is in
-`signoff/pending`, so `signoff run --release` was not run. The commits after a6cace0 add records, documents and
-a table generator (`scripts/port_budgets.py copies`), and change no input of the build or of its checks.
+`signoff/pending`, so `signoff run --release` was not run.
+
+**The RTL has changed since release 1.0.** Commit fb8fab2 gates every ready output with the synchronized reset,
+so that no port takes a transfer at an edge at which the logic behind it is in reset, and stops an eviction whose
+frame a refill takes, so that no write reaches a spill area that `SPILL_BASE` no longer names (tests
+`reset_ready` and `evict_rebase`, runs/function.rst). Commit 04f0764 repairs slew a second time in the routed ECO,
+on the global route, and d64320c makes flat timing clock every register behind a clock gate in scan shift. The
+layout and figures of release 1.0 below are of the RTL before fb8fab2. No layout of the current RTL has been judged yet.
 
 - Partition (run rch): 24 checks pass, among them setup (+6.9 ps at SS), hold (+4.4 ps at FF), clocks at every
   corner (clock slew 22.3 ps at TT, port skew 44.3 ps at SS, none of 3,466 over), IR (0.27%), equivalence and
@@ -37,18 +43,19 @@ a table generator (`scripts/port_budgets.py copies`), and change no input of the
   at SS (the far copies' spill buses and nets of the routed ECO), IR (2.01% and 2.34% against its 2% share) and
   levels (the partition is open).
 - Own checks of that run: flat timing across both levels meets setup in every mode at both corners and misses
-  hold by up to 12.1 ps (the inner copies' spill outputs, the spill cache, north inputs in shift); scan shift passes
+  hold by up to 12.1 ps (the inner copies' spill outputs, the spill cache, north inputs in shift), where the
+  shift-mode figures leave every register behind a clock gate untimed (the flat check before d64320c); scan shift passes
   29 of 29 and 22 of 22, the four-state run 61 of 61, the floorplan checks of both levels and the levels check
   (IR 2.28% and 2.59% over both levels, 36 SRAMs, SLVT 9.5% and 4.4%). `make signoff` therefore exits with an
   error, on flat timing.
 
-The RTL is frozen at abcc094.
+The RTL was last changed at fb8fab2.
 
 ## Targets and results
 
 | target | specification | result | run, commit | state |
 |---|---|---|---|---|
-| core clock | 800 MHz at SS, 5% OCV, 30 ps setup uncertainty | partition +6.9 ps at SS; top +32.4 ps at SS; flat across both levels +33.7 ps at SS in functional mode, met in every mode at both corners | partition rch, top tfc, flat on both; `make signoff` at a6cace0 | met |
+| core clock | 800 MHz at SS, 5% OCV, 30 ps setup uncertainty | partition +6.9 ps at SS; top +32.4 ps at SS; flat across both levels +33.7 ps at SS in functional mode, met in both modes at both corners (in shift without the registers behind clock gates, which the flat check before d64320c left untimed) | partition rch, top tfc, flat on both; `make signoff` at a6cace0 | met |
 | hold | 8 ps uncertainty, checked at FF | partition +4.4 ps at FF; top -10.4 ps at FF on 3 of 16,694 endpoints (the spill cache write data into an SRAM, the depth counter, the evict queue), met at SS and TT; flat -12.1 ps at FF and -11.5 ps at SS (the inner copies' spill outputs, the spill cache; north inputs in shift) | partition rch, top tfc, flat on both; a6cace0 | open on the top and flat |
 | clock skew | registers on port paths near the mean arrival; clock slew at most 60 ps at TT | partition: port skew 44.3 ps at SS (none of 3,466 over 62.5), clock slew 22.3 ps at TT; top: clock slew 39.1 ps at TT (none over 60), port skew 94.7 ps at SS on 1 of 564 port registers (`u_l1_port.response_data[198]`) | partition rch, top tfc; a6cace0 | met on the partition and on the top's clock slew; open on the top's port skew |
 | issue rate | one warp instruction per cycle per partition | 1000 per 1000 cycles in every partition | bench workload, 689606b; sign-off bench of a6cace0 | met |
@@ -60,7 +67,7 @@ The RTL is frozen at abcc094.
 | cells | about 104,000 and 36 SRAMs as placed | partition 41,133 placed, top 38,060 of its own, 202,592 with the four copies; 36 SRAMs (levels check) | partition rch, top tfc; a6cace0 | estimate corrected in the plan |
 | routing | partition M2-M5, top M2-M7 | partition: the routed ECO's detailed route ends at 3,607 violations after four passes (sign-off counts 3,663; 139 LVS shorts; 5 DRC rules with 152 markers on the windows judged), best run rcg 3,421; top: 17 after the routed ECO's eight passes (sign-off counts 17; 3 LVS shorts; 6 DRC rules with 349 markers on the windows judged) | partition rch (best rcg at 950fdbc), top tfc; a6cace0 | open; the partition's route is missed by three attempts |
 | slew | at most 320 ps on every pin | partition 42 pins over at SS; top 536 at SS, 1 pin over its capacitance limit | partition rch, top tfc; a6cace0 | open |
-| flat timing across both levels | every mode, both corners | setup met in both modes at SS and FF; hold -12.1 ps at FF and -11.5 ps at SS; port groups in runs/flat_timing.rst and doc/port_budgets.rst | top tfc with partition rch; a6cace0 | open on hold |
+| flat timing across both levels | every mode, both corners | setup met in both modes at SS and FF; hold -12.1 ps at FF and -11.5 ps at SS; port groups in runs/flat_timing.rst and doc/port_budgets.rst; the shift-mode figures leave every register behind a clock gate untimed, and the check that times them (d64320c) has not yet run on a layout | top tfc with partition rch; a6cace0 | open on hold |
 | coverage | 90% lines and branches | rf_partition 100% lines, 99.5% branches; cedaredge_rf 100% and 99.7% | sign-off of both levels, a6cace0; in CI | met |
 | mutants | 85% of 30, 70% of 20 in control | partition 90% and 95%, top 86.7% and 100% | sign-off of both levels, a6cace0 | met |
 
