@@ -105,13 +105,18 @@ check                       rf_partition                                      ce
 ==========================  ================================================  ================================================
 bench                       16 of 16 items, twelve runs, 11.8 s of runs       16 of 16 items, twelve runs, 11.8 s of runs
 coverage                    lines 514 of 514, branches 189 of 190 (99.5%)     lines 889 of 889, branches 352 of 353 (99.7%)
-mutants                     26 of 30 (86.7%), control 19 of 20                26 of 30 (86.7%), control 20 of 20
+mutants                     27 of 30 (90%), control 19 of 20                  26 of 30 (86.7%), control 20 of 20
 ==========================  ================================================  ================================================
 
 The draw follows the RTL, so the survivors changed. At the top they are the forced-grant counter's bit 3, a
 write-back head bit, a ring synchronizer's second stage stuck at 0 and bit 5 of the refill beat count, as listed
 above. In the partition they are ``spill_port.sv`` lines 68 and 120, ``synchronizer.sv`` line 15 and
-``ring_crossing.sv`` line 75, as above, and ``window_state.sv`` line 320 (bit 29 of a warp's row map), which is
-new. The masks on the spill port between the levels (``spill_fill_ready`` of the partition, and
+``ring_crossing.sv`` line 75, as above. A new survivor, bit 29 of warp 7's row map stuck at 0
+(``window_state.sv`` line 320), is now caught by a step at the end of ``test=calls``: every warp of every partition
+makes 33 nested calls of size 1, so that a start bit stands on every row of its region and the last call drains,
+``START_MAP`` of every warp is read over the ring, and 33 returns each read back r0. On an RTL copy with that bit
+stuck at 0 the run fails with 124 errors, and a sweep of every map bit of every warp of partition 0, stuck at 0 or
+1, fails all 512 cases (205 of the 256 stuck-at-0 cases passed the bench before the step). The step adds 4,888
+cycles to the run. The figures in the table are from after the step. The masks on the spill port between the levels (``spill_fill_ready`` of the partition, and
 ``spill_request_ready`` and ``spill_request_error`` of the top) lie inside the block, out of the top-level bench's
 sight, so neither test fails with only those two files reverted.

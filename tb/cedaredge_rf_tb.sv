@@ -1649,6 +1649,25 @@ module cedaredge_rf_tb;
       end
     endtask
 
+    // START_MAP of every warp against the window model
+    static task automatic check_maps_over_ring();
+      int ids [$];
+      for (int w = 0; w < WARPS; w++) begin
+        for (int p = 0; p < PARTITIONS; p++) begin
+          int id;
+          ring.post_read_expect(partition_hop(p), START_MAP_ADDRESS + 8'(w), window_map[p][w], 32'hffff_ffff, id);
+          ids.push_back(id);
+        end
+      end
+      foreach (ids[index]) begin
+        logic done;
+        logic [31:0] data;
+        int attempts;
+        ring.wait_result(ids[index], done, data, attempts);
+        if (!done) fail("START_MAP read over the ring never done");
+      end
+    endtask
+
     static function automatic int cached_frames();
       int total;
       total = 0;
@@ -2330,6 +2349,30 @@ module cedaredge_rf_tb;
       check_frame(p, 7);
     endtask
 
+    // Frames of one register, stacked from an empty map, put a start bit on every row of the region. The
+    // call after them finds no row free and must drain the oldest frame.
+    static task automatic stack_single_rows(input int p);
+      for (int w = 0; w < WARPS; w++) begin
+        if (window_map[p][w] != '0) fail($sformatf("bench: partition %0d warp %0d has frames before the row sweep", p, w));
+      end
+      for (int level = 0; level <= ROWS; level++) begin
+        for (int w = 0; w < WARPS; w++) begin
+          call(p, w, 1);
+          push_writeback(p, w, 0);
+        end
+      end
+    endtask
+
+    // A lost start bit moves the base of a later return, so the read after it finds another row's data.
+    static task automatic unstack_single_rows(input int p);
+      for (int level = 0; level <= ROWS; level++) begin
+        for (int w = 0; w < WARPS; w++) begin
+          return_to_caller(p, w);
+          if (current_size(p, w) > 0) queue_frame_reads(p, w);
+        end
+      end
+    endtask
+
     static task automatic test_calls();
       start_run(1);
       for (int p = 0; p < PARTITIONS; p++) fill_frame(p, 0);
@@ -2370,6 +2413,25 @@ module cedaredge_rf_tb;
         fork
           automatic int partition = p;
           for (int w = 0; w < WARPS; w++) unwind_warp(partition, w);
+        join_none
+      end
+      wait fork;
+      quiesce();
+
+      // Every row of every region as a frame start, seen over the ring with the regions full
+      for (int p = 0; p < PARTITIONS; p++) begin
+        fork
+          automatic int partition = p;
+          stack_single_rows(partition);
+        join_none
+      end
+      wait fork;
+      settle_all();
+      check_maps_over_ring();
+      for (int p = 0; p < PARTITIONS; p++) begin
+        fork
+          automatic int partition = p;
+          unstack_single_rows(partition);
         join_none
       end
       wait fork;
