@@ -109,7 +109,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(CTS_INSERTION) \
 export SKIP_GATE_CLONING      = 1
 # Scan chains go clock gate by clock gate, since shifts between branches of the tree missed hold by
 # up to 115 ps and took most of 8,188 hold buffers.
-export HOLD_SLACK_MARGIN      = 10
+# After the routed ECO had repaired hold to 10 ps, run tfc's sign-off read -10.4 ps at FF on three spine
+# endpoints and flat timing -12.1 ps on the inner copies' spill outputs, so the top repairs to 25 ps.
+export HOLD_SLACK_MARGIN      = 25
 
 # ROUTING
 # Signals use M2 to M7 everywhere. Over the cache column the SRAMs block M1 to M4, so M6 is the only
