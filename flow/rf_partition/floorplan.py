@@ -24,6 +24,10 @@ BANKS = 4
 # TARGETS AND MARGINS
 UTILIZATION = 0.54
 CORE_WIDTH = 170.64
+# The outline is frozen with the pins at run rbge's positions, to which the top is routed. The
+# height that the synthesized area asks for must stay within two points of utilization of it.
+CORE_HEIGHT = 184.68
+UTILIZATION_TOLERANCE = 0.02
 CHANNEL_WIDTH = 16.2          # pins of a facing pair share it
 MARGIN_X = 0.864
 MARGIN_Y = 1.08
@@ -91,9 +95,12 @@ def derive(cells, scan, ports, macros):
     height = (placed + macro_area) / UTILIZATION / width
     for _ in range(5):
         height = (placed + macro_area + tap_area(width, height)) / UTILIZATION / width
-    height = snap(height, HEIGHT_STEP)
+    height = CORE_HEIGHT
     taps = tap_area(width, height)
     utilization = (placed + taps + macro_area) / (width * height)
+    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
+        sys.exit(f"floorplan: {100 * utilization:.2f}% of the frozen {width} x {height} um core, "
+                 f"target {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f}%")
 
     core_x0 = MARGIN_X
     core_y0 = MARGIN_Y
