@@ -81,25 +81,22 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal
 
 # LEGALIZATION
 # Only new and resized cells may move, so the rest keep their wires.
-proc eco_legalize {block reference} {
-  set statuses [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $reference $name] && [lindex [dict get $reference $name] 0] eq [[$inst getMaster] getName]} {
-      dict set statuses $name [$inst getPlacementStatus]
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-      }
+set statuses [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    dict set statuses $name [$inst getPlacementStatus]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
     }
   }
-  detailed_placement
-  global_connect
-  dict for {name status} $statuses {
-    [$block findInst $name] setPlacementStatus $status
-  }
-  check_placement -verbose
 }
-eco_legalize $block $before
+detailed_placement
+global_connect
+dict for {name status} $statuses {
+  [$block findInst $name] setPlacementStatus $status
+}
+check_placement -verbose
 
 # TOUCHED NETS
 # A net is touched when its connections changed or when one of its cells is new, resized or moved. The nets of
@@ -181,25 +178,6 @@ if {$keep_wires} {
   }
 }
 global_route -end_incremental
-
-# SECOND DESIGN REPAIR
-# The extraction holds no wire for a net that the repair made, so each new buffer was sized for no load
-# (EST-0027; the kit has no wire load model), and 32 of run rch's 42 slew pins at sign-off lay on such
-# nets. Slew and capacitance are repaired once more on the global route, which gives every net a wire.
-if {!$keep_wires} {
-  estimate_parasitics -global_routing
-  eco_summary "on the global route"
-  set repaired [dict create]
-  foreach inst [$block getInsts] {
-    dict set repaired [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  global_route -start_incremental
-  repair_design -slew_margin 20 -cap_margin 20
-  eco_legalize $block $repaired
-  global_route -end_incremental
-  utl::info FLW 962 "ECO: [expr {[llength [$block getInsts]] - [dict size $repaired]}] cells from the second\
-    design repair."
-}
 set kept 0
 foreach net [$block getNets] {
   if {![eco_signal_net $net]} continue
