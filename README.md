@@ -28,9 +28,10 @@ with `--record` (runs/signoff.csv). Both levels end **SIGNOFF OPEN**: every chec
 **The RTL has changed since release 1.0.** Commit fb8fab2 gates every ready output with the synchronized reset,
 so that no port takes a transfer at an edge at which the logic behind it is in reset, and stops an eviction whose
 frame a refill takes, so that no write reaches a spill area that `SPILL_BASE` no longer names (tests
-`reset_ready` and `evict_rebase`, runs/function.rst). Commit 04f0764 repairs slew a second time in the routed ECO,
-on the global route, and d64320c makes flat timing clock every register behind a clock gate in scan shift. The
-layout and figures of release 1.0 below are of the RTL before fb8fab2. No layout of the current RTL has been judged yet.
+`reset_ready` and `evict_rebase`, runs/function.rst). Commit d64320c makes flat timing clock every register behind
+a clock gate in scan shift, 30f21e2 raises the top's hold margin to 25 ps, and 3112144 holds the partition to its
+frozen outline. The layout and figures of release 1.0 below are of the RTL before fb8fab2. No layout of the current
+RTL has been judged yet.
 
 - Partition (run rch): 24 checks pass, among them setup (+6.9 ps at SS), hold (+4.4 ps at FF), clocks at every
   corner (clock slew 22.3 ps at TT, port skew 44.3 ps at SS, none of 3,466 over), IR (0.27%), equivalence and
