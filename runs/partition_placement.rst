@@ -62,3 +62,20 @@ Open
   mux near the south band or per bank channel, which is an RTL change and needs its reason from
   this report.
 * No clock tree, routing, GDS or sign-off run exists for the partition yet.
+
+Outline after the RTL of fb8fab2
+--------------------------------
+
+The floorplan generator derived the core height from the synthesized area, snapped to 0.54 um. The RTL of fb8fab2
+synthesized to 3,363.8 um2 of cells, the height came out one step lower (183.6 um against 184.68), and the die
+185.76 um high against the 186.84 um of the partition abstract to which the top is routed. The macro rows moved
+down with it (upper row at 108.0 um against 112.32), so the frozen spill pins at y 108.06 to 111.66 um fell above
+the street. A CI trial at fc8d476 failed on it::
+
+    FAIL pin spill_drain_index[0] at y 110.22 lies outside the street
+    check_floorplan: FAIL (70 problems) on build/flow/results/asap7/rf_partition/base/3_place.odb
+
+The generator now takes the frozen core height and fails when the placed area estimate lies more than two points
+from 54% of it (3112144). On the netlist of fb8fab2 it gives 53.76%, the die of 172.368 x 186.84 um and the
+macro rows at 30.24 and 112.32 um, as in run rch. The partition's first build of fb8fab2, which had the shifted
+outline, was thrown away at its routed ECO.

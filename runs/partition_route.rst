@@ -603,3 +603,34 @@ now, then take global-route parasitics (``estimate_parasitics -global_routing`` 
 repair them again, so that the nets that the first repair created are sized on their wires. It changes the
 partition's final stage, which then needs its routed ECO, its views, the top and both sign-offs again (about seven
 hours), so it is left to the next build.
+
+A second design repair in the routed ECO (trial on fb8fab2)
+------------------------------------------------------------
+
+The fix above was put into ``route_eco.tcl`` (04f0764) and ran in the partition's first build of the RTL of
+fb8fab2, whose outline had shifted (3112144 mends that, so the build was thrown away). After the first repair, its
+legalization and ``global_route -end_incremental``, the global-route estimate read setup 305 ps worse than the
+extraction had, and the repair on it stopped::
+
+    ECO on the global route
+    worst slack max -345.93
+    worst slack min -50.99
+    slew violations 46, capacitance violations 0
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place7116/Y' and net 'net7106' at grid
+    (30495, 94335): found route to 1 pins, expected 5
+
+The incremental route had left a net whose pins the legalization moved with a route to one of its five pins. A
+copy of the script that took the placement's estimate instead (``estimate_parasitics -placement``) ran on the same
+database, in a build folder of its own, up to the end of the second repair:
+
+============================================  =========  ==========  =======================
+parasitics                                    setup      hold        slew violations
+============================================  =========  ==========  =======================
+extraction, before the ECO                    -40.7 ps   -49.6 ps    120
+placement estimate, after the first repair    +57.9 ps   -46.8 ps    0 (4 with the margin)
+============================================  =========  ==========  =======================
+
+The placement's estimate sees none of the misses that the extraction shows, and the second repair added 7 buffers
+on 4 nets, so it cannot size the nets that the first repair makes. The second repair was taken out again
+(89ae626), and the partition's build of fb8fab2 runs the ECO of run rch. What is left is a repair on the routed
+database after the ECO's own route, with its extraction, which then gives every net its wire.
