@@ -6,6 +6,9 @@ import re
 import subprocess
 import sys
 import tempfile
+from pathlib import Path
+
+from flat_timing import CheckError, copy_without_icg_condition
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
@@ -136,6 +139,23 @@ def section(log, name):
     return (match.group(1), match.group(2).strip()) if match else (None, None)
 
 
+# The kit's ICG cells pass no clock edge in OpenSTA while SE is held at 1, as scan shift holds it, so
+# every register behind a gate would read as unclocked there. The modes are read on copies of the
+# Liberty files without that condition, the copies that flat timing uses.
+def timing_libraries(libs, folder):
+    found = []
+    changed = 0
+    for name in libs:
+        path = Path(name)
+        target = folder / (path.name[:-3] if path.suffix == ".gz" else path.name)
+        cells = copy_without_icg_condition(path, target)
+        found.append(str(path if cells is None else target))
+        changed += 0 if cells is None else len(cells)
+    if not changed:
+        raise CheckError("no ICG cell in the flow's Liberty files")
+    return found
+
+
 def run_mode(args, libs, mode, sdc, layout):
     script = SESSION.replace("$check_libs", "{" + " ".join(libs) + "}")
     script = script.replace("$check_odb", "{" + os.path.abspath(args.odb) + "}")
@@ -168,13 +188,6 @@ def run_mode(args, libs, mode, sdc, layout):
         failures.append(f"{mode}: no check_setup section")
     else:
         warnings = [line.strip() for line in body.splitlines() if line.startswith("Warning")]
-        # OpenSTA passes no clock through a clock gate whose SE is held at 1, so in scan shift
-        # the registers behind gates read as unclocked here. Only the flow's own mode is held
-        # to its unconstrained endpoints, and the others print them as a note.
-        if not layout:
-            for warning in [w for w in warnings if "unconstrained endpoint" in w]:
-                print(f"note {mode}: check_setup: {warning}")
-            warnings = [w for w in warnings if "unconstrained endpoint" not in w]
         for warning in warnings:
             failures.append(f"{mode}: check_setup: {warning}")
         # The endpoints that check_setup lists are shown for the first warning only.
@@ -212,16 +225,21 @@ def main():
     if not os.path.exists(args.odb):
         print(f"FAIL check_flow: no database {args.odb}")
         return 1
-    libs = flow_setting(args.level, "SLOW_LIB_FILES")
     failures = []
-    for index, entry in enumerate(args.mode):
-        mode, sdc = entry.split("=", 1)
-        found, log = run_mode(args, libs, mode, sdc, layout=index == 0)
-        failures.extend(found)
-        if args.log:
-            os.makedirs(args.log, exist_ok=True)
-            with open(os.path.join(args.log, f"check_flow_{mode}.log"), "w") as handle:
-                handle.write(log)
+    with tempfile.TemporaryDirectory() as copies:
+        try:
+            libs = timing_libraries(flow_setting(args.level, "SLOW_LIB_FILES"), Path(copies))
+        except (CheckError, OSError) as error:
+            print(f"FAIL check_flow: {error}")
+            return 1
+        for index, entry in enumerate(args.mode):
+            mode, sdc = entry.split("=", 1)
+            found, log = run_mode(args, libs, mode, sdc, layout=index == 0)
+            failures.extend(found)
+            if args.log:
+                os.makedirs(args.log, exist_ok=True)
+                with open(os.path.join(args.log, f"check_flow_{mode}.log"), "w") as handle:
+                    handle.write(log)
     for failure in failures:
         print("FAIL " + failure)
     print(f"check_flow: {'FAIL' if failures else 'PASS'} ({len(failures)} problems) on {args.odb}")

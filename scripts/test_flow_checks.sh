@@ -50,6 +50,8 @@ mkdir -p build/flow/checks
 expect pass flow_placed python3 scripts/check_flow.py --odb "$global" "${modes[@]}"
 expect fail flow_unmatched_name "operand2_valid' not found" python3 scripts/check_flow.py --odb "$global" --mode func=$cases/unmatched_name.sdc
 expect fail flow_uncovered_port "unconstrained endpoint" python3 scripts/check_flow.py --odb "$global" "${func[@]}" --edit $cases/uncovered_port.tcl
+expect fail flow_shift_uncovered_port "FAIL shift: check_setup: Warning: There is 1 unconstrained endpoint" \
+  python3 scripts/check_flow.py --odb "$global" "${modes[@]}" --edit $cases/uncovered_port.tcl
 expect fail flow_sram_overlap "overlap" python3 scripts/check_flow.py --odb "$global" "${func[@]}" --edit $cases/sram_overlap.tcl
 expect fail flow_sram_outside_core "outside the core" python3 scripts/check_flow.py --odb "$global" "${func[@]}" --edit $cases/sram_outside_core.tcl
 expect fail flow_open_supply "u_macro/VDD is not on a POWER net" python3 scripts/check_flow.py --odb "$global" "${func[@]}" --edit $cases/open_supply.tcl
