@@ -67,6 +67,9 @@ tfc     cedaredge_rf  placement  n/a           n/a     n/a      n/a       n/a   
 tfc     cedaredge_rf  GRT        +10.5         0       +6.2     777       n/a     790.128 x 205.470 um die   366c907
 tfc     cedaredge_rf  route      n/a           n/a     n/a      777       30,087  790.128 x 205.470 um die   366c907
 tfc     cedaredge_rf  final      +32.4         0       -10.4    777       17      790.128 x 205.470 um die   366c907
+rci     rf_partition  GRT        -28.1         -0.18   -10.3    1,537     n/a     55.1% of 170.64 x 184.68   89ae626
+rci     rf_partition  route      -94.3         -10.89  -11.4    1,537     3,364   as GRT                     89ae626
+rci     rf_partition  final      +17.2         0       -9.3     1,537     3,762   55.42% of 170.64 x 184.68  89ae626
 ======  ============  =========  ============  ======  =======  ========  ======  =========================  =======
 
 The trial rows ran on the RTL of commit 29d4d90 with the flow scripts as they stood before commit
@@ -141,6 +144,13 @@ and the recorded sign-off). Run tfc's GRT row is a probe script's reading of the
 at 0, as in sign-off's functional mode; its route row is the first detailed route, one pass (the stage's cap), and
 its final row is sign-off's, after the routed ECO's eight-pass route.
 
+Run rci is the partition on the RTL of fb8fab2, built by ``make signoff`` at 12 threads from the flow of 89ae626
+(the ECO of run rch), after a first build with a shifted outline was thrown away (``partition_placement.rst``,
+section Outline after the RTL of fb8fab2). Its GRT row is the flow's metric at global route, its route row the
+routed ECO's reading of its own extraction before repair, and its final row that reading after the ECO's
+four-pass route (hold is the least over the corners; the flow's final report reads +25.4 ps and -10.9 ps with
+scan enable free). Its sign-off and the top on its views had not finished when these rows were written.
+
 Records
 -------
 
@@ -193,6 +203,7 @@ Pictures
   from the stage's congestion report: horizontal at the read pin edges, vertical at the lower channels' ends.
 * ``rf_partition_rcg.png``: the partition of run rcg after its routed ECO (commit 950fdbc), the adopted layout
   from this run on.
+* ``rf_partition_rci.png``: the partition of run rci after its routed ECO, on the RTL of fb8fab2.
 * ``rf_partition_rcf.png``: the partition of run rcf after its routed ECO (commit 8842f2b), with no rows in the
   bank channels; it is not the adopted layout.
 * ``rf_partition_final.png``: the partition of run rbge after its routed ECO (commit c7ef7b7).

@@ -634,3 +634,24 @@ The placement's estimate sees none of the misses that the extraction shows, and 
 on 4 nets, so it cannot size the nets that the first repair makes. The second repair was taken out again
 (89ae626), and the partition's build of fb8fab2 runs the ECO of run rch. What is left is a repair on the routed
 database after the ECO's own route, with its extraction, which then gives every net its wire.
+
+Run rci: the partition on the RTL of fb8fab2
+--------------------------------------------
+
+Run rci is the partition built by ``make signoff`` from the flow of 89ae626, with the ECO of run rch. The routed
+ECO's own figures, on its extraction, before its repair and after its route:
+
+==============================  ============  ============  ============
+figure                          run rch       rci before    rci after
+==============================  ============  ============  ============
+setup, worst                    +6.9 (s/o)    -94.3 ps      +17.2 ps
+hold, worst over the corners    +4.4 (s/o)    -11.4 ps      -9.3 ps
+slew violations                 42 (s/o)      81            50
+detailed-route violations       3,607         3,364         3,762
+global-route overflow           1,350         1,537         1,537
+==============================  ============  ============  ============
+
+Run rch's column gives its sign-off figures (s/o) where the ECO's own are not at hand. The repair added 1,141
+cells (235 slew violations found, 725 hold endpoints) and the route ran four passes (26,331, 8,205, 7,141 and
+3,762 violations). The hold figure after the ECO is its least over the three corners, with scan enable free, and
+sign-off's reading in each mode had not come in when this record was written.
