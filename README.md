@@ -30,8 +30,10 @@ so that no port takes a transfer at an edge at which the logic behind it is in r
 frame a refill takes, so that no write reaches a spill area that `SPILL_BASE` no longer names (tests
 `reset_ready` and `evict_rebase`, runs/function.rst). Commit d64320c makes flat timing clock every register behind
 a clock gate in scan shift, 30f21e2 raises the top's hold margin to 25 ps, and 3112144 holds the partition to its
-frozen outline. The layout and figures of release 1.0 below are of the RTL before fb8fab2. No layout of the current
-RTL has been judged yet.
+frozen outline. The layout and figures of release 1.0 below are of the RTL before fb8fab2. `make signoff` on the current
+RTL has built the partition (run rci: 3,762 route violations after its routed ECO, +17.2 ps setup and -9.3 ps hold
+at the ECO's own extraction; runs/partition_route.rst) and its views; its sign-off, the top on its views and the
+own checks had not finished, so no layout of the current RTL has been judged yet.
 
 - Partition (run rch): 24 checks pass, among them setup (+6.9 ps at SS), hold (+4.4 ps at FF), clocks at every
   corner (clock slew 22.3 ps at TT, port skew 44.3 ps at SS, none of 3,466 over), IR (0.27%), equivalence and
