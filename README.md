@@ -32,8 +32,11 @@ frame a refill takes, so that no write reaches a spill area that `SPILL_BASE` no
 a clock gate in scan shift, 30f21e2 raises the top's hold margin to 25 ps, and 3112144 holds the partition to its
 frozen outline. The layout and figures of release 1.0 below are of the RTL before fb8fab2. `make signoff` on the current
 RTL has built the partition (run rci: 3,762 route violations after its routed ECO, +17.2 ps setup and -9.3 ps hold
-at the ECO's own extraction; runs/partition_route.rst) and its views; its sign-off, the top on its views and the
-own checks had not finished, so no layout of the current RTL has been judged yet.
+at the ECO's own extraction; runs/partition_route.rst) and its views, and judged the partition with `--record`
+(runs/signoff.csv now holds run rci's partition figures): **SIGNOFF FAIL** on hold, -9.3 ps at FF on 7 of 12,151
+endpoints (fill data registers into the SRAMs' write data), with setup +25.4 ps, IR 0.19%, 15 slew pins at SS
+(42 in run rch), routing 3,846 violations by sign-off, DRC and 106 LVS shorts open, and every function, crossing,
+equivalence and clock check passing. The top on its views and the own checks had not finished.
 
 - Partition (run rch): 24 checks pass, among them setup (+6.9 ps at SS), hold (+4.4 ps at FF), clocks at every
   corner (clock slew 22.3 ps at TT, port skew 44.3 ps at SS, none of 3,466 over), IR (0.27%), equivalence and
