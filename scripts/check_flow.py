@@ -8,7 +8,7 @@ import sys
 import tempfile
 from pathlib import Path
 
-from flat_timing import CheckError, copy_without_icg_condition
+from flat_timing import CheckError, liberty_copies
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
@@ -143,17 +143,10 @@ def section(log, name):
 # every register behind a gate would read as unclocked there. The modes are read on copies of the
 # Liberty files without that condition, the copies that flat timing uses.
 def timing_libraries(libs, folder):
-    found = []
-    changed = 0
-    for name in libs:
-        path = Path(name)
-        target = folder / (path.name[:-3] if path.suffix == ".gz" else path.name)
-        cells = copy_without_icg_condition(path, target)
-        found.append(str(path if cells is None else target))
-        changed += 0 if cells is None else len(cells)
-    if not changed:
+    files, changes = liberty_copies([Path(name) for name in libs], folder)
+    if not changes:
         raise CheckError("no ICG cell in the flow's Liberty files")
-    return found
+    return [str(path) for path in files]
 
 
 def run_mode(args, libs, mode, sdc, layout):

@@ -136,8 +136,21 @@ def copy_without_icg_condition(source, target):
     return cells
 
 
-# The corner's Liberty list with every file that holds ICG cells replaced by its copy in the
-# run's folder. Sessions of one corner share the copies.
+# A Liberty list with every file that holds ICG cells replaced by its copy in folder, and the
+# changes made as (source, copy, cells).
+def liberty_copies(paths, folder):
+    files = []
+    changes = []
+    for path in paths:
+        target = folder / (path.name[:-3] if path.suffix == ".gz" else path.name)
+        cells = copy_without_icg_condition(path, target)
+        files.append(path if cells is None else target)
+        if cells is not None:
+            changes.append((path, target, cells))
+    return files, changes
+
+
+# The corner's Liberty list with its copies in the run's folder. Sessions of one corner share them.
 copies = {}
 copies_lock = threading.Lock()
 
@@ -147,14 +160,7 @@ def timing_liberty(corner, folder):
     with copies_lock:
         if key not in copies:
             folder.mkdir(parents=True, exist_ok=True)
-            files = []
-            changes = []
-            for path in liberty(corner):
-                target = folder / (path.name[:-3] if path.suffix == ".gz" else path.name)
-                cells = copy_without_icg_condition(path, target)
-                files.append(path if cells is None else target)
-                if cells is not None:
-                    changes.append((path, target, cells))
+            files, changes = liberty_copies(liberty(corner), folder)
             if not changes:
                 raise CheckError(f"no ICG cell in the Liberty files of corner {corner}")
             with open(folder / f"icg_clock_arcs_{corner}.log", "w") as stream:
