@@ -70,6 +70,8 @@ tfc     cedaredge_rf  final      +32.4         0       -10.4    777       17    
 rci     rf_partition  GRT        -28.1         -0.18   -10.3    1,537     n/a     55.1% of 170.64 x 184.68   89ae626
 rci     rf_partition  route      -94.3         -10.89  -11.4    1,537     3,364   as GRT                     89ae626
 rci     rf_partition  final      +17.2         0       -9.3     1,537     3,762   55.42% of 170.64 x 184.68  89ae626
+tfd     cedaredge_rf  GRT        n/a           n/a     n/a      687       n/a     790.128 x 205.470 um die   4e9224c
+tfd     cedaredge_rf  route      n/a           n/a     -0.8     687       30,405  790.128 x 205.470 um die   4e9224c
 ======  ============  =========  ============  ======  =======  ========  ======  =========================  =======
 
 The trial rows ran on the RTL of commit 29d4d90 with the flow scripts as they stood before commit
@@ -149,7 +151,12 @@ Run rci is the partition on the RTL of fb8fab2, built by ``make signoff`` at 12 
 section Outline after the RTL of fb8fab2). Its GRT row is the flow's metric at global route, its route row the
 routed ECO's reading of its own extraction before repair, and its final row that reading after the ECO's
 four-pass route (hold is the least over the corners; the flow's final report reads +25.4 ps and -10.9 ps with
-scan enable free). Its sign-off and the top on its views had not finished when these rows were written.
+scan enable free). Its sign-off with ``--record`` ended SIGNOFF FAIL on hold (-9.3 ps at FF on 7 endpoints),
+with setup +25.4 ps and 3,846 route violations by sign-off (runs/signoff.csv). Run tfd is the top on run rci's
+views, from the same ``make signoff``, with the hold margin of 25 ps. It was stopped in its routed ECO's
+detailed route, after the repair (1,074 new cells, 1,046 slew violations found). Its route row is the stage's
+one-pass route and the ECO's reading of its extraction before repair; that session's setup figure (-367.8 ps)
+is timed with scan enable free and is not given.
 
 Records
 -------
