@@ -43,6 +43,14 @@ for file in "$VIEW_DATABASE" ${VIEW_SPEF:+"$VIEW_SPEF"}; do
   [[ -f $file ]] || { echo "write_views: $file is missing" >&2; exit 2; }
 done
 
+# The views are written into a scratch folder, and a view replaces the one in FOLDER only when its
+# content differs. The merged GDS carries its date, so the partition's views are written again on
+# every run of the flow's finish; a view kept with its date leaves the top's flow, which watches
+# dates, up to date.
+final=$out
+out=$(mktemp -d "${TMPDIR:-/tmp}/write_views.XXXXXX")
+trap 'rm -rf "$out"' EXIT
+
 # One session a corner: with several corners loaded, every view takes the slow clock-to-output.
 run_view() {
   local kind=$1 output=$2
@@ -65,4 +73,10 @@ done
 if [[ $stage == 6_final ]]; then
   cp "$results/6_final.gds" "$out/rf_partition.gds"
 fi
-exit $status
+[[ $status == 0 ]] || exit 1
+for file in "$out"/*; do
+  name=$(basename "$file")
+  if ! cmp -s "$file" "$final/$name"; then
+    cp "$file" "$final/$name"
+  fi
+done
