@@ -72,6 +72,7 @@ rci     rf_partition  route      -94.3         -10.89  -11.4    1,537     3,364 
 rci     rf_partition  final      +17.2         0       -9.3     1,537     3,762   55.42% of 170.64 x 184.68  89ae626
 tfd     cedaredge_rf  GRT        n/a           n/a     n/a      687       n/a     790.128 x 205.470 um die   4e9224c
 tfd     cedaredge_rf  route      n/a           n/a     -0.8     687       30,405  790.128 x 205.470 um die   4e9224c
+tfd     cedaredge_rf  final      -11.9         -0.012  -6.1     687       169     790.128 x 205.470 um die   4e9224c
 ======  ============  =========  ============  ======  =======  ========  ======  =========================  =======
 
 The trial rows ran on the RTL of commit 29d4d90 with the flow scripts as they stood before commit
@@ -153,10 +154,27 @@ routed ECO's reading of its own extraction before repair, and its final row that
 four-pass route (hold is the least over the corners; the flow's final report reads +25.4 ps and -10.9 ps with
 scan enable free). Its sign-off with ``--record`` ended SIGNOFF FAIL on hold (-9.3 ps at FF on 7 endpoints),
 with setup +25.4 ps and 3,846 route violations by sign-off (runs/signoff.csv). Run tfd is the top on run rci's
-views, from the same ``make signoff``, with the hold margin of 25 ps. It was stopped in its routed ECO's
-detailed route, after the repair (1,074 new cells, 1,046 slew violations found). Its route row is the stage's
-one-pass route and the ECO's reading of its extraction before repair; that session's setup figure (-367.8 ps)
-is timed with scan enable free and is not given.
+views, from the same ``make signoff``, with the hold margin of 25 ps. Its route row is the stage's one-pass route
+and the ECO's reading of its extraction before repair; that session's setup figure (-367.8 ps) is timed with scan
+enable free and is not given. Its build was stopped in the routed ECO when one session ended and was finished in
+the next by the stage's own command (the flow of 89ae626 unchanged), without make, so that the partition's chain
+did not run again; its final row is the figures of its sign-off with ``--record`` (``top_route.rst``, section Run
+tfd and the recorded sign-off).
+
+Between the two, commit bccd007 changed the partition's ``write_views.sh``. The settings hash of
+``flow/run_flow.sh`` covers every file under ``flow/rf_partition`` and ``flow/scripts`` (but not ``*.py`` or
+``route_eco.tcl``), so the next ``make`` cleaned run rci's ORFS results before it was stopped in synthesis. They
+were restored from the files that run rci's sign-off had read: ``6_final.odb`` and ``6_final.def`` from sign-off's
+export (the same SHA-256 as the input that its report names), ``6_final.gds`` from the views folder, and
+``6_final.spef`` extracted again from that database with the platform's rules, which differs from the first only in
+its date line. ``6_final.v`` was written again later from that database as the flow's final report writes it,
+without the physical-only cells, and is byte-identical to sign-off's netlist export. Views written again from those
+files were byte-identical to run rci's LEF and Liberty, so their dates were set back and the top stayed up to date.
+The GDS was not the one that run rci's sign-off had judged: each merge stamps its date into the GDS, and the views
+folder held the merge of a later run of the finish. That left the top's levels check without a run of the
+partition's own on the merged GDS, and the top's power and IR without the copies' power, so run rci's sign-off was
+run again on the restored files (``partition_signoff.rst``) and then the top's. The other logs and reports of run
+rci's flow are lost, except those quoted in these records.
 
 Records
 -------
@@ -214,6 +232,8 @@ Pictures
 * ``rf_partition_rcf.png``: the partition of run rcf after its routed ECO (commit 8842f2b), with no rows in the
   bank channels; it is not the adopted layout.
 * ``rf_partition_final.png``: the partition of run rbge after its routed ECO (commit c7ef7b7).
+* ``cedaredge_rf_tfd.png``: the top of run tfd after its routed ECO, on run rci's partition (the RTL of fb8fab2,
+  the flow of 89ae626).
 * ``cedaredge_rf_tfc.png``: the top of run tfc after its routed ECO, on run rch's partition (built at 366c907,
   finished by ``make signoff`` at a6cace0).
 * ``cedaredge_rf_trg.png``: the top of run trg after its detailed route, on run rcg's partition (commit a08a479).

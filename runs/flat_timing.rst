@@ -4,7 +4,16 @@ Flat timing across both levels
 ``scripts/flat_timing.py`` times the top's final netlist with the partition's final netlist linked under all
 four copies, reads the top's SPEF and the partition's SPEF once for each copy (``read_spef -path``), and applies
 the top's SDC of each mode. Sign-off's own extraction gives the SPEF of each level (``parasitics/SS.spef`` and
-``FF.spef`` of its whole run). The figures are in ps.
+``FF.spef`` of its whole run). The figures are in ps. The port budgets of that SDC count from the mean clock
+arrival over every register that the session sees, both levels' together, so the top's own port paths are timed
+from another reference than in the top's sign-off.
+
+From commit d64320c on, the check times the cells on copies of the kit's Liberty whose clock gates (ICG) have no
+condition on their clock arc (``when : "(ENA) + (!ENA * SE)"`` in the kit), so that the registers behind a
+clock gate are clocked in scan shift too, where scan enable is held at 1; and it fails on any register clock pin
+without both edges of a clock, on unclocked pins or unconstrained endpoints listed by ``check_setup``, and on any
+endpoint reached without a setup check. The runs before that commit left every register behind a clock gate
+untimed in shift mode.
 
 First run
 ---------
@@ -191,3 +200,40 @@ shift    FF      +921.1      0           -12.1       -1.18 ns
   to 16.9 ps (``scripts/view_accuracy.py`` on the same pair; integration notes, section Hand-off views). The
   routed ECO repairs hold on the views, so it left them.
 * Each copy's port slacks are in the port budget record, section Latest flat run.
+
+Top run tfd with partition run rci
+----------------------------------
+
+``make -k own-checks`` ran ``scripts/flat_timing.py --jobs 4`` on the parasitics of both levels' recorded sign-off
+runs (top run tfd after its routed ECO, partition run rci, the RTL of fb8fab2), with the check of d64320c: 28
+passed, 10 failed. Every register clock pin has both edges of a clock in both modes (0 of 26,398 without),
+``check_setup`` lists no unclocked pin and no unconstrained endpoint, and no endpoint is reached without a setup
+check; every driver with a load is annotated.
+
+=======  ======  ==========  ==========  ==========  ===========
+mode     corner  setup WNS   setup TNS   hold WNS    hold TNS
+=======  ======  ==========  ==========  ==========  ===========
+func     SS      -109.8      -0.45 ns    -12.3       -0.01 ns
+func     FF      +265.5      0           -27.7       -13.74 ns
+shift    SS      +718.2      0           -12.3       -0.01 ns
+shift    FF      +910.5      0           -27.7       -13.74 ns
+=======  ======  ==========  ==========  ==========  ===========
+
+* Setup at SS in functional mode misses on the spill fill bus into ``u_partition0``, the far west copy:
+  ``g_spill_port[0].u_registers.spill_fill_data[164]`` into ``u_spill_sequencer.g_entry[1].data_e[164]``
+  (-109.8 ps). On the top's side a BUFx3 (``place15189``) drives 106.5 fF with 535 ps of slew, and the copy's
+  first hold buffer behind the pin then takes 923.5 ps. The same copy's spill outputs miss by 64.1 ps. The top's
+  sign-off, which times the copy by its Liberty view, reads its worst setup at -11.9 ps on another path, so the
+  view reads this one better; why it does not carry the copy's 923.5 ps at that slew was not read. The net is
+  one of the slew misses in the top's pending row.
+* Hold at FF misses in both modes on the north inputs of ``u_partition0`` (``subcore0_writeback_data[309]`` into
+  the write-back skid buffer, -27.7 ps; TNS -13.74 ns). The input delay counts from the flat mean arrival (420.2
+  ps at FF, against the top's own 454.3 ps) and the copy's registers clock at 527.7 ps. The top's sign-off reads
+  the same group at -6.1 ps.
+* Hold at SS misses in both modes on ``mem_request_ready`` into ``u_spill_engine.memory_turn`` (-12.3 ps), a path
+  of the top alone: its input delay counts from the flat mean arrival (624.6 ps at SS, against the top's own
+  710.4 ps), where the top's sign-off reads its hold at SS at +31.5 ps.
+* Shift mode now times every register behind a clock gate. Its setup meets with 718.2 ps at SS, and its hold
+  misses have the same worst slacks and totals as functional mode.
+* Each copy's port slacks in both modes are in the port budget record, section Latest flat run.
+

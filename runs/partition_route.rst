@@ -653,5 +653,6 @@ global-route overflow           1,350         1,537         1,537
 
 Run rch's column gives its sign-off figures (s/o) where the ECO's own are not at hand. The repair added 1,141
 cells (235 slew violations found, 725 hold endpoints) and the route ran four passes (26,331, 8,205, 7,141 and
-3,762 violations). The hold figure after the ECO is its least over the three corners, with scan enable free, and
-sign-off's reading in each mode had not come in when this record was written.
+3,762 violations). The hold figure after the ECO is its least over the three corners, with scan enable free.
+Sign-off read the same -9.3 ps at FF in both modes, with setup +25.4 ps and 3,846 route violations (the partition
+sign-off record, section Run rci).

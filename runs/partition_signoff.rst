@@ -180,3 +180,46 @@ Worst paths (sign-off's slack items):
    SS hold    spill_fill_data[120] -> u_spill_sequencer.g_entry[1].data_e[120]            +23.1 ps
    SS port    u_spill_sequencer.g_entry[1].data_e[53] at 431.6 ps, mean 366.3 ps          65.3 ps skew
    TT clock   u_spill_port.drain_half_o/CLK                                               113.2 ps slew
+
+Run rci (the RTL of fb8fab2)
+----------------------------
+
+``make signoff`` from the flow of 89ae626 judged run rci with ``--record`` (committed in 4e9224c): SIGNOFF FAIL
+with 23 checks passing, on hold only; routing, DRC, LVS and electrical were open under their pending rows. The
+hold miss has its pending row since aa42bd2.
+
+==============================  ==============================  ==============================
+item                            run rch                         run rci
+==============================  ==============================  ==============================
+setup at SS                     +6.9 ps                         +25.4 ps
+hold at FF                      +4.4 ps                         -9.3 ps, 7 of 12,151 endpoints
+port skew at SS                 44.3 ps (none of 3,466 over)    48.3 ps (none of 3,466 over)
+clock slew at TT                22.3 ps                         25.2 ps
+slew over 0.32 ns at SS         42 pins                         15 pins (17 at TT, 38 at FF)
+router violations (sign-off)    3,663                           3,846 (1,438 shorts)
+DRC                             5 rules, 152 markers            5 rules, 48 markers
+LVS shorts                      139                             106
+static IR drop VDD, VSS         0.27%, 0.26%                    0.19%, 0.19%
+power at TT                     50.3 mW                         50.5 mW
+placed cells, utilization       41,133, 55.35%                  41,432, 55.42%
+mutants, control                90%, 95%                        90%, 95%
+==============================  ==============================  ==============================
+
+Worst paths (func mode):
+
+.. code-block:: text
+
+   SS setup   u_translate_arbiter.forced -> u_bank_command.fill_data_b[23]                      +25.4 ps
+   FF hold    u_bank_command.fill_data_b[187] -> g_bank[2].u_low wd_in[187]                     -9.3 ps
+   SS port    u_spill_port.spill_request_size[0] at 412.9 ps, mean 364.6 ps                     48.3 ps skew
+
+The hold misses are fill data registers into the SRAMs' write data, where the SRAM's hold time is 50 ps and its
+clock arrives 80 ps after the register's (0.311 against 0.231 ns at FF, through its own clock driver); the worst
+path already has three hold buffers. The routed ECO read the same -9.3 ps at its own extraction.
+
+The top's sign-off on run rci's views found no run of the partition's own on the GDS that it merged: each merge
+stamps its date into the GDS, and the views folder held the merge of a later run of the partition's finish, not
+the file that this run had judged. Sign-off was therefore run again with ``--record`` on the same database (the
+SHA-256 of ``6_final.odb`` that the first run's report names) and that GDS. Every one of its 94 figures equals
+the first run's, except the RTL simulation's time, and it reads SIGNOFF OPEN with 23 checks passing, since the
+hold miss now has its pending row; routing, DRC, LVS, slack and electrical are open.

@@ -1,19 +1,19 @@
 name,figure,value
-cedaredge_rf,bench_cycles,17452
+cedaredge_rf,bench_cycles,17460
 cedaredge_rf,bench_warp_instructions_per_kcycle,1000
-cedaredge_rf,cell_area_um2,5284.52
+cedaredge_rf,cell_area_um2,5749.4
 cedaredge_rf,core_area_um2,161318
 cedaredge_rf,die_area_um2,162348
 cedaredge_rf,excepted_endpoints,316
 cedaredge_rf,exceptions,8
-cedaredge_rf,hold_slack_ns,-0.010411
+cedaredge_rf,hold_slack_ns,-0.006104
 cedaredge_rf,max_delays_ns,1.25
 cedaredge_rf,period_ns,1.25
-cedaredge_rf,power_mw,229.159
-cedaredge_rf,setup_slack_ns,0.032405
-cedaredge_rf,synth_cells,22143
-cedaredge_rf,timed_endpoints,42410
-cedaredge_rf,wire_length_um,896160
+cedaredge_rf,power_mw,229.952
+cedaredge_rf,setup_slack_ns,-0.011938
+cedaredge_rf,synth_cells,22295
+cedaredge_rf,timed_endpoints,42414
+cedaredge_rf,wire_length_um,893627
 rf_partition,bench_cycles,17460
 rf_partition,bench_warp_instructions_per_kcycle,1000
 rf_partition,cell_area_um2,4972.48

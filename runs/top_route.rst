@@ -451,3 +451,86 @@ and tfc in 3.2 minutes.
 
 .. image:: cedaredge_rf_tfc.png
    :width: 90%
+
+Run tfd and the recorded sign-off
+---------------------------------
+
+Run tfd is the top on the RTL of fb8fab2, built by ``make signoff`` from the flow of 89ae626 on run rci's final
+views (12 threads), with the hold margin of 25 ps. Its build was stopped in the routed ECO when one session ended
+and was finished in the next by the stage's own command with the same flow, without make (runs table). It was then
+judged with ``--record``.
+
+* Clock tree: the first split took 84 clock nets with 152 driver copies, and the second 2 with 2. The tree stage's
+  hold repair inserted 693 buffers (run tfc: 98), at the margin of 25 ps.
+* Global route: 687 of overflow (run tfc: 777).
+* First detailed route: one pass, the stage's cap, 30,405 violations.
+* Routed ECO, on its extraction with the flow's SDC (scan enable free): 880 slew violations before it (1,046 by the
+  repair's own count); the design-rule repair resized 462 cells and inserted 533 buffers in 811 nets, the setup
+  repair took -141.0 ps to +21.7 ps (46 resized, 3 cloned), and the hold repair inserted 538 buffers and took
+  -18.3 ps to +25.0 ps (1,074 new cells, 10,198 touched nets). Every net was routed again in eight passes: 41,241,
+  3,024, 2,582, 354, 251, 222, 196 and 169 violations. Its extraction after the route read 632 slew and 18
+  capacitance violations.
+
+Sign-off on the final GDS (run tfd) against run tfc:
+
+==========================================  ======================  ======================
+figure                                      run tfc                 run tfd
+==========================================  ======================  ======================
+verdict                                     SIGNOFF OPEN            SIGNOFF OPEN
+setup at SS                                 +32.4 ps                -11.9 ps, 1 endpoint
+hold at SS, TT, FF                          +9.0, +0.3, -10.4 ps    +31.5, +17.6, -6.1 ps
+                                            (3 of 16,694 at FF)     (78 of 16,696 at FF)
+clock slew at TT                            39.1 ps, none over      46.5 ps, none over
+port skew at SS, TT, FF                     94.7, 75.3, 65.5 ps     30.5, 29.7, 29.5 ps
+                                            (1 of 564 over)         (none of 566 over)
+slew over 0.32 ns at SS, TT, FF             536, 300, 296           621, 323, 272
+pins over the capacitance limit             1                       18
+routing violations (router, sign-off)       17, 17                  169, 169
+DRC                                         6 rules, 349 markers    8 rules, 326 markers
+                                            on 336 of 1,680         on 336 of 1,680
+                                            windows                 windows
+LVS shorts                                  3                       21
+IR drop VDD, VSS                            2.01%, 2.34%            2.02%, 2.35%
+power at TT                                 229.2 mW                230.0 mW
+placed cells of the top                     38,060                  45,091
+==========================================  ======================  ======================
+
+* Route. The router and sign-off both count 169, and every one lies within 4.8 x 5.0 um of the spine's south
+  edge (x 434.6 to 439.4 um, y 0.7 to 5.7 um): in the south channel under the west corner of ``u_partition2``
+  (which starts at x 433.7 um), between the memory port's pins (x 380.7 to 409.1 um) and the copy's operand pins
+  (from x 447.9 um). The nets in them include memory port nets (``mem_request_data[172]``), read data of the cache
+  SRAM ``g_pair[1].u_high``, evict queue data and clock nets, and repair nets. Why the router could not clear that
+  spot was not traced. The passes after the
+  fifth each removed fewer than 30. The 21 LVS shorts lie there, one of them joining VDD and VSS with read data
+  of ``g_pair[1].u_high``. The DRC markers lie there and, at (290, 105) and (537, 114) um and elsewhere, in the
+  merged partitions' GDS of run rci.
+* Setup at SS misses on one endpoint, the L1 response input ``mem_response_data[186]`` into
+  ``u_l1_port.response_data[186]``, which reaches its register through an input buffer and eight hold buffers
+  (arrival 1.880 ns against a required 1.868 ns). How much of that delay the hold margin of 25 ps (10 ps in run
+  tfc) added was not read.
+* Hold at FF misses on 78 endpoints in both modes by 0.161 ns in all, worst the north inputs of ``u_partition0``
+  (``subcore0_writeback_data[318]``, -6.1 ps), which the top times by the partition's Liberty view. The routed
+  ECO's hold repair had ended at +25.0 ps on its own extraction, before it routed every net again.
+* Port skew now passes at every corner (30.5 ps at SS, none of 566 port registers over) and the clock slew at TT
+  is 46.5 ps (``g_spill_port[2].u_registers.drain_data[249]``).
+* The slew misses are the far copies' spill buses (worst ``g_spill_port[0].u_registers.drain_data[218]``, 1.99 ns
+  at SS) and nets that the routed ECO's repair created and timed as wires of no length. 18 pins are over their
+  capacitance limit (worst ``wire29943``, 121.6 fF against 92.16 fF). The top places 45,091 cells against run
+  tfc's 38,060; that difference was not broken down.
+* Supply. The drop at ``u_partition0``'s supply node is 2.02% on VDD and 2.35% on VSS, against the top's share
+  of 2%, as in run tfc: the grid is unchanged.
+* The first sign-off of run tfd found no run of the partition's own on the GDS that the top had merged (runs
+  table), so it counted the copies with no power (27.8 mW for the block, IR 1.04% and 1.37%), and its ir and
+  clocks checks failed only on pending rows with nothing left to cover. Once the partition was judged again on
+  that GDS, the top's sign-off counted each copy with the 50.55 mW of the partition's own run and read SIGNOFF
+  OPEN with 22 checks passing; every other figure in the table is the same in both runs. The clocks row is now
+  removed from the pending list.
+
+The project's own checks on runs tfd and rci: flat timing fails (28 of 38 items pass; the flat timing record,
+section Top run tfd with partition run rci), scan shift passes 29 of 29 on the partition and 22 of 22 on the top,
+the four-state run 61 of 61, both floorplan checks pass, and the levels check passes 5 of 5 (IR 0.193% + 2.02% =
+2.21% on VDD and 0.191% + 2.35% = 2.54% on VSS, 36 SRAMs, SLVT 10.9% and 3.4%). ``make signoff`` would
+therefore end with an error, on flat timing.
+
+.. image:: cedaredge_rf_tfd.png
+   :width: 90%
