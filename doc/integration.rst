@@ -8,8 +8,8 @@ configuration and status registers are reached over a register ring on its own c
 edge and leaves at the east edge. The ports and registers are specified in the Cedaredge-RF interface, and the
 design in the Cedaredge-RF plan.
 
-The block is not signed off: ``make signoff`` at commit a6cace0 ends SIGNOFF OPEN at both levels (section What is
-open). These notes give what the chip must provide and what it can rely on.
+The block is not signed off: its layout of the RTL of fb8fab2 (partition run rci, top run tfd) fails sign-off at
+both levels (section What is open). These notes give what the chip must provide and what it can rely on.
 
 Clocks
 ------
@@ -37,17 +37,18 @@ Clock entry and insertion delay
 
 Both clocks enter on M5 at the north edge of the spine (x 392.076 and 392.460 um in R0). The clock tree of the top
 drives the clock pins of each partition, on M4 on its spine side near its north edge, and is balanced against the
-insertion delay in the Liberty views of the partition (run tfc on those of run rch). The table gives that delay in
-run rch, from the Liberty views on the extraction of the flow and as the mean that sign-off takes on its extraction
-for the port budgets (its clocks check), and the mean arrival at the top's port registers in run tfc. The timing
-views of the top carry it without source latency, which the chip adds.
+insertion delay in the Liberty views of the partition (run tfd on those of run rci). The table gives that delay in
+run rci, from the Liberty views on the extraction of the flow (the rising edge's least and greatest) and as the
+mean that sign-off takes on its extraction for the port budgets (its clocks check), and the mean arrival at the
+top's port registers in run tfd. The timing views of the top carry it without source latency, which the chip
+adds.
 
 ======  ==================  ==================  ==================  ==================  ==============  ==============
 corner  ``core_clk``, view  ``core_clk``, mean  ``ring_clk``, view  ``ring_clk``, mean  top, core_clk    top, ring_clk
 ======  ==================  ==================  ==================  ==================  ==============  ==============
-SS      289.1 to 386.3 ps   360.9 ps            70.7 to 75.5 ps     82.1 ps             749.1 ps        305.8 ps
-TT      228.4 to 314.7 ps   282.0 ps            54.5 to 58.2 ps     61.9 ps             572.0 ps        218.6 ps
-FF      196.0 to 276.2 ps   240.8 ps            45.7 to 48.9 ps     51.2 ps             478.3 ps        178.0 ps
+SS      303.2 to 405.3 ps   364.6 ps            69.4 to 74.2 ps     81.0 ps             710.4 ps        310.7 ps
+TT      240.4 to 328.3 ps   283.1 ps            53.6 to 57.4 ps     61.0 ps             542.8 ps        218.6 ps
+FF      207.1 to 287.9 ps   240.8 ps            45.0 to 48.2 ps     50.5 ps             454.3 ps        172.0 ps
 ======  ==================  ==================  ==================  ==================  ==============  ==============
 
 Resets
@@ -184,9 +185,9 @@ chain                           path                                            
 
 In the scan shift simulation of the final netlists of runs rbge and tfin, 64 bits left each chain after as many
 cycles as it has flops, so a full load takes 6,332 shift cycles; on run rcg's partition all 9 chains passed the
-same way (29 of 29 items, ``scripts/scan_shift_sim.py``), and so did the top built on it (run trg, 22 of 22). In
-``make signoff`` at a6cace0 run rch's partition passed 29 of 29 again, and the top of run tfc 22 of 22. The simulation held both resets high, and a
-shift with a reset asserted was not simulated.
+same way (29 of 29 items, ``scripts/scan_shift_sim.py``), and so did the top built on it (run trg, 22 of 22). On
+the layout of fb8fab2 run rci's partition passed 29 of 29 again, and the top of run tfd 22 of 22. The simulation
+held both resets high, and a shift with a reset asserted was not simulated.
 
 Port timing
 -----------
@@ -234,17 +235,17 @@ The supply pins are 37 M9 straps of ``VDD`` and 37 of ``VSS``, 1.6 um wide over 
 of each net in every 21.6 um. Below them, V5 to V7 stacks join the M8 straps to the M5 straps of the spine and
 of each partition, where a partition has its supply pins.
 
-Currents are taken at 0.7 V from the power of sign-off at TT with the activity of the workload test (50.3 mW for a
-copy in run rch, 229.2 mW for the block in run tfc). They are estimates, because each SRAM counts with its
+Currents are taken at 0.7 V from the power of sign-off at TT with the activity of the workload test (50.5 mW for a
+copy in run rci, 230.0 mW for the block in run tfd). They are estimates, because each SRAM counts with its
 Liberty power plus the figure of the specification for IR analysis. The levels share the static IR limit of 3% per rail, since their drops add.
 
 ================  =======  =====  ===============  ===============  =============  ======
 level             current  share  VDD drop         VSS drop         run            state
 ================  =======  =====  ===============  ===============  =============  ======
-partition copy    71.9 mA  1%     0.27% (1.89 mV)  0.26% (1.78 mV)  rch            met
+partition copy    72.2 mA  1%     0.19% (1.35 mV)  0.19% (1.33 mV)  rci            met
 top, whole block  326 mA   2%     4.22% (29.5 mV)  4.27% (29.9 mV)  tfin           missed
-top, new grid     327 mA   2%     2.01% (14.1 mV)  2.34% (16.3 mV)  tfc            missed
-both levels                3%     2.28%            2.59%            rch and tfc    met
+top, new grid     329 mA   2%     2.02% (14.1 mV)  2.35% (16.4 mV)  tfd            missed
+both levels                3%     2.21%            2.54%            rci and tfd    met
 ================  =======  =====  ===============  ===============  =============  ======
 
 Each analysis feeds its pin straps ideally along their length, and the chip grid must do the same on M9. In run
@@ -298,69 +299,73 @@ SDC      both modes of each level, with what they source  ``sdc.tcl`` of the sig
 
 The kit has no layout of the SRAMs and only typical views, so the SS and FF views of both levels are estimates on
 paths through an SRAM. The views of the top time each copy by the partition view of the same corner.
-``scripts/check_abstract.py`` holds the partition abstract to its routed database and passes on run rch (2,246
+``scripts/check_abstract.py`` holds the partition abstract to its routed database and passes on run rci (2,246
 of 2,246 pins within 1 nm, every routed shape on M1 to M5 under the obstructions, none above M5), as it did on
-run rcg. Run rcg's
-abstract differs from run rcf's only in the obstructions' east edge (172.355 against 172.361 um); the pins are
-those of run rbge, frozen.
+runs rch and rcg. The pins are those of run rbge, frozen.
 
-``scripts/view_accuracy.py`` timed the top of run tfc (after its routed ECO, from ``make signoff`` at a6cace0)
-with the copies as run rch's Liberty views and again flat across both levels, in functional mode, from sign-off's
-extraction of each level. The differences below are the view's slack less the flat slack, in ps, so a positive
-figure is the view's optimism. They rest on the typical-only SRAM views, so they are estimates.
+``scripts/view_accuracy.py`` timed the top of run tfd (after its routed ECO) with the copies as run rci's Liberty
+views and again flat across both levels, in functional mode, from the extraction of both levels' recorded
+sign-off runs. The differences below are the view's slack less the flat slack, in ps, so a positive figure is the
+view's optimism. The port budgets count from the mean clock arrival over the registers that each session sees:
+the top's alone with the views, both levels' flat (at FF 454.3 against 420.2 ps), so the differences include that
+shift. They rest on the typical-only SRAM views, so they are estimates.
 
 =============  ========================  ========================  ========================
 group          setup at SS               hold at SS                hold at FF
 =============  ========================  ========================  ========================
-north inputs   +11.4 to +13.1            +47.5 to +49.0            +13.1 to +16.9
-outputs        +29.9 to +30.3            -18.7 to -19.3            +5.9 to +6.1
-spill in       +56.9, +78.2 (inner),     -26.0 to +25.4            -13.6 to +10.8
-               +184.9, +201.4 (far)
-spill out      -0.8 to +11.2             +13.0 to +39.6            +7.4 to +36.7
-ring           +64.9 to +97.2            -11.9 to +5.2             -16.8 to +1.1
+north inputs   -2.7 to -1.8              +61.0 to +63.1            +21.2 to +23.1
+north outputs  +43.3 to +43.6            +185.8 to +190.1          +129.4 to +130.9
+south outputs  +45.1 to +45.5            -28.2 to -27.4            +0.1 to +1.0
+spill in       +45.8, +51.1 (inner),     -20.8 to +10.8            -12.8 to +13.0
+               +157.3, +301.9 (far)
+spill out      +1.6 to +72.0             +13.4 to +30.5            +7.7 to +15.0
+ring           +47.0 to +65.0            -118.6 to +5.5            -40.3 to +1.3
 =============  ========================  ========================  ========================
 
-The views do not yet stand in for flat timing, and the block is judged by flat timing across both levels
-(``scripts/flat_timing.py``). The largest errors are the far copies' spill inputs at setup (up to 201.4 ps
-optimistic at SS), the north inputs at hold (up to 49.0 ps at SS and 16.9 ps at FF) and the inner copies' spill
-outputs at hold (39.6 ps at SS and 36.7 ps at FF). The last two are why flat timing misses hold on those groups
-by up to 12.1 ps where the top's sign-off, on the views, meets them. The spill inputs' error has its
-cause in the views: ``write_timing_model`` writes each input's setup and hold check as one scalar value,
-characterized with no driving cell, so the check does not grow with the input's transition. On run tir's worst
-path (``spill_fill_data[62]`` of u_partition0, SS) the top's INVx2 after the spine register drives 74.5 fF over
-the inner copy, and the edge reaches the partition's pin with a transition of 955 ps, three times the 320 ps
-limit; flat timing counts that slow edge into the partition's first buffer, and the view keeps its setup check of
-46.7 ps, where the same path flat needs the equivalent of 232.9 ps (527.0 ps from pin to register less 320.4 ps
-of clock insertion plus the register's 26.3 ps). The views therefore hold only while every input meets the slew
-limit, which the far copies' spill buses do not yet. The causes of the north inputs' and spill outputs' hold
-errors were not read.
+The views do not stand in for flat timing, and the block is judged by flat timing across both levels
+(``scripts/flat_timing.py``). The largest errors that bear on a miss are the far copies' spill inputs at setup
+(301.9 ps optimistic for ``u_partition0`` at SS, where flat timing misses by 109.8 ps and the top's sign-off sees
+no miss there) and the north inputs at hold (up to 23.1 ps at FF, where flat timing misses by 27.7 ps on
+``u_partition0`` and the top's sign-off by 6.1 ps). The spill inputs' error has its cause in the views:
+``write_timing_model`` writes each input's setup and hold check as one scalar value, characterized with no driving
+cell, so the check does not grow with the input's transition. On run tfd's worst path (``spill_fill_data[164]`` of
+``u_partition0``, SS) a BUFx3 of the top drives 106.5 fF over the inner copy, the edge reaches the copy's first
+buffer with 535 ps of transition, and that buffer takes 923.5 ps; the view keeps its scalar check. The views
+therefore hold only while every input meets the slew limit, which the far copies' spill buses do not. The causes
+of the north inputs' and the north outputs' hold differences were not read; the north outputs keep over 40 ps of
+flat hold slack at FF.
 
-On the pair before it (top run trg before its routed ECO, with run rcg) the same comparison read up to 157.0 ps of
-setup optimism on the far copies' spill inputs and 73.9 ps of hold optimism on the north inputs at SS.
+On the pair before it (top run tfc with run rch, the RTL before fb8fab2) the same comparison read up to 201.4 ps
+of setup optimism on the far copies' spill inputs at SS and up to 36.7 ps of hold optimism on the inner copies'
+spill outputs at FF.
 
 What is open
 ------------
 
 The block misses these targets, each of which stands with its figure in ``signoff/pending``. The figures are those
-of ``make signoff`` at a6cace0 (partition run rch, top run tfc), except the partition route's best, run rcg.
+of the layout of fb8fab2 (partition run rci, top run tfd) and their recorded sign-off runs, except the partition
+route's best, run rcg.
 
 ==================  ========================================================================  ========
 item                figure                                                                    run
 ==================  ========================================================================  ========
-partition route     3,607 violations after four passes (3,663 by sign-off), three attempts;   rch, rcg
+partition route     3,762 violations after four passes (3,846 by sign-off), three attempts;   rci, rcg
                     best run rcg, 3,421 (3,463 by sign-off)
-partition DRC, LVS  5 rules, 152 markers on the windows judged; 139 shorts, one VDD to VSS    rch
-partition slew      42 pins over 0.32 ns at SS, 34 on nets that the routed ECO created        rch
-top route           17 violations after the routed ECO's eight passes (17 by sign-off)        tfc
-top DRC, LVS        6 rules, 349 markers on the windows judged; 3 shorts, one VDD to VSS      tfc
-top timing          setup met; hold -10.4 ps at FF on 3 endpoints; slew over 0.32 ns on 536   tfc
-                    pins and 1 capacitance pin at SS
-top clocks          clock slew met (39.1 ps at TT); port skew 94.7 ps at SS on 1 of 564       tfc
-static IR drop      top 2.01% and 2.34% against its 2% share; both levels 2.28%, 2.59%        tfc, rch
-flat timing         setup met; hold -12.1 ps at FF and -11.5 ps at SS (inner copies' spill    tfc, rch
-                    outputs, the spill cache, north inputs in shift)
+partition DRC, LVS  5 rules, 48 markers on the windows judged; 106 shorts, one VDD to VSS      rci
+partition timing    hold -9.3 ps at FF on 7 of 12,151 endpoints (fill data into the SRAM      rci
+                    write data); 15 pins over 0.32 ns of slew at SS
+top route           169 violations after the routed ECO's eight passes (169 by sign-off),     tfd
+                    in one 5 um spot of the south channel under ``u_partition2``
+top DRC, LVS        8 rules, 326 markers on the windows judged; 21 shorts, one VDD to VSS     tfd
+top timing          setup -11.9 ps at SS on 1 endpoint (an L1 response input); hold -6.1 ps   tfd
+                    at FF on 78 endpoints; slew over 0.32 ns on 621 pins and capacitance
+                    over its limit on 18 pins at SS
+static IR drop      top 2.02% and 2.35% against its 2% share; both levels 2.21%, 2.54%        tfd, rci
+flat timing         setup -109.8 ps at SS (spill fill bus into ``u_partition0``); hold -27.7  tfd, rci
+                    ps at FF (its north inputs) and -12.3 ps at SS; the same hold in scan
+                    shift, whose setup meets with every register behind a clock gate clocked
 ==================  ========================================================================  ========
 
-Run rch, the partition of ``make signoff``, meets setup (+6.9 ps at SS), hold (+4.4 ps at FF) and its clocks
-check at every corner, and is the adopted layout. The top built on its views (run tfc) meets setup and clock slew,
-and its sign-off reads SIGNOFF OPEN: every check that fails is on the pending list.
+Both levels read SIGNOFF OPEN: every check that fails is on the pending list. The partition meets setup
+(+25.4 ps at SS) and its clocks check at every corner; the top meets its clocks check at every corner (port skew
+30.5 ps at SS, clock slew 46.5 ps at TT).

@@ -135,54 +135,97 @@ u_partition3  ring out   5500           +4317.0  +5531.4  5500          +4323.2 
 Latest flat run
 ---------------
 
-The budget set above is unchanged. The latest flat run is that of ``make signoff`` at commit a6cace0: top run tfc
-(after its routed ECO, on run rch's views) with run rch's partition, both from sign-off's extraction. It gives
-each copy's worst port slacks in functional mode, in ps, written by ``scripts/port_budgets.py copies`` from the
-run's ``port_slacks.csv``.
+The budget set above is unchanged. The latest flat run is that of the project's own checks on the layout of the
+RTL of fb8fab2: top run tfd (after its routed ECO, on run rci's views) with run rci's partition, both from the
+extraction of their recorded sign-off runs, with every register behind a clock gate clocked in scan shift too.
+The tables give each copy's worst port slacks in ps, setup at SS and hold at FF, written by
+``scripts/port_budgets.py copies`` from the run's ``port_slacks.csv``. The port budgets count from the mean
+clock arrival over both levels' registers in that run.
+
+Functional mode (``--mode func``):
 
 ============  =========  ===========  ==========
 copy          group      setup at SS  hold at FF
 ============  =========  ===========  ==========
-u_partition0  north in   +44.3        +1.2
-u_partition1  north in   +49.8        +2.0
-u_partition2  north in   +54.1        +8.8
-u_partition3  north in   +43.8        +6.6
-u_partition0  north out  +543.2       +45.2
-u_partition1  north out  +544.7       +37.7
-u_partition2  north out  +536.0       +26.5
-u_partition3  north out  +548.0       +25.6
-u_partition0  south out  +382.9       +65.7
-u_partition1  south out  +385.5       +58.2
-u_partition2  south out  +375.7       +47.5
-u_partition3  south out  +389.2       +47.1
-u_partition0  spill in   +182.9       +108.8
-u_partition1  spill in   +567.2       +30.3
-u_partition2  spill in   +566.3       +54.8
-u_partition3  spill in   +270.8       +125.4
-u_partition0  spill out  +173.5       +29.7
-u_partition1  spill out  +508.1       -10.2
-u_partition2  spill out  +502.6       -12.1
-u_partition3  spill out  +142.2       +42.6
-u_partition0  ring in    +5329.4      +40.5
-u_partition1  ring in    +5540.2      +53.1
-u_partition2  ring in    +5376.1      +43.3
-u_partition3  ring in    +5292.6      +45.2
-u_partition0  ring out   +9226.7      +81.9
-u_partition1  ring out   +9116.9      +27.8
-u_partition2  ring out   +9262.4      +45.2
-u_partition3  ring out   +5547.3      +150.7
+u_partition0  north in   +129.4       -27.7
+u_partition1  north in   +94.7        +18.9
+u_partition2  north in   +79.4        +10.4
+u_partition3  north in   +79.1        +10.0
+u_partition0  north out  +261.4       +94.8
+u_partition1  north out  +300.6       +44.9
+u_partition2  north out  +319.0       +43.8
+u_partition3  north out  +319.5       +53.6
+u_partition0  south out  +322.4       +93.5
+u_partition1  south out  +361.5       +46.8
+u_partition2  south out  +379.9       +48.8
+u_partition3  south out  +381.6       +52.5
+u_partition0  spill in   -109.8       +89.6
+u_partition1  spill in   +398.5       +60.7
+u_partition2  spill in   +443.7       +80.7
+u_partition3  spill in   +162.8       +158.5
+u_partition0  spill out  -64.1        +22.3
+u_partition1  spill out  +587.1       +12.8
+u_partition2  spill out  +601.9       +11.2
+u_partition3  spill out  +193.4       +20.8
+u_partition0  ring in    +5346.4      +42.9
+u_partition1  ring in    +5528.4      +52.1
+u_partition2  ring in    +5405.1      +54.4
+u_partition3  ring in    +5332.4      +97.9
+u_partition0  ring out   +9240.4      +66.5
+u_partition1  ring out   +9175.3      +33.7
+u_partition2  ring out   +9204.9      +97.9
+u_partition3  ring out   +5607.2      +125.9
 ============  =========  ===========  ==========
 
-* Every group of every copy meets setup at SS; the far copies' spill outputs have the least margin (+173.5 and
-  +142.2 ps), and their spill inputs +182.9 and +270.8 ps.
-* The spill outputs of the inner copies miss hold at FF, ``u_partition1`` by 10.2 ps and ``u_partition2`` by 12.1
-  ps (and ``u_partition1`` by 11.5 ps at SS), on ``spill_request_warp[1]`` into the spine's port registers. In
-  shift mode at FF the north inputs of every copy miss too, by 0.9 to 8.5 ps. The partition's Liberty view reads
-  both groups more optimistic than flat timing at FF hold (by 24.6 and 36.7 ps on those spill outputs, and 13.1
-  to 16.9 ps on the north inputs), so the top's routed ECO, which repairs hold on the views, left them. They lie on
-  the top's side of the port; the budget set does not change for them.
+Scan shift (``--mode shift``):
 
-The run before it (top run trg on run rcg's views, with run rcg's partition, the top before its routed ECO) met
+============  =========  ===========  ==========
+copy          group      setup at SS  hold at FF
+============  =========  ===========  ==========
+u_partition0  north in   +8879.4      -27.7
+u_partition1  north in   +8844.7      +18.9
+u_partition2  north in   +8829.4      +10.4
+u_partition3  north in   +8829.1      +10.0
+u_partition0  north out  +9011.4      +94.8
+u_partition1  north out  +9050.6      +44.9
+u_partition2  north out  +9069.0      +43.8
+u_partition3  north out  +9069.5      +53.6
+u_partition0  south out  +9072.4      +93.5
+u_partition1  south out  +9111.5      +46.8
+u_partition2  south out  +9129.9      +48.8
+u_partition3  south out  +9131.6      +52.5
+u_partition0  spill in   +8640.2      +89.6
+u_partition1  spill in   +9148.5      +60.7
+u_partition2  spill in   +9193.7      +80.7
+u_partition3  spill in   +8912.8      +158.5
+u_partition0  spill out  +8685.9      +22.3
+u_partition1  spill out  +9339.1      +12.8
+u_partition2  spill out  +9356.1      +11.2
+u_partition3  spill out  +8943.4      +20.8
+u_partition0  ring in    +5346.4      +42.9
+u_partition1  ring in    +5528.4      +52.1
+u_partition2  ring in    +5405.1      +54.4
+u_partition3  ring in    +5332.4      +97.9
+u_partition0  ring out   +9240.4      +66.5
+u_partition1  ring out   +9175.3      +33.7
+u_partition2  ring out   +9204.9      +97.9
+u_partition3  ring out   +5607.2      +125.9
+============  =========  ===========  ==========
+
+* Setup at SS misses on both spill groups of ``u_partition0``, the far west copy: its spill inputs by 109.8 ps
+  and its spill outputs by 64.1 ps. The worst input path is a top buffer that drives the fill bus over the inner
+  copy with 535 ps of slew, into the copy's input hold buffer (the flat timing record, section Top run tfd with
+  partition run rci). The slew limit binds that net at the top; the budget set does not change for it.
+* Hold at FF misses on the north inputs of ``u_partition0`` by 27.7 ps, in both modes; every other group of every
+  copy meets hold at FF. The north inputs of the other copies keep 10.0 to 18.9 ps.
+* In scan shift, setup keeps over 5.3 ns in every group, and hold at FF is the same as in functional mode.
+
+The run before it (top run tfc on run rch's views, with run rch's partition, on the RTL before fb8fab2, without
+the registers behind clock gates in shift mode) met setup in every group at SS and missed hold at FF on the
+spill outputs of ``u_partition1`` (-10.2 ps) and ``u_partition2`` (-12.1 ps), and in shift mode on the north
+inputs of every copy (-0.9 to -8.5 ps).
+
+Before it, top run trg on run rcg's views, with run rcg's partition (the top before its routed ECO), met
 setup in every group and missed hold only on the spill outputs of ``u_partition2`` (-0.4 ps at FF) and, in shift
 mode, the north inputs of ``u_partition3`` (-7.4 ps at FF).
 

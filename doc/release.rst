@@ -34,7 +34,9 @@ level or check               result
 ``rf_partition`` (run rch)   SIGNOFF OPEN: 24 checks pass; open routing, drc, lvs, electrical
 ``cedaredge_rf`` (run tfc)   SIGNOFF OPEN: 21 checks pass; open routing, ir, drc, lvs, slack, clocks,
                              electrical, levels
-flat timing                  setup met in both modes at SS and FF; hold -12.1 ps at FF, -11.5 ps at SS
+flat timing                  setup met in both modes at SS and FF; hold -12.1 ps at FF, -11.5 ps at SS;
+                             shift mode without the registers behind clock gates, which the check of
+                             that commit left unclocked
 scan shift                   29 of 29 (partition), 22 of 22 (top)
 four-state run               61 of 61
 floorplans                   both levels pass (partition 55.35% utilization)
@@ -46,8 +48,8 @@ levels                       5 of 5: IR 2.28% and 2.59% over both levels, 36 SRA
 What is open
 ------------
 
-Each open item stands in ``signoff/pending`` with its figure, and the Cedaredge-RF integration notes, section What
-is open, list them for the integrator. In short:
+Each open item stood in ``signoff/pending`` with its figure at the release (commit 37d5fc6), and the Cedaredge-RF
+integration notes of that commit, section What is open, listed them for the integrator. In short:
 
 * The partition's detailed route (3,607 violations after the routed ECO, 3,663 by sign-off), with its DRC and LVS
   misses. It is the target that three attempts have missed.

@@ -9,73 +9,71 @@ write-back per cycle), placed four times around the spine of the top level, `ced
 spill engine, the spill cache of four 256x128 SRAMs and the L1 port. A register ring on its own 100 MHz
 clock threads the top and each partition.
 
-![Routed top](runs/cedaredge_rf_tfc.png)
+![Routed top](runs/cedaredge_rf_tfd.png)
 
-*The top of run tfc after its routed ECO: the four copies as abstracts (red), the spine with the spill engine and
+*The top of run tfd after its routed ECO: the four copies as abstracts (red), the spine with the spill engine and
 the cache column in the middle, M6 (blue) over the inner copies with the far copies' spill buses.*
 
-![Routed partition](runs/rf_partition_rch.png)
+![Routed partition](runs/rf_partition_rci.png)
 
-*The partition of run rch after its routed ECO (M5 in red): two rows of facing SRAM pairs with their pin
+*The partition of run rci after its routed ECO (M5 in red): two rows of facing SRAM pairs with their pin
 channels, the north band, the street and the south band, with no rows in the bank channels. The west pair of each
 row holds the low halves of its two banks and the east pair the high halves.*
 
-**Release 1.0, not signed off.** Release 1.0 is the layout that `make signoff` built and judged as one command at
-commit a6cace0: partition run rch (built at 34013e3) and top run tfc on its views (built at 366c907), both judged
-with `--record` (runs/signoff.csv). Both levels end **SIGNOFF OPEN**: every check that fails is in
-`signoff/pending`, so `signoff run --release` was not run.
+**Not signed off.** The layout is that of the RTL of fb8fab2 and the flow of 89ae626: partition run rci and top
+run tfd on its views, built by `make signoff`, both judged by `signoff` with `--record` (runs/signoff.csv).
+The partition ends **SIGNOFF OPEN** and the top **SIGNOFF OPEN**: every check that fails is listed with its
+figure in `signoff/pending`.
 
-**The RTL has changed since release 1.0.** Commit fb8fab2 gates every ready output with the synchronized reset,
-so that no port takes a transfer at an edge at which the logic behind it is in reset, and stops an eviction whose
-frame a refill takes, so that no write reaches a spill area that `SPILL_BASE` no longer names (tests
-`reset_ready` and `evict_rebase`, runs/function.rst). Commit d64320c makes flat timing clock every register behind
-a clock gate in scan shift, 30f21e2 raises the top's hold margin to 25 ps, and 3112144 holds the partition to its
-frozen outline. The layout and figures of release 1.0 below are of the RTL before fb8fab2. `make signoff` on the current
-RTL has built the partition (run rci: 3,762 route violations after its routed ECO, +17.2 ps setup and -9.3 ps hold
-at the ECO's own extraction; runs/partition_route.rst) and its views, and judged the partition with `--record`
-(runs/signoff.csv now holds run rci's partition figures): **SIGNOFF FAIL** on hold, -9.3 ps at FF on 7 of 12,151
-endpoints (fill data registers into the SRAMs' write data), with setup +25.4 ps, IR 0.19%, 15 slew pins at SS
-(42 in run rch), routing 3,846 violations by sign-off, DRC and 106 LVS shorts open, and every function, crossing,
-equivalence and clock check passing. The top on its views and the own checks had not finished.
+- Partition (run rci): 23 checks pass, among them setup (+25.4 ps at SS), clocks at every corner (clock slew
+  25.2 ps at TT, port skew 48.3 ps at SS, none of 3,466 over), IR (0.19%), equivalence, crossings and the bench.
+  Hold misses by 9.3 ps at FF on 7 of 12,151 endpoints (fill data registers into the SRAMs' write data). Open are
+  routing (3,762 violations after the routed ECO's four passes, 3,846 by sign-off), DRC (5 rules, 48 markers on
+  the windows judged), LVS (106 shorts) and 15 pins over the slew limit at SS. The partition's route is the target
+  that three attempts have missed; its best figure is run rcg's 3,421.
+- Top (run tfd): 22 checks pass, among them clocks at every corner (clock slew 46.5 ps at TT, port skew
+  30.5 ps at SS, none of 566 over), equivalence, crossings and the bench. Setup misses by 11.9 ps at SS on one
+  L1 response input and hold by 6.1 ps at FF on 78 of 16,696 endpoints (north inputs into `u_partition0`, timed by
+  its view). Open are routing (169 violations after the routed ECO's eight passes, all in one 5 um spot of the
+  south channel), DRC (8 rules, 326 markers), LVS (21 shorts), 621 pins over the slew limit at SS and 18 over
+  their capacitance limit (the far copies' spill buses and nets of the routed ECO), IR (2.02% and 2.35% against
+  its 2% share) and levels (the partition is open).
+- Own checks (`make -k own-checks`): flat timing across both levels fails. In functional mode setup misses by
+  109.8 ps at SS on the spill fill bus into `u_partition0`, hold by 27.7 ps at FF on its north inputs and by
+  12.3 ps at SS on `mem_request_ready`; scan shift, with every register behind a clock gate now clocked, meets
+  setup (+718.2 ps at SS) and has the same hold misses. Scan shift passes 29 of 29 items on the
+  partition and 22 of 22 on the top, the four-state run 61 of 61, the floorplan checks of both levels pass, and
+  the levels check passes 5 of 5 (IR 2.21% and 2.54% over both levels, 36 SRAMs, SLVT 10.9% and 3.4%). The own
+  checks therefore fail, on flat timing.
 
-- Partition (run rch): 24 checks pass, among them setup (+6.9 ps at SS), hold (+4.4 ps at FF), clocks at every
-  corner (clock slew 22.3 ps at TT, port skew 44.3 ps at SS, none of 3,466 over), IR (0.27%), equivalence and
-  the bench; open are routing (3,607 violations after the routed ECO's four passes, 3,663 by sign-off), DRC (5
-  rules, 152 markers on the windows judged), LVS (139 shorts) and 42 pins over the slew limit at SS. The
-  partition's route is the target that three attempts have missed; its best figure is run rcg's 3,421.
-- Top (run tfc): 21 checks pass, among them setup (+32.4 ps at SS) and clock slew (39.1 ps at TT); open are hold
-  at FF (-10.4 ps on 3 of 16,694 endpoints), routing (17 violations, the same count by the router and sign-off),
-  DRC (6 rules, 349 markers), LVS (3 shorts), port skew (94.7 ps at SS on 1 of 564 port registers), 536 slew pins
-  at SS (the far copies' spill buses and nets of the routed ECO), IR (2.01% and 2.34% against its 2% share) and
-  levels (the partition is open).
-- Own checks of that run: flat timing across both levels meets setup in every mode at both corners and misses
-  hold by up to 12.1 ps (the inner copies' spill outputs, the spill cache, north inputs in shift), where the
-  shift-mode figures leave every register behind a clock gate untimed (the flat check before d64320c); scan shift passes
-  29 of 29 and 22 of 22, the four-state run 61 of 61, the floorplan checks of both levels and the levels check
-  (IR 2.28% and 2.59% over both levels, 36 SRAMs, SLVT 9.5% and 4.4%). `make signoff` therefore exits with an
-  error, on flat timing.
-
-The RTL was last changed at fb8fab2.
+Release 1.0 (doc/release.rst) is the earlier layout of the RTL before fb8fab2: partition run rch and top run tfc,
+judged by `make signoff` at a6cace0, both SIGNOFF OPEN. Commit fb8fab2 gates every ready output with the
+synchronized reset, so that no port takes a transfer at an edge at which the logic behind it is in reset, and stops
+an eviction whose frame a refill takes, so that no write reaches a spill area that `SPILL_BASE` no longer names
+(tests `reset_ready` and `evict_rebase`, runs/function.rst). The RTL was last changed at fb8fab2.
 
 ## Targets and results
 
-| target | specification | result | run, commit | state |
+Figures of the layout of fb8fab2 (partition run rci, top run tfd, flow of 89ae626), from their recorded sign-off
+runs and the project's own checks on them.
+
+| target | specification | result | run | state |
 |---|---|---|---|---|
-| core clock | 800 MHz at SS, 5% OCV, 30 ps setup uncertainty | partition +6.9 ps at SS; top +32.4 ps at SS; flat across both levels +33.7 ps at SS in functional mode, met in both modes at both corners (in shift without the registers behind clock gates, which the flat check before d64320c left untimed) | partition rch, top tfc, flat on both; `make signoff` at a6cace0 | met |
-| hold | 8 ps uncertainty, checked at FF | partition +4.4 ps at FF; top -10.4 ps at FF on 3 of 16,694 endpoints (the spill cache write data into an SRAM, the depth counter, the evict queue), met at SS and TT; flat -12.1 ps at FF and -11.5 ps at SS (the inner copies' spill outputs, the spill cache; north inputs in shift) | partition rch, top tfc, flat on both; a6cace0 | open on the top and flat |
-| clock skew | registers on port paths near the mean arrival; clock slew at most 60 ps at TT | partition: port skew 44.3 ps at SS (none of 3,466 over 62.5), clock slew 22.3 ps at TT; top: clock slew 39.1 ps at TT (none over 60), port skew 94.7 ps at SS on 1 of 564 port registers (`u_l1_port.response_data[198]`) | partition rch, top tfc; a6cace0 | met on the partition and on the top's clock slew; open on the top's port skew |
-| issue rate | one warp instruction per cycle per partition | 1000 per 1000 cycles in every partition | bench workload, 689606b; sign-off bench of a6cace0 | met |
-| operand latency | at most 6 cycles, conflict-free | 4 cycles, 5 with a forced spill grant; checked by the bench | bench, 689606b | met in RTL |
-| partition utilization | 54% | 55.35% after routing (floorplan check, 54 +- 2) | rch; a6cace0 | met |
-| top channels | at most 10 um | at most 9.99 um on the routed top (die 790.128 x 205.470 um); die 162,350 um2 against a goal of 166,500 | top tfc; a6cace0 | met |
-| SLVT | at most 25% of cells | partition 9.5% and top 4.4% of their final netlists (levels check) | partition rch, top tfc; a6cace0 | met |
-| static IR drop | 3% per rail (partition 1%, top 2%) | partition VDD 0.27%, VSS 0.26%; top 2.01% and 2.34% at the partitions' supply node; 2.28% and 2.59% (levels check) | partition rch, top tfc; a6cace0 | open on the top's 2% share |
-| cells | about 104,000 and 36 SRAMs as placed | partition 41,133 placed, top 38,060 of its own, 202,592 with the four copies; 36 SRAMs (levels check) | partition rch, top tfc; a6cace0 | estimate corrected in the plan |
-| routing | partition M2-M5, top M2-M7 | partition: the routed ECO's detailed route ends at 3,607 violations after four passes (sign-off counts 3,663; 139 LVS shorts; 5 DRC rules with 152 markers on the windows judged), best run rcg 3,421; top: 17 after the routed ECO's eight passes (sign-off counts 17; 3 LVS shorts; 6 DRC rules with 349 markers on the windows judged) | partition rch (best rcg at 950fdbc), top tfc; a6cace0 | open; the partition's route is missed by three attempts |
-| slew | at most 320 ps on every pin | partition 42 pins over at SS; top 536 at SS, 1 pin over its capacitance limit | partition rch, top tfc; a6cace0 | open |
-| flat timing across both levels | every mode, both corners | setup met in both modes at SS and FF; hold -12.1 ps at FF and -11.5 ps at SS; port groups in runs/flat_timing.rst and doc/port_budgets.rst; the shift-mode figures leave every register behind a clock gate untimed, and the check that times them (d64320c) has not yet run on a layout | top tfc with partition rch; a6cace0 | open on hold |
-| coverage | 90% lines and branches | rf_partition 100% lines, 99.5% branches; cedaredge_rf 100% and 99.7% | sign-off of both levels, a6cace0; in CI | met |
-| mutants | 85% of 30, 70% of 20 in control | partition 90% and 95%, top 86.7% and 100% | sign-off of both levels, a6cace0 | met |
+| core clock | 800 MHz at SS, 5% OCV, 30 ps setup uncertainty | partition +25.4 ps at SS; top -11.9 ps at SS on 1 of 16,702 endpoints (`mem_response_data[186]` through eight hold buffers), +718.2 ps in scan shift; flat across both levels -109.8 ps at SS in functional mode (the spill fill bus into `u_partition0`), +265.5 ps at FF; in scan shift +718.2 ps at SS and +910.5 ps at FF, with every register behind a clock gate clocked | partition rci, top tfd, flat on both | open on the top and flat |
+| hold | 8 ps uncertainty, checked at FF | partition -9.3 ps at FF on 7 of 12,151 endpoints (fill data into the SRAMs' write data); top -6.1 ps at FF on 78 of 16,696 (north inputs into `u_partition0`), +31.5 ps at SS, +17.6 ps at TT; flat -27.7 ps at FF in both modes (north inputs of `u_partition0`) and -12.3 ps at SS in both modes (`mem_request_ready`) | partition rci, top tfd, flat on both | open on both levels and flat |
+| clock skew | registers on port paths near the mean arrival; clock slew at most 60 ps at TT | partition: port skew 48.3 ps at SS (none of 3,466 over 62.5), clock slew 25.2 ps at TT; top: port skew 30.5 ps at SS (none of 566 over), clock slew 46.5 ps at TT (none over 60) | partition rci, top tfd | met |
+| issue rate | one warp instruction per cycle per partition | 1000 per 1000 cycles in every partition | bench workload; sign-off bench of rci and tfd | met |
+| operand latency | at most 6 cycles, conflict-free | 4 cycles, 5 with a forced spill grant; checked by the bench | bench | met in RTL |
+| partition utilization | 54% | 55.42% after routing (floorplan check, 54 +- 2) | rci | met |
+| top channels | at most 10 um | at most 9.99 um on the routed top (die 790.128 x 205.470 um); die 162,350 um2 against a goal of 166,500 | top tfd | met |
+| SLVT | at most 25% of cells | partition 10.9% and top 3.4% of their final netlists (levels check) | partition rci, top tfd | met |
+| static IR drop | 3% per rail (partition 1%, top 2%) | partition VDD 0.19%, VSS 0.19%; top 2.02% and 2.35% at the partitions' supply node; 2.21% and 2.54% over both levels (levels check) | partition rci, top tfd | open on the top's 2% share |
+| cells | about 104,000 and 36 SRAMs as placed | partition 41,432 placed, top 45,091 of its own, 210,819 with the four copies; 36 SRAMs (levels check) | partition rci, top tfd | estimate corrected in the plan |
+| routing | partition M2-M5, top M2-M7 | partition: the routed ECO's detailed route ends at 3,762 violations after four passes (sign-off counts 3,846; 106 LVS shorts; 5 DRC rules with 48 markers on the windows judged), best run rcg 3,421; top: 169 after the routed ECO's eight passes (sign-off counts 169; 21 LVS shorts; 8 DRC rules with 326 markers on the windows judged) | partition rci (best rcg at 950fdbc), top tfd | open; the partition's route is missed by three attempts |
+| slew | at most 320 ps on every pin | partition 15 pins over at SS (38 at FF); top 621 at SS, 18 pins over their capacitance limit | partition rci, top tfd | open |
+| flat timing across both levels | every mode, both corners | functional mode: setup -109.8 ps at SS (TNS -0.45 ns), +265.5 ps at FF; hold -27.7 ps at FF (TNS -13.74 ns) and -12.3 ps at SS; scan shift, with every register behind a clock gate clocked: setup +718.2 ps at SS and +910.5 ps at FF, hold -27.7 ps at FF (TNS -13.74 ns) and -12.3 ps at SS; port groups in runs/flat_timing.rst and doc/port_budgets.rst | top tfd with partition rci | open |
+| coverage | 90% lines and branches | rf_partition 100% lines, 99.5% branches; cedaredge_rf 100% and 99.7% | sign-off of rci and tfd; in CI | met |
+| mutants | 85% of 30, 70% of 20 in control | partition 90% and 95%, top 86.7% and 100% | sign-off of rci and tfd | met |
 
 Every miss stands in `signoff/pending` with its figure. The run records are in `runs/`.
 
@@ -96,17 +94,21 @@ Other targets:
   across both levels in both modes at SS and FF (`scripts/flat_timing.py`), scan shift through every chain of
   both levels, the four-state run, the floorplan checks of both levels, and the levels check of IR share,
   macro count and SLVT share. Each stage runs again only when the content of its inputs changes, and a
-  changed configuration or hook cleans that level's ORFS stages first. The partition's sign-off runs beside the
-  top's build. It ran as one command at a6cace0 (release 1.0 above; runs/top_route.rst, section Run tfc and the
-  recorded sign-off).
+  change to any file under `flow/LEVEL` or `flow/scripts` other than `*.py` and `route_eco.tcl` cleans that
+  level's ORFS stages first; that includes the partition's view scripts (`write_views.sh`, `views.tcl`,
+  `views.sdc`), which ORFS does not read. The partition's sign-off runs beside the top's build. It ran as one
+  command at a6cace0 (release 1.0 above; runs/top_route.rst, section Run tfc and the recorded sign-off). The
+  layout of fb8fab2 was built by it from 89ae626; the top's routed ECO and finish were completed by the stage's
+  own command, and both levels were then judged with `--record` (runs/README.rst).
 - `make handoff` writes the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF,
   the SDC of each mode) from the final databases into `build/handoff/`, with a MANIFEST of the commit and run
   behind each file (`HANDOFF_PARTITION_RUN`, `HANDOFF_TOP_RUN`). `scripts/check_abstract.py` holds the
-  partition's LEF to its routed database (it passes on run rch's views), and `scripts/view_accuracy.py`
-  compares the top timed on the partition's Liberty with flat timing (on runs tfc and rch the views were up to
-  201.4 ps optimistic on the far copies' spill inputs' setup at SS and up to 36.7 ps on the inner copies' spill
-  outputs' hold at FF, see the integration notes, section Hand-off views). After `make signoff` at a6cace0,
-  `make handoff` wrote all 18 files and its MANIFEST from runs rch and tfc in 3.2 minutes.
+  partition's LEF to its routed database (it passes on run rci's views), and `scripts/view_accuracy.py`
+  compares the top timed on the partition's Liberty with flat timing (on runs tfd and rci the views were up to
+  301.9 ps optimistic on the far copies' spill inputs' setup at SS and up to 23.1 ps on the north inputs' hold at
+  FF, see the integration notes, section Hand-off views). After `make signoff` at a6cace0, `make handoff` wrote
+  all 18 files and its MANIFEST from runs rch and tfc in 3.2 minutes, and on the layout of fb8fab2 from runs rci
+  and tfd in 3.6 minutes.
 - `make model` runs the Murphi models of the spill protocol and the window pipeline (outside CI, about 6
   minutes, needs the Debian package rumur).
 - `make partition-place`, `make top-final` run the flow of one level or of both.
