@@ -57,23 +57,23 @@ an eviction whose frame a refill takes, so that no write reaches a spill area th
 Figures of the layout of fb8fab2 (partition run rci, top run tfd, flow of 89ae626), from their recorded sign-off
 runs and the project's own checks on them.
 
-| target | specification | result | run | state |
+| target | specification | result | run, commit | state |
 |---|---|---|---|---|
-| core clock | 800 MHz at SS, 5% OCV, 30 ps setup uncertainty | partition +25.4 ps at SS; top -11.9 ps at SS on 1 of 16,702 endpoints (`mem_response_data[186]` through eight hold buffers), +718.2 ps in scan shift; flat across both levels -109.8 ps at SS in functional mode (the spill fill bus into `u_partition0`), +265.5 ps at FF; in scan shift +718.2 ps at SS and +910.5 ps at FF, with every register behind a clock gate clocked | partition rci, top tfd, flat on both | open on the top and flat |
-| hold | 8 ps uncertainty, checked at FF | partition -9.3 ps at FF on 7 of 12,151 endpoints (fill data into the SRAMs' write data); top -6.1 ps at FF on 78 of 16,696 (north inputs into `u_partition0`), +31.5 ps at SS, +17.6 ps at TT; flat -27.7 ps at FF in both modes (north inputs of `u_partition0`) and -12.3 ps at SS in both modes (`mem_request_ready`) | partition rci, top tfd, flat on both | open on both levels and flat |
-| clock skew | registers on port paths near the mean arrival; clock slew at most 60 ps at TT | partition: port skew 48.3 ps at SS (none of 3,466 over 62.5), clock slew 25.2 ps at TT; top: port skew 30.5 ps at SS (none of 566 over), clock slew 46.5 ps at TT (none over 60) | partition rci, top tfd | met |
-| issue rate | one warp instruction per cycle per partition | 1000 per 1000 cycles in every partition | bench workload; sign-off bench of rci and tfd | met |
-| operand latency | at most 6 cycles, conflict-free | 4 cycles, 5 with a forced spill grant; checked by the bench | bench | met in RTL |
-| partition utilization | 54% | 55.42% after routing (floorplan check, 54 +- 2) | rci | met |
-| top channels | at most 10 um | at most 9.99 um on the routed top (die 790.128 x 205.470 um); die 162,350 um2 against a goal of 166,500 | top tfd | met |
-| SLVT | at most 25% of cells | partition 10.9% and top 3.4% of their final netlists (levels check) | partition rci, top tfd | met |
-| static IR drop | 3% per rail (partition 1%, top 2%) | partition VDD 0.19%, VSS 0.19%; top 2.02% and 2.35% at the partitions' supply node; 2.21% and 2.54% over both levels (levels check) | partition rci, top tfd | open on the top's 2% share |
-| cells | about 104,000 and 36 SRAMs as placed | partition 41,432 placed, top 45,091 of its own, 210,819 with the four copies; 36 SRAMs (levels check) | partition rci, top tfd | estimate corrected in the plan |
-| routing | partition M2-M5, top M2-M7 | partition: the routed ECO's detailed route ends at 3,762 violations after four passes (sign-off counts 3,846; 106 LVS shorts; 5 DRC rules with 48 markers on the windows judged), best run rcg 3,421; top: 169 after the routed ECO's eight passes (sign-off counts 169; 21 LVS shorts; 8 DRC rules with 326 markers on the windows judged) | partition rci (best rcg at 950fdbc), top tfd | open; the partition's route is missed by three attempts |
-| slew | at most 320 ps on every pin | partition 15 pins over at SS (38 at FF); top 621 at SS, 18 pins over their capacitance limit | partition rci, top tfd | open |
-| flat timing across both levels | every mode, both corners | functional mode: setup -109.8 ps at SS (TNS -0.45 ns), +265.5 ps at FF; hold -27.7 ps at FF (TNS -13.74 ns) and -12.3 ps at SS; scan shift, with every register behind a clock gate clocked: setup +718.2 ps at SS and +910.5 ps at FF, hold -27.7 ps at FF (TNS -13.74 ns) and -12.3 ps at SS; port groups in runs/flat_timing.rst and doc/port_budgets.rst | top tfd with partition rci | open |
-| coverage | 90% lines and branches | rf_partition 100% lines, 99.5% branches; cedaredge_rf 100% and 99.7% | sign-off of rci and tfd; in CI | met |
-| mutants | 85% of 30, 70% of 20 in control | partition 90% and 95%, top 86.7% and 100% | sign-off of rci and tfd | met |
+| core clock | 800 MHz at SS, 5% OCV, 30 ps setup uncertainty | partition +25.4 ps at SS; top -11.9 ps at SS on 1 of 16,702 endpoints (`mem_response_data[186]` through eight hold buffers), +718.2 ps in scan shift; flat across both levels -109.8 ps at SS in functional mode (the spill fill bus into `u_partition0`), +265.5 ps at FF; in scan shift +718.2 ps at SS and +910.5 ps at FF, with every register behind a clock gate clocked | partition rci, top tfd, flat on both; RTL fb8fab2, flow 89ae626 | open on the top and flat |
+| hold | 8 ps uncertainty, checked at FF | partition -9.3 ps at FF on 7 of 12,151 endpoints (fill data into the SRAMs' write data); top -6.1 ps at FF on 78 of 16,696 (north inputs into `u_partition0`), +31.5 ps at SS, +17.6 ps at TT; flat -27.7 ps at FF in both modes (north inputs of `u_partition0`) and -12.3 ps at SS in both modes (`mem_request_ready`) | partition rci, top tfd, flat on both; RTL fb8fab2, flow 89ae626 | open on both levels and flat |
+| clock skew | registers on port paths near the mean arrival; clock slew at most 60 ps at TT | partition: port skew 48.3 ps at SS (none of 3,466 over 62.5), clock slew 25.2 ps at TT; top: port skew 30.5 ps at SS (none of 566 over), clock slew 46.5 ps at TT (none over 60) | partition rci, top tfd; RTL fb8fab2, flow 89ae626 | met |
+| issue rate | one warp instruction per cycle per partition | 1000 per 1000 cycles in every partition | bench workload; sign-off bench of rci and tfd, RTL fb8fab2 | met |
+| operand latency | at most 6 cycles, conflict-free | 4 cycles, 5 with a forced spill grant; checked by the bench | bench, RTL fb8fab2 | met in RTL |
+| partition utilization | 54% | 55.42% after routing (floorplan check, 54 +- 2) | rci; RTL fb8fab2, flow 89ae626 | met |
+| top channels | at most 10 um | at most 9.99 um on the routed top (die 790.128 x 205.470 um); die 162,350 um2 against a goal of 166,500 | top tfd; RTL fb8fab2, flow 89ae626 | met |
+| SLVT | at most 25% of cells | partition 10.9% and top 3.4% of their final netlists (levels check) | partition rci, top tfd; RTL fb8fab2, flow 89ae626 | met |
+| static IR drop | 3% per rail (partition 1%, top 2%) | partition VDD 0.19%, VSS 0.19%; top 2.02% and 2.35% at the partitions' supply node; 2.21% and 2.54% over both levels (levels check) | partition rci, top tfd; RTL fb8fab2, flow 89ae626 | open on the top's 2% share |
+| cells | about 104,000 and 36 SRAMs as placed | partition 41,432 placed, top 45,091 of its own, 210,819 with the four copies; 36 SRAMs (levels check) | partition rci, top tfd; RTL fb8fab2, flow 89ae626 | estimate corrected in the plan |
+| routing | partition M2-M5, top M2-M7 | partition: the routed ECO's detailed route ends at 3,762 violations after four passes (sign-off counts 3,846; 106 LVS shorts; 5 DRC rules with 48 markers on the windows judged), best run rcg 3,421; top: 169 after the routed ECO's eight passes (sign-off counts 169; 21 LVS shorts; 8 DRC rules with 326 markers on the windows judged) | partition rci, top tfd (RTL fb8fab2, flow 89ae626); best rcg at 950fdbc | open; the partition's route is missed by three attempts |
+| slew | at most 320 ps on every pin | partition 15 pins over at SS (38 at FF); top 621 at SS, 18 pins over their capacitance limit | partition rci, top tfd; RTL fb8fab2, flow 89ae626 | open |
+| flat timing across both levels | every mode, both corners | functional mode: setup -109.8 ps at SS (TNS -0.45 ns), +265.5 ps at FF; hold -27.7 ps at FF (TNS -13.74 ns) and -12.3 ps at SS; scan shift, with every register behind a clock gate clocked: setup +718.2 ps at SS and +910.5 ps at FF, hold -27.7 ps at FF (TNS -13.74 ns) and -12.3 ps at SS; port groups in runs/flat_timing.rst and doc/port_budgets.rst | top tfd with partition rci; RTL fb8fab2, flow 89ae626 | open |
+| coverage | 90% lines and branches | rf_partition 100% lines, 99.5% branches; cedaredge_rf 100% and 99.7% | sign-off of rci and tfd, RTL fb8fab2; in CI | met |
+| mutants | 85% of 30, 70% of 20 in control | partition 90% and 95%, top 86.7% and 100% | sign-off of rci and tfd, RTL fb8fab2 | met |
 
 Every miss stands in `signoff/pending` with its figure. The run records are in `runs/`.
 
