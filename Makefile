@@ -19,9 +19,18 @@ VIEW_INPUTS := flow/rf_partition/write_views.sh flow/rf_partition/views.tcl flow
 VIEW_FILES := rf_partition.lef rf_partition_slow.lib rf_partition_typical.lib rf_partition_fast.lib rf_partition.gds
 FINAL_VIEWS := build/views
 PLACED_VIEWS := build/flow/views/rf_partition
+# The final ECO of each level (flow/eco) writes the flow's variant eco; sign-off, the own checks and the
+# hand-off read it, and the top's ECO reads the partition's views from it.
+PARTITION_ECO_ENV := $(FLOW_ENV) NUM_CORES=7
+TOP_ECO_ENV := $(FLOW_ENV) NUM_CORES=12
+PARTITION_ECO := build/flow/results/asap7/rf_partition/eco
+TOP_ECO := build/flow/results/asap7/cedaredge_rf/eco
+ECO_FILES := 6_final.odb 6_final.gds 6_final.spef 6_final.v 6_final.def
+ECO_VIEWS := build/eco_views
 
 .PHONY: help ci test model-test function flow-check early-partition early-top model clean \
         partition-place partition-final partition-views partition-placed-views top-synth-placed top-final \
+        partition-eco partition-eco-views top-eco \
         signoff signoff-partition signoff-top own-checks flat-timing scan-shift four-state floorplans levels handoff
 
 help:
@@ -31,6 +40,7 @@ help:
 	@echo "make model       the Murphi protocol models (outside CI, about 6 minutes)"
 	@echo "make partition-place   the partition's flow through detailed placement"
 	@echo "make top-final         both levels to GDS: the partition, its views, then the top"
+	@echo "make top-eco           the final ECO of both levels after top-final: the partition, its views, then the top"
 	@echo "make signoff           both levels to GDS, signoff on each, then the project's own checks"
 	@echo "make handoff           hand-off views of both levels into build/handoff from the final databases of"
 	@echo "                       make signoff; HANDOFF_PARTITION_RUN and HANDOFF_TOP_RUN name the runs in its MANIFEST"
@@ -81,6 +91,27 @@ top-final: partition-views
 	  -- $(TOP_ENV) flow/run_flow.sh cedaredge_rf eco-finish PARTITION_VIEWS=$(CURDIR)/$(FINAL_VIEWS) \
 	  PARTITION_CLOCK_LATENCY= PARTITION_GDS=$(CURDIR)/$(FINAL_VIEWS)/rf_partition.gds
 
+# FINAL ECO
+# Repair of each level's finished database on its own extraction, with an incremental route of the
+# touched nets (flow/eco/run_eco.sh). Its scripts lie outside the flow's folders, so that a change to
+# them leaves the flow's results as they are. The top is placed and routed on the partition's views
+# before the ECO and is repaired and merged with those after it.
+partition-eco: partition-final
+	$(STAGE) partition-eco --input $(PARTITION_RESULTS)/6_final.odb $(PARTITION_RESULTS)/6_final.spef \
+	  $(PARTITION_RESULTS)/5_1_grt.sdc flow/eco flow/rf_partition/func.sdc flow/rf_partition/shift.sdc \
+	  --output $(addprefix $(PARTITION_ECO)/,$(ECO_FILES)) -- $(PARTITION_ECO_ENV) flow/eco/run_eco.sh rf_partition
+
+partition-eco-views: partition-eco
+	$(STAGE) partition-eco-views --input $(PARTITION_ECO)/6_final.odb $(PARTITION_ECO)/6_final.spef \
+	  $(PARTITION_ECO)/6_final.gds $(VIEW_INPUTS) --output $(addprefix $(ECO_VIEWS)/,$(VIEW_FILES)) \
+	  -- env FLOW_VARIANT=eco flow/rf_partition/write_views.sh 6_final $(ECO_VIEWS)
+
+top-eco: top-final partition-eco-views
+	$(STAGE) top-eco --input $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/5_1_grt.sdc \
+	  flow/eco flow/cedaredge_rf/func.sdc flow/cedaredge_rf/shift.sdc $(addprefix $(ECO_VIEWS)/,$(VIEW_FILES)) \
+	  --output $(addprefix $(TOP_ECO)/,$(ECO_FILES)) -- $(TOP_ECO_ENV) flow/eco/run_eco.sh cedaredge_rf \
+	  PARTITION_VIEWS=$(CURDIR)/$(ECO_VIEWS) PARTITION_CLOCK_LATENCY= PARTITION_GDS=$(CURDIR)/$(ECO_VIEWS)/rf_partition.gds
+
 # CHECKS ON THE PLACED PARTITION
 flow-check: partition-place
 	python3 scripts/check_flow.py --odb $(PARTITION_RESULTS)/3_3_place_gp.odb \
@@ -111,10 +142,10 @@ signoff:
 	$(MAKE) -k own-checks || touch $(SIGNOFF_FAILED)
 	test ! -e $(SIGNOFF_FAILED)
 
-signoff-partition: partition-views
+signoff-partition: partition-eco-views
 	signoff run signoff/rf_partition.toml -j 3 --record --out $(SIGNOFF_RUNS)/rf_partition || touch $(SIGNOFF_FAILED)
 
-signoff-top: top-final
+signoff-top: top-eco
 	signoff run signoff/cedaredge_rf.toml -j 8 --record --out $(SIGNOFF_RUNS)/cedaredge_rf || touch $(SIGNOFF_FAILED)
 
 own-checks: flat-timing scan-shift four-state floorplans levels
@@ -124,18 +155,18 @@ flat-timing:
 	  --top-run $(SIGNOFF_RUNS)/cedaredge_rf --partition-run $(SIGNOFF_RUNS)/rf_partition
 
 scan-shift:
-	python3 scripts/scan_shift_sim.py --level rf_partition --odb $(PARTITION_RESULTS)/6_final.odb \
+	python3 scripts/scan_shift_sim.py --level rf_partition --odb $(PARTITION_ECO)/6_final.odb \
 	  --work $(CHECKS)/scan_shift/rf_partition
-	python3 scripts/scan_shift_sim.py --level cedaredge_rf --odb $(TOP_RESULTS)/6_final.odb \
-	  --partition-odb $(PARTITION_RESULTS)/6_final.odb --work $(CHECKS)/scan_shift/cedaredge_rf
+	python3 scripts/scan_shift_sim.py --level cedaredge_rf --odb $(TOP_ECO)/6_final.odb \
+	  --partition-odb $(PARTITION_ECO)/6_final.odb --work $(CHECKS)/scan_shift/cedaredge_rf
 
 four-state:
 	python3 scripts/xcheck_sim.py --work $(CHECKS)/xcheck
 
 floorplans:
-	openroad -python -exit scripts/check_floorplan.py -- $(PARTITION_RESULTS)/6_final.odb
-	$(FLOW_ENV) make -C flow/cedaredge_rf check PARTITION_VIEWS=$(CURDIR)/$(FINAL_VIEWS) \
-	  TOP_DEF=$(CURDIR)/$(TOP_RESULTS)/6_final.def
+	openroad -python -exit scripts/check_floorplan.py -- $(PARTITION_ECO)/6_final.odb
+	$(FLOW_ENV) make -C flow/cedaredge_rf check PARTITION_VIEWS=$(CURDIR)/$(ECO_VIEWS) \
+	  TOP_DEF=$(CURDIR)/$(TOP_ECO)/6_final.def
 
 levels:
 	python3 scripts/check_levels.py --partition-run $(SIGNOFF_RUNS)/rf_partition --top-run $(SIGNOFF_RUNS)/cedaredge_rf

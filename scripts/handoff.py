@@ -116,9 +116,9 @@ def main():
     parser.add_argument("--partition-run", default="", help="run name of the partition's database")
     parser.add_argument("--top-run", default="", help="run name of the top's database")
     parser.add_argument("--jobs", type=int, default=2, help="view sessions at once")
-    parser.add_argument("--partition-results", default="build/flow/results/asap7/rf_partition/base")
-    parser.add_argument("--top-results", default="build/flow/results/asap7/cedaredge_rf/base")
-    parser.add_argument("--views", default="build/views", help="the partition's final views")
+    parser.add_argument("--partition-results", default="build/flow/results/asap7/rf_partition/eco")
+    parser.add_argument("--top-results", default="build/flow/results/asap7/cedaredge_rf/eco")
+    parser.add_argument("--views", default="build/eco_views", help="the partition's final views")
     args = parser.parse_args()
 
     out = ROOT / args.out

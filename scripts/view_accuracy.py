@@ -67,7 +67,7 @@ def main():
     parser.add_argument("--top-run", default="build/signoff/cedaredge_rf",
                         help="the top's sign-off folder, with layout/final.v and parasitics/CORNER.spef")
     parser.add_argument("--partition-run", default="build/signoff/rf_partition")
-    parser.add_argument("--views", default="build/views", help="folder of the partition's Liberty views")
+    parser.add_argument("--views", default="build/eco_views", help="folder of the partition's Liberty views")
     parser.add_argument("--top-netlist")
     parser.add_argument("--partition-netlist")
     parser.add_argument("--top-spef", nargs="+", metavar="CORNER=FILE")

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/asap7/cedaredge_rf/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/cedaredge_rf/base/6_final.odb"
-gds = "build/flow/results/asap7/cedaredge_rf/base/6_final.gds"
+odb = "build/flow/results/asap7/cedaredge_rf/eco/6_final.odb"
+gds = "build/flow/results/asap7/cedaredge_rf/eco/6_final.gds"
 
 # MODES
 [[mode]]
@@ -27,9 +27,9 @@ model = ["tb/models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "rf_partition"
-lef = "build/views/rf_partition.lef"
-gds = "build/views/rf_partition.gds"
-lib = { slow = "build/views/rf_partition_slow.lib", typical = "build/views/rf_partition_typical.lib", fast = "build/views/rf_partition_fast.lib" }
+lef = "build/eco_views/rf_partition.lef"
+gds = "build/eco_views/rf_partition.gds"
+lib = { slow = "build/eco_views/rf_partition_slow.lib", typical = "build/eco_views/rf_partition_typical.lib", fast = "build/eco_views/rf_partition_fast.lib" }
 
 # SCAN
 [[inserted]]

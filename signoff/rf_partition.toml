@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/flow/results/asap7/rf_partition/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/rf_partition/base/6_final.odb"
-gds = "build/flow/results/asap7/rf_partition/base/6_final.gds"
+odb = "build/flow/results/asap7/rf_partition/eco/6_final.odb"
+gds = "build/flow/results/asap7/rf_partition/eco/6_final.gds"
 
 # MODES
 [[mode]]
