@@ -8,8 +8,10 @@ configuration and status registers are reached over a register ring on its own c
 edge and leaves at the east edge. The ports and registers are specified in the Cedaredge-RF interface, and the
 design in the Cedaredge-RF plan.
 
-The block is not signed off: its layout of the RTL of fb8fab2 (partition run rci, top run tfd) fails sign-off at
-both levels (section What is open). These notes give what the chip must provide and what it can rely on.
+The block is not signed off: its layout of the RTL of fb8fab2 (partition run rcie, which is run rci after the
+final ECO; top run tfd on run rci's views) fails sign-off at both levels (section What is open). The partition's
+final database and views are run rcie's (``build/eco_views``); the top's final ECO on them has not been judged,
+and the top's figures in these notes are those of run tfd. These notes give what the chip must provide and what it can rely on.
 
 Clocks
 ------
@@ -343,17 +345,16 @@ What is open
 ------------
 
 The block misses these targets, each of which stands with its figure in ``signoff/pending``. The figures are those
-of the layout of fb8fab2 (partition run rci, top run tfd) and their recorded sign-off runs, except the partition
-route's best, run rcg.
+of the layout of fb8fab2 (partition run rcie, top run tfd) and their recorded sign-off runs, except the partition
+route's best, run rcg, and the flat timing and IR figures over both levels, which are those of runs rci and tfd.
 
 ==================  ========================================================================  ========
 item                figure                                                                    run
 ==================  ========================================================================  ========
-partition route     3,762 violations after four passes (3,846 by sign-off), three attempts;   rci, rcg
-                    best run rcg, 3,421 (3,463 by sign-off)
-partition DRC, LVS  5 rules, 48 markers on the windows judged; 106 shorts, one VDD to VSS      rci
-partition timing    hold -9.3 ps at FF on 7 of 12,151 endpoints (fill data into the SRAM      rci
-                    write data); 15 pins over 0.32 ns of slew at SS
+partition route     3,718 violations after the final ECO's nine passes (3,836 by sign-off),   rcie, rcg
+                    three attempts; best run rcg, 3,421 (3,463 by sign-off)
+partition DRC, LVS  5 rules, 62 markers on the windows judged; 118 shorts, one VDD to VSS      rcie
+partition slew      5 pins over 0.32 ns at SS, 14 at TT, 45 at FF                             rcie
 top route           169 violations after the routed ECO's eight passes (169 by sign-off),     tfd
                     in one 5 um spot of the south channel under ``u_partition2``
 top DRC, LVS        8 rules, 326 markers on the windows judged; 21 shorts, one VDD to VSS     tfd
@@ -367,5 +368,5 @@ flat timing         setup -109.8 ps at SS (spill fill bus into ``u_partition0``)
 ==================  ========================================================================  ========
 
 Both levels read SIGNOFF OPEN: every check that fails is on the pending list. The partition meets setup
-(+25.4 ps at SS) and its clocks check at every corner; the top meets its clocks check at every corner (port skew
+(+21.5 ps at SS), hold (+6.4 ps at FF) and its clocks check at every corner; the top meets its clocks check at every corner (port skew
 30.5 ps at SS, clock slew 46.5 ps at TT).

@@ -73,6 +73,7 @@ rci     rf_partition  final      +17.2         0       -9.3     1,537     3,762 
 tfd     cedaredge_rf  GRT        n/a           n/a     n/a      687       n/a     790.128 x 205.470 um die   4e9224c
 tfd     cedaredge_rf  route      n/a           n/a     -0.8     687       30,405  790.128 x 205.470 um die   4e9224c
 tfd     cedaredge_rf  final      -11.9         -0.012  -6.1     687       169     790.128 x 205.470 um die   4e9224c
+rcie    rf_partition  ECO        +21.5         0       +6.4     1,537     3,718   55.46% of 170.64 x 184.68  9705d76
 ======  ============  =========  ============  ======  =======  ========  ======  =========================  =======
 
 The trial rows ran on the RTL of commit 29d4d90 with the flow scripts as they stood before commit
@@ -176,6 +177,15 @@ partition's own on the merged GDS, and the top's power and IR without the copies
 run again on the restored files (``partition_signoff.rst``) and then the top's. The other logs and reports of run
 rci's flow are lost, except those quoted in these records.
 
+Run rcie is the final ECO of ``flow/eco`` (commit 9705d76, 7 threads) on run rci's finished database: design
+rules, setup and hold repaired on the extraction of its final report, 99 new, resized or moved cells (21 buffers for
+slew, 77 hold buffers), 852 touched nets routed again (754 of them had wires) with every other wire kept, and the route's search and repair run on
+for nine passes (11,361, 4,384, 4,136, 3,880, 3,777, 3,744, 3,722, 3,721 and 3,718 violations), 54 minutes. The
+ECO's session read setup +25.4 ps, hold -9.3 ps and 50 slew violations over both corners before it, as run rci's
+sign-off did, and setup +25.4 ps, hold +10.0 ps and 39 slew violations after its repair. It ran by the stage's own command
+(``flow/eco/run_eco.sh rf_partition`` at 7 threads) before make had the target, so it left no stage stamp. Its row gives the figures of its sign-off with ``--record``
+(``partition_signoff.rst``, section Run rcie).
+
 Records
 -------
 
@@ -229,6 +239,7 @@ Pictures
 * ``rf_partition_rcg.png``: the partition of run rcg after its routed ECO (commit 950fdbc), the adopted layout
   from this run on.
 * ``rf_partition_rci.png``: the partition of run rci after its routed ECO, on the RTL of fb8fab2.
+* ``rf_partition_rcie.png``: the partition of run rcie, run rci after the final ECO (commit 9705d76).
 * ``rf_partition_rcf.png``: the partition of run rcf after its routed ECO (commit 8842f2b), with no rows in the
   bank channels; it is not the adopted layout.
 * ``rf_partition_final.png``: the partition of run rbge after its routed ECO (commit c7ef7b7).

@@ -223,3 +223,43 @@ the file that this run had judged. Sign-off was therefore run again with ``--rec
 SHA-256 of ``6_final.odb`` that the first run's report names) and that GDS. Every one of its 94 figures equals
 the first run's, except the RTL simulation's time, and it reads SIGNOFF OPEN with 23 checks passing, since the
 hold miss now has its pending row; routing, DRC, LVS, slack and electrical are open.
+
+Run rcie (the final ECO of run rci)
+-----------------------------------
+
+Run rcie is run rci's finished database after the final ECO of ``flow/eco`` at 9705d76 (runs/README.rst). Its
+sign-off with ``--record`` first ended SIGNOFF FAIL on one item only: hold now passes, and the pending row that
+had listed run rci's hold miss had nothing left to cover. The row was removed and the run repeated with
+``--record`` on the same database: SIGNOFF OPEN with 24 checks passing (routing, DRC, LVS and electrical open), and
+every figure equal to the first run's except the RTL simulation's time.
+
+==============================  ==============================  ==============================
+item                            run rci                         run rcie
+==============================  ==============================  ==============================
+setup at SS                     +25.4 ps                        +21.5 ps
+hold at FF                      -9.3 ps, 7 of 12,151 endpoints  +6.4 ps
+port skew at SS                 48.3 ps (none of 3,466 over)    49.3 ps (none of 3,466 over)
+clock slew at TT                25.2 ps                         25.2 ps
+slew over 0.32 ns               15, 17, 38 pins at SS, TT, FF   5, 14, 45 pins at SS, TT, FF
+router violations (sign-off)    3,762 (3,846)                   3,718 (3,836, 1,461 shorts)
+DRC                             5 rules, 48 markers             5 rules, 62 markers
+LVS shorts                      106                             118
+static IR drop                  0.19%                           0.19%
+power at TT                     50.5 mW                         50.6 mW
+placed cells, utilization       41,432, 55.42%                  41,530, 55.46%
+mutants, control                90%, 95%                        90%, 95%
+==============================  ==============================  ==============================
+
+Worst paths (func mode):
+
+.. code-block:: text
+
+   SS setup   u_translate_arbiter.forced -> u_bank_command.fill_data_b[15]                      +21.5 ps
+   FF hold    u_bank_command.writeback_data_b[351] -> g_bank[3].u_high                          +6.4 ps
+
+The ECO's 77 hold buffers mend the fill data paths into the SRAMs' write data, and its 21 slew buffers take the
+slew misses at SS from 15 to 5 pins. The route's search and repair went on for nine passes from the flow's
+violations and ended at 3,718, so the route stays open; the shorts that LVS finds (118) and the DRC markers (62)
+come from those violations and are more than run rci's. At FF the slew misses rose from 38 to 45 pins, all but
+``place9778/A`` (0.452 ns) at 0.345 ns or less; the ECO's own session still counted 39 slew violations over both
+corners after its repair, and these were not traced further.

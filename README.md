@@ -14,23 +14,25 @@ clock threads the top and each partition.
 *The top of run tfd after its routed ECO: the four copies as abstracts (red), the spine with the spill engine and
 the cache column in the middle, M6 (blue) over the inner copies with the far copies' spill buses.*
 
-![Routed partition](runs/rf_partition_rci.png)
+![Routed partition](runs/rf_partition_rcie.png)
 
-*The partition of run rci after its routed ECO (M5 in red): two rows of facing SRAM pairs with their pin
+*The partition of run rcie, run rci after its final ECO (M5 in red): two rows of facing SRAM pairs with their pin
 channels, the north band, the street and the south band, with no rows in the bank channels. The west pair of each
 row holds the low halves of its two banks and the east pair the high halves.*
 
-**Not signed off.** The layout is that of the RTL of fb8fab2 and the flow of 89ae626: partition run rci and top
-run tfd on its views, built by `make signoff`, both judged by `signoff` with `--record` (runs/signoff.csv).
-The partition ends **SIGNOFF OPEN** and the top **SIGNOFF OPEN**: every check that fails is listed with its
-figure in `signoff/pending`.
+**Not signed off.** The layout is that of the RTL of fb8fab2. The partition is run rcie: run rci, built by
+`make signoff` from the flow of 89ae626, after the final ECO of 9705d76 (`flow/eco`). The top is run tfd, built by
+the same `make signoff` on run rci's views, before its final ECO. Both are judged by `signoff` with `--record`
+(runs/signoff.csv) and end **SIGNOFF OPEN**: every check that fails is listed with its figure in
+`signoff/pending`. The top's final ECO on run rcie's views (`make top-eco`) has not yet been judged, so the top's
+figures below, and the flat timing and levels figures, are those of run tfd on run rci's views.
 
-- Partition (run rci): 23 checks pass, among them setup (+25.4 ps at SS), clocks at every corner (clock slew
-  25.2 ps at TT, port skew 48.3 ps at SS, none of 3,466 over), IR (0.19%), equivalence, crossings and the bench.
-  Hold misses by 9.3 ps at FF on 7 of 12,151 endpoints (fill data registers into the SRAMs' write data). Open are
-  routing (3,762 violations after the routed ECO's four passes, 3,846 by sign-off), DRC (5 rules, 48 markers on
-  the windows judged), LVS (106 shorts) and 15 pins over the slew limit at SS. The partition's route is the target
-  that three attempts have missed; its best figure is run rcg's 3,421.
+- Partition (run rcie): 24 checks pass, among them setup (+21.5 ps at SS), hold (+6.4 ps at FF), clocks at every
+  corner (clock slew 25.2 ps at TT, port skew 49.3 ps at SS, none of 3,466 over), IR (0.19%), equivalence,
+  crossings and the bench. Open are routing (3,718 violations after the final ECO's nine passes, 3,836 by
+  sign-off), DRC (5 rules, 62 markers on the windows judged), LVS (118 shorts) and slew (5 pins over the limit at
+  SS, 14 at TT, 45 at FF). The partition's route is the target that three attempts have missed; its best figure is
+  run rcg's 3,421.
 - Top (run tfd): 22 checks pass, among them clocks at every corner (clock slew 46.5 ps at TT, port skew
   30.5 ps at SS, none of 566 over), equivalence, crossings and the bench. Setup misses by 11.9 ps at SS on one
   L1 response input and hold by 6.1 ps at FF on 78 of 16,696 endpoints (north inputs into `u_partition0`, timed by
@@ -54,26 +56,26 @@ an eviction whose frame a refill takes, so that no write reaches a spill area th
 
 ## Targets and results
 
-Figures of the layout of fb8fab2 (partition run rci, top run tfd, flow of 89ae626), from their recorded sign-off
-runs and the project's own checks on them.
+Figures of the layout of fb8fab2 (partition run rcie, the final ECO of 9705d76 on run rci; top run tfd on run
+rci's views; flow of 89ae626), from their recorded sign-off runs and the project's own checks on runs rci and tfd.
 
 | target | specification | result | run, commit | state |
 |---|---|---|---|---|
-| core clock | 800 MHz at SS, 5% OCV, 30 ps setup uncertainty | partition +25.4 ps at SS; top -11.9 ps at SS on 1 of 16,702 endpoints (`mem_response_data[186]` through eight hold buffers), +718.2 ps in scan shift; flat across both levels -109.8 ps at SS in functional mode (the spill fill bus into `u_partition0`), +265.5 ps at FF; in scan shift +718.2 ps at SS and +910.5 ps at FF, with every register behind a clock gate clocked | partition rci, top tfd, flat on both; RTL fb8fab2, flow 89ae626 | open on the top and flat |
-| hold | 8 ps uncertainty, checked at FF | partition -9.3 ps at FF on 7 of 12,151 endpoints (fill data into the SRAMs' write data); top -6.1 ps at FF on 78 of 16,696 (north inputs into `u_partition0`), +31.5 ps at SS, +17.6 ps at TT; flat -27.7 ps at FF in both modes (north inputs of `u_partition0`) and -12.3 ps at SS in both modes (`mem_request_ready`) | partition rci, top tfd, flat on both; RTL fb8fab2, flow 89ae626 | open on both levels and flat |
-| clock skew | registers on port paths near the mean arrival; clock slew at most 60 ps at TT | partition: port skew 48.3 ps at SS (none of 3,466 over 62.5), clock slew 25.2 ps at TT; top: port skew 30.5 ps at SS (none of 566 over), clock slew 46.5 ps at TT (none over 60) | partition rci, top tfd; RTL fb8fab2, flow 89ae626 | met |
-| issue rate | one warp instruction per cycle per partition | 1000 per 1000 cycles in every partition | bench workload; sign-off bench of rci and tfd, RTL fb8fab2 | met |
+| core clock | 800 MHz at SS, 5% OCV, 30 ps setup uncertainty | partition +21.5 ps at SS (rcie); top -11.9 ps at SS on 1 of 16,702 endpoints (`mem_response_data[186]` through eight hold buffers), +718.2 ps in scan shift; flat across both levels -109.8 ps at SS in functional mode (the spill fill bus into `u_partition0`), +265.5 ps at FF; in scan shift +718.2 ps at SS and +910.5 ps at FF, with every register behind a clock gate clocked | partition rcie (ECO 9705d76), top tfd, flat on rci and tfd; RTL fb8fab2, flow 89ae626 | open on the top and flat |
+| hold | 8 ps uncertainty, checked at FF | partition +6.4 ps at FF (rcie; run rci -9.3 ps on 7 of 12,151 endpoints, fill data into the SRAMs' write data); top -6.1 ps at FF on 78 of 16,696 (north inputs into `u_partition0`), +31.5 ps at SS, +17.6 ps at TT; flat -27.7 ps at FF in both modes (north inputs of `u_partition0`) and -12.3 ps at SS in both modes (`mem_request_ready`) | partition rcie (ECO 9705d76), top tfd, flat on rci and tfd; RTL fb8fab2, flow 89ae626 | met on the partition; open on the top and flat |
+| clock skew | registers on port paths near the mean arrival; clock slew at most 60 ps at TT | partition: port skew 49.3 ps at SS (none of 3,466 over 62.5), clock slew 25.2 ps at TT; top: port skew 30.5 ps at SS (none of 566 over), clock slew 46.5 ps at TT (none over 60) | partition rcie (ECO 9705d76), top tfd; RTL fb8fab2, flow 89ae626 | met |
+| issue rate | one warp instruction per cycle per partition | 1000 per 1000 cycles in every partition | bench workload; sign-off bench of rcie and tfd, RTL fb8fab2 | met |
 | operand latency | at most 6 cycles, conflict-free | 4 cycles, 5 with a forced spill grant; checked by the bench | bench, RTL fb8fab2 | met in RTL |
-| partition utilization | 54% | 55.42% after routing (floorplan check, 54 +- 2) | rci; RTL fb8fab2, flow 89ae626 | met |
+| partition utilization | 54% | 55.46% after the final ECO (55.42% in run rci, floorplan check 54 +- 2) | rcie (ECO 9705d76), rci; RTL fb8fab2, flow 89ae626 | met |
 | top channels | at most 10 um | at most 9.99 um on the routed top (die 790.128 x 205.470 um); die 162,350 um2 against a goal of 166,500 | top tfd; RTL fb8fab2, flow 89ae626 | met |
 | SLVT | at most 25% of cells | partition 10.9% and top 3.4% of their final netlists (levels check) | partition rci, top tfd; RTL fb8fab2, flow 89ae626 | met |
-| static IR drop | 3% per rail (partition 1%, top 2%) | partition VDD 0.19%, VSS 0.19%; top 2.02% and 2.35% at the partitions' supply node; 2.21% and 2.54% over both levels (levels check) | partition rci, top tfd; RTL fb8fab2, flow 89ae626 | open on the top's 2% share |
-| cells | about 104,000 and 36 SRAMs as placed | partition 41,432 placed, top 45,091 of its own, 210,819 with the four copies; 36 SRAMs (levels check) | partition rci, top tfd; RTL fb8fab2, flow 89ae626 | estimate corrected in the plan |
-| routing | partition M2-M5, top M2-M7 | partition: the routed ECO's detailed route ends at 3,762 violations after four passes (sign-off counts 3,846; 106 LVS shorts; 5 DRC rules with 48 markers on the windows judged), best run rcg 3,421; top: 169 after the routed ECO's eight passes (sign-off counts 169; 21 LVS shorts; 8 DRC rules with 326 markers on the windows judged) | partition rci, top tfd (RTL fb8fab2, flow 89ae626); best rcg at 950fdbc | open; the partition's route is missed by three attempts |
-| slew | at most 320 ps on every pin | partition 15 pins over at SS (38 at FF); top 621 at SS, 18 pins over their capacitance limit | partition rci, top tfd; RTL fb8fab2, flow 89ae626 | open |
+| static IR drop | 3% per rail (partition 1%, top 2%) | partition VDD 0.19%, VSS 0.19% (rcie); top 2.02% and 2.35% at the partitions' supply node; 2.21% and 2.54% over both levels (levels check) | partition rci, top tfd; RTL fb8fab2, flow 89ae626 | open on the top's 2% share |
+| cells | about 104,000 and 36 SRAMs as placed | partition 41,530 placed after the final ECO (rcie; 41,432 in run rci), top 45,091 of its own, 210,819 with the four copies; 36 SRAMs (levels check) | partition rci, top tfd; RTL fb8fab2, flow 89ae626 | estimate corrected in the plan |
+| routing | partition M2-M5, top M2-M7 | partition: the final ECO's route ends at 3,718 violations after nine passes (sign-off counts 3,836; 118 LVS shorts; 5 DRC rules with 62 markers on the windows judged), best run rcg 3,421, release 1.0's run rch 3,607 (3,663); top: 169 after the routed ECO's eight passes (sign-off counts 169; 21 LVS shorts; 8 DRC rules with 326 markers on the windows judged) | partition rcie (ECO 9705d76), top tfd (RTL fb8fab2, flow 89ae626); best rcg at 950fdbc | open; the partition's route is missed by three attempts |
+| slew | at most 320 ps on every pin | partition 5 pins over at SS, 14 at TT, 45 at FF (rcie; run rci 15, 17 and 38); top 621 at SS, 18 pins over their capacitance limit | partition rcie (ECO 9705d76), top tfd; RTL fb8fab2, flow 89ae626 | open |
 | flat timing across both levels | every mode, both corners | functional mode: setup -109.8 ps at SS (TNS -0.45 ns), +265.5 ps at FF; hold -27.7 ps at FF (TNS -13.74 ns) and -12.3 ps at SS; scan shift, with every register behind a clock gate clocked: setup +718.2 ps at SS and +910.5 ps at FF, hold -27.7 ps at FF (TNS -13.74 ns) and -12.3 ps at SS; port groups in runs/flat_timing.rst and doc/port_budgets.rst | top tfd with partition rci; RTL fb8fab2, flow 89ae626 | open |
-| coverage | 90% lines and branches | rf_partition 100% lines, 99.5% branches; cedaredge_rf 100% and 99.7% | sign-off of rci and tfd, RTL fb8fab2; in CI | met |
-| mutants | 85% of 30, 70% of 20 in control | partition 90% and 95%, top 86.7% and 100% | sign-off of rci and tfd, RTL fb8fab2 | met |
+| coverage | 90% lines and branches | rf_partition 100% lines, 99.5% branches; cedaredge_rf 100% and 99.7% | sign-off of rcie and tfd, RTL fb8fab2; in CI | met |
+| mutants | 85% of 30, 70% of 20 in control | partition 90% and 95%, top 86.7% and 100% | sign-off of rcie and tfd, RTL fb8fab2 | met |
 
 Every miss stands in `signoff/pending` with its figure. The run records are in `runs/`.
 
@@ -90,7 +92,8 @@ on the placed partition's views. It takes about 30 minutes on 15 cores.
 Other targets:
 
 - `make signoff` builds both levels to GDS (the partition, its abstract and SS, TT and FF views, then the top
-  on them), runs `signoff` on each level with `--record`, and then the project's own checks: flat timing
+  on them), runs the final ECO of each level (the partition, its views into `build/eco_views`, then the top on
+  them; `flow/eco/run_eco.sh`), runs `signoff` on each level's ECO database with `--record`, and then the project's own checks: flat timing
   across both levels in both modes at SS and FF (`scripts/flat_timing.py`), scan shift through every chain of
   both levels, the four-state run, the floorplan checks of both levels, and the levels check of IR share,
   macro count and SLVT share. Each stage runs again only when the content of its inputs changes, and a
@@ -99,7 +102,17 @@ Other targets:
   `views.sdc`), which ORFS does not read. The partition's sign-off runs beside the top's build. It ran as one
   command at a6cace0 (release 1.0 above; runs/top_route.rst, section Run tfc and the recorded sign-off). The
   layout of fb8fab2 was built by it from 89ae626; the top's routed ECO and finish were completed by the stage's
-  own command, and both levels were then judged with `--record` (runs/README.rst).
+  own command, and both levels were then judged with `--record` (runs/README.rst). The partition's final ECO
+  (run rcie) ran by the stage's own command at 9705d76 and was judged with `--record`.
+- The final ECO (`flow/eco/final_eco.tcl`, stages `partition-eco`, `partition-eco-views` and `top-eco`) reads a
+  level's finished database with the extraction of its final report, the extraction before the SDC so that the
+  port budgets count from the routed clock arrival as sign-off's do. It repairs design rules, setup and hold in
+  functional mode (scan enable held at 0) and hold in scan shift, timing new nets on the placement's estimate,
+  places only the new and resized cells, routes the touched nets and the nets of the cells beside them with every
+  other wire kept, lets the route's search and repair go on with the flow's violations, and writes the flow's
+  variant `eco` through fill, the final report and the GDS. At the top, the inputs into the partitions are
+  repaired with 12 ps more hold margin. Its scripts lie outside `flow/LEVEL` and `flow/scripts`, so a change to
+  them leaves the flow's results as they are.
 - `make handoff` writes the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF,
   the SDC of each mode) from the final databases into `build/handoff/`, with a MANIFEST of the commit and run
   behind each file (`HANDOFF_PARTITION_RUN`, `HANDOFF_TOP_RUN`). `scripts/check_abstract.py` holds the
