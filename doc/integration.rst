@@ -10,8 +10,8 @@ design in the Cedaredge-RF plan.
 
 The block is not signed off: its layout of the RTL of fb8fab2 (partition run rcie, which is run rci after the
 final ECO; top run tfd on run rci's views) fails sign-off at both levels (section What is open). The partition's
-final database and views are run rcie's (``build/eco_views``); the top's final ECO on them has not been judged,
-and the top's figures in these notes are those of run tfd. These notes give what the chip must provide and what it can rely on.
+final database and views are run rcie's (``build/eco_views``); the top's final ECO on them stopped in its route
+(DRT-1231) and has no result, and the top's figures in these notes are those of run tfd. These notes give what the chip must provide and what it can rely on.
 
 Clocks
 ------

@@ -74,6 +74,7 @@ tfd     cedaredge_rf  GRT        n/a           n/a     n/a      687       n/a   
 tfd     cedaredge_rf  route      n/a           n/a     -0.8     687       30,405  790.128 x 205.470 um die   4e9224c
 tfd     cedaredge_rf  final      -11.9         -0.012  -6.1     687       169     790.128 x 205.470 um die   4e9224c
 rcie    rf_partition  ECO        +21.5         0       +6.4     1,537     3,718   55.46% of 170.64 x 184.68  9705d76
+tfde    cedaredge_rf  ECO        stopped       n/a     n/a      687       1,473   790.128 x 205.470 um die   9705d76
 ======  ============  =========  ============  ======  =======  ========  ======  =========================  =======
 
 The trial rows ran on the RTL of commit 29d4d90 with the flow scripts as they stood before commit
@@ -185,6 +186,18 @@ ECO's session read setup +25.4 ps, hold -9.3 ps and 50 slew violations over both
 sign-off did, and setup +25.4 ps, hold +10.0 ps and 39 slew violations after its repair. It ran by the stage's own command
 (``flow/eco/run_eco.sh rf_partition`` at 7 threads) before make had the target, so it left no stage stamp. Its row gives the figures of its sign-off with ``--record``
 (``partition_signoff.rst``, section Run rcie).
+
+Run tfde is the top's final ECO (``make top-eco`` through its stage command, 12 threads) on run tfd's finished
+database and run rcie's views. Its session read setup -11.90 ps, hold -6.67 ps, 632 slew and 18 capacitance
+violations over both corners before it. It inserted 352 buffers and resized 329 cells for slew, fixed the one
+setup endpoint by a VT swap, and inserted 421 hold buffers at the 10 ps margin and 559 more for the 12 ps that the
+inputs into the partitions get beyond it; then it read setup +27.3 ps, hold +15.0 ps, 21 slew and no capacitance
+violations. It routed 4,874 touched nets with every other
+wire kept: 36,052 violations after the first pass and 1,473 after the second. In the third pass the router stopped
+with DRT-1231 (``u_ring_node.stage_data[91]$_DFF_P_/D`` has no access point), so the run has no database and no
+sign-off. The cause was not traced. A first start of the same ECO with 25 ps beyond the margin on those inputs
+(1,540 hold buffers, 5,656 touched nets, on run rci's views) read 36,251 violations after its first pass and was
+stopped in its second. Its DRC column is the router's count after the second pass.
 
 Records
 -------

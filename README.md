@@ -24,8 +24,10 @@ row holds the low halves of its two banks and the east pair the high halves.*
 `make signoff` from the flow of 89ae626, after the final ECO of 9705d76 (`flow/eco`). The top is run tfd, built by
 the same `make signoff` on run rci's views, before its final ECO. Both are judged by `signoff` with `--record`
 (runs/signoff.csv) and end **SIGNOFF OPEN**: every check that fails is listed with its figure in
-`signoff/pending`. The top's final ECO on run rcie's views (`make top-eco`) has not yet been judged, so the top's
-figures below, and the flat timing and levels figures, are those of run tfd on run rci's views.
+`signoff/pending`. The top's final ECO on run rcie's views (`make top-eco`, run tfde) stopped in its route's third pass with
+DRT-1231 (pin `u_ring_node.stage_data[91]/D` without an access point), so at this commit `make signoff` fails at
+the stage `top-eco`, and the top's figures below, and the flat timing and levels figures, are those of run tfd on
+run rci's views.
 
 - Partition (run rcie): 24 checks pass, among them setup (+21.5 ps at SS), hold (+6.4 ps at FF), clocks at every
   corner (clock slew 25.2 ps at TT, port skew 49.3 ps at SS, none of 3,466 over), IR (0.19%), equivalence,
