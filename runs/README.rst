@@ -74,6 +74,7 @@ tfd     cedaredge_rf  GRT        n/a           n/a     n/a      687       n/a   
 tfd     cedaredge_rf  route      n/a           n/a     -0.8     687       30,405  790.128 x 205.470 um die   4e9224c
 tfd     cedaredge_rf  final      -11.9         -0.012  -6.1     687       169     790.128 x 205.470 um die   4e9224c
 rcie    rf_partition  ECO        +21.5         0       +6.4     1,537     3,718   55.46% of 170.64 x 184.68  9705d76
+tfdt    cedaredge_rf  ECO        stopped       n/a     n/a      687       36,251  790.128 x 205.470 um die   uncommitted
 tfde    cedaredge_rf  ECO        stopped       n/a     n/a      687       1,473   790.128 x 205.470 um die   9705d76
 ======  ============  =========  ============  ======  =======  ========  ======  =========================  =======
 
@@ -195,9 +196,9 @@ inputs into the partitions get beyond it; then it read setup +27.3 ps, hold +15.
 violations. It routed 4,874 touched nets with every other
 wire kept: 36,052 violations after the first pass and 1,473 after the second. In the third pass the router stopped
 with DRT-1231 (``u_ring_node.stage_data[91]$_DFF_P_/D`` has no access point), so the run has no database and no
-sign-off. The cause was not traced. A first start of the same ECO with 25 ps beyond the margin on those inputs
-(1,540 hold buffers, 5,656 touched nets, on run rci's views) read 36,251 violations after its first pass and was
-stopped in its second. Its DRC column is the router's count after the second pass.
+sign-off. The cause was not traced. Trial tfdt, a first start of the same ECO with 25 ps beyond the margin on those inputs
+(1,540 hold buffers, 5,656 touched nets, on run rci's views, from the scripts of 9705d76 before that figure was
+set to 12), read 36,251 violations after its first pass and was stopped in its second. Its DRC column is the router's count after the second pass.
 
 Records
 -------

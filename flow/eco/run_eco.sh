@@ -27,7 +27,7 @@ case $level in
     export ECO_ROUTE_END_ITERATION=${ECO_ROUTE_END_ITERATION:-10}
     # The partition's view reads the hold of its north inputs 21 to 23 ps more optimistically at FF
     # than flat timing of both levels (view_accuracy on the layout of fb8fab2), so the top's paths
-    # into them are repaired with 25 ps more.
+    # into them are repaired with 12 ps beyond the hold margin of 10 ps, 22 ps in all.
     export ECO_PORT_HOLD_PORTS=${ECO_PORT_HOLD_PORTS:-subcore*_dispatch_* subcore*_writeback_* subcore*_call_*}
     export ECO_PORT_HOLD_EXTRA=${ECO_PORT_HOLD_EXTRA:-12}
     ;;
