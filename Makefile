@@ -31,7 +31,7 @@ ECO_VIEWS := build/eco_views
 .PHONY: help ci test model-test function flow-check early-partition early-top model clean \
         partition-place partition-final partition-views partition-placed-views top-synth-placed top-final \
         partition-eco partition-eco-views top-eco \
-        signoff signoff-partition signoff-top own-checks flat-timing scan-shift four-state floorplans levels handoff
+        signoff signoff-partition signoff-top own-checks flat-timing scan-shift four-state floorplans levels full-drc handoff
 
 help:
 	@echo "make ci          what CI runs: model tests, signoff function checks with coverage and mutants on both levels,"
@@ -42,6 +42,7 @@ help:
 	@echo "make top-final         both levels to GDS: the partition, its views, then the top"
 	@echo "make top-eco           the final ECO of both levels after top-final: the partition, its views, then the top"
 	@echo "make signoff           both levels to GDS, signoff on each, then the project's own checks"
+	@echo "make full-drc          the flow's rule deck and the gaps at short edges on the whole die of both levels' GDS"
 	@echo "make handoff           hand-off views of both levels into build/handoff from the final databases of"
 	@echo "                       make signoff; HANDOFF_PARTITION_RUN and HANDOFF_TOP_RUN name the runs in its MANIFEST"
 
@@ -148,7 +149,7 @@ signoff-partition: partition-eco-views
 signoff-top: top-eco
 	signoff run signoff/cedaredge_rf.toml -j 8 --record --out $(SIGNOFF_RUNS)/cedaredge_rf || touch $(SIGNOFF_FAILED)
 
-own-checks: flat-timing scan-shift four-state floorplans levels
+own-checks: flat-timing scan-shift four-state floorplans levels full-drc
 
 flat-timing:
 	python3 scripts/flat_timing.py --jobs 4 --work $(CHECKS)/flat_timing \
@@ -162,6 +163,14 @@ scan-shift:
 
 four-state:
 	python3 scripts/xcheck_sim.py --work $(CHECKS)/xcheck
+
+# The flow's rule deck on the whole die of each level's GDS, with the gaps at short edges that its
+# spacing rules leave out; sign-off runs the deck on a draw of windows.
+full-drc:
+	python3 scripts/full_drc.py --gds $(PARTITION_ECO)/6_final.gds --work $(CHECKS)/full_drc/rf_partition \
+	  --router $(SIGNOFF_RUNS)/rf_partition/routing/violations.txt
+	python3 scripts/full_drc.py --gds $(TOP_ECO)/6_final.gds --work $(CHECKS)/full_drc/cedaredge_rf \
+	  --router $(SIGNOFF_RUNS)/cedaredge_rf/routing/violations.txt
 
 floorplans:
 	openroad -python -exit scripts/check_floorplan.py -- $(PARTITION_ECO)/6_final.odb

@@ -142,6 +142,15 @@ patterns=("FAIL  obstruction M2: 1 rectangles cover 2 of 3 routed shapes" "net d
           "pass  pin shapes within 1 nm: 4 of 4" "CHECK FAIL")
 expect_failure abstract_obstruction_short "${abstract[@]}" --lef $handoff_cases/abstract_tiny_obstruction_short.lef
 
+# WHOLE-DIE RULE CHECK
+# The GDS is written at test time: a short M3 piece 10 nm beside a long wire and an M2 pair 8 nm apart,
+# which no spacing rule of the flow's deck judges, and an M5 bend, which the deck judges. The pair 18 nm
+# apart breaks nothing.
+patterns=("FAIL  M3.GAP: 1 markers; first at (0.023, 0.915) um" "FAIL  M2.GAP: 1 markers; first at (41.000, 0.022) um"
+          "FAIL  M5.AUX.3: 1 markers" "FAIL  whole die: 5 markers in 4 judged rules")
+expect_failure drc_short_edge_gap bash -c "python3 tests/cases/checks/drc_cases.py $work/drc \
+  && python3 scripts/full_drc.py --gds $work/drc/drc_bad.gds --work $work/drc/run"
+
 # PARTITION FLOW AND FLOORPLAN
 # scripts/test_flow_checks.sh runs those checks on their bad inputs and on the placed partition.
 # Only its bad inputs count here; a miss on the placed partition is shown as a note.
