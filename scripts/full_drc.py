@@ -3,8 +3,11 @@
 
 Sign-off's drc check runs the flow's deck on a draw of 10 um windows (36 of them or a fifth of the die,
 whichever is more), and that deck's spacing rules on M1 to M3 drop every marker that touches an edge of
-36 nm or less. This check runs the same deck on the whole die in one piece, and scripts/drc_gaps.drc
-measures every gap below 18 nm on M1 to M3 whatever the edge lengths (rule names M1.GAP to M3.GAP).
+36 nm or less. This check runs the deck's rules from M1 to V9 on the whole die in one piece (a copy of the
+deck's set-up and of those sections, written into the work folder), and scripts/drc_gaps.drc measures
+every gap below 18 nm on M1 to M3 whatever the edge lengths (rule names M1.GAP to M3.GAP). The deck's
+front-end rules (WELL to V0, the layers inside the kit's cells) are left to sign-off's windows: on the whole
+partition one of them had not ended after 30 minutes.
 
 It judges the same rules as sign-off: every rule of the deck except those that the kit's cells, their
 abutment and the platform's supply grid break in any block, and the wire rules that the technology LEF
@@ -17,8 +20,8 @@ can't be read.
 
     full_drc.py --gds GDS --work FOLDER [--router FILE]
 
---router takes a list of the router's own violations, one per line as 'NAME x0 y0 x1 y1' in um (sign-off's
-routing/violations.txt), and counts the markers of each rule that lie within 0.1 um of one.
+--router takes sign-off's list of the router's own violations (routing/violations.txt, one per line as
+'RULE/LAYER: NETS at X Y um'), and counts the markers of each rule that lie within 0.1 um of one.
 """
 import argparse
 import os
@@ -70,16 +73,27 @@ def rule_name(name, description):
     return head
 
 
-def deck_rules(deck):
-    """The rule names that the deck writes, read from its text."""
-    text = deck.read_text()
-    # The grid section runs only when the deck's OFFGRID switch is on; it is the deck's last section.
-    switch = re.search(r"^OFFGRID = (true|false)", text, re.M)
-    start = re.search(r"^if OFFGRID$", text, re.M)
-    if not switch or not start:
-        raise ValueError(f"{deck}: can't find the OFFGRID switch and its section")
-    if switch.group(1) == "false":
-        text = text[:start.start()]
+def deck_text(deck):
+    """The deck's script, out of its XML wrapper."""
+    text = ET.parse(deck).getroot().findtext("text")
+    if not text:
+        raise ValueError(f"{deck}: no script in the macro")
+    return text
+
+
+def back_end(text):
+    """The deck's set-up and its rules from M1 to V9, without the front-end layers (WELL to V0), whose
+    rules did not end in 30 minutes on the whole partition. The grid section runs only when the deck's
+    OFFGRID switch is on; it is left out with the switch off."""
+    marks = [re.search(pattern, text, re.M) for pattern in
+             (r"^###\s+WELL$", r"^###\s+M1$", r"^#\s+ONGRID", r"^OFFGRID = false")]
+    if not all(marks) or not marks[0].start() < marks[1].start() < marks[2].start():
+        raise ValueError("can't find the deck's sections WELL, M1 and ONGRID, or its OFFGRID switch is on")
+    return text[:marks[0].start()] + text[marks[1].start():marks[2].start()]
+
+
+def deck_rules(text):
+    """The rule names that a deck script writes."""
     text = re.sub(r"^\s*#.*$", "", text, flags=re.M)
     names = set()
     for match in re.finditer(r'\.output\(\s*"([^"]*)"\s*(?:,\s*"([^"]*)"|"([^"]*)")', text):
@@ -89,7 +103,7 @@ def deck_rules(deck):
         else:
             names.add(rule_name(first, text))
     if len(names) < 100:
-        raise ValueError(f"read only {len(names)} rule names from {deck}")
+        raise ValueError(f"read only {len(names)} rule names from the deck")
     return names
 
 
@@ -158,17 +172,16 @@ def read_report(path, placements):
 
 
 def read_router(path):
+    """Places of the router's violations, as points."""
     boxes = []
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         if not line.strip():
             continue
-        fields = line.split()
-        try:
-            boxes.append(tuple(float(each) for each in fields[1:5]))
-        except (ValueError, IndexError):
-            raise ValueError(f"{path}:{number}: can't read {line!r}")
-        if len(fields) != 5:
-            raise ValueError(f"{path}:{number}: expected 'NAME x0 y0 x1 y1', read {line!r}")
+        match = re.fullmatch(r"\S.*?: .* at (-?[\d.]+) (-?[\d.]+) um", line)
+        if not match:
+            raise ValueError(f"{path}:{number}: expected 'RULE/LAYER: NETS at X Y um', read {line!r}")
+        x, y = float(match.group(1)), float(match.group(2))
+        boxes.append((x, y, x, y))
     return boxes
 
 
@@ -207,16 +220,21 @@ def main():
         for path in (deck, GAPS, args.gds) + ((args.router,) if args.router else ()):
             if not path.is_file():
                 raise RuntimeError(f"missing file {path}")
-        expected = deck_rules(deck)
+        text = deck_text(deck)
         unjudged = {rule: reason for reason, rules in UNJUDGED.items() for rule in rules}
-        if missing := sorted(set(unjudged) - expected):
+        if missing := sorted(set(unjudged) - deck_rules(text.split("#   ONGRID")[0])):
             raise RuntimeError(f"the deck has no rules {missing} of the unjudged list")
+        text = back_end(text)
+        expected = deck_rules(text)
         args.work.mkdir(parents=True, exist_ok=True)
         for old in args.work.glob("*"):
             if old.is_file():
                 old.unlink()
-        print(f"note  {args.gds}: the flow's deck {deck} and {GAPS.relative_to(ROOT)}, on the whole die")
-        took = run_klayout(deck, args.gds.resolve(), args.work / "deck.lyrdb", args.work / "deck.log")
+        copy = args.work / "back_end.drc"
+        copy.write_text(f"# Written by scripts/full_drc.py from {deck}: its set-up and its rules from M1 to V9.\n" + text)
+        print(f"note  {args.gds}: the flow's deck {deck} from M1 to V9 ({len(expected)} rules) "
+              f"and {GAPS.relative_to(ROOT)}, on the whole die; the front-end rules (WELL to V0) are not run")
+        took = run_klayout(copy, args.gds.resolve(), args.work / "deck.lyrdb", args.work / "deck.log")
         print(f"note  the deck took {took / 60:.1f} min")
         took = run_klayout(GAPS, args.gds.resolve(), args.work / "gaps.lyrdb", args.work / "gaps.log")
         print(f"note  the gap rules took {took / 60:.1f} min")
