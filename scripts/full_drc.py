@@ -196,7 +196,9 @@ def near(marker, grid):
 
 
 def run_klayout(script, gds, report, log):
-    command = ["klayout", "-b", "-r", str(script), "-rd", f"in_gds={gds}", "-rd", f"report_file={report}"]
+    # KLayout takes a relative report path from the script's folder.
+    report = report.resolve()
+    command = ["klayout", "-b", "-r", str(script), "-rd", f"in_gds={gds.resolve()}", "-rd", f"report_file={report}"]
     start = time.time()
     with open(log, "w") as out:
         status = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=TIME_OUT).returncode
