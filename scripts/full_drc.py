@@ -3,9 +3,9 @@
 
 Sign-off's drc check runs the flow's deck on a draw of 10 um windows (36 of them or a fifth of the die,
 whichever is more), and that deck's spacing rules on M1 to M3 drop every marker that touches an edge of
-36 nm or less. This check runs the deck's rules from M1 to V9 on the whole die in one piece (a copy of the
-deck's set-up and of those sections, written into the work folder), and scripts/drc_gaps.drc measures
-every gap below 18 nm on M1 to M3 whatever the edge lengths (rule names M1.GAP to M3.GAP). The deck's
+36 nm or less. This check runs the deck's rules from M1 to V9 on the whole die (a copy of the deck's set-up
+and of those sections, written into the work folder and run flat in tiles of 20 um), and
+scripts/drc_gaps.drc measures every gap below 18 nm on M1 to M3 whatever the edge lengths (rule names M1.GAP to M3.GAP). The deck's
 front-end rules (WELL to V0, the layers inside the kit's cells) are left to sign-off's windows: on the whole
 partition one of them had not ended after 30 minutes.
 
@@ -89,7 +89,16 @@ def back_end(text):
              (r"^###\s+WELL$", r"^###\s+M1$", r"^#\s+ONGRID", r"^OFFGRID = false")]
     if not all(marks) or not marks[0].start() < marks[1].start() < marks[2].start():
         raise ValueError("can't find the deck's sections WELL, M1 and ONGRID, or its OFFGRID switch is on")
-    return text[:marks[0].start()] + text[marks[1].start():marks[2].start()]
+    text = text[:marks[0].start()] + text[marks[1].start():marks[2].start()]
+    # The deck runs hierarchically, where one enclosure rule of V1 had not ended after 15 minutes on the
+    # partition on one thread. Flat in tiles of 20 um on 12 threads, the whole partition takes minutes.
+    # A marker across a tile's edge may count once in each tile.
+    for old, new in ((r"^tiles\(1000\.um\)$", "tiles(20.um)"), (r"^deep$", "# deep: flat, in tiles"),
+                     (r"^threads\(8\)$", "threads(12)")):
+        text, count = re.subn(old, new, text, flags=re.M)
+        if count != 1:
+            raise ValueError(f"can't find the deck's set-up line {old}")
+    return text
 
 
 def deck_rules(text):
