@@ -165,12 +165,13 @@ four-state:
 	python3 scripts/xcheck_sim.py --work $(CHECKS)/xcheck
 
 # The flow's rule deck on the whole die of each level's GDS, with the gaps at short edges that its
-# spacing rules leave out; sign-off runs the deck on a draw of windows.
+# spacing rules leave out; sign-off runs the deck on a draw of windows. Each rule's markers are counted
+# against the places of the final ECO's route violations.
 full-drc:
 	python3 scripts/full_drc.py --gds $(PARTITION_ECO)/6_final.gds --work $(CHECKS)/full_drc/rf_partition \
-	  --router $(SIGNOFF_RUNS)/rf_partition/routing/violations.txt
+	  --router build/flow/reports/asap7/rf_partition/eco/5_4_final_eco_drc.rpt
 	python3 scripts/full_drc.py --gds $(TOP_ECO)/6_final.gds --work $(CHECKS)/full_drc/cedaredge_rf \
-	  --router $(SIGNOFF_RUNS)/cedaredge_rf/routing/violations.txt
+	  --router build/flow/reports/asap7/cedaredge_rf/eco/5_4_final_eco_drc.rpt
 
 floorplans:
 	openroad -python -exit scripts/check_floorplan.py -- $(PARTITION_ECO)/6_final.odb

@@ -20,8 +20,10 @@ can't be read.
 
     full_drc.py --gds GDS --work FOLDER [--router FILE]
 
---router takes sign-off's list of the router's own violations (routing/violations.txt, one per line as
-'RULE/LAYER: NETS at X Y um'), and counts the markers of each rule that lie within 0.1 um of one.
+--router takes the router's violations, either its own report (detailed_route -output_drc, with a box for
+each) or sign-off's routing/violations.txt (a point for each, 'RULE/LAYER: NETS at X Y um'), and counts the
+markers of each rule that lie within 0.1 um of one. A point stands at a violation's middle, so a long
+short's ends lie beyond it.
 """
 import argparse
 import os
@@ -181,9 +183,18 @@ def read_report(path, placements):
 
 
 def read_router(path):
-    """Places of the router's violations, as points."""
+    """Places of the router's violations: boxes from its own report (detailed_route -output_drc), or
+    points from sign-off's routing/violations.txt."""
+    text = Path(path).read_text()
     boxes = []
-    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+    if "violation type:" in text:
+        entries = text.count("violation type:")
+        for match in re.finditer(r"bbox = \((-?[\d.]+), (-?[\d.]+)\) - \((-?[\d.]+), (-?[\d.]+)\) on Layer \S+", text):
+            boxes.append(tuple(float(each) for each in match.groups()))
+        if len(boxes) != entries:
+            raise ValueError(f"{path}: read {len(boxes)} boxes for {entries} violations")
+        return boxes
+    for number, line in enumerate(text.splitlines(), 1):
         if not line.strip():
             continue
         match = re.fullmatch(r"\S.*?: .* at (-?[\d.]+) (-?[\d.]+) um", line)
@@ -260,11 +271,12 @@ def main():
         grid = None
         if args.router:
             grid = {}
-            for box in read_router(args.router):
+            boxes = read_router(args.router)
+            for box in boxes:
                 for gx in range(int(box[0] // 1), int(box[2] // 1) + 1):
                     for gy in range(int(box[1] // 1), int(box[3] // 1) + 1):
                         grid.setdefault((gx, gy), []).append(box)
-            print(f"note  {args.router}: {sum(map(len, grid.values()))} router violation boxes by 1 um tile")
+            print(f"note  {args.router}: {len(boxes)} router violations")
     except (RuntimeError, ValueError, subprocess.TimeoutExpired, ET.ParseError) as error:
         print(f"FAIL  can't judge: {error}")
         return 1
