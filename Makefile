@@ -31,7 +31,7 @@ ECO_VIEWS := build/eco_views
 .PHONY: help ci test model-test function flow-check early-partition early-top model clean \
         partition-place partition-final partition-views partition-placed-views top-synth-placed top-final \
         partition-eco partition-eco-views top-eco \
-        signoff signoff-partition signoff-top own-checks flat-timing scan-shift four-state floorplans levels full-drc handoff
+        signoff signoff-partition signoff-top own-checks flat-timing scan-shift four-state floorplans levels full-drc full-drc-partition full-drc-top handoff
 
 help:
 	@echo "make ci          what CI runs: model tests, signoff function checks with coverage and mutants on both levels,"
@@ -167,9 +167,13 @@ four-state:
 # The flow's rule deck on the whole die of each level's GDS, with the gaps at short edges that its
 # spacing rules leave out; sign-off runs the deck on a draw of windows. Each rule's markers are counted
 # against the places of the final ECO's route violations.
-full-drc:
+full-drc: full-drc-partition full-drc-top
+
+full-drc-partition:
 	python3 scripts/full_drc.py --gds $(PARTITION_ECO)/6_final.gds --work $(CHECKS)/full_drc/rf_partition \
 	  --router build/flow/reports/asap7/rf_partition/eco/5_4_final_eco_drc.rpt
+
+full-drc-top:
 	python3 scripts/full_drc.py --gds $(TOP_ECO)/6_final.gds --work $(CHECKS)/full_drc/cedaredge_rf \
 	  --router build/flow/reports/asap7/cedaredge_rf/eco/5_4_final_eco_drc.rpt
 
