@@ -353,7 +353,9 @@ item                figure                                                      
 ==================  ========================================================================  ========
 partition route     3,718 violations after the final ECO's nine passes (3,836 by sign-off),   rcie, rcg
                     three attempts; best run rcg, 3,421 (3,463 by sign-off)
-partition DRC, LVS  5 rules, 62 markers on the windows judged; 118 shorts, one VDD to VSS      rcie
+partition DRC, LVS  5 rules, 62 markers on the windows judged; 621 markers in 10 rules on     rcie
+                    the whole die (own check full-drc), all at the route's violations; 118
+                    shorts, one VDD to VSS
 partition slew      5 pins over 0.32 ns at SS, 14 at TT, 45 at FF                             rcie
 top route           169 violations after the routed ECO's eight passes (169 by sign-off),     tfd
                     in one 5 um spot of the south channel under ``u_partition2``

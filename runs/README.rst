@@ -186,7 +186,10 @@ for nine passes (11,361, 4,384, 4,136, 3,880, 3,777, 3,744, 3,722, 3,721 and 3,7
 ECO's session read setup +25.4 ps, hold -9.3 ps and 50 slew violations over both corners before it, as run rci's
 sign-off did, and setup +25.4 ps, hold +10.0 ps and 39 slew violations after its repair. It ran by the stage's own command
 (``flow/eco/run_eco.sh rf_partition`` at 7 threads) before make had the target, so it left no stage stamp. Its row gives the figures of its sign-off with ``--record``
-(``partition_signoff.rst``, section Run rcie).
+(``partition_signoff.rst``, section Run rcie). Built again from an empty build folder at a50aa42 by ``make
+partition-final`` and ``make partition-eco-views`` (66 and 29 minutes), it repeated every route count and its
+sign-off's figures; the whole-die rule check ran on that build (``partition_signoff.rst``, section Whole-die
+rule check).
 
 Run tfde is the top's final ECO (``make top-eco`` through its stage command, 12 threads) on run tfd's finished
 database and run rcie's views. Its session read setup -11.90 ps, hold -6.67 ps, 632 slew and 18 capacitance

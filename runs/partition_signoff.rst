@@ -263,3 +263,52 @@ violations and ended at 3,718, so the route stays open; the shorts that LVS find
 come from those violations and are more than run rci's. At FF the slew misses rose from 38 to 45 pins, all but
 ``place9778/A`` (0.452 ns) at 0.345 ns or less; the ECO's own session still counted 39 slew violations over both
 corners after its repair, and these were not traced further.
+
+Whole-die rule check (run rcie)
+-------------------------------
+
+Run rcie was built again from the committed files at a50aa42 (``make partition-final`` at 12 threads, then
+``make partition-eco-views`` at 7), on an empty build folder. The route repeated every count: 3,762 violations
+after the routed ECO and 3,718 after the final ECO's nine passes. ``signoff run --record`` on it ended SIGNOFF
+OPEN with 24 checks passing and the figures of the table above (3,836 routing violations, 5 DRC rules with 62
+markers on 69 of 342 windows, 118 LVS shorts, 5, 14 and 45 slew pins). ``signoff run --only drc --seed 1`` drew
+other windows and found 6 rules with 106 markers there (M4 bends 26, M4 spacing 30 and 28, M5 bends 4, M5 spacing
+4, V4 spacing 22).
+
+``make full-drc-partition`` (``scripts/full_drc.py``) then ran the flow's deck from M1 to V9 on the whole die,
+flat in tiles of 20 um (10.9 minutes on 12 threads), and the gap rules of ``scripts/drc_gaps.drc`` (0.9
+minutes). It fails with 621 markers in 10 of the 111 judged rules:
+
+==============================  =======  =====================================================
+rule                            markers  first places (um)
+==============================  =======  =====================================================
+M4.S.2 (horizontal spacing)     152      (122.429, 116.364), (122.051, 117.708)
+M4.AUX.3 (M4 bend)              130      (87.704, 100.176), (87.616, 100.992)
+M4.S.1 (vertical spacing)       106      (76.956, 98.520), (76.764, 95.028)
+M3.GAP (gap under 18 nm)        104      (104.002, 183.330), (137.817, 112.923)
+V4.S.1-2-3 (V4 spacing)         62       (33.180, 33.732), (34.308, 123.900)
+M2.GAP (gap under 18 nm)        33       (37.107, 29.511), (48.807, 29.160)
+M5.S.2 (vertical spacing)       26       (33.180, 33.731), (34.572, 32.533)
+M5.AUX.3 (M5 bend)              4        (49.824, 30.037), (50.016, 30.229)
+M4.W.5 (horizontal width)       2        (122.062, 112.668), (122.105, 112.668)
+V3.S.2 (V3 corner spacing)      2        (103.749, 105.312), (103.775, 105.312)
+==============================  =======  =====================================================
+
+Every one of the 621 markers lies within 0.1 um of a violation box in the final ECO's route report
+(``5_4_final_eco_drc.rpt``, 3,718 violations: 2,111 shorts, 959 end-of-line keep-outs, 253 metal spacings,
+220 cut spacings, 134 end-of-line spacings, 41 cut shorts; 2,119 of them within 2 um of an SRAM pin edge, 948
+in the south band, 408 in the street). So the markers are the route's unresolved violations seen by the deck,
+and they stand and fall with the route's miss. The 95 markers in SRAM footprints are signal wires that the
+router left on M4 over an SRAM's obstruction and supply pins (for example ``g_bank[0].u_high.read_data[209]``
+from x 119.436 to 122.193 um at y 122.364 um, a short with the macro and with VSS in the route report); the SRAMs'
+cells are empty in the GDS, so the deck sees those wires with the via pads beside them as bends and spacing.
+
+The M2 and M3 gaps are those that the deck's spacing rules leave out: its rules S.1 to S.6 on M1 to M3 drop a
+marker that an edge of 36 nm or less touches, and the bad input ``drc_short_edge_gap`` shows that an 8 nm gap
+between two 2 um M2 wires, and a 10 nm gap between a 30 nm M3 piece and a long wire, reach no rule of the deck.
+Counted and not judged: 6,328 markers of M1.S.2, M1.S.6 and V1.S.4 (the kit's cells and the vias onto their
+pins), 4,335 of M4.S.3 to S.5 and M5.S.5 (wire rules that the technology LEF does not give the router) and
+41,774 of V2.M3.AUX.2 and V4.M5.AUX.2 (the supply grid's via arrays). The front-end rules (WELL to V0) were not
+run on the whole die: hierarchically, one front-end rule had not ended after 30 minutes, and one V1
+enclosure rule after 15, on one thread; sign-off's windows judge them (their markers there are all in rules
+that stock blocks break too).

@@ -32,8 +32,9 @@ run rci's views.
 - Partition (run rcie): 24 checks pass, among them setup (+21.5 ps at SS), hold (+6.4 ps at FF), clocks at every
   corner (clock slew 25.2 ps at TT, port skew 49.3 ps at SS, none of 3,466 over), IR (0.19%), equivalence,
   crossings and the bench. Open are routing (3,718 violations after the final ECO's nine passes, 3,836 by
-  sign-off), DRC (5 rules, 62 markers on the windows judged), LVS (118 shorts) and slew (5 pins over the limit at
-  SS, 14 at TT, 45 at FF). The partition's route is the target that three attempts have missed; its best figure is
+  sign-off), DRC (5 rules, 62 markers on the 69 of 342 windows judged; on the whole die the own check `full-drc`
+  finds 621 markers in 10 rules, every one at a violation of the route), LVS (118 shorts) and slew (5 pins over
+  the limit at SS, 14 at TT, 45 at FF). The partition's route is the target that three attempts have missed; its best figure is
   run rcg's 3,421.
 - Top (run tfd): 22 checks pass, among them clocks at every corner (clock slew 46.5 ps at TT, port skew
   30.5 ps at SS, none of 566 over), equivalence, crossings and the bench. Setup misses by 11.9 ps at SS on one
@@ -47,8 +48,12 @@ run rci's views.
   12.3 ps at SS on `mem_request_ready`; scan shift, with every register behind a clock gate now clocked, meets
   setup (+718.2 ps at SS) and has the same hold misses. Scan shift passes 29 of 29 items on the
   partition and 22 of 22 on the top, the four-state run 61 of 61, the floorplan checks of both levels pass, and
-  the levels check passes 5 of 5 (IR 2.21% and 2.54% over both levels, 36 SRAMs, SLVT 10.9% and 3.4%). The own
-  checks therefore fail, on flat timing.
+  the levels check passes 5 of 5 (IR 2.21% and 2.54% over both levels, 36 SRAMs, SLVT 10.9% and 3.4%). The
+  whole-die rule check (`make full-drc-partition`, on run rcie) fails with 621 markers in 10 rules: M4 spacing
+  152 and 106, M4 bends 130, M3 gaps under 18 nm 104, V4 spacing 62, M2 gaps 33, M5 spacing 26, M5 bends 4, M4
+  width 2 and V3 corner spacing 2, each within 0.1 um of a violation that the final ECO's route left
+  (runs/partition_signoff.rst, section Whole-die rule check); the top's has not run, since its final ECO has
+  no GDS. The own checks therefore fail, on flat timing and on the partition's rules.
 
 Release 1.0 (doc/release.rst) is the earlier layout of the RTL before fb8fab2: partition run rch and top run tfc,
 judged by `make signoff` at a6cace0, both SIGNOFF OPEN. Commit fb8fab2 gates every ready output with the
@@ -73,13 +78,24 @@ rci's views; flow of 89ae626), from their recorded sign-off runs and the project
 | SLVT | at most 25% of cells | partition 10.9% and top 3.4% of their final netlists (levels check) | partition rci, top tfd; RTL fb8fab2, flow 89ae626 | met |
 | static IR drop | 3% per rail (partition 1%, top 2%) | partition VDD 0.19%, VSS 0.19% (rcie); top 2.02% and 2.35% at the partitions' supply node; 2.21% and 2.54% over both levels (levels check) | partition rci, top tfd; RTL fb8fab2, flow 89ae626 | open on the top's 2% share |
 | cells | about 104,000 and 36 SRAMs as placed | partition 41,530 placed after the final ECO (rcie; 41,432 in run rci), top 45,091 of its own, 210,819 with the four copies; 36 SRAMs (levels check) | partition rci, top tfd; RTL fb8fab2, flow 89ae626 | estimate corrected in the plan |
-| routing | partition M2-M5, top M2-M7 | partition: the final ECO's route ends at 3,718 violations after nine passes (sign-off counts 3,836; 118 LVS shorts; 5 DRC rules with 62 markers on the windows judged), best run rcg 3,421, release 1.0's run rch 3,607 (3,663); top: 169 after the routed ECO's eight passes (sign-off counts 169; 21 LVS shorts; 8 DRC rules with 326 markers on the windows judged) | partition rcie (ECO 9705d76), top tfd (RTL fb8fab2, flow 89ae626); best rcg at 950fdbc | open; the partition's route is missed by three attempts |
+| routing | partition M2-M5, top M2-M7 | partition: the final ECO's route ends at 3,718 violations after nine passes (sign-off counts 3,836; 118 LVS shorts; 5 DRC rules with 62 markers on the windows judged, 621 markers in 10 rules on the whole die by `full-drc`), best run rcg 3,421, release 1.0's run rch 3,607 (3,663); top: 169 after the routed ECO's eight passes (sign-off counts 169; 21 LVS shorts; 8 DRC rules with 326 markers on the windows judged) | partition rcie (ECO 9705d76), top tfd (RTL fb8fab2, flow 89ae626); best rcg at 950fdbc | open; the partition's route is missed by three attempts |
 | slew | at most 320 ps on every pin | partition 5 pins over at SS, 14 at TT, 45 at FF (rcie; run rci 15, 17 and 38); top 621 at SS, 18 pins over their capacitance limit | partition rcie (ECO 9705d76), top tfd; RTL fb8fab2, flow 89ae626 | open |
 | flat timing across both levels | every mode, both corners | functional mode: setup -109.8 ps at SS (TNS -0.45 ns), +265.5 ps at FF; hold -27.7 ps at FF (TNS -13.74 ns) and -12.3 ps at SS; scan shift, with every register behind a clock gate clocked: setup +718.2 ps at SS and +910.5 ps at FF, hold -27.7 ps at FF (TNS -13.74 ns) and -12.3 ps at SS; port groups in runs/flat_timing.rst and doc/port_budgets.rst | top tfd with partition rci; RTL fb8fab2, flow 89ae626 | open |
 | coverage | 90% lines and branches | rf_partition 100% lines, 99.5% branches; cedaredge_rf 100% and 99.7% | sign-off of rcie and tfd, RTL fb8fab2; in CI | met |
 | mutants | 85% of 30, 70% of 20 in control | partition 90% and 95%, top 86.7% and 100% | sign-off of rcie and tfd, RTL fb8fab2 | met |
 
 Every miss stands in `signoff/pending` with its figure. The run records are in `runs/`.
+
+Sign-off's `drc` check leaves two things out, and the own check `full-drc` (`scripts/full_drc.py`) stands in for
+them (tool): it runs the flow's ASAP7 deck on a draw of 10 um windows (69 of the partition's 342), and that
+deck's spacing rules on M1 to M3 drop every marker that an edge of 36 nm or less touches, so that no rule
+judges a gap between a short edge and a long one. `full-drc` runs the deck's rules from M1 to V9 on the whole
+die and measures every gap under 18 nm on M1 to M3 at any edge length; it judges the rules that sign-off
+judges, and counts the rest (the kit's cells, the supply grid's via arrays, the wire rules that the technology
+LEF does not give the router). The deck's front-end rules (WELL to V0, inside the kit's cells) stay with
+sign-off's windows, since one of them had not ended after 30 minutes on the whole partition. Its bad input
+(`drc_short_edge_gap` in `scripts/selftest_checks.sh`) plants an M3 and an M2 gap that no rule of the deck
+flags, and an M5 bend.
 
 ## Test command
 
@@ -97,8 +113,8 @@ Other targets:
   on them), runs the final ECO of each level (the partition, its views into `build/eco_views`, then the top on
   them; `flow/eco/run_eco.sh`), runs `signoff` on each level's ECO database with `--record`, and then the project's own checks: flat timing
   across both levels in both modes at SS and FF (`scripts/flat_timing.py`), scan shift through every chain of
-  both levels, the four-state run, the floorplan checks of both levels, and the levels check of IR share,
-  macro count and SLVT share. Each stage runs again only when the content of its inputs changes, and a
+  both levels, the four-state run, the floorplan checks of both levels, the levels check of IR share,
+  macro count and SLVT share, and the whole-die rule check of both levels' GDS (`scripts/full_drc.py`). Each stage runs again only when the content of its inputs changes, and a
   change to any file under `flow/LEVEL` or `flow/scripts` other than `*.py` and `route_eco.tcl` cleans that
   level's ORFS stages first; that includes the partition's view scripts (`write_views.sh`, `views.tcl`,
   `views.sdc`), which ORFS does not read. The partition's sign-off runs beside the top's build. It ran as one
