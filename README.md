@@ -88,8 +88,8 @@ Every miss stands in `signoff/pending` with its figure. The run records are in `
 
 Sign-off's `drc` check leaves two things out, and the own check `full-drc` (`scripts/full_drc.py`) stands in for
 them (tool): it runs the flow's ASAP7 deck on a draw of 10 um windows (69 of the partition's 342), and that
-deck's spacing rules on M1 to M3 drop every marker that an edge of 36 nm or less touches, so that no rule
-judges a gap between a short edge and a long one. `full-drc` runs the deck's rules from M1 to V9 on the whole
+deck's spacing rules on M1 to M3 drop every marker that an edge of 36 nm or less touches, so that a gap
+beside a short piece, or one that reaches a wire's end, is judged by no rule. `full-drc` runs the deck's rules from M1 to V9 on the whole
 die and measures every gap under 18 nm on M1 to M3 at any edge length; it judges the rules that sign-off
 judges, and counts the rest (the kit's cells, the supply grid's via arrays, the wire rules that the technology
 LEF does not give the router). The deck's front-end rules (WELL to V0, inside the kit's cells) stay with
