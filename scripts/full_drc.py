@@ -83,15 +83,22 @@ def deck_text(deck):
     return text
 
 
+def without_grid(text):
+    """The deck's script up to its grid section, which runs only when the deck's OFFGRID switch is on."""
+    grid = re.search(r"^#\s+ONGRID", text, re.M)
+    if not grid or not re.search(r"^OFFGRID = false", text, re.M):
+        raise ValueError("can't find the deck's section ONGRID, or its OFFGRID switch is on")
+    return text[:grid.start()]
+
+
 def back_end(text):
     """The deck's set-up and its rules from M1 to V9, without the front-end layers (WELL to V0), whose
-    rules did not end in 30 minutes on the whole partition. The grid section runs only when the deck's
-    OFFGRID switch is on; it is left out with the switch off."""
-    marks = [re.search(pattern, text, re.M) for pattern in
-             (r"^###\s+WELL$", r"^###\s+M1$", r"^#\s+ONGRID", r"^OFFGRID = false")]
-    if not all(marks) or not marks[0].start() < marks[1].start() < marks[2].start():
-        raise ValueError("can't find the deck's sections WELL, M1 and ONGRID, or its OFFGRID switch is on")
-    text = text[:marks[0].start()] + text[marks[1].start():marks[2].start()]
+    rules did not end in 30 minutes on the whole partition, and without the grid section."""
+    text = without_grid(text)
+    marks = [re.search(pattern, text, re.M) for pattern in (r"^###\s+WELL$", r"^###\s+M1$")]
+    if not all(marks) or not marks[0].start() < marks[1].start():
+        raise ValueError("can't find the deck's sections WELL and M1 in that order")
+    text = text[:marks[0].start()] + text[marks[1].start():]
     # The deck runs hierarchically, where one enclosure rule of V1 had not ended after 15 minutes on the
     # partition on one thread. Flat in tiles of 20 um on 12 threads, the whole partition takes minutes.
     # A marker across a tile's edge may count once in each tile.
@@ -244,7 +251,7 @@ def main():
                 raise RuntimeError(f"missing file {path}")
         text = deck_text(deck)
         unjudged = {rule: reason for reason, rules in UNJUDGED.items() for rule in rules}
-        if missing := sorted(set(unjudged) - deck_rules(text.split("#   ONGRID")[0])):
+        if missing := sorted(set(unjudged) - deck_rules(without_grid(text))):
             raise RuntimeError(f"the deck has no rules {missing} of the unjudged list")
         text = back_end(text)
         expected = deck_rules(text)
@@ -256,9 +263,9 @@ def main():
         copy.write_text(f"# Written by scripts/full_drc.py from {deck}: its set-up and its rules from M1 to V9.\n" + text)
         print(f"note  {args.gds}: the flow's deck {deck} from M1 to V9 ({len(expected)} rules) "
               f"and {GAPS.relative_to(ROOT)}, on the whole die; the front-end rules (WELL to V0) are not run")
-        took = run_klayout(copy, args.gds.resolve(), args.work / "deck.lyrdb", args.work / "deck.log")
+        took = run_klayout(copy, args.gds, args.work / "deck.lyrdb", args.work / "deck.log")
         print(f"note  the deck took {took / 60:.1f} min")
-        took = run_klayout(GAPS, args.gds.resolve(), args.work / "gaps.lyrdb", args.work / "gaps.log")
+        took = run_klayout(GAPS, args.gds, args.work / "gaps.lyrdb", args.work / "gaps.log")
         print(f"note  the gap rules took {took / 60:.1f} min")
         placements = placer(args.gds)
         found, reported = read_report(args.work / "deck.lyrdb", placements)
