@@ -76,6 +76,7 @@ tfd     cedaredge_rf  final      -11.9         -0.012  -6.1     687       169   
 rcie    rf_partition  ECO        +21.5         0       +6.4     1,537     3,718   55.46% of 170.64 x 184.68  9705d76
 tfdt    cedaredge_rf  ECO        stopped       n/a     n/a      687       36,251  790.128 x 205.470 um die   uncommitted
 tfde    cedaredge_rf  ECO        stopped       n/a     n/a      687       1,473   790.128 x 205.470 um die   9705d76
+rcier   rf_partition  ECO        +21.5         0       +6.4     1,537     3,718   55.46% of 170.64 x 184.68  a50aa42
 ======  ============  =========  ============  ======  =======  ========  ======  =========================  =======
 
 The trial rows ran on the RTL of commit 29d4d90 with the flow scripts as they stood before commit
@@ -186,7 +187,7 @@ for nine passes (11,361, 4,384, 4,136, 3,880, 3,777, 3,744, 3,722, 3,721 and 3,7
 ECO's session read setup +25.4 ps, hold -9.3 ps and 50 slew violations over both corners before it, as run rci's
 sign-off did, and setup +25.4 ps, hold +10.0 ps and 39 slew violations after its repair. It ran by the stage's own command
 (``flow/eco/run_eco.sh rf_partition`` at 7 threads) before make had the target, so it left no stage stamp. Its row gives the figures of its sign-off with ``--record``
-(``partition_signoff.rst``, section Run rcie). Built again from an empty build folder at a50aa42 by ``make
+(``partition_signoff.rst``, section Run rcie). Built again from an empty build folder at a50aa42 (row rcier) by ``make
 partition-final`` and ``make partition-eco-views`` (66 and 29 minutes), it repeated every route count and its
 sign-off's figures; the whole-die rule check ran on that build (``partition_signoff.rst``, section Whole-die
 rule check).
