@@ -6,7 +6,8 @@ and one clean pair, in the layer numbers of the ASAP7 platform's layer map:
 - M3: the 30 nm side of a short M3 piece stands 10 nm from a long M3 wire. The deck's spacing rules
   M3.S.1 to M3.S.6 all leave this gap out (one edge is short, the other long); the own gap rule finds it.
 - M5: an L-shaped M5 wire (the deck's M5.AUX.3, M5 may not bend).
-- M2: two long M2 wires 8 nm apart at 40 um from the rest (the deck's M2.S.1 and the own gap rule).
+- M2: two long M2 wires 8 nm apart at 40 um from the rest, which only the own gap rule flags: the deck's
+  M2.S.1 drops the gap because it reaches the wires' ends.
 - M2: two long M2 wires 18 nm apart at 60 um from the rest, which break no spacing rule.
 
 Usage: drc_cases.py FOLDER
