@@ -656,3 +656,55 @@ cells (235 slew violations found, 725 hold endpoints) and the route ran four pas
 3,762 violations). The hold figure after the ECO is its least over the three corners, with scan enable free.
 Sign-off read the same -9.3 ps at FF in both modes, with setup +25.4 ps and 3,846 route violations (the partition
 sign-off record, section Run rci).
+
+Pin channels of their own
+-------------------------
+
+The 3,364 violations of run rci's detailed route (passes 0 to 3, as rebuilt in run rcier) were read by region
+against the two causes that the route guides show:
+
+* Every macro's 256 read pins stand on consecutive M4 tracks with planar access only, and in the facing pairs
+  two such columns share one 16.2 um channel, each M4 track of the channel holding two pins' stubs.
+* The global router sees M5 open over an SRAM, which obstructs M1 to M4 only, so it took 368 of the 2,048 read
+  nets up to M5 over a macro within 1.14 um of its pin edge (61 of the 256 of ``g_bank[3].u_low``), where no
+  via can reach the obstructed M4. The detailed router then laid M4 into the macro to reach M5: 1,220 of the
+  final ECO's violations in the channels were M4 inside a macro within 2 um of its pin edge.
+
+Two changes answer them. Run nf put every macro in R0 with a 9.4 um channel of its own on its west side (the
+east macro on the core's east edge, the west channel on the core's west edge), so that no M4 track carries two
+pins and a channel end carries 256 read nets on 457 vertical tracks instead of 512 on 777. Run rcj added, for the
+global route alone, an M5 obstruction over a 1.14 um strip of each macro along its pin edge, which the routing
+view's restore removes with the other obstructions (``flow/rf_partition/global_route.tcl``); it took the read nets
+with M5 guides over that strip from 368 to 129. Both ran from synthesis by ``flow/run_flow.sh rf_partition
+eco-finish`` at 12 threads, run nf in a worktree of 1a7e71c with the floorplan change uncommitted (its route
+ECO was stopped) and run rcj with the files of commit 0ebbc15.
+
+=====================================  ==============  ==============  ==============
+figure                                 run rcier       run nf          run rcj
+=====================================  ==============  ==============  ==============
+global-route overflow                  1,537           1,347           1,352
+global-route wire length               834,990 um      867,023 um      870,774 um
+detailed route, passes 0 to 3          24,404, 7,483,  27,470, 7,412,  24,963, 6,598,
+                                       6,427, 3,364    6,546, 2,981    5,592, 2,093
+at the read pins, inside the macros    857             702             333
+at the read pins, outside              742             434             283
+at the write and other pins            434             550             268
+over the SRAMs, away from the pins     161             322             353
+south band                             808             575             440
+street                                 338             362             352
+channels and north band                24              36              64
+=====================================  ==============  ==============  ==============
+
+The regions are those of ``flow/scripts/route_violations.py`` on each run's ``5_route_drc.rpt``. Most of the
+south band's 440 markers in run rcj (265) lie at x 5 to 15 um, y 28 to 30.24 um, where the west channel's read
+data, which can only turn east, turn under their macro into the band; the street's largest group (171) lies
+at x 10 to 20 um below the upper row's west macro for the same reason. The markers over the SRAMs away from the
+pins doubled: the global route still crosses some macros on M4, where the block obstruction leaves no track.
+Run rcj's clock-tree stage met setup by 13.8 ps with 5,140 hold buffers (run rci: 17.6 ps, 5,358).
+
+Run rcj's routed ECO (``flow/scripts/route_eco.tcl``) read setup -70.2 ps (TNS -4.32 ns), hold -23.8 ps and
+292 slew violations on its extraction before its repair, and, after its repair and route (2,499 violations
+after four passes), setup -434.9 ps. The worst path runs through ``wire15604``, a BUFx2 that the repair put on
+a net it timed without a wire (EST-0027, the weakness read in section Slew misses after the routed ECO (run
+rch)), which then drove 96.6 fF with 2,057 ps of slew. The final ECO, which repairs on the extraction of the
+routed database, takes that up (the partition sign-off record, section Run rcje).

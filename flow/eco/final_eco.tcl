@@ -1,12 +1,13 @@
 # Final ECO of a level, run by flow/eco/run_eco.sh in the flow's variant eco. It reads the finished
 # database of the base variant (ECO_SOURCE) with the extraction of its final report, repairs design
 # rules, setup and hold there, places the new and resized cells, routes the nets that the repair
-# touched while every other net keeps its wires, and writes 5_route.odb of the variant, for fill and
-# the final report.
+# touched while every other net keeps its wires (or, with ECO_KEEP_WIRES at 0, every net again), and
+# writes 5_route.odb of the variant, for fill and the final report.
 #
 # The routed ECO of flow/run_flow.sh repairs before a full new route, which then moves every wire:
 # on the top of fb8fab2 it repaired hold to 25 ps and sign-off read -6.1 ps on the same ports. This
-# one repairs the wires that sign-off reads.
+# one repairs on the extraction of the wires that sign-off reads; with ECO_KEEP_WIRES at 0 its route
+# then lays every net again.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set source_dir $::env(ECO_SOURCE)
@@ -86,6 +87,22 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
+# With ECO_KEEP_WIRES at 0 every signal net loses its wires here, before the incremental global
+# route starts, and the detailed route lays every net again on the guides of the flow's route where
+# its pins did not change: on the partition's floorplan with a pin channel for each macro, the route
+# of the kept wires stopped in its first pass on a kept flop's scan enable, whose cells and net the
+# ECO had not changed (DRT-1231, no access point). The repair times the nets on the extraction, which
+# stays read.
+if {![eco_env ECO_KEEP_WIRES 1]} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[eco_signal_net $net] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  utl::info FLW 972 "Final ECO: every signal net is routed again ($destroyed lose their wires)."
+}
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
 # The margins cover the new nets, which are timed on the placement's estimate until they are routed.
@@ -207,7 +224,8 @@ utl::info FLW 970 "Final ECO: [llength $changed] new, resized or moved cells,\
 # WIRES
 # The touched nets lose their wires before the incremental global route, which then guides them.
 # Every other net keeps its wires and loses its guides, since the detailed router lays wires along
-# every guide and would give a kept net a second route.
+# every guide and would give a kept net a second route. With ECO_KEEP_WIRES at 0 the wires are
+# already gone (REPAIR), and every net keeps its guides.
 set cleared 0
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
