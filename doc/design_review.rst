@@ -109,12 +109,11 @@ First review
        leave only at the channel's ends, and one end has 679 M3 and M5 tracks.
      - serious
      - Read data leave at one end, write data and commands at the other. Banks 0 and 1 are fed from the north
-       band, banks 2 and 3 from the middle street, and the operand mux sits in the south band. Each macro has a
-       pin channel of its own, 9.4 um wide, whose ends carry about 260 nets each on 457 tracks.
+       band, banks 2 and 3 from the middle street, and the operand mux sits in the south band. Channels are about
+       16 um.
      - the partition's global-route congestion report after placement, with no overflow
      - fails: 47,896 of overflow at placement, 1,701 after the half-column floorplan (case g) at the stage's
-       global route, 1,352 with a pin channel for each macro (run rcj); its detailed route read 24,963
-       violations after its first pass
+       global route; detailed routing then started from 28,367 violations
    * - 11
      - A die of 190 um around partitions of 164 um leaves more than 10 um at the north or south edge.
      - serious
@@ -271,11 +270,10 @@ a to e, the RTL and the plan carry the fix of f, and the plan's Floorplan sectio
        about 1,024 read-data nets cross every vertical cut of the partition's bands, where the SRAMs leave no
        horizontal track. The placed partition's global route overflowed by 47,896.
      - serious
-     - The west two macros of each row hold the low halves of the row's two banks and the east two the high
-       halves. Every operand bit then finds its four banks in one column (9,628 on the same netlist, with the
-       halves in facing pairs).
+     - Each facing pair holds the same half of the row's two banks: low halves in the west pair, high halves in the
+       east pair. Every operand bit then finds its four banks in one column (9,628 on the same netlist).
      - the partition's global-route congestion report, with no overflow
-     - open: 1,352 at run rcj's global route, beside the SRAM pins
+     - open: 1,701 at the stage's global route, beside the pins of the lower SRAM row
    * - h
      - With signals barred from M6 and M7 over the spine, no horizontal layer crosses the cache SRAM column, which
        blocks M1 to M4. The placed top's global route overflowed by 32,720 there.

@@ -442,32 +442,33 @@ channel's ends. Each fakeram7_64x256 (33.25 x 46.8 um) has its pins on M4 along 
 from 0 to 12.3 um, the write data from 19.5 to 31.8 um, and the address and controls near the top. The floorplan
 follows the pins:
 
-* Two macro rows, banks 0 and 1 above and banks 2 and 3 below, every macro in R0. Macro origins are placed at
-  y multiples of 2.16 um, the common step of the rows and the M4 pitch, so every pin sits on a track.
-* Each row holds four macros, each with a pin channel of its own, 9.4 um wide, on its west side; the east macro
-  stands on the core's east edge and the west channel on its west edge. The west two macros hold the low halves
-  of the row's two banks and the east two their high halves. Four macros and four channels take the whole
-  170.64 um width.
+* Two macro rows, banks 0 and 1 above and banks 2 and 3 below, every macro in R0 or MY. Macro origins are
+  placed at y multiples of 2.16 um, the common step of the rows and the M4 pitch, so every pin sits on a track.
+* Each row holds two facing pairs. The west pair holds the low halves of the row's two banks and the east pair
+  their high halves, the even bank's macro in MY and the odd bank's in R0, with their pins in a shared vertical
+  channel of about 16 um. Two pairs take 2 x (2 x 33.25 + 16) = 165 um of the 170.64 um width.
 * Every operand bit then finds its four banks in one column, and the four-bank mux sits under that column. The
   first layout had each bank as one facing pair (low half MY, high half R0). Its global route overflowed by 47,896,
   because every operand bit had to gather its banks from both columns and about 1,024 read-data nets crossed
   every vertical cut of the bands. The half-column arrangement read 9,628 on the same netlist.
 * The read data leave at the south end of the channel and the write data and commands at the north end. Each
-  end carries about 260 nets (256 read, or 256 write data with the macro's address and controls).
-* A 9.4 um channel end has 261 M3 and 196 M5 tracks, 457 in all, so the read data fill about 56% of them.
+  end carries about 520 nets (512 read, or 512 write data with the bank's address and controls).
+* A 16 um channel end has 444 M3 and 333 M5 tracks, 777 in all, so each end is filled to about 67%. With every
+  net at one end of a 14 um channel, that end had to take about 1,035 nets on 679 tracks.
+* The first routes found the lower row's read pins to be the limit. Run rbg's detailed route stopped at 4,074
+  violations after four passes. Of these, 1,134 lay within 2 um of the lower row's read pins and 1,068 within
+  2 um below the lower row, where the read data turn from the channel into the south band, and most of them
+  were on the lower banks' own read data. Turning one macro of each pair to MX, so that its read data leave at
+  the north end, cost 6,257 of overflow (run flip), and is not taken.
 * Each of a macro's 256 read pins needs a vertical track of its own between its pin and the channel's end, since
-  the via of a lower pin would cut the wire of a higher one, and the kit's view gives the pins planar access on
-  M4 only. The channels therefore hold no rows: the row halo reaches 8.64 um from each macro's sides, across the
-  whole channel, so no cell, tap, rail or rail via takes a track beside a pin column. Above and below each macro
-  row the halo is 2.16 um, four row pairs, so that the read data turn into the bands over rows without cells.
-* The global router sees M5 open over the SRAMs, which only obstruct M1 to M4, and took many pin nets up to M5
-  within a gcell of their pin, over the macro, where no via can reach the obstructed M4. For the global route
-  alone, M5 is closed over a 1.14 um strip of each macro along its pin edge, so that every pin net leaves on M4
-  first.
-* Until run rcie each row held two facing pairs, the even bank's macro in MY and the odd bank's in R0, with their
-  pins in a shared channel of 16.2 um, and the route stopped at 3,364 violations after four passes, most of them
-  beside the read pins. On the same netlist the floorplan above read 2,981 and, with the M5 strips, 2,093 (run
-  record Partition to GDS, section Pin channels of their own). The partition's route stays open on this point.
+  the via of a lower pin would cut the wire of a higher one. The half of a channel beside one macro has about 225
+  M3 and 169 M5 tracks, so the escape fills about 65% of them before any other net. The channels therefore hold
+  no rows. The row halo reaches 8.64 um from each macro's sides, across the whole 16.2 um channel, so no cell,
+  tap, rail or rail via takes a track between the pin columns. Above and below each macro row the halo is 2.16
+  um, four row pairs, so that the read data turn into the bands over rows without cells. On run rcf this
+  cleared the channels and cut the markers below the lower row by 30%, and the route still stopped at 3,627
+  violations after four passes, most of them M4 beside the read pins, where the kit's view allows planar
+  access only. The partition's route stays open on this point.
 * The SRAMs' input and hold buffers stand in the bands at the channel ends. At five buffers for each of the
   2,112 data and control inputs they need about 530 um2, against about 10,500 um2 of rows in the bands.
 

@@ -15,7 +15,7 @@ UTILIZATION = 54.0
 UTILIZATION_TOLERANCE = 2.0
 SRAM_MASTER = "fakeram7_64x256"
 SRAMS = 8
-CHANNEL = (9.0, 10.0)
+CHANNEL = (15.5, 17.0)
 PIN_SIDES = [
     (("dispatch_", "writeback_", "call_"), "north", "M5"),
     (("operand0_", "operand1_"), "south", "M5"),
@@ -92,8 +92,8 @@ def check_macros(block, halo):
     blocks = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     if len(srams) != SRAMS or len(blocks) != SRAMS:
         fail(f"{len(srams)} {SRAM_MASTER} of {len(blocks)} macros, expected {SRAMS}")
-    # Each row holds banks 2r and 2r+1, every macro in R0 with its pins in a channel of its own on
-    # its west side. The west two hold their low halves and the east two their high halves.
+    # Each row holds banks 2r and 2r+1. The west pair holds their low halves and the east pair
+    # their high halves, the even bank west in MY and the odd bank east in R0 in each pair.
     rows = {}
     for inst in srams:
         match = re.search(r"bank\D*(\d+)\D.*(low|high)", inst.getName())
@@ -101,12 +101,12 @@ def check_macros(block, halo):
             fail(f"SRAM {inst.getName()} names no bank and half")
             continue
         rows.setdefault(inst.getBBox().yMin(), []).append((int(match.group(1)), match.group(2), inst))
-    expected = {0: [(0, "low", "R0"), (1, "low", "R0"), (0, "high", "R0"), (1, "high", "R0")],
-                1: [(2, "low", "R0"), (3, "low", "R0"), (2, "high", "R0"), (3, "high", "R0")]}
+    expected = {0: [(0, "low", "MY"), (1, "low", "R0"), (0, "high", "MY"), (1, "high", "R0")],
+                1: [(2, "low", "MY"), (3, "low", "R0"), (2, "high", "MY"), (3, "high", "R0")]}
     if len(rows) != 2:
         fail(f"SRAMs stand in {len(rows)} rows, not 2")
     channels = []
-    core = block.getCoreArea()
+    gaps = []
     for index, y in enumerate(sorted(rows, reverse=True)[:2]):
         row = sorted(rows[y], key=lambda entry: entry[2].getBBox().xMin())
         found = [(bank, half, inst.getOrient()) for bank, half, inst in row]
@@ -114,13 +114,13 @@ def check_macros(block, halo):
             fail(f"{'upper' if index == 0 else 'lower'} row holds {found}, not {expected[index]}")
             continue
         boxes = [inst.getBBox() for _, _, inst in row]
-        for east in range(4):
-            west = boxes[east - 1].xMax() if east else core.xMin()
-            channel = microns(block, boxes[east].xMin() - west)
-            name = f"channel of bank {row[east][0]} {row[east][1]} half"
+        for west, east in ((0, 1), (2, 3)):
+            channel = microns(block, boxes[east].xMin() - boxes[west].xMax())
+            name = f"channel of bank {row[west][0]} and {row[east][0]} {row[west][1]} halves"
             if not CHANNEL[0] <= channel <= CHANNEL[1]:
                 fail(f"{name} is {channel:.2f} um, not {CHANNEL[0]} to {CHANNEL[1]}")
-            channels.append((name, west, y, boxes[east].xMin(), boxes[east].yMax()))
+            channels.append((name, boxes[west].xMax(), y, boxes[east].xMin(), boxes[west].yMax()))
+        gaps.append((f"gap of row {index}", boxes[1].xMax(), y, boxes[2].xMin(), boxes[1].yMax()))
 
     # KEEP-OUTS
     # The bank channels hold no rows, and no cell lies within the row halo of a macro.
@@ -136,6 +136,7 @@ def check_macros(block, halo):
         box = inst.getBBox()
         keepouts.append((inst.getName(), box.xMin() - halo_x, box.yMin() - halo_y,
                          box.xMax() + halo_x, box.yMax() + halo_y))
+    keepouts.extend(gaps)
     inside = {}
     for inst in block.getInsts():
         if inst.getMaster().isBlock() or not inst.isPlaced():

@@ -64,10 +64,10 @@ while read -r edit pattern; do
   expect fail "floorplan_$edit" "$pattern" \
     env CHECK_FLOORPLAN_EDIT=$cases/$edit.py openroad -python -exit scripts/check_floorplan.py -- "$placed"
 done <<'CASES'
-sram_turned (0, 'low', 'MY')
+sram_turned (0, 'low', 'R0')
 pin_on_east_edge on east M5, not north M5
 flop_on_other_clock not core_clk alone
-cell_in_channel in the keep-out of u_register_banks
+cell_in_gap in the keep-out of gap
 channel_row holds 1 rows
 core_grown utilization
 CASES

@@ -22,8 +22,6 @@ case $level in
     # The flow's route stops after its fourth pass with its violations beside the SRAM read pins;
     # the ECO's route goes on with them.
     export ECO_ROUTE_END_ITERATION=${ECO_ROUTE_END_ITERATION:-8}
-    # Every net is routed again (final_eco.tcl, WIRES).
-    export ECO_KEEP_WIRES=${ECO_KEEP_WIRES:-0}
     ;;
   cedaredge_rf)
     export ECO_ROUTE_END_ITERATION=${ECO_ROUTE_END_ITERATION:-10}

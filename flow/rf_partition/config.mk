@@ -42,11 +42,12 @@ FLOW_VARIANT              ?= base
 export FLOORPLAN_DIR       = $(WORK_HOME)/floorplan/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
 -include $(FLOORPLAN_DIR)/outline.mk
 export MACRO_PLACEMENT_TCL = $(PARTITION_DIR)/macros.tcl
-# The pin channels hold no rows. Every M4 track along a pin edge carries a pin, and run rbg's
-# detailed route left 2,300 of its 4,074 violations at the read pins of the lower row and the mouths
-# below them, where the rows and their supply vias took tracks. So the row halo beside a macro
-# (8.64 um) reaches across the whole 9.4 um channel, and the halo above and below a macro row is
-# four row pairs (2.16 um), where the read data turn into the bands.
+# The bank channels hold no rows. Each channel end carries about 520 nets on 777 vertical tracks,
+# every M4 track along the pin edge carries a pin, and run rbg's detailed route left 2,300 of its
+# 4,074 violations at the read pins of the lower row and the mouths below them, where the rows and
+# their supply vias took tracks. So the row halo beside a macro (8.64 um) reaches across the whole
+# 16.2 um channel, and the halo above and below a macro row is four row pairs (2.16 um), where the
+# read data turn into the bands.
 export MACRO_ROWS_HALO_X   = 8.64
 export MACRO_ROWS_HALO_Y   = 2.16
 export TAPCELL_TCL         = $(PARTITION_DIR)/tapcell.tcl

@@ -28,6 +28,7 @@ CORE_WIDTH = 170.64
 # height that the synthesized area asks for must stay within two points of utilization of it.
 CORE_HEIGHT = 184.68
 UTILIZATION_TOLERANCE = 0.02
+CHANNEL_WIDTH = 16.2          # pins of a facing pair share it
 MARGIN_X = 0.864
 MARGIN_Y = 1.08
 SPILL_PINS = 537
@@ -113,22 +114,25 @@ def derive(cells, scan, ports, macros):
     if upper_y + SRAM_HEIGHT > core_y0 + height - 10.0:
         sys.exit("floorplan: the north band is under 10 um")
 
-    # Each row holds four macros, all R0, each with a channel of its own on its west side that
-    # carries its pins; the east macro stands on the core's east edge. The west two hold the low
-    # halves of the row's two banks and the east two their high halves, so that every operand bit
-    # finds all four banks in one column.
-    gap = (width - 4 * SRAM_WIDTH) / 4
+    # Each row holds two facing pairs with a gap between them. The west pair holds the low halves
+    # of the row's two banks and the east pair their high halves, so that every operand bit finds
+    # all four banks in one column. In a pair the west macro is MY and the east one R0, with their
+    # pins in the shared channel. The outer macros sit on the core edges.
+    pair = 2 * SRAM_WIDTH + CHANNEL_WIDTH
+    gap = width - 2 * pair
     if gap < 0:
-        sys.exit("floorplan: the core is narrower than four macros")
-    columns = [core_x0 + (i + 1) * gap + i * SRAM_WIDTH for i in range(4)]
+        sys.exit("floorplan: the core is narrower than two bank pairs")
+    columns = [core_x0, core_x0 + SRAM_WIDTH + CHANNEL_WIDTH,
+               core_x0 + pair + gap, core_x0 + pair + gap + SRAM_WIDTH + CHANNEL_WIDTH]
     columns[3] = core_x0 + width - SRAM_WIDTH
     columns = [snap(x - core_x0, SITE_WIDTH) + core_x0 for x in columns]
     slots = {}
     for bank in range(BANKS):
         y = upper_y if bank < 2 else lower_y
         side = bank % 2
-        slots[(bank, "low")] = (round(columns[side], 4), y, "R0")
-        slots[(bank, "high")] = (round(columns[2 + side], 4), y, "R0")
+        orientation = "R0" if side else "MY"
+        slots[(bank, "low")] = (round(columns[side], 4), y, orientation)
+        slots[(bank, "high")] = (round(columns[2 + side], 4), y, orientation)
 
     return {
         "core": (core_x0, core_y0, core_x0 + width, core_y0 + height),
@@ -136,6 +140,7 @@ def derive(cells, scan, ports, macros):
         "slots": slots,
         "lower_y": lower_y,
         "upper_y": upper_y,
+        "channel_width": CHANNEL_WIDTH,
         "gap": gap,
         "cells": cells,
         "scan": scan,
@@ -174,15 +179,22 @@ def render(plan):
     lines.append("}")
     lines.append("")
 
-    # The channel west of each macro carries its pins and holds no rows.
+    # The channel of a facing pair carries the pins of both macros and holds no rows.
     lines.append("# x0 y0 x1 y1")
     lines.append("set floorplan_channels {")
-    macros = sorted((y, x) for x, y, _ in plan["slots"].values())
-    for y, x in macros:
-        west = max([mx + SRAM_WIDTH for my, mx in macros if my == y and mx < x], default=x0)
-        lines.append(f"  {{{west:.3f} {y:.3f} {x:.3f} {y + SRAM_HEIGHT:.3f}}}")
+    for bank in (0, 2):
+        for half in ("low", "high"):
+            wx, y, _ = plan["slots"][(bank, half)]
+            ex, _, _ = plan["slots"][(bank + 1, half)]
+            lines.append(f"  {{{wx + SRAM_WIDTH:.3f} {y:.3f} {ex:.3f} {y + SRAM_HEIGHT:.3f}}}")
     lines.append("}")
+
+    # The gap between the two pairs of a row is too narrow for tapped rows.
     lines.append("set floorplan_gaps {")
+    for bank in (0, 2):
+        wx, y, _ = plan["slots"][(bank + 1, "low")]
+        ex, _, _ = plan["slots"][(bank, "high")]
+        lines.append(f"  {{{wx + SRAM_WIDTH:.3f} {y:.3f} {ex:.3f} {y + SRAM_HEIGHT:.3f}}}")
     lines.append("}")
     lines.append("")
 

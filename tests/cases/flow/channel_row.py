@@ -1,5 +1,5 @@
-# Bad input for scripts/check_floorplan.py: a row is added in the pin channel west of the low half
-# of bank 3 (lower row), which must hold none.
+# Bad input for scripts/check_floorplan.py: a row is added in the channel of the lower row's west
+# pair, which must hold none.
 import re
 
 import odb
