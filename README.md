@@ -34,8 +34,10 @@ run rci's views.
   crossings and the bench. Open are routing (3,718 violations after the final ECO's nine passes, 3,836 by
   sign-off), DRC (5 rules, 62 markers on the 69 of 342 windows judged; on the whole die the own check `full-drc`
   finds 621 markers in 10 rules, every one at a violation of the route), LVS (118 shorts) and slew (5 pins over
-  the limit at SS, 14 at TT, 45 at FF). The partition's route is the target that three attempts have missed; its best figure is
-  run rcg's 3,421.
+  the limit at SS, 14 at TT, 45 at FF). The partition's route is the target that four attempts have missed; its best adopted figure is
+  run rcg's 3,421. A trial floorplan with a pin channel for each SRAM and the global route's M5 strips along the
+  pin edges (commit 0ebbc15, final ECO d01b2a2, run rcje) took it to 1,788, but missed setup by 409.5 ps at SS on
+  one unbuffered wire, so it is not adopted (runs/partition_route.rst, section Pin channels of their own).
 - Top (run tfd): 22 checks pass, among them clocks at every corner (clock slew 46.5 ps at TT, port skew
   30.5 ps at SS, none of 566 over), equivalence, crossings and the bench. Setup misses by 11.9 ps at SS on one
   L1 response input and hold by 6.1 ps at FF on 78 of 16,696 endpoints (north inputs into `u_partition0`, timed by
