@@ -82,7 +82,7 @@ nf      rf_partition  route      -80.9         -8.81   -40.3    1,347     2,981 
 rcj     rf_partition  GRT        +13.8 (CTS)   0       met      1,352     n/a     53.8% of 170.64 x 184.68   0ebbc15
 rcj     rf_partition  route      -70.2         -4.32   -23.8    1,352     2,093   as GRT                     0ebbc15
 rcj     rf_partition  final      -434.9        -1.71   -0.5     1,352     2,499   55% of 170.64 x 184.68     0ebbc15
-rcje    rf_partition  ECO        -409.5        -0.56   n/a      1,352     1,788   55% of 170.64 x 184.68     d01b2a2
+rcje    rf_partition  ECO        -409.5        -0.56   +7.9     1,352     1,788   55% of 170.64 x 184.68     d01b2a2
 ======  ============  =========  ============  ======  =======  ========  ======  =========================  =======
 
 The trial rows ran on the RTL of commit 29d4d90 with the flow scripts as they stood before commit
@@ -214,12 +214,11 @@ Runs nf and rcj are the partition on a new floorplan, every SRAM in R0 with a 9.
 west side, built from synthesis by ``flow/run_flow.sh rf_partition eco-finish`` at 12 threads (``partition_route.rst``,
 section Pin channels of their own). Run nf ran in a worktree of 1a7e71c with the floorplan change uncommitted and
 was stopped in its routed ECO's first pass; its route row gives that ECO's extraction before its repair. Run rcj
-adds the global route's M5 strips along the pin edges and ran with the files of commit 0ebbc15 (the flow's files
-unchanged since); its results were copied into the build folder, where ``make partition-final`` found every stage up to date and merged the GDS again. Its route row gives the routed ECO's
+adds the global route's M5 strips along the pin edges and ran with the files of commit 0ebbc15; its results were copied into the build folder, where ``make partition-final`` found every stage up to date and merged the GDS again. Its route row gives the routed ECO's
 extraction before its repair, and its final row the figures after that ECO, whose repair timed a new BUFx2 on a
 net without a wire (``wire15604``, 96.6 fF, 2,057 ps of slew). Run rcje is its final ECO at d01b2a2 with every signal net
 routed again (``ECO_KEEP_WIRES=0``), since the route with the other wires kept stopped on DRT-1231; its row gives
-the final report's setup at SS (its hold was not read from that report) and the router's count after nine passes.
+the final report's setup at SS, sign-off's hold at FF and the router's count after nine passes.
 It is not adopted: setup misses by 409.5 ps on the same net, whose wire the repair did not buffer
 (``partition_route.rst``, section Pin channels of their own), and main's flow stays that of run rcie.
 
