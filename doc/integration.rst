@@ -351,8 +351,8 @@ route's best, run rcg, and the flat timing and IR figures over both levels, whic
 ==================  ========================================================================  ========
 item                figure                                                                    run
 ==================  ========================================================================  ========
-partition route     3,718 violations after the final ECO's nine passes (3,836 by sign-off),   rcie, rcg
-                    three attempts; best run rcg, 3,421 (3,463 by sign-off)
+partition route     3,718 violations after the final ECO's nine passes (3,836 by sign-off);   rcie, rcg
+                    best run rcg, 3,421 (3,463 by sign-off)
 partition DRC, LVS  5 rules, 62 markers on the windows judged; 621 markers in 10 rules on     rcie
                     the whole die (own check full-drc), all at the route's violations; 118
                     shorts, one VDD to VSS

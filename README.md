@@ -34,8 +34,8 @@ run rci's views.
   crossings and the bench. Open are routing (3,718 violations after the final ECO's nine passes, 3,836 by
   sign-off), DRC (5 rules, 62 markers on the 69 of 342 windows judged; on the whole die the own check `full-drc`
   finds 621 markers in 10 rules, every one at a violation of the route), LVS (118 shorts) and slew (5 pins over
-  the limit at SS, 14 at TT, 45 at FF). The partition's route is the target that four attempts have missed; its best adopted figure is
-  run rcg's 3,421. A trial floorplan with a pin channel for each SRAM and the global route's M5 strips along the
+  the limit at SS, 14 at TT, 45 at FF). The partition's route is its longest-standing miss (`signoff/pending` lists the attempts); its best
+  adopted figure is run rcg's 3,421. A trial floorplan with a pin channel for each SRAM and the global route's M5 strips along the
   pin edges (commit 0ebbc15, final ECO d01b2a2, run rcje) took it to 1,788, but missed setup by 409.5 ps at SS on
   one unbuffered wire, so it is not adopted (runs/partition_route.rst, section Pin channels of their own).
 - Top (run tfd): 22 checks pass, among them clocks at every corner (clock slew 46.5 ps at TT, port skew
@@ -80,7 +80,7 @@ rci's views; flow of 89ae626), from their recorded sign-off runs and the project
 | SLVT | at most 25% of cells | partition 10.9% and top 3.4% of their final netlists (levels check) | partition rci, top tfd; RTL fb8fab2, flow 89ae626 | met |
 | static IR drop | 3% per rail (partition 1%, top 2%) | partition VDD 0.19%, VSS 0.19% (rcie); top 2.02% and 2.35% at the partitions' supply node; 2.21% and 2.54% over both levels (levels check) | partition rci, top tfd; RTL fb8fab2, flow 89ae626 | open on the top's 2% share |
 | cells | about 104,000 and 36 SRAMs as placed | partition 41,530 placed after the final ECO (rcie; 41,432 in run rci), top 45,091 of its own, 210,819 with the four copies; 36 SRAMs (levels check) | partition rci, top tfd; RTL fb8fab2, flow 89ae626 | estimate corrected in the plan |
-| routing | partition M2-M5, top M2-M7 | partition: the final ECO's route ends at 3,718 violations after nine passes (sign-off counts 3,836; 118 LVS shorts; 5 DRC rules with 62 markers on the windows judged, 621 markers in 10 rules on the whole die by `full-drc`), best run rcg 3,421, release 1.0's run rch 3,607 (3,663); top: 169 after the routed ECO's eight passes (sign-off counts 169; 21 LVS shorts; 8 DRC rules with 326 markers on the windows judged) | partition rcie (ECO 9705d76; whole-die check by `full-drc` of a60ed79 on its rebuild rcier at a50aa42), top tfd (RTL fb8fab2, flow 89ae626); best rcg at 950fdbc | open; the partition's route is missed by three attempts |
+| routing | partition M2-M5, top M2-M7 | partition: the final ECO's route ends at 3,718 violations after nine passes (sign-off counts 3,836; 118 LVS shorts; 5 DRC rules with 62 markers on the windows judged, 621 markers in 10 rules on the whole die by `full-drc`), best run rcg 3,421, release 1.0's run rch 3,607 (3,663); top: 169 after the routed ECO's eight passes (sign-off counts 169; 21 LVS shorts; 8 DRC rules with 326 markers on the windows judged) | partition rcie (ECO 9705d76; whole-die check by `full-drc` of a60ed79 on its rebuild rcier at a50aa42), top tfd (RTL fb8fab2, flow 89ae626); best rcg at 950fdbc | open |
 | slew | at most 320 ps on every pin | partition 5 pins over at SS, 14 at TT, 45 at FF (rcie; run rci 15, 17 and 38); top 621 at SS, 18 pins over their capacitance limit | partition rcie (ECO 9705d76), top tfd; RTL fb8fab2, flow 89ae626 | open |
 | flat timing across both levels | every mode, both corners | functional mode: setup -109.8 ps at SS (TNS -0.45 ns), +265.5 ps at FF; hold -27.7 ps at FF (TNS -13.74 ns) and -12.3 ps at SS; scan shift, with every register behind a clock gate clocked: setup +718.2 ps at SS and +910.5 ps at FF, hold -27.7 ps at FF (TNS -13.74 ns) and -12.3 ps at SS; port groups in runs/flat_timing.rst and doc/port_budgets.rst | top tfd with partition rci; RTL fb8fab2, flow 89ae626 | open |
 | coverage | 90% lines and branches | rf_partition 100% lines, 99.5% branches; cedaredge_rf 100% and 99.7% | sign-off of rcie and tfd, RTL fb8fab2; in CI | met |
