@@ -89,10 +89,9 @@ foreach net [$block getNets] {
 # REPAIR
 # With ECO_KEEP_WIRES at 0 every signal net loses its wires here, before the incremental global
 # route starts, and the detailed route lays every net again on the guides of the flow's route where
-# its pins did not change: on the partition's trial floorplan with a pin channel for each macro
-# (commit 0ebbc15), the route of the kept wires stopped in its first pass on a kept flop's scan
-# enable, whose cells and net the ECO had not changed (DRT-1231, no access point). The repair times
-# the nets on the extraction, which stays read. The flow's levels keep their wires (default 1).
+# its pins did not change. With the other wires kept, the route can stop on a kept pin that has no
+# access point left (DRT-1231). The repair times the nets on the extraction, which stays read. The
+# partition keeps its wires (default 1), the top does not (flow/eco/run_eco.sh).
 if {![eco_env ECO_KEEP_WIRES 1]} {
   set destroyed 0
   foreach net [$block getNets] {
