@@ -8,10 +8,11 @@ configuration and status registers are reached over a register ring on its own c
 edge and leaves at the east edge. The ports and registers are specified in the Cedaredge-RF interface, and the
 design in the Cedaredge-RF plan.
 
-The block is not signed off: its layout of the RTL of fb8fab2 (partition run rcie, which is run rci after the
+The block is not signed off: its layout of the RTL of fb8fab2 (partition run rcik, which is run rci after the
 final ECO; top run tfd on run rci's views) fails sign-off at both levels (section What is open). The partition's
-final database and views are run rcie's (``build/eco_views``); the top's final ECO on them stopped in its route
-(DRT-1231) and has no result, and the top's figures in these notes are those of run tfd. These notes give what the chip must provide and what it can rely on.
+final database and views are run rcik's (``build/eco_views``). The top's final ECO has no result: with the other
+wires kept it stopped in its route (DRT-1231), and it has not yet run with every net routed again, which the flow
+now sets. The top's figures in these notes are those of run tfd. These notes give what the chip must provide and what it can rely on.
 
 Clocks
 ------
@@ -345,21 +346,22 @@ What is open
 ------------
 
 The block misses these targets, each of which stands with its figure in ``signoff/pending``. The figures are those
-of the layout of fb8fab2 (partition run rcie, top run tfd) and their recorded sign-off runs, except the partition
-route's best, run rcg, and the flat timing and IR figures over both levels, which are those of runs rci and tfd.
+of the layout of fb8fab2 (partition run rcik, top run tfd) and their recorded sign-off runs, except the flat timing and IR
+figures over both levels, which are those of runs rci and tfd.
 
 ==================  ========================================================================  ========
 item                figure                                                                    run
 ==================  ========================================================================  ========
-partition route     3,718 violations after the final ECO's nine passes (3,836 by sign-off);   rcie, rcg
-                    best run rcg, 3,421 (3,463 by sign-off)
-partition DRC, LVS  5 rules, 62 markers on the windows judged; 621 markers in 10 rules on     rcie
-                    the whole die (own check full-drc), all at the route's violations; 118
-                    shorts, one VDD to VSS
-partition slew      5 pins over 0.32 ns at SS, 14 at TT, 45 at FF                             rcie
+partition route     2,963 violations after the final ECO's nine passes (3,055 by sign-off,    rcik
+                    1,906 of them shorts)
+partition DRC, LVS  3 rules, 40 markers on the windows judged; 404 markers in 8 rules on      rcik
+                    the whole die (own check full-drc), all at the route's violations;
+                    37 shorts, one VDD to VSS
+partition slew      11 pins over 0.32 ns at SS, TT and FF                                     rcik
 top route           169 violations after the routed ECO's eight passes (169 by sign-off),     tfd
                     in one 5 um spot of the south channel under ``u_partition2``
-top DRC, LVS        8 rules, 326 markers on the windows judged; 21 shorts, one VDD to VSS     tfd
+top DRC, LVS        8 rules, 326 markers on the 336 of 1,680 windows judged (its whole die    tfd
+                    not measured); 21 shorts, one VDD to VSS
 top timing          setup -11.9 ps at SS on 1 endpoint (an L1 response input); hold -6.1 ps   tfd
                     at FF on 78 endpoints; slew over 0.32 ns on 621 pins and capacitance
                     over its limit on 18 pins at SS
@@ -370,5 +372,5 @@ flat timing         setup -109.8 ps at SS (spill fill bus into ``u_partition0``)
 ==================  ========================================================================  ========
 
 Both levels read SIGNOFF OPEN: every check that fails is on the pending list. The partition meets setup
-(+21.5 ps at SS), hold (+6.4 ps at FF) and its clocks check at every corner; the top meets its clocks check at every corner (port skew
+(+21.3 ps at SS), hold (+3.4 ps at FF) and its clocks check at every corner; the top meets its clocks check at every corner (port skew
 30.5 ps at SS, clock slew 46.5 ps at TT).

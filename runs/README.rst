@@ -83,6 +83,7 @@ rcj     rf_partition  GRT        +13.8 (CTS)   0       met      1,352     n/a   
 rcj     rf_partition  route      -70.2         -4.32   -23.8    1,352     2,093   as GRT                     0ebbc15
 rcj     rf_partition  final      -434.9        -1.71   -0.5     1,352     2,499   55% of 170.64 x 184.68     0ebbc15
 rcje    rf_partition  ECO        -409.5        -0.56   +7.9     1,352     1,788   55% of 170.64 x 184.68     d01b2a2
+rcik    rf_partition  ECO        +21.3         0       +3.4     1,537     2,963   55.46% of 170.64 x 184.68  6c6ee36
 ======  ============  =========  ============  ======  =======  ========  ======  =========================  =======
 
 The trial rows ran on the RTL of commit 29d4d90 with the flow scripts as they stood before commit
@@ -222,6 +223,15 @@ the final report's setup at SS, sign-off's hold at FF and the router's count aft
 It is not adopted: setup misses by 409.5 ps on the same net, whose wire the repair did not buffer
 (``partition_route.rst``, section Pin channels of their own), and main's flow stays that of run rcie.
 
+Run rcik is run rci, built again from synthesis by ``make partition-views`` at 83bfc29 (12 threads; its route
+repeated run rci's counts, 24,404 and 7,483 after the first two passes and 3,762 after the routed ECO), with the
+final ECO of 6c6ee36 (``make partition-eco-views``, 7 threads), which routes every signal net again. Its repair
+is run rcie's (21 slew buffers, one resize, 77 hold buffers); its route's nine passes read 26,451, 8,293, 7,523,
+3,817, 3,428, 3,265, 3,143, 3,026 and 2,963 violations (2 hours 9 minutes beside the top's build). Its row gives
+sign-off's setup at SS and hold at FF (``partition_signoff.rst``, section Run rcik). It is the adopted partition.
+A run of the final ECO with the other wires kept (run rcie's setting) beside it repeated run rcie's counts for
+eight passes (11,361, 4,384, 4,136 and on to 3,721) and was then killed by the kernel for memory.
+
 Records
 -------
 
@@ -276,6 +286,8 @@ Pictures
   from this run on.
 * ``rf_partition_rci.png``: the partition of run rci after its routed ECO, on the RTL of fb8fab2.
 * ``rf_partition_rcie.png``: the partition of run rcie, run rci after the final ECO (commit 9705d76).
+* ``rf_partition_rcik.png``: the partition of run rcik, run rci after the final ECO with every net routed again
+  (commit 6c6ee36), the adopted layout from this run on.
 * ``rf_partition_rcf.png``: the partition of run rcf after its routed ECO (commit 8842f2b), with no rows in the
   bank channels; it is not the adopted layout.
 * ``rf_partition_final.png``: the partition of run rbge after its routed ECO (commit c7ef7b7).

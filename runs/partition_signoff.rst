@@ -312,3 +312,63 @@ pins), 4,335 of M4.S.3 to S.5 and M5.S.5 (wire rules that the technology LEF doe
 run on the whole die: hierarchically, one front-end rule had not ended after 30 minutes, and one V1
 enclosure rule after 15, on one thread; sign-off's windows judge them (their markers there are all in rules
 that stock blocks break too).
+
+Run rcik (the final ECO with every net routed again)
+----------------------------------------------------
+
+Run rcik is run rci, built again from synthesis at 83bfc29, after the final ECO of 6c6ee36, which destroys every
+signal net's wires before its repair and routes every net again on the flow's guides (runs/README.rst). Its repair
+is run rcie's; only the route differs. ``signoff run --record`` on it (``-j 3``, beside the top's build): SIGNOFF
+OPEN, 24 checks passing, with routing, DRC, LVS and electrical open.
+
+==============================  ================================  ================================
+item                            run rcie                          run rcik
+==============================  ================================  ================================
+setup at SS                     +21.5 ps                          +21.3 ps
+hold at FF                      +6.4 ps                           +3.4 ps
+port skew at SS                 49.3 ps (none of 3,466 over)      46.3 ps (none of 3,466 over)
+clock slew at TT                25.2 ps                           24.6 ps
+slew over 0.32 ns               5, 14, 45 pins at SS, TT, FF      11, 11, 11 pins at SS, TT, FF
+router violations (sign-off)    3,718 (3,836, 1,461 shorts)       2,963 (3,055, 1,906 shorts)
+DRC on the windows              5 rules, 62 markers               3 rules, 40 markers
+LVS shorts                      118                               37
+static IR drop                  0.19%                             0.19%
+power at TT                     50.6 mW                           50.5 mW
+mutants, control                90%, 95%                          90%, 95%
+==============================  ================================  ================================
+
+Worst paths (func mode):
+
+.. code-block:: text
+
+   SS setup   u_translate_arbiter.forced -> u_bank_command.fill_data_b[23]                      +21.3 ps
+   FF hold    u_bank_command.writeback_data_b[99] -> g_bank[2].u_low wd_in[99]                 +3.4 ps
+
+The route with every net laid again ends 755 violations below run rcie's and clears 81 of its LVS shorts, but
+more of its violations are shorts (1,906 against 1,461; 1,322 of them on M4). Three figures are worse than run
+rcie's: hold at FF, still met, has 3.4 ps left instead of 6.4; setup, still met, is 0.2 ps lower; and the slew
+misses at SS rose from 5 to 11 pins (worst ``_41518_/B`` 0.382 ns), while those at TT and FF fell from 14 and 45
+to 11. DRC windows:
+M4 spacing 11, M5 spacing 12 and V4 spacing 17 markers. The LVS short that joins VDD and VSS also takes in
+``clknet_0_u_spill_port.drain_clock``.
+
+``make full-drc-partition`` on run rcik (29.7 minutes for the deck and 2.2 for the gap rules, on 12 threads
+beside the top's route) fails with 404 markers in 8 of the 111 judged rules, against run rcie's 621 in 10:
+
+==============================  =======  =====================================================
+rule                            markers  first places (um)
+==============================  =======  =====================================================
+M4.S.2 (horizontal spacing)     116      (122.062, 116.988), (138.275, 124.236)
+M4.S.1 (vertical spacing)       74       (33.564, 37.176), (33.564, 28.056)
+M4.AUX.3 (M4 bend)              64       (33.704, 56.784), (33.704, 60.624)
+V4.S.1-2-3 (V4 spacing)         63       (50.484, 69.420), (50.364, 69.348)
+M3.GAP (gap under 18 nm)        43       (51.129, 29.529), (35.649, 31.383)
+M5.S.2 (vertical spacing)       26       (33.900, 30.085), (34.476, 29.653)
+M2.GAP (gap under 18 nm)        14       (49.995, 112.005), (49.815, 28.773)
+M5.AUX.3 (M5 bend)              4        (50.016, 29.509), (49.896, 29.605)
+==============================  =======  =====================================================
+
+Every one lies within 0.1 um of a violation box in the final ECO's route report (2,963 violations), so they
+stand and fall with the route's miss, as run rcie's did. Counted and not judged: 6,321 markers of M1.S.2, M1.S.6
+and V1.S.4, 4,315 of M4.S.3 to S.5 and M5.S.5, and 41,924 of V2.M3.AUX.2 and V4.M5.AUX.2.
+

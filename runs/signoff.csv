@@ -21,11 +21,11 @@ rf_partition,core_area_um2,31513.8
 rf_partition,die_area_um2,32205.2
 rf_partition,excepted_endpoints,184
 rf_partition,exceptions,8
-rf_partition,hold_slack_ns,0.00635
+rf_partition,hold_slack_ns,0.003393
 rf_partition,max_delays_ns,1.25
 rf_partition,period_ns,1.25
-rf_partition,power_mw,50.5608
-rf_partition,setup_slack_ns,0.021464
+rf_partition,power_mw,50.5482
+rf_partition,setup_slack_ns,0.021345
 rf_partition,synth_cells,30366
 rf_partition,timed_endpoints,27046
-rf_partition,wire_length_um,748361
+rf_partition,wire_length_um,746719
