@@ -90,8 +90,8 @@ foreach net [$block getNets] {
 # With ECO_KEEP_WIRES at 0 every signal net loses its wires here, before the incremental global
 # route starts, and the detailed route lays every net again on the guides of the flow's route where
 # its pins did not change. With the other wires kept, the route can stop on a kept pin that has no
-# access point left (DRT-1231). The repair times the nets on the extraction, which stays read. The
-# partition keeps its wires (default 1), the top does not (flow/eco/run_eco.sh).
+# access point left (DRT-1231). The repair times the nets on the extraction, which stays read. Both
+# levels set it to 0 (flow/eco/run_eco.sh); the default, 1, keeps the other wires.
 if {![eco_env ECO_KEEP_WIRES 1]} {
   set destroyed 0
   foreach net [$block getNets] {
