@@ -230,7 +230,10 @@ is run rcie's (21 slew buffers, one resize, 77 hold buffers); its route's nine p
 3,817, 3,428, 3,265, 3,143, 3,026 and 2,963 violations (2 hours 9 minutes beside the top's build). Its row gives
 sign-off's setup at SS and hold at FF (``partition_signoff.rst``, section Run rcik). It is the adopted partition.
 A run of the final ECO with the other wires kept (run rcie's setting) beside it repeated run rcie's counts for
-eight passes (11,361, 4,384, 4,136 and on to 3,721) and was then killed by the kernel for memory.
+eight passes (11,361, 4,384, 4,136 and on to 3,721) and was then killed by the kernel for memory. Run tfd was
+built again on run rci's views by ``make top-final`` at 83bfc29 (12 threads, from 09:15); its routed ECO repeated
+run tfd's eight pass counts (41,241, 3,024, 2,582, 354, 251, 222, 196 and 169 violations). Neither its final ECO
+nor the whole-die rule check ran on it.
 
 Records
 -------
