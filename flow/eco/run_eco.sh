@@ -17,18 +17,18 @@ for file in 6_final.odb 6_final.spef 5_1_grt.sdc; do
 done
 
 # SETTINGS OF EACH LEVEL (final_eco.tcl reads them from the environment)
+# Both levels route every signal net again after the repair: with every other wire kept, the top's route
+# stopped on a kept flop's data pin without an access point (DRT-1231), and the partition's ended with more
+# violations.
+export ECO_KEEP_WIRES=${ECO_KEEP_WIRES:-0}
 case $level in
   rf_partition)
     # The flow's route stops after its fourth pass with its violations beside the SRAM read pins;
     # the ECO's route goes on with them.
     export ECO_ROUTE_END_ITERATION=${ECO_ROUTE_END_ITERATION:-8}
-    export ECO_KEEP_WIRES=${ECO_KEEP_WIRES:-0}
     ;;
   cedaredge_rf)
     export ECO_ROUTE_END_ITERATION=${ECO_ROUTE_END_ITERATION:-10}
-    # With every other wire kept, the route of the touched nets stopped in its third pass on a kept
-    # flop's data pin without an access point (DRT-1231), so every signal net is routed again.
-    export ECO_KEEP_WIRES=${ECO_KEEP_WIRES:-0}
     # The partition's view reads the hold of its north inputs 21 to 23 ps more optimistically at FF
     # than flat timing of both levels (view_accuracy on the layout of fb8fab2), so the top's paths
     # into them are repaired with 12 ps beyond the hold margin of 10 ps, 22 ps in all.
